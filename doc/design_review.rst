@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked only from the requirements and the plan. Each finding is a failing
+case worked through the plan. The fixes are in the specification
+(``doc/plan.rst``) and the interface (``doc/interface.rst``). A second round of
+cases, found by reading the plan after the first round, is at the end. The
+state column says what has been run so far.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R1
+     - The core reset is released asynchronously, so the divider takes either
+       phase. A master outside that guesses wrong launches 833 ps early and
+       leaves 83 ps of a 917 ps internal budget.
+     - high
+     - Output ``axi_phase``, registered on ``core_clk``, high in each core
+       cycle that ends with a rising ``axi_clk`` edge; 417 ps output budget.
+     - Bench assertion in every run; sign-off timing of ``axi_phase``.
+     - open
+   * - R2
+     - The divider was held clear during a core reset, so ``axi_clk`` stopped,
+       the AXI domain could not reset, and AXI outputs stayed unknown from
+       power-up or froze mid-read.
+     - high
+     - The divider is cleared only in the first cycle of a core reset; both
+       resets are synchronized on ``core_clk``; the AXI front end is reset by
+       either reset; AXI valid and ready outputs are low in either reset.
+     - Four-state simulation from all X; bench runs with each reset alone
+       mid-write and mid-read, and both together at minimum length from a
+       random start state.
+     - open
+   * - R3
+     - A five-operand 48-bit add after the tile output register and up to
+       60 µm of wire needs 620 to 710 ps against 458 ps left by the tile's
+       output budget.
+     - high
+     - Two-cycle group adder: 4:2 compression at the spine, then the add with
+       the running sum; latency 20 of 23; tile output budget 40%.
+     - Flat timing of every tile-to-spine and spine-to-spine path after
+       placement; the bench's ``latency_cycles``.
+     - open
+   * - R4
+     - With shadow indices swapped at the start of the next pass one, the
+       last seven particles of each batch were scaled by the next batch's
+       indices (49 wrong records a sum), and shadow loads took particle slots.
+     - high
+     - No shadow indices; the sequencer loads the next batch's indices only
+       after pass two has left every lane; loads never take a particle slot.
+     - Bench runs with K = 256 at N = 1, 7 and 4,096, every record checked
+       against the model.
+     - open
+   * - R5
+     - K = 40: batch 1 loads lanes 8 to 31 from coefficient entries never
+       written, so X reaches every record. The kit's SRAM models also OR each
+       write into the old word.
+     - medium
+     - Zero indices and factors are muxed in for slots at K and above; the
+       project's simulations use SRAM models with a plain write.
+     - Bench run with K = 40 and entries 40 to 255 never written; two sums
+       back to back with different charges.
+     - open
+   * - R6
+     - Reset pipelined from the die centre reached the west cap two edges
+       after the column pairs, and ``particle_ready`` accepted particles that
+       then reached a pair in reset and were lost.
+     - medium
+     - Reset at equal depth to every unit; port ready and valid outputs are
+       cleared one cycle ahead of the units and released after all of them.
+     - Bench assertion that no port completes a transfer inside the reset
+       window; a core reset at each cycle offset of a pass.
+     - open
+   * - R7
+     - Trial counts of 33,000 cells at two lanes and 17,500 at one would pick
+       one lane under the sizing rule, and throughput would then be 16 against
+       a fixed 32.
+     - medium
+     - The throughput goal is ``terms_per_cycle`` at least 16 times
+       ``lanes_per_tile``, read from CONFIG by the bench.
+     - The workload run's figures and the goal in sign-off.
+     - open
+   * - R8
+     - The force FIFO and charge multiply fill 63 to 75% of an 18 µm east cap
+       before the clock tree and repair.
+     - medium
+     - East cap 26 µm; the id and q delay rides in the spine; the FIFO is sized
+       to the credit loop.
+     - The top's first placement with the utilization of each region and the
+       congestion map.
+     - open
+   * - R9
+     - One source point per bump read 2.7% static drop at 1.6 W/mm², over the
+       top's 1.5% share.
+     - medium
+     - Bumps of 16 µm at a 50 µm pitch per rail, each fed over the M9 straps
+       under its footprint.
+     - Sign-off IR at the top (at most 1.5%) and at the tile (0.5%).
+     - open
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - S1
+     - K = 32, N = 32, ``force_ready`` low in pass two. All 32 credits are
+       used, pass two leaves the lanes with every record still in the FIFO,
+       and a run that ends at "drained from every lane" reports done before
+       any force is delivered.
+     - medium
+     - BUSY stays high and DONE clear until the last force record has
+       transferred at the force port, when every credit is back.
+     - Bench backpressure run with ``force_ready`` low at the end of a run,
+       polling STATUS.
+     - open
+   * - S2
+     - N is written during a run to prepare the next one. If kse_particle_in
+       compares against the live register, pass two ends early and the rest of
+       the particles are taken as the next batch's pass one.
+     - medium
+     - N and K are captured at START and held for the run; later writes take
+       effect at the next START; a START during a run gets SLVERR.
+     - Bench AXI run writing N and K during a run.
+     - open

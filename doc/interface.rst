@@ -1,0 +1,269 @@
+Fushune-KSE interface
+=====================
+
+Fushune-KSE has one clock input, two asynchronous resets, a particle input
+stream, a force output stream, an AXI4-Lite slave for control and a scan
+port. Everything here is seen at the pins of ``kse_top`` or at the pins of
+the hardened ``kse_tile``. The arithmetic behind the data is in the
+specification (``doc/plan.rst``, section "Arithmetic").
+
+Ports of kse_top
+----------------
+
+All ports are synchronous to ``clk`` (clock ``core_clk``) except the AXI4-Lite
+ports, which are synchronous to the internal ``axi_clk``, and the two resets.
+
+=====================  ===  =====  ========  ==========================================
+Port                   Dir  Width  Clock     Function
+=====================  ===  =====  ========  ==========================================
+clk                    in   1      \-        core clock, 1.2 GHz
+core_rst_n             in   1      async     core reset, active low
+axi_rst_n              in   1      async     AXI front-end reset, active low
+particle_valid         in   1      core_clk  particle word valid
+particle_ready         out  1      core_clk  particle word accepted (registered)
+particle_data          in   104    core_clk  {id[15:0], q[15:0], z[23:0], y[23:0], x[23:0]}
+force_valid            out  1      core_clk  force record valid (registered)
+force_ready            in   1      core_clk  force record accepted
+force_data             out  112    core_clk  {fz[31:0], fy[31:0], fx[31:0], id[15:0]} (registered)
+axi_phase              out  1      core_clk  high in each core cycle that ends with a rising axi_clk edge
+s_axi_awaddr           in   13     axi_clk   write address (bytes)
+s_axi_awvalid          in   1      axi_clk
+s_axi_awready          out  1      axi_clk
+s_axi_wdata            in   32     axi_clk
+s_axi_wstrb            in   4      axi_clk   must be 4'b1111
+s_axi_wvalid           in   1      axi_clk
+s_axi_wready           out  1      axi_clk
+s_axi_bresp            out  2      axi_clk   OKAY, SLVERR or DECERR
+s_axi_bvalid           out  1      axi_clk
+s_axi_bready           in   1      axi_clk
+s_axi_araddr           in   13     axi_clk   read address (bytes)
+s_axi_arvalid          in   1      axi_clk
+s_axi_arready          out  1      axi_clk
+s_axi_rdata            out  32     axi_clk
+s_axi_rresp            out  2      axi_clk   OKAY, SLVERR or DECERR
+s_axi_rvalid           out  1      axi_clk
+s_axi_rready           in   1      axi_clk
+test_mode              in   1      static    1 in scan shift and capture
+scan_en                in   1      core_clk  scan shift enable
+scan_in                in   32     core_clk  chain inputs
+scan_out               out  32     core_clk  chain outputs
+=====================  ===  =====  ========  ==========================================
+
+Particle port
+~~~~~~~~~~~~~
+
+A word transfers on a rising edge of ``clk`` with ``particle_valid`` and
+``particle_ready`` both high. ``particle_ready`` is low outside the two passes
+of a batch and low while any unit behind the port is in reset. Within a pass
+it is high until the pass has taken its N particles, and in pass two also
+while a credit is free (see the specification, "Credits"). The particle source
+streams the same N particles, in the same order, in both passes of every
+batch. ``particle_data`` is ignored when no transfer takes place.
+
+======  =========  ======  ============================================
+Field   Bits       Format  Meaning
+======  =========  ======  ============================================
+x       [23:0]     u0.24   x coordinate as a fraction of the box edge
+y       [47:24]    u0.24   y coordinate
+z       [71:48]    u0.24   z coordinate
+q       [87:72]    s16     charge
+id      [103:88]   u16     particle identifier, returned with its force
+======  =========  ======  ============================================
+
+Force port
+~~~~~~~~~~
+
+One record leaves for every particle transferred in pass two, in the order of
+the particles, on each rising edge with ``force_valid`` and ``force_ready``
+both high. ``force_valid`` and ``force_data`` come from registers.
+``force_valid`` stays high and ``force_data`` stays unchanged until the record
+is taken. The force accumulator outside adds the records of all batches of a
+run.
+
+======  ==========  ======  ===============================================
+Field   Bits        Format  Meaning
+======  ==========  ======  ===============================================
+id      [15:0]      u16     the particle's id
+fx      [47:16]     s32     x component of this batch's contribution
+fy      [79:48]     s32     y component
+fz      [111:80]    s32     z component
+======  ==========  ======  ===============================================
+
+AXI4-Lite port
+~~~~~~~~~~~~~~
+
+The slave follows AXI4-Lite with 32-bit data and a 13-bit byte address. It
+holds one write and one read at a time. ``s_axi_awready`` and
+``s_axi_wready`` rise together once both AW and W are valid, so the address and
+data of a write are taken on the same edge. Responses are OKAY (2'b00),
+SLVERR (2'b10) or DECERR (2'b11). A request with ``s_axi_wstrb`` other than
+4'b1111, or with an address that is not a multiple of four, gets SLVERR and
+changes nothing. An address outside the map gets DECERR, and a read there
+returns zero.
+
+The AXI ports are timed against ``axi_clk``, which is ``clk`` divided by two
+inside the block. ``axi_phase`` tells the integrator which ``clk`` edges are
+``axi_clk`` edges: it is high in exactly those core cycles that end with a
+rising ``axi_clk`` edge, in every cycle, during and after either reset. So
+a ``clk`` edge is an ``axi_clk`` edge exactly when ``axi_phase`` was high in
+the cycle before it, and ``axi_phase`` alternates 1, 0, 1, 0 from the first
+core reset on. The slave samples its inputs and changes its outputs only on
+``axi_clk`` edges, so a master drives its inputs after such an edge and holds
+them for two ``clk`` cycles.
+
+Register map
+------------
+
+=============  ================  ====  ===========================================
+Offset         Name              Type  Contents
+=============  ================  ====  ===========================================
+0x0000         CONFIG            RO    [7:0] LANES, [15:8] FIFO_DEPTH, [23:16] 16 (tiles)
+0x0004         CONTROL           WO    [0] START: writing 1 starts a run; reads return 0
+0x0008         STATUS            RO    [0] BUSY, [1] DONE, [10:8] BATCH
+0x000C         NUM_PARTICLES     RW    [12:0] N, 1 to 4,096; reset value 1
+0x0010         NUM_WAVEVECTORS   RW    [8:0] K, 1 to 256; reset value 1
+0x0800-0x0FFF  COEF window       RW    entry e at 0x0800 + 8e (see below)
+0x1000-0x17FF  SF window         RO    entry e at 0x1000 + 8e (see below)
+=============  ================  ====  ===========================================
+
+Reserved bits read as zero and ignore writes. Every other address in
+0x0000 to 0x1FFF, and every write to a read-only location, gives DECERR and
+SLVERR respectively, and changes nothing.
+
+CONFIG
+  LANES is the tile's lanes parameter (2 in this build), FIFO_DEPTH is the
+  number of force records that the block can hold (32).
+
+CONTROL
+  A write with bit 0 set starts a run when the block is idle (BUSY low). The
+  run takes N and K from NUM_PARTICLES and NUM_WAVEVECTORS as they are on that
+  write. A START while BUSY is high gets SLVERR and changes nothing. A write
+  with bit 0 clear does nothing and gets OKAY.
+
+STATUS
+  BUSY is high from the accepted START until the last force record of the run
+  has transferred at the force port. DONE is set when BUSY falls at the end of
+  a run and cleared by the next START or by a core reset. BATCH is the index of
+  the batch in progress, and holds the last batch's index after the run.
+
+NUM_PARTICLES, NUM_WAVEVECTORS
+  Writes of 0, or of N above 4,096 or K above 256, get SLVERR and change
+  nothing. Writes are accepted at any time, also during a run, and take effect
+  at the next START: the running run keeps the values that it started with.
+
+COEF window
+  Entry e (0 to 255) of the coefficient memory is two words. Word 0 (offset
+  8e) holds {kz[17:12], ky[11:6], kx[5:0]} as 6-bit two's complement indices.
+  Word 1 (offset 8e + 4) holds G[15:0], the 16-bit two's complement
+  Green's-function coefficient. A write to either word changes only that word
+  of the entry. Reserved bits read as zero. A word that was never written reads
+  as undefined. Entries at K and above are never read by a run.
+
+SF window
+  Entry e holds the rounded structure factor of wavevector e from the last run
+  that reached that wavevector's turnaround: word 0 is re[31:0] and word 1 is
+  im[31:0], both two's complement. Entries at K and above are not written by a
+  run. Writes get SLVERR.
+
+An access to either window while BUSY is high gets SLVERR and changes
+nothing, and a read then returns zero.
+
+Where requests meet
+-------------------
+
+- AXI and the sequencer never use a memory in the same cycle. Each AXI
+  request is decided when the core-domain register unit takes it: while BUSY
+  is high a window access gets SLVERR, otherwise it completes before the unit
+  takes the next request. A START is itself a request, so it is ordered with
+  window accesses exactly as the requests arrive.
+- A read and a write that are waiting together are served write first. A read
+  of a location that a completed write changed returns the new value.
+- Writes to NUM_PARTICLES or NUM_WAVEVECTORS during a run affect only the next
+  run.
+- A core reset ends a run at once. Records still inside the block are lost and
+  no further record leaves. The memories keep their contents, except a word
+  whose write was cut by the reset, which is undefined.
+- An AXI reset alone ends the transfers in flight on the AXI port without a
+  response. A write that the register unit had taken before the reset reached
+  it is completed; one that it had not taken is dropped. Runs and the particle
+  and force ports are not affected.
+- A core reset also resets the AXI front end, with the same effect on AXI
+  transfers in flight.
+
+Resets
+------
+
+Both resets are asynchronous at the pins and active low. Minimum lengths are in
+the specification, "Resets". While a reset is asserted and for the cycles given
+there after its release, the ports behind it accept nothing:
+``particle_ready``, ``force_valid``, ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low.
+
+=============  =================================================  ===========================
+Reset          Clears                                             Keeps
+=============  =================================================  ===========================
+core_rst_n     every register of the block, the AXI front end     memory contents
+               included, so the run, both ports' state, the
+               force FIFO and the credits
+axi_rst_n      the AXI front end and any AXI request that the     the run, the registers,
+               register unit has not taken                        both streams, memories
+=============  =================================================  ===========================
+
+Scan
+----
+
+In scan shift ``test_mode`` and ``scan_en`` are 1 and every register shifts on
+``clk``. Chain c runs from ``scan_in[c]`` through a segment of top-level
+registers near tile c/2 and then through that tile's chain c mod 2, to
+``scan_out[c]``. The kit's scan flop has only an inverted output, so a chain
+may invert: the shift test allows for it.
+
+Ports of kse_tile
+-----------------
+
+The tile is a hardened block with sixteen copies. Every input is captured in a
+register at the pin and every output comes from a register.
+
+=================  ===  =====  ===============================================
+Port               Dir  Width  Function
+=================  ===  =====  ===============================================
+clk                in   1      core_clk
+rst_n              in   1      synchronous reset, active low, from the column pair
+scan_en            in   1      scan shift enable; also the clock gates' test enable
+scan_in            in   2      chain inputs
+scan_out           out  2      chain outputs
+bcast_valid        in   1      the broadcast word is valid
+bcast_op           in   2      0 pass one, 1 pass two, 2 load, 3 read
+bcast_select       in   1      this tile is addressed (load and read)
+bcast_lane         in   1      lane addressed (load and read)
+bcast_data         in   104    particle word, or load word
+result_x           out  46     pass two: tile sum of x terms; read: re
+result_y           out  46     pass two: tile sum of y terms; read: im
+result_z           out  46     pass two: tile sum of z terms; read: zero
+=================  ===  =====  ===============================================
+
+Tile timing
+~~~~~~~~~~~
+
+The tile takes one broadcast word per cycle, in order. A word captured at
+edge n gives its result in the tile's output register at edge n + 9, and the
+result ports show it for exactly that one cycle. In every other cycle, and for
+pass-one words and loads, the result ports are zero.
+
+============  ===========  =============================================================
+bcast_op      name         effect on lane l
+============  ===========  =============================================================
+0             pass one     every lane adds cos θ·q and sin θ·q into its accumulators
+1             pass two     every lane forms its terms; result_* carries the tile sums
+2             load         with bcast_select and bcast_lane = l: lane l takes kx, ky, kz,
+                           re′ and im′ from the word and clears its accumulators
+3             read         with bcast_select and bcast_lane = l: result_x and result_y
+                           carry lane l's re and im accumulators, sign-extended from 46 bits
+============  ===========  =============================================================
+
+A load word is {im′[23:0] at [65:42], re′[23:0] at [41:18], kz at [17:12],
+ky at [11:6], kx at [5:0]}, with bits [103:66] zero. A load acts in order with
+the words around it: a pass-one word ahead of it is added before the clear, and
+a word behind it uses the new values. A read returns the accumulators with
+every pass-one word ahead of it added. The sequencer sends no load while a
+pass-two word is inside any lane (see the specification, "Batch sequence").

@@ -1,0 +1,343 @@
+Fushune-KSE specification
+=========================
+
+Fushune-KSE computes the reciprocal-space part of the Ewald sum for the
+molecular-dynamics chip. For each wavevector k it forms the structure factor
+S(k) = sum of q·exp(i k·r) over the particles in a first pass, scales it by the
+wavevector's Green's-function coefficient, and in a second pass over the same
+particles returns one force record per particle. The block runs on
+``core_clk`` at 1.2 GHz (833 ps) on ASAP7 and is built as sixteen copies of a
+hardened tile (``kse_tile``) under a top level (``kse_top``) with two SRAMs.
+
+Each tile holds LANES lanes (LANES = 2 in this build) and each lane holds one
+wavevector, so a batch is 16·LANES = 32 wavevectors. A sum of K wavevectors
+(1 to 256) over N particles (1 to 4,096) takes ceil(K/32) batches. The ports
+and registers are in ``doc/interface.rst``.
+
+Arithmetic
+----------
+
+All values are two's complement unless marked unsigned. ``floor`` is
+truncation toward minus infinity (an arithmetic right shift). Every width below
+holds its value for every legal input, so no sum or accumulator wraps for
+N up to 4,096. The reference model in ``model/`` implements exactly these
+steps and the RTL is bit-exact against it.
+
+Inputs
+~~~~~~
+
+========  =============  ==========================================
+Name      Format         Source
+========  =============  ==========================================
+x, y, z   u0.24          particle word; a fraction of the box edge
+q         s16            particle word
+kx,ky,kz  s6 (-32..31)   coefficient entry
+G         s16            coefficient entry
+========  =============  ==========================================
+
+Phase
+~~~~~
+
+The phase is a 24-bit unsigned fraction of one turn::
+
+    θ = (kx·x + ky·y + kz·z) mod 2^24
+
+Each product is taken modulo 2^24, so only the low 24 bits of each index
+product are formed.
+
+Sine and cosine
+~~~~~~~~~~~~~~~
+
+A quarter-wave table of 64 entries holds, for i = 0 to 63::
+
+    T[i] = floor(A·sin(π·i/128) + 1/2),    A = 131071 = 2^17 - 1
+
+and T[64] is taken as A. For a 24-bit phase p, let Q = p[23:22] and
+u = p[21:0]. The mirrored offset is v = u when Q[0] = 0 and v = ~u (the 22-bit
+complement, 2^22 - 1 - u) when Q[0] = 1. With i = v[21:16] and f = v[15:0]::
+
+    m    = T[i] + floor((T[i+1] - T[i])·f / 2^16)      (0 .. A, unsigned)
+    g(p) = m   when Q[1] = 0,   -m when Q[1] = 1        (s18)
+
+    sin θ = g(θ),    cos θ = g((θ + 2^22) mod 2^24)
+
+T[i+1] - T[i] is at most 3,217 and fits 12 unsigned bits. Sine and cosine are
+18-bit values in -A to A. With the complement mirror, cos 0 reads A - 1.
+
+Pass one
+~~~~~~~~
+
+Each lane adds, for every particle::
+
+    re_acc += cos θ·q        (product s34, exact)
+    im_acc += sin θ·q
+
+The accumulators are 46 bits. Each product is below 2^32 in magnitude, so 4,096
+of them stay below 2^44.
+
+Turnaround
+~~~~~~~~~~
+
+At the east end of the spine each accumulator is rounded to 32 bits and written
+to the structure-factor memory::
+
+    R = floor((acc + 2^13) / 2^14)                      (s32, |R| < 2^30)
+
+The sequencer then scales both words by G and truncates to 24 bits::
+
+    re′ = floor(R_re·G / 2^22)                          (s24)
+    im′ = floor(R_im·G / 2^22)
+
+The product R·G is below 2^45 in magnitude, so re′ and im′ fit 24 bits.
+
+Pass two
+~~~~~~~~
+
+Each lane forms, for every particle::
+
+    d   = sin θ·re′ - cos θ·im′                         (s42, both products exact)
+    t   = floor(d / 2^5)                                (s37)
+    p_x = t·kx,   p_y = t·ky,   p_z = t·kz              (s43, exact)
+
+The tile sums its lanes (s44 for two lanes), the top sums the sixteen tiles
+(s48), and the force out of the charge multiply is::
+
+    F = floor(S·q / 2^31)                               (s32, |F| ≤ 2^30)
+
+for each of x, y and z, where S is the 48-bit sum over all 32 lanes. The force
+record is {F_z, F_y, F_x, id}.
+
+Wavevectors at K and above
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the last batch, lanes whose wavevector index is K or above are loaded with
+zero indices and zero factors in place of the memory words. Their pass-two
+terms are exactly zero, and their pass-one sums are read back but not written
+to the structure-factor memory. No memory word at K or above is read by a run.
+
+Batch sequence
+--------------
+
+A write of START to CONTROL while the block is idle captures N and K and
+starts a run. For batch b (0 to ceil(K/32) - 1) the sequencer:
+
+1. Waits until the previous batch's pass two has left every lane (after the
+   last pass-two word has passed the tile output registers of the last column
+   pair). Batch 0 does not wait.
+2. Index load: reads coefficient entries 32b to 32b + 31 and sends one load
+   word to each lane, with kx, ky, kz and zero factors. A load clears the lane's
+   accumulators.
+3. Pass one: takes N particles, one per cycle while the source is valid.
+4. Readback: sends one read to each lane right behind the last pass-one
+   particle. Each result passes the group adders (all other tiles give zero),
+   is rounded at the east end and returns west to the structure-factor memory
+   at entry 32b + slot, for entries below K.
+5. Scale and load: once all read-back words are written, reads both memories
+   for entries 32b to 32b + 31, scales the words by G and sends one load word to
+   each lane with its indices and factors.
+6. Pass two: takes the same N particles again. Particles may follow the last
+   load word at once, because loads and particles pass the spine in order.
+
+Slot s of a batch is lane s mod LANES of tile s div LANES. The run ends, BUSY
+falls and DONE is set when the last force record of the last batch has
+transferred at the force port, that is when every credit has come back after
+the final pass two. Load words and reads never take a particle's place:
+particle_ready is low while the sequencer sends them.
+
+The turnaround (from the last transfer of one pass to the first of the next)
+is about 90 cycles after pass one (32 reads, the return path, 32 scaled loads)
+and about 50 after pass two (the drain wait and 32 index loads). The bench
+measures it and prints it with the workload figures.
+
+Throughput
+~~~~~~~~~~
+
+A streaming cycle is any cycle from the first to the last particle transfer of
+a pass. With the source always valid and ``force_ready`` high, every streaming
+cycle transfers a particle, so each pass gives 32 terms per cycle. A sum of K
+wavevectors has 2·K·N terms; at K = 256 it takes 16N streaming cycles plus
+the turnarounds.
+
+Pass-two pipeline
+-----------------
+
+Latency is counted in ``clk`` edges from the edge that transfers a particle
+to the edge that transfers its force record, with ``force_ready`` high and the
+force FIFO empty. The limit is 23.
+
+===========================================  ===============  ======  =========
+Stage                                        Unit             Edges   After
+===========================================  ===============  ======  =========
+particle input register                      kse_particle_in  0       E
+spine broadcast, column pair p (0 to 3)      kse_spine_stage  1 + p   E+1..E+4
+tile input register                          kse_tile         1       E+5
+phase (index products, sum)                  kse_phase        2       E+7
+table read, interpolation, quadrant sign     kse_sincos       3       E+10
+sin θ·re′ − cos θ·im′, truncation            kse_lane         2       E+12
+index scaling, lane sum, tile output         kse_tile         2       E+14
+group adder, compression and resolution      kse_spine_stage  2       E+16
+charge multiply                              kse_force_out    2       E+18
+force output register                        kse_force_out    1       E+19
+transfer at the force port                                    1       E+20
+===========================================  ===============  ======  =========
+
+The particle is captured at edge E. Column pair p gets it one edge after pair
+p - 1, so the tile results of pair p are in the tile output registers at
+E + 11 + p. The group adder of pair p compresses its four tile results to
+carry-save form at E + 12 + p and adds them to the resolved running sum of
+pair p - 1 at E + 13 + p, so the sum moves east one pair per cycle in step
+with the particle and no carry chain crosses a tile edge. The particle's id
+and q ride along the spine in step with it. The latency is 20.
+
+Credits and the force FIFO
+--------------------------
+
+The pipeline never stalls. kse_particle_in holds a credit counter that starts
+at FIFO_DEPTH, takes one credit for each pass-two particle and gets one back
+for each record that leaves at the force port. The return is registered in
+kse_force_out and passes west through one register in each spine stage, so a
+credit is usable six edges after its record leaves, and particle_ready, a
+register, rises one edge later. The loop from one transfer to the next
+transfer on the same credit is therefore 20 + 6 + 1 = 27 edges. FIFO_DEPTH
+must be at least 27 for full throughput with ``force_ready`` high. We keep 32
+records (31 FIFO entries and the output register), which leaves five cycles
+for a longer return path found in layout.
+
+Clocks
+------
+
+=========  ===========================================  ========  ===========================
+Clock      Source                                       Period    Registers
+=========  ===========================================  ========  ===========================
+core_clk   port ``clk``                                 833 ps    all but the AXI front end
+axi_clk    divide-by-two register at the clock root,    1,667 ps  kse_axi_slave
+           clock mux, clock buffer
+=========  ===========================================  ========  ===========================
+
+``axi_clk`` is synchronous with ``core_clk``, so every transfer between the
+two is a timed path with no synchronizer. In shift mode the clock mux feeds the
+AXI domain from ``clk``. The generated clock is defined on the output of the
+buffer after the mux. The divider is cleared in the first cycle of a core reset
+and runs through the rest of it, so the AXI domain always has a clock.
+``axi_phase`` is registered on ``core_clk`` and is high in each core cycle that
+ends with a rising ``axi_clk`` edge.
+
+Targets: insertion delay from ``clk`` to any register at most 595 ps, or
+714 ps through the divider; skew within a domain at most 100 ps;
+uncertainty 25 ps for setup and 8 ps for hold. The root is at the die centre
+on the south edge, with a trunk along the spine of at most 250 ps and tile
+trees of at most 200 ps.
+
+Resets
+------
+
+Both reset pins are asynchronous and active low. Each passes a two-flop
+``kse_sync`` on ``core_clk`` and is then distributed by pipeline registers as a
+synchronous reset, because the kit's scan flops have no reset pin. Every unit
+sees the reset at the same depth: the synchronizer, a root register, a region
+register per unit or column pair, and the unit's own input register (for a
+tile, the register on its ``rst_n`` pin). The registers that drive
+``particle_ready``, ``force_valid`` and the AXI ready and valid outputs are
+cleared by the region register, one cycle ahead of the units behind them, and
+held clear until the units' own reset has ended.
+
+The AXI front end is reset by either reset, taken into the AXI domain by a
+register on ``axi_clk``. The core-domain register unit and the sequencer also
+see the AXI reset and drop any AXI request that they have not yet taken.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+``clk`` must run during both resets. Each reset pin must stay low for at least
+4 ``clk`` cycles: the synchronizer may miss the first cycle, and the reset that
+it passes on must last at least two ``clk`` cycles so that an ``axi_clk`` edge
+falls inside it. The ports are released at most 8 ``clk`` cycles after the pin
+rises (three synchronizer edges at most, the three distribution registers and
+the port register).
+
+Counted from the pins: the synchronizer takes two or three edges, and the
+root, region and unit registers one each. The port registers are therefore low
+from at most 6 edges after a reset pin falls until at least 4 edges after it
+rises, and no port completes a transfer in that window. A request presented in
+the first cycle after the pin rises waits until the port is released and is
+then served normally.
+
+Before the first core reset the state of the block is undefined.
+
+The effect of each reset alone and together is in ``doc/interface.rst``,
+"Resets" and "Where requests meet".
+
+Modes and scan
+--------------
+
+============  =========  =======  ========================================
+Mode          test_mode  scan_en  Clocks
+============  =========  =======  ========================================
+func          0          0        core_clk 833 ps, axi_clk 1,667 ps
+shift         1          1        clk at 10 ns for every register
+============  =========  =======  ========================================
+
+Every register is a scan flop on a chain and every clock gate's test enable is
+``scan_en``. Each tile has two chains. The top has 32: chain c passes a
+segment of top-level registers near tile c/2 and then that tile's chain
+c mod 2. No chain ends on a synchronizer's first stage. Chains are stitched by
+location after the first global placement.
+
+Memories
+--------
+
+==============  ===============  =========================================  ==========================
+Instance        Macro            Word                                       Used by
+==============  ===============  =========================================  ==========================
+u_sram_sf       fakeram_256x64   {im[31:0], re[31:0]} at wavevector index   turnaround writes, reads;
+                                                                            AXI reads
+u_sram_coef     fakeram7_256x34  {G[15:0], kz, ky, kx}                      AXI writes, reads;
+                                                                            sequencer reads
+==============  ===============  =========================================  ==========================
+
+Both are single-port with one cycle of read latency. Their read data is
+undefined in a cycle after a cycle without chip enable, so every reader
+captures it exactly one cycle after its read. Both have typical-corner
+Liberty only: their timing carries a 10% derate, and every figure that rests on
+them is an estimate. The AXI rule (no access while BUSY) keeps AXI and the
+sequencer apart. The kit's behavioural models OR each write into the old
+word, so the project's simulations use their own models with a plain write and
+the kit's corrupt-on-unknown rule.
+
+Floorplan
+---------
+
+First estimate from the plan, corrected from the first synthesis in
+``runs/``. The outline is fixed at RTL freeze.
+
+- Die about 540 × 176 µm (3.1:1). The tiles stand in two rows of eight on
+  either side of an 18 µm spine band, the south row placed R0 and the north
+  row MX, so that both face the spine. Channels between tile columns are 6 µm
+  (at most 12).
+- Tile about 54 × 79 µm at 60% utilization. Pins on the edge that faces the
+  spine. Lane 0 in the west half, lane 1 in the east half. Each lane's phase,
+  product and accumulator registers stand in bit-ordered columns placed by the
+  slice script, and stay within 2 µm of their sites after detailed placement
+  and every ECO.
+- West cap, 40 µm: the particle pins and kse_particle_in in the spine band,
+  the sequencer, the AXI slave and register unit, the turnaround datapath, and
+  both SRAMs flush with the west edge (MY, pins facing east), one north and one
+  south of the spine band. The AXI pins and ``axi_phase`` are on the south
+  edge of this cap.
+- Spine: four kse_spine_stage groups, each centred on its column pair.
+- East cap, 26 µm: final rounding, charge multiply, force FIFO and the force
+  pins.
+- Layers: tiles M1 to M6 with power pins on M6; the top routes signals up to
+  M7 and crosses the tile rows only on M7; M8 and M9 carry power only.
+
+Power and Vt
+------------
+
+The tile grid uses M1 and M2 rails and M5 and M6 straps. The top adds M7
+straps, which land on the tiles' M6 pins, and a mesh of M8 and M9. Bumps are
+16 µm pads at a 50 µm pitch for each rail, each fed over the M9 straps under
+its pad footprint. The 2% static IR limit is shared: 0.5% inside a tile and
+1.5% from the bumps to the tile pins and top cells. Each SRAM counts 5 mW.
+
+LVT is the base flavour. SLVT is used only where a path needs it, at most 25%
+of the cells of each tile and of the top.
