@@ -202,9 +202,9 @@ there after its release, the ports behind it accept nothing:
 =============  =================================================  ===========================
 Reset          Clears                                             Keeps
 =============  =================================================  ===========================
-core_rst_n     every register of the block, the AXI front end     memory contents
-               included, so the run, both ports' state, the
-               force FIFO and the credits
+core_rst_n     every control register of the block, the AXI       memory contents and the
+               front end included, so the run, both ports'        lanes' datapath registers,
+               state, the force FIFO and the credits              reloaded by every batch
 axi_rst_n      the AXI front end and any AXI request that the     the run, the registers,
                register unit has not taken                        both streams, memories
 =============  =================================================  ===========================
@@ -221,8 +221,11 @@ may invert: the shift test allows for it.
 Ports of kse_tile
 -----------------
 
-The tile is a hardened block with sixteen copies. Every input is captured in a
-register at the pin and every output comes from a register.
+The tile is a hardened block with sixteen copies. Every input but the scan
+ports is captured in a register at the pin, and every output comes from a
+register. ``scan_en`` drives the clock gates' test enables directly and the
+scan inputs join the chains when they are stitched. The particle's id does not
+enter the tile: it rides along the spine with the particle.
 
 =================  ===  =====  ===============================================
 Port               Dir  Width  Function
@@ -236,7 +239,7 @@ bcast_valid        in   1      the broadcast word is valid
 bcast_op           in   2      0 pass one, 1 pass two, 2 load, 3 read
 bcast_select       in   1      this tile is addressed (load and read)
 bcast_lane         in   1      lane addressed (load and read)
-bcast_data         in   104    particle word, or load word
+bcast_data         in   88     particle word without id, or load word
 result_x           out  46     pass two: tile sum of x terms; read: re
 result_y           out  46     pass two: tile sum of y terms; read: im
 result_z           out  46     pass two: tile sum of z terms; read: zero
@@ -262,8 +265,17 @@ bcast_op      name         effect on lane l
 ============  ===========  =============================================================
 
 A load word is {im′[23:0] at [65:42], re′[23:0] at [41:18], kz at [17:12],
-ky at [11:6], kx at [5:0]}, with bits [103:66] zero. A load acts in order with
+ky at [11:6], kx at [5:0]}, with bits [87:66] zero. A particle word is
+``particle_data[87:0]``. With LANES = 1 a load or read addressed to lane 1 is
+ignored and the result ports stay zero. A load acts in order with
 the words around it: a pass-one word ahead of it is added before the clear, and
 a word behind it uses the new values. A read returns the accumulators with
-every pass-one word ahead of it added. The sequencer sends no load while a
-pass-two word is inside any lane (see the specification, "Batch sequence").
+every pass-one word ahead of it added. A pass-two word uses the indices twice,
+in the phase and seven edges later in the index scaling, so a load must follow
+the last pass-two word by at least 7 cycles; the sequencer waits longer (see
+the specification, "Batch sequence").
+
+The lanes' indices, factors and accumulators have no reset. After a reset they
+are undefined until the next load, which the sequencer sends at the start of
+every batch. The result ports read zero from the second edge after the tile's
+reset register is set.
