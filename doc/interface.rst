@@ -106,8 +106,9 @@ inside the block. ``axi_phase`` tells the integrator which ``clk`` edges are
 ``axi_clk`` edges: it is high in exactly those core cycles that end with a
 rising ``axi_clk`` edge, in every cycle, during and after either reset. So
 a ``clk`` edge is an ``axi_clk`` edge exactly when ``axi_phase`` was high in
-the cycle before it, and ``axi_phase`` alternates 1, 0, 1, 0 from the first
-core reset on. The slave samples its inputs and changes its outputs only on
+the cycle before it. ``axi_phase`` alternates 1, 0, 1, 0, except that the
+divider is cleared once as each core reset ends, which can give two low
+cycles in a row. The slave samples its inputs and changes its outputs only on
 ``axi_clk`` edges, so a master drives its inputs after such an edge and holds
 them for two ``clk`` cycles.
 

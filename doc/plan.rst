@@ -217,8 +217,12 @@ axi_clk    divide-by-two register at the clock root,    1,667 ps  kse_axi_slave
 ``axi_clk`` is synchronous with ``core_clk``, so every transfer between the
 two is a timed path with no synchronizer. In shift mode the clock mux feeds the
 AXI domain from ``clk``. The generated clock is defined on the output of the
-buffer after the mux. The divider is cleared in the first cycle of a core reset
-and runs through the rest of it, so the AXI domain always has a clock.
+buffer after the mux. The divider runs through both resets, so the AXI domain
+always has a clock, and is cleared once, in the first cycle after the core
+reset's root register falls. That cycle is known even for a reset held from
+power-up, so the divider, ``axi_phase`` and the AXI domain leave every core
+reset in a known state. The AXI front end keeps its reset two edges longer than
+the root so that it sees an ``axi_clk`` edge after the clear.
 ``axi_phase`` is registered on ``core_clk`` and is high in each core cycle that
 ends with a rising ``axi_clk`` edge.
 
@@ -251,9 +255,11 @@ Minimum lengths
 ``clk`` must run during both resets. Each reset pin must stay low for at least
 4 ``clk`` cycles: the synchronizer may miss the first cycle, and the reset that
 it passes on must last at least two ``clk`` cycles so that an ``axi_clk`` edge
-falls inside it. The ports are released at most 8 ``clk`` cycles after the pin
-rises (three synchronizer edges at most, the three distribution registers and
-the port register).
+falls inside it. The particle and force ports are released at most 8 ``clk``
+edges after the pin rises (three synchronizer edges at most, the three
+distribution registers and the port register). The AXI port is released at
+most 12 edges after either pin rises, since its reset ends on an ``axi_clk``
+edge after the divider's clear.
 
 Counted from the pins: the synchronizer takes two or three edges, and the
 root, region and unit registers one each. The port registers are therefore low

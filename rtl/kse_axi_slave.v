@@ -1,0 +1,195 @@
+// AXI4-Lite front end on axi_clk, passing one write and one read at a time to the register unit.
+module kse_axi_slave (
+  input  wire        axi_clk,
+  input  wire        rst_root,      // core reset root, core_clk
+  input  wire        axi_rst_root,  // AXI reset root, core_clk
+
+  // AXI4-Lite
+  input  wire [12:0] s_axi_awaddr,
+  input  wire        s_axi_awvalid,
+  output wire        s_axi_awready,
+  input  wire [31:0] s_axi_wdata,
+  input  wire [3:0]  s_axi_wstrb,
+  input  wire        s_axi_wvalid,
+  output wire        s_axi_wready,
+  output wire [1:0]  s_axi_bresp,
+  output wire        s_axi_bvalid,
+  input  wire        s_axi_bready,
+  input  wire [12:0] s_axi_araddr,
+  input  wire        s_axi_arvalid,
+  output wire        s_axi_arready,
+  output wire [31:0] s_axi_rdata,
+  output wire [1:0]  s_axi_rresp,
+  output wire        s_axi_rvalid,
+  input  wire        s_axi_rready,
+
+  // requests to the register unit
+  output wire        wr_req,
+  output wire [12:0] wr_addr,
+  output wire [31:0] wr_data,
+  output wire        wr_strb_ok,
+  input  wire        wr_ack,
+  input  wire [1:0]  wr_resp,
+  output wire        rd_req,
+  output wire [12:0] rd_addr,
+  input  wire        rd_ack,
+  input  wire [1:0]  rd_resp,
+  input  wire [31:0] rd_data
+);
+
+  reg         rst_q;
+
+  reg         wr_ready_q;
+  reg         wr_req_q;
+  reg  [12:0] wr_addr_q;
+  reg  [31:0] wr_data_q;
+  reg         wr_strb_ok_q;
+  reg         bvalid_q;
+  reg  [1:0]  bresp_q;
+
+  reg         ar_ready_q;
+  reg         rd_req_q;
+  reg  [12:0] rd_addr_q;
+  reg         rvalid_q;
+  reg  [1:0]  rresp_q;
+  reg  [31:0] rdata_q;
+
+  wire        port_rst;
+  wire        wr_idle;
+  wire        wr_transfer;
+  wire        rd_idle;
+  wire        rd_transfer;
+
+  // RESET
+  // Either reset clears the front end, taken into axi_clk by one register. The
+  // port registers are cleared straight from the roots, because a further
+  // register on the slower clock would clear them too late.
+  always @(posedge axi_clk) begin
+    rst_q <= rst_root | axi_rst_root;
+  end
+
+  assign port_rst = rst_root | axi_rst_root | rst_q;
+
+  // WRITE CHANNEL
+  // The slave waits for the acknowledge of the last request to fall before it
+  // takes the next one.
+  assign wr_idle     = ~wr_ready_q & ~wr_req_q & ~bvalid_q & ~wr_ack;
+  assign wr_transfer = wr_ready_q & s_axi_awvalid & s_axi_wvalid;
+
+  always @(posedge axi_clk) begin
+    if (port_rst) begin
+      wr_ready_q <= 1'b0;
+    end else if (wr_ready_q) begin
+      wr_ready_q <= ~wr_transfer;
+    end else begin
+      wr_ready_q <= wr_idle & s_axi_awvalid & s_axi_wvalid;
+    end
+  end
+
+  always @(posedge axi_clk) begin
+    if (wr_transfer) begin
+      wr_addr_q    <= s_axi_awaddr;
+      wr_data_q    <= s_axi_wdata;
+      wr_strb_ok_q <= (s_axi_wstrb == 4'b1111);
+    end
+  end
+
+  always @(posedge axi_clk) begin
+    if (rst_q) begin
+      wr_req_q <= 1'b0;
+    end else if (wr_transfer) begin
+      wr_req_q <= 1'b1;
+    end else if (wr_ack) begin
+      wr_req_q <= 1'b0;
+    end
+  end
+
+  always @(posedge axi_clk) begin
+    if (port_rst) begin
+      bvalid_q <= 1'b0;
+    end else if (wr_req_q & wr_ack) begin
+      bvalid_q <= 1'b1;
+    end else if (s_axi_bready) begin
+      bvalid_q <= 1'b0;
+    end
+  end
+
+  always @(posedge axi_clk) begin
+    if (rst_q) begin
+      bresp_q <= 2'b00;
+    end else if (wr_req_q & wr_ack) begin
+      bresp_q <= wr_resp;
+    end
+  end
+
+  // READ CHANNEL
+  assign rd_idle     = ~ar_ready_q & ~rd_req_q & ~rvalid_q & ~rd_ack;
+  assign rd_transfer = ar_ready_q & s_axi_arvalid;
+
+  always @(posedge axi_clk) begin
+    if (port_rst) begin
+      ar_ready_q <= 1'b0;
+    end else if (ar_ready_q) begin
+      ar_ready_q <= ~rd_transfer;
+    end else begin
+      ar_ready_q <= rd_idle & s_axi_arvalid;
+    end
+  end
+
+  always @(posedge axi_clk) begin
+    if (rd_transfer) begin
+      rd_addr_q <= s_axi_araddr;
+    end
+  end
+
+  always @(posedge axi_clk) begin
+    if (rst_q) begin
+      rd_req_q <= 1'b0;
+    end else if (rd_transfer) begin
+      rd_req_q <= 1'b1;
+    end else if (rd_ack) begin
+      rd_req_q <= 1'b0;
+    end
+  end
+
+  always @(posedge axi_clk) begin
+    if (port_rst) begin
+      rvalid_q <= 1'b0;
+    end else if (rd_req_q & rd_ack) begin
+      rvalid_q <= 1'b1;
+    end else if (s_axi_rready) begin
+      rvalid_q <= 1'b0;
+    end
+  end
+
+  always @(posedge axi_clk) begin
+    if (rst_q) begin
+      rresp_q <= 2'b00;
+    end else if (rd_req_q & rd_ack) begin
+      rresp_q <= rd_resp;
+    end
+  end
+
+  always @(posedge axi_clk) begin
+    if (rd_req_q & rd_ack) begin
+      rdata_q <= rd_data;
+    end
+  end
+
+  assign s_axi_awready = wr_ready_q;
+  assign s_axi_wready  = wr_ready_q;
+  assign s_axi_bresp   = bresp_q;
+  assign s_axi_bvalid  = bvalid_q;
+  assign s_axi_arready = ar_ready_q;
+  assign s_axi_rdata   = rdata_q;
+  assign s_axi_rresp   = rresp_q;
+  assign s_axi_rvalid  = rvalid_q;
+
+  assign wr_req     = wr_req_q;
+  assign wr_addr    = wr_addr_q;
+  assign wr_data    = wr_data_q;
+  assign wr_strb_ok = wr_strb_ok_q;
+  assign rd_req     = rd_req_q;
+  assign rd_addr    = rd_addr_q;
+
+endmodule

@@ -1,0 +1,44 @@
+// Behavioural model of the fakeram_256x64 macro with a plain write.
+module fakeram_256x64 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  parameter BITS       = 64;
+  parameter WORD_DEPTH = 256;
+  parameter ADDR_WIDTH = 8;
+
+  output reg [BITS-1:0]       rd_out;
+  input      [ADDR_WIDTH-1:0] addr_in;
+  input                       we_in;
+  input      [BITS-1:0]       wd_in;
+  input                       clk;
+  input                       ce_in;
+
+  reg [BITS-1:0] mem [0:WORD_DEPTH-1];
+
+  integer i;
+
+  // An unknown enable, write enable or address may hit any word, so it
+  // corrupts the whole array.
+  always @(posedge clk) begin
+    if (ce_in === 1'b0) begin
+      rd_out <= {BITS{1'bx}};
+    end else if ((ce_in !== 1'b1) || (we_in !== 1'b0 && we_in !== 1'b1) || (^addr_in === 1'bx)) begin
+      for (i = 0; i < WORD_DEPTH; i = i + 1) begin
+        mem[i] <= {BITS{1'bx}};
+      end
+      rd_out <= {BITS{1'bx}};
+    end else begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
