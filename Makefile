@@ -1,0 +1,59 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+
+# PLATFORM
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+ASAP7_LEF_DIR := $(PLATFORM_DIR)/lef
+
+# $(call asap7_libs,flavours,corner)
+asap7_libs = $(foreach vt,$(1),\
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(2)_nldm_220123.lib \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(2)_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(2)_nldm_211120.lib.gz)
+
+# LVT is the base flavour and SLVT serves late paths. The RVT buffers are read only for the
+# boundary driver that the constraints name, and are never placed.
+LIB_FILES := $(strip $(call asap7_libs,LVT SLVT,SS) \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz)
+LEF_FILES := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(ASAP7_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(ASAP7_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(ASAP7_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
+
+# Cells kept out of both levels: RVT, the smallest sizes (crowded pins), scan flops and clock
+# gates until they are placed on purpose, and flops without a scan twin (DFFHQx4, the
+# falling-edge, latch and asynchronous-reset flops).
+DONT_USE := *_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQN*
+
+export PLATFORM_DIR LIB_FILES LEF_FILES DONT_USE
+
+# CONTENT STAMPS
+# A stage's stamp holds the hashes of its inputs and of its settings. The stamp is rewritten,
+# and the stage redone, only when that content changes, never for a newer date alone.
+# $(call content_stamp,settings)
+define content_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))' | sha256sum; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# LEVELS
+include flow/kse_tile/tile.mk
+-include flow/kse_top/top.mk
+
+.PHONY: help
+help:
+	@echo "Targets:"
+	@echo "  synth-tile synth-tile-lanes1 floorplan-tile place-tile cts-tile count"
+	@echo "  image-tile equiv-tile early-tile"

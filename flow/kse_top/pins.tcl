@@ -1,0 +1,83 @@
+# PIN GROUPS
+# Edges follow the data flow: particles enter west and forces leave east, both
+# in the spine band; AXI4-Lite is on the south edge of the west cap; clock and
+# resets enter at the middle of the south edge; test pins are on the north
+# edge, each chain above its tile.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+
+proc pin_names {patterns} {
+  lmap port [get_ports $patterns] {get_name $port}
+}
+
+proc span {low high} {
+  format "%.3f-%.3f" [ord::dbu_to_microns $low] [ord::dbu_to_microns $high]
+}
+
+# Positions come from the placed tiles.
+source [file join [file dirname [info script]] regions.tcl]
+set columns [tile_columns]
+lassign [spine_band] band_low band_high
+set west_end [lindex [dict get $columns 0] 0]
+set middle_low [lindex [dict get $columns 3] 1]
+set middle_high [lindex [dict get $columns 4] 0]
+
+set_io_pin_constraint -pin_names [pin_names {particle_*}] -region left:[span $band_low $band_high]
+set_io_pin_constraint -pin_names [pin_names {force_*}] -region right:[span $band_low $band_high]
+set_io_pin_constraint -pin_names [pin_names {s_axi_* axi_phase}] -region bottom:[span [$die xMin] $west_end]
+set_io_pin_constraint -pin_names [pin_names {clk core_rst_n axi_rst_n}] -region bottom:[span $middle_low $middle_high]
+set_io_pin_constraint -pin_names [pin_names {test_mode scan_en}] -region top:[span $middle_low $middle_high]
+
+# PINS OVER THE TILES
+# The pin placer keeps off edges where a macro stands, so the chain pins are
+# placed one by one on M7, the only layer that crosses the tiles. Chains 4c to
+# 4c+3 serve the two tiles of column c; their eight pins are spread over the
+# column one strap pitch apart and moved to the nearest M7 track that is clear
+# of the power straps.
+set strap_pitch 5.4
+set m7 [[ord::get_db_tech] findLayer M7]
+set straps {}
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] eq $m7} {
+        lappend straps [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+
+proc clear_of_straps {x half straps} {
+  foreach strap $straps {
+    if {$x + $half > [lindex $strap 0] && $x - $half < [lindex $strap 1]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set track_pitch [ord::microns_to_dbu 0.064]
+set track_offset [ord::microns_to_dbu 0.016]
+set clearance [ord::microns_to_dbu 0.1]
+dict for {column extent} $columns {
+  lassign $extent x_low x_high
+  set centre [expr {($x_low + $x_high) / 2}]
+  set position 0
+  for {set chain [expr {4 * $column}]} {$chain < 4 * $column + 4} {incr chain} {
+    foreach port [list scan_in\[$chain\] scan_out\[$chain\]] {
+      set wanted [expr {$centre + round(($position - 3.5) * [ord::microns_to_dbu $strap_pitch])}]
+      set x [expr {$track_offset + round(double($wanted - $track_offset) / $track_pitch) * $track_pitch}]
+      for {set step 0} {![clear_of_straps $x $clearance $straps]} {incr step} {
+        set x [expr {$x + ($step % 2 ? -1 : 1) * ($step + 1) * $track_pitch}]
+      }
+      place_pin -pin_name $port -layer M7 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [$die yMax]]] \
+        -force_to_die_boundary
+      incr position
+    }
+  }
+}
+
+# OTHER PINS
+# North and south pins use M7 as well; west and east pins use M4 and M6 inside
+# the spine band.
+place_pins -hor_layers {M4 M6} -ver_layers M7

@@ -1,0 +1,111 @@
+# LIBRARIES AND DESIGN
+proc read_libraries {} {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
+  set_dont_use $::env(DONT_USE)
+}
+
+proc read_netlist {netlist top} {
+  foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+  }
+  read_libraries
+  read_verilog $netlist
+  link_design $top
+}
+
+proc read_stage {odb} {
+  read_libraries
+  read_db $odb
+}
+
+# STAGE RESULTS
+proc save_stage {name} {
+  set base [file join $::env(RESULTS_DIR) $name]
+  write_db $base.odb
+  write_def $base.def
+}
+
+proc report_stage {name} {
+  set report [file join $::env(REPORTS_DIR) $name.txt]
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_um2 [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set cell_um2 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set cell_um2 [expr {$cell_um2 + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  set channel [open $report w]
+  puts $channel "stage $name"
+  puts $channel [format "core_um2 %.1f" $core_um2]
+  puts $channel [format "cell_um2 %.1f" $cell_um2]
+  puts $channel [format "utilization_pct %.1f" [expr {100.0 * $cell_um2 / $core_um2}]]
+  puts $channel [format "wns_ps %.1f" [worst_slack -max]]
+  puts $channel [format "tns_ps %.1f" [total_negative_slack -max]]
+  close $channel
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > [file join $::env(REPORTS_DIR) $name.paths.txt]
+  report_tns -digits 1
+  report_wns -digits 1
+}
+
+# REGISTERS BY NAME
+# Returns {bit instance ...} for the flops of one register of the RTL, lowest bit first.
+# Synthesis appends a cell tag to each register name, such as acc_re[3]$_DFF_P_.
+proc find_register_bits {name} {
+  set pattern "^[string map {. \\. [ \\[ ] \\] * .*} $name]\\\[(\[0-9\]+)\\\](\\$.*)?$"
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set inst_name [string map {\\ {}} [$inst getName]]
+    if {[regexp $pattern $inst_name -> bit]} {
+      lappend found [list $bit $inst]
+    }
+  }
+  set bits {}
+  foreach entry [lsort -integer -index 0 $found] {
+    lappend bits {*}$entry
+  }
+  return $bits
+}
+
+# CELL COUNTS
+# Appends one line to a table: cells without taps, flops, scan flops, clock gates and the
+# SLVT share. Plain flops of a synthesized netlist are counted as flops still to be swapped.
+proc write_counts {label table} {
+  set cells 0
+  set flops 0
+  set scan_flops 0
+  set clock_gates 0
+  set slvt 0
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+      continue
+    }
+    incr cells
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[regexp {^(DFFHQN|SDFH)} $name]} {
+      incr flops
+    }
+    if {[string match SDFH* $name]} {
+      incr scan_flops
+    }
+    if {[string match ICG* $name]} {
+      incr clock_gates
+    }
+    if {[string match *_SL $name]} {
+      incr slvt
+    }
+  }
+  set new [expr {![file exists $table]}]
+  set channel [open $table a]
+  if {$new} {
+    puts $channel [join {stage cells flops scan_flops clock_gates slvt_cells slvt_pct area_um2} \t]
+  }
+  puts $channel [format "%s\t%d\t%d\t%d\t%d\t%d\t%.1f\t%.1f" $label $cells $flops $scan_flops \
+    $clock_gates $slvt [expr {100.0 * $slvt / max($cells, 1)}] $area]
+  close $channel
+}
