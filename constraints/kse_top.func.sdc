@@ -81,10 +81,16 @@ set_max_delay 833 -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
 
 # SCAN PORTS
-# The chains are read only in shift mode, which times them at the shift
-# clock. Here they carry no function and get half the period each way, so
-# that every port stays constrained.
+# The scan inputs reach the first flop of each chain through its scan mux,
+# which the functional capture still times, so they keep half the period.
 set_input_delay {*}$core_budget -max 417 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_budget -min 0 [get_ports {scan_in[*]}]
+
+# The scan outputs carry no function in this mode: the interface defines them
+# only in shift, and the shift mode times every chain end at its 4 ns budget.
+# They get a delay so that the ports stay constrained, and a false path
+# because the last flop of a chain sits inside a tile, whose clock tree is not
+# balanced against the top's port registers.
 set_output_delay {*}$core_budget -max 417 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_budget -min 0 [get_ports {scan_out[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
