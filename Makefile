@@ -52,6 +52,10 @@ FORCE:
 include flow/kse_tile/tile.mk
 -include flow/kse_top/top.mk
 
+# CHECKS AND SIMULATIONS OF THE PROJECT'S OWN
+-include scripts/checks.mk
+-include sim/sim.mk
+
 .PHONY: help
 help:
 	@echo "Targets:"

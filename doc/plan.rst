@@ -310,31 +310,82 @@ sequencer apart. The kit's behavioural models OR each write into the old
 word, so the project's simulations use their own models with a plain write and
 the kit's corrupt-on-unknown rule.
 
+Sizes
+-----
+
+The first synthesis at the slow corner set the sizes below (record
+"First synthesis and sizing" in ``runs/``). The plan's 24,000 cells per tile
+and 17,000 for the top were estimates. At LANES = 1 the tile synthesized to
+8,582 cells and at LANES = 2 to 17,090, so LANES = 2 is the value nearer the
+plan and is the tile's default. We keep the counts as they came out, with no
+padding.
+
+==============================  ==========  ==========  ===============
+Level                           Synthesis   Placed      Copies
+==============================  ==========  ==========  ===============
+kse_tile, LANES = 2             17,090      18,024      16
+kse_top, own cells              26,883      39,785      1
+whole block                     300,323     328,169
+==============================  ==========  ==========  ===============
+
+Placed counts include scan flops, clock gates and repair buffers but no taps.
+The top's own logic is larger than planned, mostly the 32-record force FIFO,
+the charge multiply and the group adders, and its placement count includes
+the buffering of the spine's long nets.
+
 Floorplan
 ---------
 
-First estimate from the plan, corrected from the first synthesis in
-``runs/``. The outline is fixed at RTL freeze.
+The outline is derived from the tile's placed abstract and the cell counts
+above. It is fixed at RTL freeze.
 
-- Die about 540 × 176 µm (3.1:1). The tiles stand in two rows of eight on
-  either side of an 18 µm spine band, the south row placed R0 and the north
-  row MX, so that both face the spine. Channels between tile columns are 6 µm
-  (at most 12).
-- Tile about 54 × 79 µm at 60% utilization. Pins on the edge that faces the
-  spine. Lane 0 in the west half, lane 1 in the east half. Each lane's phase,
-  product and accumulator registers stand in bit-ordered columns placed by the
-  slice script, and stay within 2 µm of their sites after detailed placement
-  and every ECO.
-- West cap, 40 µm: the particle pins and kse_particle_in in the spine band,
-  the sequencer, the AXI slave and register unit, the turnaround datapath, and
-  both SRAMs flush with the west edge (MY, pins facing east), one north and one
-  south of the spine band. The AXI pins and ``axi_phase`` are on the south
-  edge of this cap.
-- Spine: four kse_spine_stage groups, each centred on its column pair.
-- East cap, 26 µm: final rounding, charge multiply, force FIFO and the force
-  pins.
-- Layers: tiles M1 to M6 with power pins on M6; the top routes signals up to
-  M7 and crosses the tile rows only on M7; M8 and M9 carry power only.
+Tile
+  The core is sized from 2,485 µm² of cells, every flop counted as its scan
+  twin, at 60% utilization and the plan's aspect of 79:54. That gives a core of
+  986 sites by 289 rows (53.244 × 78.030 µm) and a die of 55.404 × 80.190 µm
+  with a 1.08 µm margin. Utilization after placement is 62.9%. All signal pins
+  are on the north edge, which faces the spine, and ``clk`` is at its middle.
+  Lane 0 fills the west half and lane 1 the east half, with a 6 µm strip
+  between them for the tile's input and output registers and the lane sum.
+  Each lane's phase, product and accumulator registers (600 in all) stand in
+  bit-ordered columns placed by the slice script, bit 0 at the bottom, and
+  stay within 2 µm of their sites after detailed placement and every ECO.
+
+Top
+  The die is 553.932 × 178.470 µm (3.10:1). Widths are snapped to 0.432 µm, a
+  common multiple of the site width and the M5 pitch.
+
+  ==========================  ==========================================  ==========
+  Figure                      Derivation                                  µm
+  ==========================  ==========================================  ==========
+  column pitch                tile width + 6 µm channel, rounded up       61.776
+  channel                     pitch − tile width (at most 12)             6.372
+  west cap                    40 µm, snapped                              40.176
+  east cap                    26 µm, snapped                              25.920
+  spine band                  18 µm, whole rows (67 × 0.27)               18.090
+  die width                   40.176 + 7 × 61.776 + 55.404 + 25.920       553.932
+  die height                  2 × 80.190 + 18.090                         178.470
+  ==========================  ==========================================  ==========
+
+  The south row of tiles is placed R0 and the north row MX, so both face the
+  spine band between them. Both SRAMs sit flush with the west edge, MY with
+  their pins facing east, one north and one south of the spine band, with a
+  1.08 µm keep-out and a band at 50% density in front of their pins. The
+  particle pins are on the west edge and the force pins on the east edge, both
+  in the spine band. The AXI pins and ``axi_phase`` are on the south edge of
+  the west cap, ``clk`` and both resets on the south edge at the die centre,
+  and the test pins on the north edge with each chain over its tile. The four
+  spine stages are fenced in the spine band over their column pairs during
+  global placement, kse_particle_in at its west end and kse_force_out in the
+  east cap. Rows stop at every tile, so the channels hold no cells.
+
+  Region utilization after placement: west cap 14.9%, spine band 31.0% and
+  east cap 62.1%. The east cap holds the force FIFO, rounding and charge
+  multiply at about the tiles' own density.
+
+Layers
+  Tiles route M1 to M6 with power pins on M6. The top routes signals up to M7
+  and crosses the tile rows only on M7. M8 and M9 carry power only.
 
 Power and Vt
 ------------

@@ -1,0 +1,23 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner (SS,
+0.63 V, 100 C) at 833 ps with 25 ps setup uncertainty and 5% derates, on
+placement parasitics and ideal clocks unless the stage says otherwise. Hold is
+not judged before the clock tree. Overflow and DRC counts need global and
+detailed routing and are blank before them.
+
+===  ==========  ================  ==========  =========  ========  ======  ========  =====  ===========  =======================================
+No.  Level       Stage reached     WNS (ps)    TNS (ps)   Hold      Overfl  DRC       Cells  Area (µm²)   Record
+===  ==========  ================  ==========  =========  ========  ======  ========  =====  ===========  =======================================
+1    kse_tile    synthesis         \+1 (est.)  0          \-        \-      \-        8582   1,203        ``first_synthesis.rst`` (LANES = 1)
+2    kse_tile    synthesis         \+1 (est.)  0          \-        \-      \-        17090  2,353        ``first_synthesis.rst`` (LANES = 2)
+3    kse_top     synthesis         \-123 (es)  \-8,945    \-        \-      \-        26883  \-           ``first_synthesis.rst``
+4    kse_tile    placement         +26.3       0          \-        \-      \-        18024  2,589        ``tile_placement.rst``
+5    kse_top     placement         \-112.4     \-975      \-        \-      \-        39785  78,509       ``top_placement.rst``
+6    kse_top     placement         +17.5       0          \-        \-      \-        39785  78,471       ``top_placement.rst``
+===  ==========  ================  ==========  =========  ========  ======  ========  =====  ===========  =======================================
+
+Synthesis slack is the synthesis tool's own estimate (est.) with ideal clocks
+and wires by fan-out, before any repair. The top's area counts the sixteen
+tiles and both SRAMs.
