@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and worked only from the requirements and the plan. Each finding is a failing
 case worked through the plan. The fixes are in the specification
-(``doc/plan.rst``) and the interface (``doc/interface.rst``). A second round of
+and in the interface document. A second round of
 cases, found by reading the plan after the first round, is at the end. The
 state column says what has been run so far.
 

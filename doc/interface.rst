@@ -5,7 +5,7 @@ Fushune-KSE has one clock input, two asynchronous resets, a particle input
 stream, a force output stream, an AXI4-Lite slave for control and a scan
 port. Everything here is seen at the pins of ``kse_top`` or at the pins of
 the hardened ``kse_tile``. The arithmetic behind the data is in the
-specification (``doc/plan.rst``, section "Arithmetic").
+specification, section "Arithmetic".
 
 Ports of kse_top
 ----------------

@@ -12,7 +12,7 @@ hardened tile (``kse_tile``) under a top level (``kse_top``) with two SRAMs.
 Each tile holds LANES lanes (LANES = 2 in this build) and each lane holds one
 wavevector, so a batch is 16·LANES = 32 wavevectors. A sum of K wavevectors
 (1 to 256) over N particles (1 to 4,096) takes ceil(K/32) batches. The ports
-and registers are in ``doc/interface.rst``.
+and registers are in the interface document.
 
 Arithmetic
 ----------
@@ -270,7 +270,7 @@ then served normally.
 
 Before the first core reset the state of the block is undefined.
 
-The effect of each reset alone and together is in ``doc/interface.rst``,
+The effect of each reset alone and together is in the interface document,
 "Resets" and "Where requests meet".
 
 Modes and scan
@@ -324,8 +324,8 @@ padding.
 Level                           Synthesis   Placed      Copies
 ==============================  ==========  ==========  ===============
 kse_tile, LANES = 2             17,090      18,024      16
-kse_top, own cells              26,883      39,785      1
-whole block                     300,323     328,169
+kse_top, own cells              26,883      39,584      1
+whole block                     300,323     327,968
 ==============================  ==========  ==========  ===============
 
 Placed counts include scan flops, clock gates and repair buffers but no taps.

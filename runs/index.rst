@@ -10,12 +10,12 @@ detailed routing and are blank before them.
 ===  ==========  ================  ==========  =========  ========  ======  ========  =====  ===========  =======================================
 No.  Level       Stage reached     WNS (ps)    TNS (ps)   Hold      Overfl  DRC       Cells  Area (µm²)   Record
 ===  ==========  ================  ==========  =========  ========  ======  ========  =====  ===========  =======================================
-1    kse_tile    synthesis         \+1 (est.)  0          \-        \-      \-        8582   1,203        ``first_synthesis.rst`` (LANES = 1)
-2    kse_tile    synthesis         \+1 (est.)  0          \-        \-      \-        17090  2,353        ``first_synthesis.rst`` (LANES = 2)
-3    kse_top     synthesis         \-123 (es)  \-8,945    \-        \-      \-        26883  \-           ``first_synthesis.rst``
-4    kse_tile    placement         +26.3       0          \-        \-      \-        18024  2,589        ``tile_placement.rst``
-5    kse_top     placement         \-112.4     \-975      \-        \-      \-        39785  78,509       ``top_placement.rst``
-6    kse_top     placement         +17.5       0          \-        \-      \-        39785  78,471       ``top_placement.rst``
+1    kse_tile    synthesis         \+1 (est.)  0          \-        \-      \-        8582   1,203        First synthesis and sizing
+2    kse_tile    synthesis         \+1 (est.)  0          \-        \-      \-        17090  2,353        First synthesis and sizing
+3    kse_top     synthesis         \-123 (es)  \-8,945    \-        \-      \-        26883  \-           First synthesis and sizing
+4    kse_tile    placement         +26.3       0          \-        \-      \-        18024  2,589        Tile placement
+5    kse_top     placement         \-112.4     \-975      \-        \-      \-        \-     78,509       Top placement
+6    kse_top     placement         +17.5       0          \-        \-      \-        39584  78,471       Top placement
 ===  ==========  ================  ==========  =========  ========  ======  ========  =====  ===========  =======================================
 
 Synthesis slack is the synthesis tool's own estimate (est.) with ideal clocks
