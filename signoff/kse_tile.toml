@@ -3,7 +3,8 @@ design = "designs/kse_tile.json"
 
 [files]
 synth = "build/kse_tile/1_synth.v"
-def = "build/kse_tile/3_place.def"
+def = "build/kse_tile/6_final.def"
+gds = "build/kse_tile/6_final.gds"
 
 [[timing.port]]
 name = "bcast_*"

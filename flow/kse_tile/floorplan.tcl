@@ -34,7 +34,6 @@ set rows [expr {int(ceil($core_width * $aspect / $row_height))}]
 set margin [expr {4 * $row_height}]
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $margin
 source [file join $::env(PLATFORM_DIR) openRoad make_tracks.tcl]
-align_tracks
 set_routing_layers -signal $route_layers -clock $route_layers
 puts [format "floorplan: %.1f um2 of cells with scan, core %d sites by %d rows" $cell_um2 $sites $rows]
 

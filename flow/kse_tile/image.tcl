@@ -4,9 +4,12 @@ foreach lef $::env(LEF_FILES) {
 read_def $::env(IMAGE_DEF)
 
 # PICTURE
-# Placed cells and pins without wires. A width of 300 pixels keeps the file under 300 kB.
-save_image -width 300 \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal false} \
-  $::env(IMAGE_FILE)
+# Cells and pins, and with IMAGE_WIRES the signal and clock wires too, without fill and
+# the supply grid. A width of 300 pixels keeps either picture under 300 kB.
+set wires [expr {[info exists ::env(IMAGE_WIRES)] && $::env(IMAGE_WIRES)}]
+set options {}
+foreach {option value} [list Nets/Power false Nets/Ground false Nets/Signal $wires Nets/Clock $wires \
+  {Instances/Physical/Fill cell} false] {
+  lappend options -display_option [list $option $value]
+}
+save_image -width 300 {*}$options $::env(IMAGE_FILE)

@@ -1,7 +1,17 @@
 # LIBRARIES AND DESIGN
+# With CORNERS set (such as "slow fast"), each corner reads the files of NAME_LIB_FILES.
 proc read_libraries {} {
-  foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+  if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)]} {
+    define_corners {*}$::env(CORNERS)
+    foreach corner $::env(CORNERS) {
+      foreach lib $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $lib
+      }
+    }
+  } else {
+    foreach lib $::env(LIB_FILES) {
+      read_liberty $lib
+    }
   }
   set_dont_use $::env(DONT_USE)
 }
@@ -35,6 +45,9 @@ proc report_stage {name} {
   set cell_um2 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
     set cell_um2 [expr {$cell_um2 + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   }
   set channel [open $report w]
@@ -48,6 +61,54 @@ proc report_stage {name} {
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > [file join $::env(REPORTS_DIR) $name.paths.txt]
   report_tns -digits 1
   report_wns -digits 1
+}
+
+# CLOCK TREE FIGURES
+# Skew and latency at each corner, and the hold figures beside the setup ones of report_stage.
+proc report_clock_tree {name} {
+  set base [file join $::env(REPORTS_DIR) $name]
+  report_clock_skew -digits 1 > $base.skew.txt
+  set channel [open $base.latency.txt w]
+  foreach corner [sta::scenes] {
+    set corner_name [$corner name]
+    puts $channel "corner $corner_name"
+    close $channel
+    report_clock_latency -scenes $corner_name -digits 1 >> $base.latency.txt
+    set channel [open $base.latency.txt a]
+  }
+  close $channel
+  set channel [open $base.txt a]
+  puts $channel [format "hold_wns_ps %.1f" [worst_slack -min]]
+  puts $channel [format "hold_tns_ps %.1f" [total_negative_slack -min]]
+  close $channel
+}
+
+# ROUTED TIMING
+# Extracts the routed wires and times them: the extraction goes to RESULTS_DIR/NAME.spef,
+# which the timer then reads.
+proc read_extraction {name rules} {
+  set spef [file join $::env(RESULTS_DIR) $name.spef]
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  read_spef $spef
+}
+
+# ROUTING FIGURES
+# Router violations and antenna violations, added to the stage's figures.
+proc report_routing {name} {
+  set base [file join $::env(REPORTS_DIR) $name]
+  drt::check_drc -output_file $base.drc.rpt
+  set violations 0
+  if {[file exists $base.drc.rpt]} {
+    set channel [open $base.drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+  }
+  set antennas [check_antennas -report_file $base.antenna.rpt]
+  set channel [open $base.txt a]
+  puts $channel "router_violations $violations"
+  puts $channel "antenna_violations $antennas"
+  close $channel
 }
 
 # REGISTERS BY NAME
