@@ -16,6 +16,7 @@ No.  Level       Stage reached     WNS (ps)    TNS (ps)   Hold      Overfl  DRC 
 4    kse_tile    placement         +26.3       0          \-        \-      \-        18024  2,589        Tile placement
 5    kse_top     placement         \-112.4     \-975      \-        \-      \-        \-     78,509       Top placement
 6    kse_top     placement         +17.5       0          \-        \-      \-        39584  78,471       Top placement
+7    kse_tile    routed, signoff   +22.0       0          +9.6 FF   0       0         18846  2,670        Tile routing and sign-off
 ===  ==========  ================  ==========  =========  ========  ======  ========  =====  ===========  =======================================
 
 Synthesis slack is the synthesis tool's own estimate (est.) with ideal clocks
