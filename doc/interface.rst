@@ -198,7 +198,10 @@ Both resets are asynchronous at the pins and active low. Minimum lengths are in
 the specification, "Resets". While a reset is asserted and for the cycles given
 there after its release, the ports behind it accept nothing:
 ``particle_ready``, ``force_valid``, ``s_axi_awready``, ``s_axi_wready``,
-``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low.
+``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. This holds
+from the end of the first core reset on: before it, the block's state and its
+outputs are undefined, and in a four-state simulation the divider, and with it
+the AXI domain, stay unknown until the divider's clear as that reset ends.
 
 =============  =================================================  ===========================
 Reset          Clears                                             Keeps

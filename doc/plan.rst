@@ -221,8 +221,9 @@ buffer after the mux. The divider runs through both resets, so the AXI domain
 always has a clock, and is cleared once, in the first cycle after the core
 reset's root register falls. That cycle is known even for a reset held from
 power-up, so the divider, ``axi_phase`` and the AXI domain leave every core
-reset in a known state. The AXI front end keeps its reset two edges longer than
-the root so that it sees an ``axi_clk`` edge after the clear.
+reset in a known state. The AXI front end keeps its reset three edges longer
+than the root so that the first ``axi_clk`` edge after the clear samples it
+while it is still held.
 ``axi_phase`` is registered on ``core_clk`` and is high in each core cycle that
 ends with a rising ``axi_clk`` edge.
 

@@ -94,8 +94,10 @@ module kse_axi_slave (
     end
   end
 
+  // The request is cleared with the ports, so it is known by the time the
+  // register unit leaves its own reset.
   always @(posedge axi_clk) begin
-    if (rst_q) begin
+    if (port_rst) begin
       wr_req_q <= 1'b0;
     end else if (wr_transfer) begin
       wr_req_q <= 1'b1;
@@ -142,8 +144,10 @@ module kse_axi_slave (
     end
   end
 
+  // The request is cleared with the ports, so it is known by the time the
+  // register unit leaves its own reset.
   always @(posedge axi_clk) begin
-    if (rst_q) begin
+    if (port_rst) begin
       rd_req_q <= 1'b0;
     end else if (rd_transfer) begin
       rd_req_q <= 1'b1;

@@ -250,14 +250,16 @@ module kse_top (
   end
 
   // The divider is cleared as the core reset root falls, so the AXI front end
-  // keeps its reset two edges longer to see an axi_clk edge after the clear.
-  reg [1:0] rst_core_tail_q;
+  // keeps its reset three edges longer. The first axi_clk edge after the clear
+  // then samples the reset while it is still held, not on the edge where it
+  // ends.
+  reg [2:0] rst_core_tail_q;
 
   always @(posedge clk) begin
-    rst_core_tail_q <= {rst_core_tail_q[0], rst_core_root_q};
+    rst_core_tail_q <= {rst_core_tail_q[1:0], rst_core_root_q};
   end
 
-  wire rst_front = rst_core_root_q | rst_core_tail_q[1];
+  wire rst_front = rst_core_root_q | rst_core_tail_q[2];
 
   // AXI FRONT END AND REGISTERS
   kse_axi_slave u_axi_slave (
