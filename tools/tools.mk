@@ -11,6 +11,8 @@ TOOLS_DIR := tools
 # Fixed, so that the two levels and other jobs can share the machine.
 SYNTH_THREADS := 6
 PNR_THREADS := 6
+# The top's layout steps run beside the tile's on four threads of their own.
+TOP_PNR_THREADS := 4
 EQUIV_THREADS := 6
 
 # SYNTHESIS
@@ -30,6 +32,8 @@ synthesize = $(SYNTH_TOOL) $(TOOLS_DIR)/synth.tcl -top $(1) -rtl "$(2)" -blackbo
 # LAYOUT
 # $(call pnr,script,log)
 pnr = $(PNR_TOOL) -exit -no_splash -threads $(PNR_THREADS) -log $(2) $(1)
+# $(call pnr_threads,script,log,threads)
+pnr_threads = $(PNR_TOOL) -exit -no_splash -threads $(3) -log $(2) $(1)
 
 # PICTURES
 # $(call view,script,log); the viewer reads DEF, since it can't read the router's databases.
