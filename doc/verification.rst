@@ -1,14 +1,15 @@
 Verification
 ============
 
-The block is verified at the ports of ``kse_top`` by one self-checking
+The block is tested at the ports of ``kse_top`` by one self-checking
 testbench, ``tb/kse_tb.sv``, against a reference model in Python. Both were
 written from the specification and the interface alone. The bench never looks
 inside the design: it drives and samples the ports, reads CONFIG, STATUS and
 both memory windows over AXI, and compares every force record and every
 structure-factor word it reads with vectors that the model wrote beforehand.
 The tile is tested where it stands, so the same runs serve the sign-off of
-``kse_tile`` through the instance ``dut.u_tile_0``.
+``kse_tile`` through the instance ``dut.u_tile_0``. A second, small bench,
+``tb/kse_tile_tb.sv``, drives the tile's own ports, which the top hides.
 
 Reference model
 ---------------
@@ -88,6 +89,18 @@ short       6      5    the short sum that follows every reset
 
 The cases take 1.4 MB, most of it the 32,768 records of n4096.
 
+The tile bench has a case of its own, ``tile``, written from the same model
+and the tile's timing in the interface ("Ports of kse_tile"). It is one
+broadcast word per cycle and the result ports expected in every cycle:
+
+=====================  ===============================================================
+File                   Contents
+=====================  ===============================================================
+tile_meta.hex          number of words, number of cycles, LANES
+tile_words.hex         {reset, valid, op, select, lane, data} of 94 bits per cycle
+tile_results.hex       {checked, x, y, z} of 139 bits per cycle
+=====================  ===============================================================
+
 Testbench
 ---------
 
@@ -132,9 +145,21 @@ Assertions in every run:
   23 edges.
 - STATUS never shows BUSY and DONE together, never shows BUSY low while records
   are outstanding, and ends each run with DONE and the last batch's index.
+- A request presented at the first ``axi_clk`` edge after a reset pin rises
+  sees ``s_axi_awready`` or ``s_axi_arready`` before edge 13 after the rise,
+  so the AXI port is released within the 12 edges of the specification. The
+  runs print the largest release seen (7 edges after an AXI reset alone, 8
+  after a core reset).
 
 A watchdog ends each run after a fixed number of edges with BENCH FAIL. The
 last line of a passing run is BENCH PASS.
+
+One more test, ``+test=fourstate``, is meant for the four-state simulator and
+is not one of the sign-off runs. The core reset pin is low for 4 cycles from
+time zero while ``axi_rst_n`` stays high, and every control output must be
+known from 12 edges after the pin rises, the release bound of the AXI port.
+Before that the divider, and so the AXI front end, may still be unknown. A
+short sum then runs and is checked bit for bit.
 
 Runs
 ----
@@ -172,20 +197,23 @@ test=reset_core +seed=4  core reset in pass one, after pass one, in pass two    
                          write of K with a read of STATUS in the first
                          ``axi_clk`` cycle after each reset; a short sum after
                          each
-test=reset_axi +seed=5   AXI reset during a run while STATUS is read, the run   R2          8,793    0.3
+test=reset_axi +seed=5   AXI reset during a run while STATUS is read, the run   R2          9,947    0.4
                          going on unharmed; AXI reset at every edge of a
                          register write, a read and a coefficient write, the
                          location then reading its old or new value, with a
                          write in the first ``axi_clk`` cycle after the reset;
-                         a short sum after each
+                         a short sum after each; then a coefficient write at
+                         every edge, which also meets the window engine
+                         between the read and the write-back
 test=reset_min           random inputs with no reset, then both resets at       R1, R2, R6  17,198   0.6
 +seed=6 (and +seed=7)    4 cycles; core alone, AXI alone and both together at
                          4 cycles at every edge of an AXI transfer; both
                          together cutting a run; a short sum after each
 =======================  =====================================================  ==========  =======  =====
 
-The ten runs take about 9 s together, of which the sign-off build adds about
-30 s for the Verilator compile. R1 is also covered by the ``axi_phase``
+The ten runs took 12 to 17 s together, one after the other on one core of a
+more or less loaded machine, each repeated from the ``.cmd`` file of a
+sign-off build. The sign-off bench check took 84 s with the Verilator compile. R1 is also covered by the ``axi_phase``
 assertion in every run, and R6 by the reset-window assertion. R8 and R9 are
 layout findings and have no bench run.
 
@@ -203,6 +231,251 @@ turnaround_per_batch_cycles                 138     sum of the two
 cycles                                      2,086   first particle to last force record
 ==========================================  ======  ==============================================
 
+Tile bench
+----------
+
+``tb/kse_tile_tb.sv`` drives the broadcast ports of one ``kse_tile`` from the
+``tile`` case and compares ``result_x``, ``result_y`` and ``result_z`` in every
+cycle with the case, zero included. It does what the top never does with a
+tile, so that the tile's own mutants can show:
+
+- loads and reads for other tiles, and idle cycles with random op, select,
+  lane and data;
+- reads whose data, the charge field included, is random;
+- reads before and after pass two, which leaves the accumulators as they were;
+- a load of lane 0 alone, which clears lane 0 only, with a particle right
+  behind it;
+- a reset in the middle of pass two with a read in flight: the ports read zero
+  from the second edge after the tile's reset register is set, and no word in
+  flight gives a result.
+
+The cycles before the first reset, and the two cycles after a reset starts,
+which the interface leaves open, are not checked. The run is 140 cycles long.
+Sign-off counts it for the tile's mutants and coverage, though not at a
+release, as an extra bench named in the tile's configuration::
+
+    [[extra_bench]]
+    top = "kse_tile_tb"
+    files = ["tb/kse_tile_tb.sv"]
+
+Mutants and coverage
+--------------------
+
+Each level was run as sign-off runs it, the tile once with its configuration
+as committed and once from a copy of it with the extra bench above::
+
+    signoff run signoff/kse_top.toml --only mutants,coverage -j 4 --out build/signoff_mut_top
+    signoff run signoff/kse_tile.toml --only mutants,coverage -j 4 --out build/signoff_mut_tile
+    signoff run build/sim/kse_tile_extra.toml --only mutants,coverage -j 4 --out build/sim/signoff_mut_tile_extra
+
+======================  =================  =================  ==============  ================
+Level                   Lines              Branches           Mutants, all    Mutants, control
+======================  =================  =================  ==============  ================
+kse_top                 99.8 % (825/827)   99.7 % (391/392)   93.3 % (28/30)  95 % (19/20)
+kse_tile                100 % (280/280)    100 % (148/148)    100 % (30/30)   75 % (15/20)
+kse_tile, tile bench    100 % (280/280)    100 % (148/148)    100 % (30/30)   90 % (18/20)
+======================  =================  =================  ==============  ================
+
+The bars are 90 % for lines and branches, 85 % for all mutants and 70 % for
+control mutants. Every survivor was worked through:
+
+======  =====  =====================================================  ========================================
+Level   No.    Mutant                                                 Outcome
+======  =====  =====================================================  ========================================
+top     94     ``u_axi_slave.wr_strb_ok_q`` loaded on every            caught now: a write arrives one
+               ``axi_clk`` edge, not only on a write transfer          ``axi_clk`` cycle behind a window read,
+                                                                       waits for the window engine, and its
+                                                                       strobe is judged after the master has
+                                                                       moved on (test=axi)
+top     18     reset value of a tile's ``in_lane_q`` set to 1          not visible at any port: every use of
+                                                                       ``in_lane_q`` is gated by ``in_valid_q``,
+                                                                       which the same reset clears (the tile's
+                                                                       own draw proved the same change
+                                                                       equivalent)
+top     20     ``u_regs.wr_ack_q`` set, not cleared, by a reset        not visible at the ports: the
+                                                                       acknowledge falls at the first edge
+                                                                       after the reset, before the front end
+                                                                       can pass on a new write, and the AXI
+                                                                       port is still released 7 and 8 edges
+                                                                       after the pin rises
+top     99     a tile's ``read_q`` pipeline without reset              a read in flight across a reset still
+                                                                       reaches the tile's result ports, but
+                                                                       the spine's read flags are reset with
+                                                                       it, so nothing reaches a port of
+                                                                       ``kse_top``; the tile bench catches
+                                                                       the same fault at the tile's ports
+tile    94     the tile's ``reset_q`` stuck at 0                       caught by the tile bench (reset in
+                                                                       pass two)
+tile    107    every valid word counted as a pass-one word             caught by the tile bench (random charge
+                                                                       field in reads, reads after pass two)
+tile    113    lane 0 cleared by loads of lane 1                       caught by the tile bench (load of lane
+                                                                       0 alone)
+tile    111    ``result_hold_q`` always set                            not visible: the output registers then
+                                                                       load the zero sum in every idle cycle
+                                                                       instead of holding zero
+tile    112    ``in_lane_q`` inverted                                  not visible: loads and reads both go
+                                                                       to the other lane, and the two lanes
+                                                                       are alike
+======  =====  =====================================================  ========================================
+
+At the top, two of the other mutants were proved equivalent and one was set
+aside by sign-off's rule for RAM pins. The only branch left uncovered is the
+default arm of the sequencer's state case (state codes 9 to 15, which no input
+reaches), so no exclusion is used. An AXI reset that meets the window engine
+between the read and the write-back (``orphan_q`` in the register unit) was
+uncovered until the coefficient-write sweep of test=reset_axi.
+
+Four-state run of the netlists
+------------------------------
+
+The four-state simulator runs ``+test=fourstate`` on the netlists of both
+levels from an all-unknown start, with the kit's cell models and the project's
+SRAM models::
+
+    make fourstate          # build/kse_top/1_synth.v with build/kse_tile/1_synth.v
+    make fourstate-final    # build/kse_top/6_final.v with build/kse_tile/6_final.v
+    make fourstate-fault    # a copy in which u_axi_slave.bvalid_q never resets; must fail
+
+The kit has models of its RVT cells only, so ``sim/sim.mk`` copies them under
+the LVT and SLVT names into ``build/sim/cells/``. The simulator's own command
+line is in ``tools/sim.mk``. ``sim/netlist_fault.py`` writes the faulty copy:
+the register's flop takes its own output back through an inverter, so it keeps
+its start value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Netlists
+     - Result
+   * - ``1_synth.v`` of both levels, RTL as committed (``make fourstate``)
+     - FAIL: the five AXI ready and valid outputs unknown when the check
+       starts at edge 16 and after it, ``particle_ready`` unknown from edge 40
+   * - ``6_final.v`` of both levels (``make fourstate-final``)
+     - FAIL, the same as ``1_synth.v``
+   * - the RTL itself in the four-state simulator
+     - FAIL: ``s_axi_bvalid`` unknown at edge 16 and after, ``s_axi_rvalid``
+       to edge 18, ``s_axi_arready`` from edge 19
+   * - top synthesized from a copy of the RTL with both changes below, tile
+       ``1_synth.v``
+     - PASS: control outputs known from edge 10, 6 after the pin rose; the
+       short sum bit for bit in 501 edges
+   * - the same top with the tile's ``6_final.v``
+     - PASS
+   * - the same top with ``u_axi_slave.bvalid_q`` never reset
+       (``make fourstate-fault``)
+     - FAIL, as it must
+
+The core reset pin is low before edge 1 and rises after edge 4. The root
+register is set at edge 3 and cleared at edge 7, and the divider is cleared at
+edge 8, so the first ``axi_clk`` edge after the reset is core edge 9. That is the same
+edge at which ``rst_core_tail_q[1]`` falls. In a zero-delay simulation the
+registers on the generated clock sample core registers after their update at
+the same edge, so the AXI front end sees ``rst_front`` already low and is
+never reset: its outputs stay unknown. Silicon that meets hold between the two
+clocks would see the old value, so this is a fault against simulation and
+against any netlist check without delays, which the reset's length was meant
+to cover.
+
+With the tail one edge longer, the netlist still fails at edge 19: the register
+unit leaves its reset at edge 9, while the front end's ``wr_req_q`` and
+``rd_req_q`` are cleared by ``rst_q``, a register on ``axi_clk``, and so are
+unknown until edge 11. ``wr_armed_q`` and ``rd_armed_q`` then take the unknown
+request, and in the netlist the window engine and both acknowledges become
+unknown for good, so ``s_axi_arready`` goes unknown at the first read. The RTL
+hides this second fault because an unknown condition takes the else branch.
+
+The copy that passes has ``rst_core_tail_q`` three edges long (``rst_front``
+from its bit 2) and ``wr_req_q`` and ``rd_req_q`` cleared by ``port_rst``. It
+was synthesized with the project's synthesis step into ``build/sim/`` only,
+and it also passes the ten sign-off runs in Verilator, with the AXI port
+released 10 edges after a core reset pin rises. The RTL itself is unchanged.
+
+Before a core reset ends, the divider, ``axi_phase`` and the AXI outputs are
+unknown in this simulator when the reset is held from power-up, because the
+divider is cleared only after the reset. The ten sign-off runs judge the
+outputs from eight edges after the first reset falls, so they fail in the
+four-state simulator on their power-up reset, and only ``+test=fourstate`` is
+run there.
+
+Scan shift
+----------
+
+``sim/scan_chains.py`` traces every chain of a netlist from ``scan_in[c]``
+through buffers, inverters and scan flops, at the top into the tile's own
+netlist and out again, to ``scan_out[c]``. It fails on a chain that forks,
+stops or ends elsewhere, on a scan flop on no chain or on two, and on a chain
+that ends on a synchronizer's first stage, and it writes each chain's length
+and whether it inverts. The kit's scan flop has only QN, so a chain inverts
+when it holds an odd number of flops. ``tb/kse_scan_check.sv`` then holds
+``test_mode`` and ``scan_en`` high and shifts random bits through every chain
+at once at 10 ns, from an all-unknown start, for the longest chain plus 256
+cycles. Each chain's output must become known after exactly its traced length
+and then repeat its input that many cycles later, with the traced polarity::
+
+    make scan-shift         # both levels, the final netlist of a level where it exists, else the placed one
+    make scan-shift-fault   # the tile with the 100th flop of chain 0 left out; must fail
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 10 26 22
+
+   * - Netlists
+     - Chains
+     - Flops
+     - Lengths
+     - Result
+   * - kse_tile ``3_place.v``
+     - 2
+     - 1,817
+     - 909 inverting, 908
+     - PASS, 1,173 cycles
+   * - kse_tile ``6_final.v``
+     - 2
+     - 1,817
+     - 909 inverting, 908
+     - PASS, 1,173 cycles
+   * - kse_top ``3_place.v`` with kse_tile ``3_place.v``
+     - 32
+     - 37,096
+     - 1,159 inverting or 1,160
+     - PASS, 1,424 cycles
+   * - kse_top ``6_final.v`` with kse_tile ``6_final.v``
+     - 32
+     - 37,096
+     - 24 of 1,159 inverting, 8 of 1,160
+     - PASS, 1,424 cycles
+   * - kse_tile ``3_place.v``, and ``6_final.v``, with flop 100 of chain 0
+       left out (``make scan-shift-fault``)
+     - 2
+     - 1,817
+     - chain 0 seen as 908, not inverting
+     - FAIL, as it must
+
+The top's 37,096 flops are its own 8,024 and 16 times the tile's 1,817. Each
+row is the netlist as the flow had built it at the time of the run.
+
+Sign-off run times
+------------------
+
+Wall times of the sign-off runs on three cores of a busy machine (taskset), at
+the ``-j`` given:
+
+============================================================  ====  ==========
+Run                                                           -j    Wall
+============================================================  ====  ==========
+kse_top ``--only lock,design,bench``                          3     84 s
+kse_tile ``--only lock,design,bench``                         3     90 s
+kse_top ``--only mutants,coverage``                           4     907 s
+kse_tile ``--only mutants,coverage``                          4     414 s
+kse_tile ``--only mutants,coverage``, with the tile bench     4     423 s
+============================================================  ====  ==========
+
+The four runs that CI makes took 1,495 s (25 min) one after the other on three
+cores, 907 s of it the top's mutants and coverage. That run took 583 s on six
+cores (``-j 6``, an earlier bench), so the four fit CI's 20 minutes only with
+more cores than three, or with the two levels run side by side.
+
 Running the bench
 -----------------
 
@@ -213,10 +486,25 @@ Sign-off builds the bench with Verilator and runs the ten plusargs lines of
     signoff run signoff/kse_tile.toml --only lock,design,bench -j 4
 
 A single run of a sign-off build is repeated from the ``.cmd`` file beside its
-log, for example ``build/signoff/kse_top/bench/run.test=workload.log.cmd``. The
-bench runs in the four-state simulator too, from the same file list with the
-kit's cell models and the two SRAM models, and passes there from all-unknown
-and from random start states of the design.
+log, for example ``build/signoff/kse_top/bench/run.test=workload.log.cmd``.
+
+The netlist simulations are make targets of ``sim/sim.mk``. They read the
+netlists that the flow has left in ``build/`` and never start the flow:
+
+=========================  ==========================================================
+Target                     Run
+=========================  ==========================================================
+``fourstate``              four-state run of both ``1_synth.v`` netlists
+``fourstate-final``        the same on both ``6_final.v`` netlists
+``fourstate-fault``        the same on a top in which one register never resets; passes
+                           when the run fails
+``scan-shift``             chain trace and shift of both levels
+``scan-shift-fault``       shift of a tile with one flop left out of a chain; passes
+                           when the shift fails
+=========================  ==========================================================
+
+``FOURSTATE_TOP``, ``FOURSTATE_TILE``, ``SCAN_TOP`` and ``SCAN_TILE`` name
+other netlists.
 
 Assumptions
 -----------
@@ -244,13 +532,17 @@ Where the documents leave a choice, the bench takes the following reading.
 Not covered
 -----------
 
-- The release bound ("the ports are released at most 8 clk cycles after the
-  pin rises") is not measured. The bench only requires that a request presented
-  after a reset is served.
+- The release bound of the particle and force ports (8 edges after the pin
+  rises) is not measured, because neither port is offered a transfer right
+  after a reset. That of the AXI port is.
 - Scan and the shift mode are left to the shift simulation: the bench holds
-  ``test_mode`` and ``scan_en`` low and does not look at ``scan_out``.
+  ``test_mode`` and ``scan_en`` low and does not look at ``scan_out``. Capture
+  (``scan_en`` low with ``test_mode`` high) is not simulated.
 - Metastability of the reset synchronizers is not modelled, so a synchronizer
   that takes three edges is not exercised.
+- Every simulation here is without delays, so a register on ``axi_clk``
+  samples a core register after its update at the same edge, where silicon
+  that meets hold samples the value before it.
 - Latency is only measured with ``force_ready`` high for a whole run. With
   backpressure the bench checks order and content, not timing.
 - Mutants that change only the reset value of a register that is written

@@ -48,6 +48,171 @@ def recharge(rng, words):
     return changed
 
 
+# TILE CASE
+# One tile's broadcast words, cycle by cycle, and its result ports as expected in each cycle. A
+# word driven in cycle s is captured at edge s + 1 and shows its result in cycle s + 10.
+TILE_LATENCY = 10
+OP_PASS_ONE, OP_PASS_TWO, OP_LOAD, OP_READ = range(4)
+MASK_46 = (1 << 46) - 1
+
+
+class TileStimulus:
+    def __init__(self, rng, lanes):
+        self.rng = rng
+        self.lanes = lanes
+        self.cycles = []
+
+    def junk(self, reset):
+        r = self.rng
+        self.cycles.append((reset, 0, r.randrange(4), r.randrange(2), r.randrange(2), r.getrandbits(88)))
+
+    def idle(self, count=1):
+        for _ in range(count):
+            self.junk(0)
+
+    def reset(self, count):
+        for _ in range(count):
+            self.junk(1)
+
+    def word(self, op, data, select=1, lane=0):
+        self.cycles.append((0, 1, op, select, lane, data))
+
+    def load(self, lane, vector, select=1):
+        kx, ky, kz, re_factor, im_factor = vector
+        data = ((model.to_unsigned(im_factor, 24) << 42) | (model.to_unsigned(re_factor, 24) << 18)
+                | (model.to_unsigned(kz, 6) << 12) | (model.to_unsigned(ky, 6) << 6) | model.to_unsigned(kx, 6))
+        self.word(OP_LOAD, data, select, lane)
+
+    def read(self, lane, select=1):
+        # The data of a read word means nothing, so it carries random bits, the charge field included.
+        self.word(OP_READ, self.rng.getrandbits(88), select, lane)
+
+    def stream(self, op, words, gaps=False):
+        for word in words:
+            while gaps and self.rng.random() < 0.25:
+                self.idle()
+            self.word(op, word & ((1 << 88) - 1), self.rng.randrange(2), self.rng.randrange(2))
+
+
+def tile_vector(rng):
+    kx, ky, kz = (rng.randint(-32, 31) for _ in range(3))
+    if rng.random() < 0.2:
+        kx, ky, kz = (rng.choice((-32, 31, 0, 1, -1)) for _ in range(3))
+    return kx, ky, kz, rng.randint(-(1 << 23), (1 << 23) - 1), rng.randint(-(1 << 23), (1 << 23) - 1)
+
+
+def tile_expected(cycles, lanes):
+    """[(checked, x, y, z)] for every cycle, after the tile's interface rules."""
+    total = len(cycles) + TILE_LATENCY + 4
+    results = [None] * total
+    checked = [True] * total
+    state = [None] * lanes
+    first_reset = None
+    for s, (reset, valid, op, select, lane, data) in enumerate(cycles):
+        if reset and (s == 0 or not cycles[s - 1][0]):
+            # The ports read zero from the second edge after the tile's reset register is set, and
+            # the lanes hold nothing defined until their next load.
+            first_reset = s if first_reset is None else first_reset
+            for later in range(s + 3, total):
+                results[later] = None
+            checked[s + 1] = checked[s + 2] = False
+            state = [None] * lanes
+        if not valid or s == 0 or cycles[s - 1][0]:
+            continue
+        if op == OP_LOAD and select and lane < lanes:
+            kx, ky, kz = (model.to_signed(data >> shift, 6) for shift in (0, 6, 12))
+            factors = (model.to_signed(data >> 18, 24), model.to_signed(data >> 42, 24))
+            state[lane] = {"k": (kx, ky, kz), "factors": factors, "acc": [0, 0]}
+        elif op == OP_READ and select and lane < lanes:
+            if state[lane] is None:
+                raise ValueError(f"cycle {s}: read of a lane that holds nothing")
+            re_acc, im_acc = state[lane]["acc"]
+            results[s + TILE_LATENCY] = (re_acc & MASK_46, im_acc & MASK_46, 0)
+        elif op in (OP_PASS_ONE, OP_PASS_TWO):
+            x, y, z, q, _ = model.split_particle(data)
+            sums = [0, 0, 0]
+            for held in state:
+                if held is None:
+                    raise ValueError(f"cycle {s}: particle for a lane that holds nothing")
+                sin, cos = model.sin_cos(model.phase(*held["k"], x, y, z))
+                if op == OP_PASS_ONE:
+                    held["acc"][0] += cos * q
+                    held["acc"][1] += sin * q
+                else:
+                    terms = model.lane_terms(sin, cos, *held["factors"], *held["k"])
+                    sums = [a + b for a, b in zip(sums, terms)]
+            if op == OP_PASS_TWO:
+                results[s + TILE_LATENCY] = tuple(value & MASK_46 for value in sums)
+    for s in range(first_reset + 3):
+        checked[s] = False
+    return [(checked[s],) + (results[s] or (0, 0, 0)) for s in range(total)]
+
+
+def tile_case(directory, rng, lanes):
+    t = TileStimulus(rng, lanes)
+    both = range(lanes)
+    t.reset(4)
+    t.idle(3)
+
+    # loads around the tile's own are for other tiles
+    first = [tile_vector(rng) for _ in both]
+    t.load(0, tile_vector(rng), select=0)
+    for lane in both:
+        t.load(lane, first[lane])
+    t.load(1, tile_vector(rng), select=0)
+    group_one = particles(rng, 12)
+    t.stream(OP_PASS_ONE, group_one, gaps=True)
+
+    # reads right behind the last particle, one of them for another tile
+    t.read(0)
+    t.read(1, select=0)
+    t.read(1)
+    t.idle(2)
+    t.stream(OP_PASS_TWO, group_one, gaps=True)
+
+    # Pass two leaves the accumulators as they were. A load follows pass two by 7 cycles or more.
+    t.idle(7)
+    t.read(1)
+    t.read(0)
+
+    # a load of lane 0 alone clears only lane 0, and the particle right behind it sees it
+    second = tile_vector(rng)
+    t.load(0, second)
+    group_two = particles(rng, 8)
+    t.stream(OP_PASS_ONE, group_two)
+    t.read(0)
+    t.read(1)
+    t.stream(OP_PASS_TWO, group_two)
+    t.idle(8)
+
+    # a reset in the middle of pass two drops the words in flight, a read among them
+    t.stream(OP_PASS_TWO, group_one[:4])
+    t.read(0)
+    t.stream(OP_PASS_TWO, group_one[4:6])
+    t.reset(4)
+    t.idle(3)
+    third = [tile_vector(rng) for _ in both]
+    for lane in both:
+        t.load(lane, third[lane])
+    group_three = particles(rng, 6)
+    t.stream(OP_PASS_ONE, group_three, gaps=True)
+    t.read(1)
+    t.read(0)
+    t.stream(OP_PASS_TWO, group_three)
+    t.idle(4)
+
+    expected = tile_expected(t.cycles, lanes)
+    words = [(reset << 93) | (valid << 92) | (op << 90) | (select << 89) | (lane << 88) | data
+             for reset, valid, op, select, lane, data in t.cycles]
+    values = [(checked << 138) | (x << 92) | (y << 46) | z for checked, x, y, z in expected]
+    prefix = os.path.join(directory, "tile")
+    write_hex(prefix + "_meta.hex", 8, [len(words), len(values), lanes])
+    write_hex(prefix + "_words.hex", 24, words)
+    write_hex(prefix + "_results.hex", 35, values)
+    results = sum(1 for checked, x, y, z in expected if checked and (x or y or z))
+    print("%-10s %d cycles, %d results" % ("tile", len(values), results))
+
+
 # OUTPUT
 def write_hex(path, digits, values):
     with open(path, "w") as handle:
@@ -131,6 +296,9 @@ def main():
     mid_coefs = coefficients(r, 64)
     case("mid", particles(r, 60), mid_coefs, 60, 64)
     case("short", particles(r, 6), mid_coefs, 6, 5)
+
+    # broadcast words for the tile's own bench
+    tile_case(args.out, rng(10), lanes)
 
 
 if __name__ == "__main__":

@@ -77,3 +77,8 @@ model = ["sim/models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeram7_256x34"
 model = ["sim/models/fakeram7_256x34.v"]
+
+# A bench at the tile's own ports reaches what the top's outputs cannot show.
+[[extra_bench]]
+top = "kse_tile_tb"
+files = ["tb/kse_tile_tb.sv"]

@@ -136,6 +136,12 @@ module kse_tb;
     return low + int'(random_next() % (high - low + 1));
   endfunction
 
+  // The AXI port is released at most 12 edges after a reset pin rises, so a request waiting from
+  // the first axi_clk edge after the rise sees a ready before edge 13.
+  localparam int AXI_RELEASE_LIMIT = 13;
+  int release_rise = -1;
+  int release_max = 0;
+
   // REPORTING
   function automatic void fail(string message);
     errors++;
@@ -148,6 +154,8 @@ module kse_tb;
   endfunction
 
   function automatic void finish_bench();
+    if (release_max > 0)
+      $display("AXI port released at most %0d edges after a reset pin rose", release_max);
     if (errors == 0)
       $display("BENCH PASS");
     else begin
@@ -169,6 +177,14 @@ module kse_tb;
   int axi_rise = -1000;
   int axi_previous_end = -1000;
   int reset_epoch = 0;
+
+  // Outputs are judged from eight edges after the first core reset falls, unless a test sets a later edge.
+  int known_from = -1;
+  int last_unknown = -1;
+
+  function automatic int judged_from();
+    return known_from >= 0 ? known_from : first_core_fall + 8;
+  endfunction
 
   function automatic bit window(int e, int fall, int rise, bit low, int previous_end);
     if (e <= previous_end)
@@ -385,12 +401,16 @@ module kse_tb;
     logic [39:0] outputs;
     e = edges + 1;
     outputs = axi_outputs();
-    phase_checks = monitor_on && first_core_fall >= 0 && e > first_core_fall + 8;
+    phase_checks = monitor_on && first_core_fall >= 0 && e > judged_from();
+    if ($isunknown({axi_phase, particle_ready, force_valid, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
+      last_unknown = e;
 
     // no unknown control output after the first reset
     if (phase_checks) begin
       if ($isunknown({axi_phase, particle_ready, force_valid, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
-        fail("control output unknown after reset");
+        fail($sformatf("control output unknown after reset: axi_phase %b particle_ready %b force_valid %b AXI awready wready bvalid arready rvalid %b",
+                       axi_phase, particle_ready, force_valid,
+                       {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}));
       if (force_valid === 1'b1 && $isunknown(force_data))
         fail("force_data unknown while valid");
       if (s_axi_rvalid === 1'b1 && $isunknown(s_axi_rresp))
@@ -423,10 +443,19 @@ module kse_tb;
       if (force_valid !== 1'b0)
         fail($sformatf("force_valid not low before edge %s", reset_place(e)));
     end
-    if (monitor_on && axi_window(e)) begin
+    if (monitor_on && axi_window(e) && (known_from < 0 || e > known_from)) begin
       if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0)
         fail($sformatf("AXI awready wready arready bvalid rvalid %b not low before edge %s",
                        {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}, reset_place(e)));
+    end
+
+    // release of the AXI port after a reset
+    if (release_rise >= 0 && (s_axi_awready === 1'b1 || s_axi_arready === 1'b1)) begin
+      if (e - release_rise > release_max)
+        release_max = e - release_rise;
+      if (e - release_rise > AXI_RELEASE_LIMIT)
+        fail($sformatf("AXI port released %0d edges after a reset pin rose", e - release_rise));
+      release_rise = -1;
     end
 
     // AXI handshake rules, judged at axi_clk edges
@@ -811,6 +840,7 @@ module kse_tb;
       axi_rst_n = 1'b1;
       axi_rise = edges;
     end
+    release_rise = edges;
   endtask
 
   task automatic power_up();
@@ -1129,7 +1159,9 @@ module kse_tb;
       end
     end
 
-    // a write queued behind a read of another location, and a read behind a write
+    // A write queued behind a read of another location, and a read behind a write. A write that
+    // arrives one axi_clk cycle after a window read waits for the window engine, so its address,
+    // data and strobe must be held while the master has moved on.
     for (int i = 0; i < 12; i++) begin
       logic [31:0] written;
       logic [31:0] held;
@@ -1140,8 +1172,8 @@ module kse_tb;
         e = random_range(0, 511);
       read_value(NUM_PARTICLES, held);
       written = random_range(1, 4096);
-      strobe = i % 3 == 2 ? 4'b1011 : 4'hF;
-      delay = i % 4;
+      strobe = i % 3 == 1 ? 4'b1011 : 4'hF;
+      delay = i % 2 == 0 ? (i / 2) % 3 : i % 4;
       fork
         begin
           if (i % 2 == 1)
@@ -1372,6 +1404,12 @@ module kse_tb;
       axi_reset_in_transfer(offset % 3, offset, 0, 1, 4 + random_next() % 3);
       short_sum();
     end
+
+    // A coefficient write at every edge as well, so that the reset also meets the window
+    // engine between taking the write and writing the word back.
+    for (int offset = 0; offset <= length + 2; offset++)
+      axi_reset_in_transfer(2, offset, 0, 1, 4 + random_next() % 3);
+    short_sum();
   endtask
 
   task automatic test_reset_min();
@@ -1404,6 +1442,22 @@ module kse_tb;
     pulse_reset(1, 1, 4);
     access_after_core_reset();
     short_sum();
+  endtask
+
+  // Core reset alone at minimum length from an unknown start, with the AXI reset pin held high.
+  // Before the reset ends the divider, and so the AXI front end, may be unknown.
+  task automatic test_fourstate();
+    note_fall(1, 0);
+    known_from = edge_limit;
+    cycles(4);
+    core_rst_n = 1'b1;
+    core_rise = edges;
+    known_from = core_rise + 12;
+    cycles(12);
+    read_config();
+    short_sum();
+    $display("control outputs known from edge %0d, %0d after the core reset pin rose", last_unknown + 1,
+             last_unknown + 1 - core_rise);
   endtask
 
   // MAIN
@@ -1440,7 +1494,7 @@ module kse_tb;
     s_axi_arvalid = 1'b0;
     s_axi_rready = 1'b0;
     core_rst_n = test_name == "reset_min" ? 1'b1 : 1'b0;
-    axi_rst_n = core_rst_n;
+    axi_rst_n = test_name == "fourstate" ? 1'b1 : core_rst_n;
     $display("test %s seed %0d period %0.3f ns", test_name, seed, real'(period_ps) / 1000.0);
 
     fork
@@ -1456,6 +1510,7 @@ module kse_tb;
       "reset_core": begin edge_limit = 100000; test_reset_core(); end
       "reset_axi": begin edge_limit = 100000; test_reset_axi(); end
       "reset_min": begin edge_limit = 150000; test_reset_min(); end
+      "fourstate": begin edge_limit = 5000; test_fourstate(); end
       default: fail($sformatf("no test %s", test_name));
     endcase
     cycles(20);
