@@ -1,10 +1,12 @@
-include = "signoff/kse_top.limits.toml"
+# The bump model's feed points come from the floorplan, which writes them with the bumps.
+include = ["signoff/kse_top.limits.toml", "build/kse_top/reports/power_sources.toml"]
 design = "designs/kse_top.json"
 patience = 4
 
 [files]
 synth = "build/kse_top/1_synth.v"
-def = "build/kse_top/3_place.def"
+def = "build/kse_top/6_final.def"
+gds = "build/kse_top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -35,10 +37,29 @@ model = ["sim/models/fakeram7_256x34.v"]
 [[macro]]
 name = "kse_tile"
 lef = "build/kse_tile/kse_tile.lef"
-lib = { slow = "build/kse_tile/kse_tile_ss.lib", typical = "build/kse_tile/kse_tile_ss.lib", fast = "build/kse_tile/kse_tile_ss.lib" }
+gds = "build/kse_tile/6_final.gds"
+lib = { slow = "build/kse_tile/kse_tile_ss.lib", typical = "build/kse_tile/kse_tile_tt.lib", fast = "build/kse_tile/kse_tile_ff.lib" }
 
+# The top's chains run on into the tiles' scan inputs, which the RTL joins straight to the
+# ports; the tiles ignore them while scan_en is 0.
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_tile_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and chained after the first placement"
+
+# Both resets are asynchronous at the pins and enter through a two-flop synchroniser
+# on core_clk; shift mode only shifts the chains.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_sync_core.stage1_q"]
+modes = ["func"]
+reason = "asynchronous core reset into its two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_sync_axi.stage1_q"]
+modes = ["func"]
+reason = "asynchronous AXI reset into its two-flop synchroniser"

@@ -1,15 +1,18 @@
 # BUMPS
-# Flip-chip bumps are modelled as 16 um pads, each rail's on a 50 um grid,
-# centred on the die with the two rails 25 um apart in x. Each pad is joined
-# to the M9 straps of its net that lie under it: those pieces become the net's
-# pins, and three points along each are the feed points of the IR-drop
-# analysis, one line of the source list for each bump.
+# Flip-chip bumps are modelled as 16 um pads, each rail's on a 50 um grid.
+# The two rails share the columns and alternate by rows, 25 um apart in y,
+# VDD's rows centred on the die. The first column stands flush with the west
+# edge, over both SRAMs: with the rails' columns 25 um apart and centred, the
+# nearest VSS bump stood 44 um from the south SRAM, which dropped 2.3% there
+# against the top's 1.5%. Each pad is joined to the M9 straps of its net that
+# lie under it: those pieces become the net's pins, and three points along
+# each are the feed points of the IR-drop analysis, one line of the source
+# list for each bump.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set m9 [[ord::get_db_tech] findLayer M9]
 set pad [ord::microns_to_dbu 16.0]
 set pitch [ord::microns_to_dbu 50.0]
-set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
 
 proc strap_pieces {net layer x_low x_high} {
@@ -37,12 +40,12 @@ foreach net_name {VDD VSS} offset [list 0 [expr {$pitch / 2}]] {
   set bumps 0
   set feeds 0
   for {set row -2} {$row <= 2} {incr row} {
-    set y [expr {$centre_y + $row * $pitch}]
+    set y [expr {$centre_y + $offset + $row * $pitch}]
     if {$y - $pad / 2 < [$die yMin] || $y + $pad / 2 > [$die yMax]} {
       continue
     }
-    for {set column -6} {$column <= 6} {incr column} {
-      set x [expr {$centre_x + $offset + $column * $pitch}]
+    for {set column 0} {$column <= 11} {incr column} {
+      set x [expr {[$die xMin] + $pad / 2 + $column * $pitch}]
       if {$x - $pad / 2 < [$die xMin] || $x + $pad / 2 > [$die xMax]} {
         continue
       }

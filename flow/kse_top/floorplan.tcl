@@ -21,7 +21,13 @@ set column_pitch [expr {int(ceil(double($tile_width + [ord::microns_to_dbu 6.0])
 set channel [expr {$column_pitch - $tile_width}]
 set west_cap [expr {round([ord::microns_to_dbu 40.0] / double($x_grid)) * $x_grid}]
 set east_cap [expr {round([ord::microns_to_dbu 26.0] / double($x_grid)) * $x_grid}]
-set spine [expr {round([ord::microns_to_dbu 18.0] / double($row_height)) * $row_height}]
+# The spine band is the only way west to east below M7, which runs north and
+# south: M2, M4 and M6 give about 37 tracks a micron there, less the rails,
+# the straps and the router's reserve. About 800 nets cross a cut beside each
+# pair's middle (two tiles' results, the broadcast, the running sums and the
+# return path), which overflowed an 18 um band by half in global routing and
+# a 27 um band still by a tenth, so the band is 32.4 um (120 rows).
+set spine [expr {round([ord::microns_to_dbu 32.4] / double($row_height)) * $row_height}]
 set die_width [expr {$west_cap + 7 * $column_pitch + $tile_width + $east_cap}]
 set die_height [expr {2 * $tile_height + $spine}]
 

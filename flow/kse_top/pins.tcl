@@ -25,8 +25,6 @@ set middle_high [lindex [dict get $columns 4] 0]
 set_io_pin_constraint -pin_names [pin_names {particle_*}] -region left:[span $band_low $band_high]
 set_io_pin_constraint -pin_names [pin_names {force_*}] -region right:[span $band_low $band_high]
 set_io_pin_constraint -pin_names [pin_names {s_axi_* axi_phase}] -region bottom:[span [$die xMin] $west_end]
-set_io_pin_constraint -pin_names [pin_names {clk core_rst_n axi_rst_n}] -region bottom:[span $middle_low $middle_high]
-set_io_pin_constraint -pin_names [pin_names {test_mode scan_en}] -region top:[span $middle_low $middle_high]
 
 # PINS OVER THE TILES
 # The pin placer keeps off edges where a macro stands, so the chain pins are
@@ -59,22 +57,43 @@ proc clear_of_straps {x half straps} {
 set track_pitch [ord::microns_to_dbu 0.064]
 set track_offset [ord::microns_to_dbu 0.016]
 set clearance [ord::microns_to_dbu 0.1]
+
+# Puts a pin on the M7 track nearest to x that is clear of the straps, at y.
+proc place_on_m7 {port x y} {
+  global track_pitch track_offset clearance straps
+  set x [expr {$track_offset + round(double($x - $track_offset) / $track_pitch) * $track_pitch}]
+  for {set step 0} {![clear_of_straps $x $clearance $straps]} {incr step} {
+    set x [expr {$x + ($step % 2 ? -1 : 1) * ($step + 1) * $track_pitch}]
+  }
+  place_pin -pin_name $port -layer M7 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -force_to_die_boundary
+}
+
 dict for {column extent} $columns {
   lassign $extent x_low x_high
   set centre [expr {($x_low + $x_high) / 2}]
   set position 0
   for {set chain [expr {4 * $column}]} {$chain < 4 * $column + 4} {incr chain} {
     foreach port [list scan_in\[$chain\] scan_out\[$chain\]] {
-      set wanted [expr {$centre + round(($position - 3.5) * [ord::microns_to_dbu $strap_pitch])}]
-      set x [expr {$track_offset + round(double($wanted - $track_offset) / $track_pitch) * $track_pitch}]
-      for {set step 0} {![clear_of_straps $x $clearance $straps]} {incr step} {
-        set x [expr {$x + ($step % 2 ? -1 : 1) * ($step + 1) * $track_pitch}]
-      }
-      place_pin -pin_name $port -layer M7 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [$die yMax]]] \
-        -force_to_die_boundary
+      place_on_m7 $port [expr {$centre + round(($position - 3.5) * [ord::microns_to_dbu $strap_pitch])}] [$die yMax]
       incr position
     }
   }
+}
+
+# PINS IN THE MIDDLE CHANNEL
+# Clock, resets and test pins stand in the channel between columns 3 and 4,
+# two tracks apart around its middle, so that their wires run down the
+# channel clear of the tiles' obstructions on either side. Left to the pin
+# placer, they hugged the tile edges, and the router broke the spacing to a
+# tile's obstruction there.
+set channel_middle [expr {($middle_low + $middle_high) / 2}]
+set spacing [expr {2 * $track_pitch}]
+foreach port {clk core_rst_n axi_rst_n} offset {0 -1 1} {
+  place_on_m7 $port [expr {$channel_middle + $offset * $spacing}] [$die yMin]
+}
+foreach port {test_mode scan_en} offset {0 1} {
+  place_on_m7 $port [expr {$channel_middle + $offset * $spacing}] [$die yMax]
 }
 
 # OTHER PINS

@@ -11,34 +11,96 @@ source [file join [file dirname [info script]] regions.tcl]
 # the west cap's rows outside the band. The fences hold during global
 # placement only and are removed before repair, so that port, repair and
 # clock buffers can go next to the cells that they drive.
-set unit_regions {
-  u_particle_in particle
-  u_spine_0     spine_0
-  u_spine_1     spine_1
-  u_spine_2     spine_2
-  u_spine_3     spine_3
-  u_force_out   east_cap
-}
-set block [ord::get_db_block]
-set areas [top_areas]
-dict for {unit name} $unit_regions {
+#
+# Each spine stage's broadcast registers and its group adder (the 4:2
+# compression of the tiles' results and the resolving add, with their
+# registers) have a strip of their own at the middle of the pair, between its
+# two columns. Left free,
+# the placer drew the whole stage to the west end of its pair, and the four
+# tiles' results (552 bits) then ran along the band to it, 1,000 nets across
+# one cut. From the middle, each column's results and broadcast stay on their
+# own side.
+proc unit_members {pattern} {
   set members {}
-  foreach inst [$block getInsts] {
-    if {[string first $unit. [$inst getName]] == 0} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
       lappend members $inst
     }
   }
-  if {![llength $members]} {
-    error "no cells of $unit"
+  return $members
+}
+
+# The logic that feeds the given cells' D pins, back to the first flop, tile
+# pin or port.
+proc input_cone {cells} {
+  set cone {}
+  set seen [dict create]
+  set pending {}
+  foreach inst $cells {
+    lappend pending [[$inst findITerm D] getNet]
   }
-  set region [odb::dbRegion_create $block $name]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[$inst isBlock] || [string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+      }
+      lappend cone $inst
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend pending [$input getNet]
+        }
+      }
+    }
+  }
+  return $cone
+}
+
+proc fence {name boxes members} {
+  if {![llength $members]} {
+    error "no cells for $name"
+  }
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}[dict get $areas $name]
-  set group [odb::dbGroup_create $region $unit]
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  set group [odb::dbGroup_create $region $name]
   foreach inst $members {
     $group addInst $inst
   }
-  puts "place: $unit holds [llength $members] cells in $name"
+  puts "place: $name holds [llength $members] cells"
+}
+
+set block [ord::get_db_block]
+set areas [top_areas]
+set middle_half [ord::microns_to_dbu 15.0]
+set centre_registers {cs_sum_[xyz]_q|cs_carry_[xyz]_q|sum_[xyz]_q|data_q|op_q|tile_q|lane_q|valid_q|select_q}
+fence particle [list [dict get $areas particle]] [unit_members {^u_particle_in\.}]
+fence east_cap [list [dict get $areas east_cap]] [unit_members {^u_force_out\.}]
+for {set pair 0} {$pair < 4} {incr pair} {
+  lassign [dict get $areas spine_$pair] x1 y1 x2 y2
+  set middle [expr {($x1 + $x2) / 2}]
+  set centre [unit_members "^u_spine_$pair\\.($centre_registers)\\\["]
+  set centre [concat $centre [unit_members "^u_spine_$pair\\.($centre_registers)\\$"]]
+  set centre [concat $centre [input_cone [unit_members "^u_spine_$pair\\.(cs_|sum_)"]]]
+  set rest {}
+  foreach inst [unit_members "^u_spine_$pair\\."] {
+    if {[lsearch -exact $centre $inst] < 0} {
+      lappend rest $inst
+    }
+  }
+  fence spine_${pair}_middle [list [list [expr {$middle - $middle_half}] $y1 [expr {$middle + $middle_half}] $y2]] $centre
+  fence spine_$pair [list [list $x1 $y1 [expr {$middle - $middle_half}] $y2] \
+    [list [expr {$middle + $middle_half}] $y1 $x2 $y2]] $rest
 }
 
 # GLOBAL PLACEMENT

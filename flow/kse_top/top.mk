@@ -19,10 +19,22 @@ TOP_LEF_FILES := $(LEF_FILES) $(foreach sram,$(TOP_SRAMS),$(ASAP7_LEF_DIR)/$(sra
 $(TOP_OUT)/%: LIB_FILES := $(TOP_LIB_FILES)
 $(TOP_OUT)/%: LEF_FILES := $(TOP_LEF_FILES)
 
-# Environment of the layout steps, which their stamps hold too
+# The fast corner, for hold from the clock tree on. Until the tile has a fast view,
+# its slow one stands in.
+TOP_TILE_LIB_FAST ?= $(firstword $(wildcard $(TILE_OUT)/kse_tile_ff.lib) $(TOP_TILE_LIB))
+TOP_FAST_LIB_FILES := $(strip $(call asap7_libs,LVT SLVT,FF) \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz \
+  $(foreach sram,$(TOP_SRAMS),$(ASAP7_LIB_DIR)/$(sram).lib) $(TOP_TILE_LIB_FAST))
+
+# Environment of the layout steps, which their stamps hold too. From the clock tree on,
+# setup is timed at SS and hold at SS and FF in one session.
 top_layout_env = RESULTS_DIR=$(TOP_OUT) REPORTS_DIR=$(TOP_OUT)/reports \
-  NETLIST=$(TOP_OUT)/1_synth.v SDC_FILE=$(TOP_SDC)
+  NETLIST=$(TOP_OUT)/1_synth.v SDC_FILE=$(TOP_SDC) SHIFT_SDC_FILE=$(TOP_SDC_SHIFT)
+top_corner_env = CORNERS="slow fast" SLOW_LIB_FILES="$(TOP_LIB_FILES)" FAST_LIB_FILES="$(TOP_FAST_LIB_FILES)"
 top_layout_settings = $(top_layout_env) $(TOP_LIB_FILES) $(TOP_LEF_FILES) $(DONT_USE)
+top_corner_settings = $(top_layout_settings) $(top_corner_env)
+# $(call top_pnr,script,log)
+top_pnr = $(call pnr_threads,$(1),$(2),$(TOP_PNR_THREADS))
 
 # SYNTHESIS
 # The tiles are black boxes. The units stay modules while they are built, so that the
@@ -44,19 +56,19 @@ synth-top: $(TOP_OUT)/1_synth.v
 # FLOORPLAN
 $(TOP_OUT)/2_floorplan.stamp: $(TOP_OUT)/1_synth.v $(TOP_SDC) $(TOP_TILE_LEF) flow/lib/common.tcl \
   $(TILE_FLOW)/scan.tcl $(addprefix $(TOP_FLOW)/,setup.tcl floorplan.tcl macros.tcl pdn.tcl bumps.tcl pins.tcl regions.tcl scan.tcl) FORCE
-	$(call content_stamp,$(top_layout_settings) $(call pnr,$(TOP_FLOW)/floorplan.tcl,))
+	$(call content_stamp,$(top_layout_settings) $(call top_pnr,$(TOP_FLOW)/floorplan.tcl,))
 
 $(TOP_OUT)/2_floorplan.odb $(TOP_OUT)/2_floorplan.def $(TOP_OUT)/reports/power_sources.toml &: $(TOP_OUT)/2_floorplan.stamp
 	mkdir -p $(TOP_OUT)/reports
-	$(top_layout_env) $(call pnr,$(TOP_FLOW)/floorplan.tcl,$(TOP_OUT)/2_floorplan.log) > /dev/null
+	$(top_layout_env) $(call top_pnr,$(TOP_FLOW)/floorplan.tcl,$(TOP_OUT)/2_floorplan.log) > /dev/null
 
 # PLACEMENT
 $(TOP_OUT)/3_place.stamp: $(TOP_OUT)/2_floorplan.odb $(TOP_SDC) flow/lib/common.tcl \
   $(TILE_FLOW)/scan.tcl $(addprefix $(TOP_FLOW)/,setup.tcl place.tcl regions.tcl scan.tcl) FORCE
-	$(call content_stamp,$(top_layout_settings) $(call pnr,$(TOP_FLOW)/place.tcl,))
+	$(call content_stamp,$(top_layout_settings) $(call top_pnr,$(TOP_FLOW)/place.tcl,))
 
 $(TOP_OUT)/3_place.odb $(TOP_OUT)/3_place.def $(TOP_OUT)/3_place.v $(TOP_OUT)/reports/3_place.regions.txt &: $(TOP_OUT)/3_place.stamp
-	$(top_layout_env) $(call pnr,$(TOP_FLOW)/place.tcl,$(TOP_OUT)/3_place.log) > /dev/null
+	$(top_layout_env) $(call top_pnr,$(TOP_FLOW)/place.tcl,$(TOP_OUT)/3_place.log) > /dev/null
 
 .PHONY: floorplan-top place-top
 floorplan-top: $(TOP_OUT)/2_floorplan.odb
@@ -75,13 +87,78 @@ image-top: doc/images/kse_top_place.png
 early-top: $(TOP_OUT)/3_place.def
 	signoff run signoff/kse_top.toml --early $< --out build/signoff_early_top
 
+# LATER STAGES
+TOP_COMMON := flow/lib/common.tcl $(TOP_FLOW)/setup.tcl
+
+# $(call top_stage,stage,script,inputs,outputs)
+# A stage is redone when the content of its inputs, scripts or settings changes.
+define top_stage
+$(TOP_OUT)/$(1).stamp: $(3) $(TOP_SDC) $(TOP_COMMON) $(TOP_FLOW)/$(2) FORCE
+	$$(call content_stamp,$$(top_corner_settings) $$(call top_pnr,$(TOP_FLOW)/$(2),))
+
+$(4) &: $(TOP_OUT)/$(1).stamp
+	mkdir -p $(TOP_OUT)/reports
+	$$(top_layout_env) $$(top_corner_env) $$(call top_pnr,$(TOP_FLOW)/$(2),$(TOP_OUT)/$(1).log) > /dev/null
+endef
+
 # CLOCK TREE
-$(TOP_OUT)/4_cts.stamp: $(TOP_OUT)/3_place.odb $(TOP_SDC) flow/lib/common.tcl \
-  $(addprefix $(TOP_FLOW)/,setup.tcl clock.tcl) FORCE
-	$(call content_stamp,$(top_layout_settings) $(call pnr,$(TOP_FLOW)/clock.tcl,))
+$(eval $(call top_stage,4_cts,clock.tcl,$(TOP_OUT)/3_place.odb $(TOP_TILE_LIB_FAST) \
+  $(addprefix $(TOP_FLOW)/,regions.tcl clock_report.tcl clock_balance.tcl),\
+  $(addprefix $(TOP_OUT)/,4_cts.odb 4_cts.def reports/4_cts.clock.txt)))
 
-$(TOP_OUT)/4_cts.odb $(TOP_OUT)/4_cts.def &: $(TOP_OUT)/4_cts.stamp
-	$(top_layout_env) $(call pnr,$(TOP_FLOW)/clock.tcl,$(TOP_OUT)/4_cts.log) > /dev/null
+# ROUTING, FILL AND THE LAST REPAIRS
+$(eval $(call top_stage,5_route,route.tcl,$(TOP_OUT)/4_cts.odb $(TOP_FLOW)/clock_balance.tcl,\
+  $(addprefix $(TOP_OUT)/,5_route.odb 5_route.def)))
+$(eval $(call top_stage,5_shift,shift.tcl,$(TOP_OUT)/5_route.odb $(TOP_SDC_SHIFT) \
+  $(addprefix $(TOP_FLOW)/,clock_balance.tcl eco_common.tcl),\
+  $(addprefix $(TOP_OUT)/,5_shift.odb 5_shift.def)))
+$(eval $(call top_stage,6_fill,fill.tcl,$(TOP_OUT)/5_shift.odb,\
+  $(addprefix $(TOP_OUT)/,6_fill.odb 6_fill.def)))
+$(eval $(call top_stage,6_final,eco.tcl,$(TOP_OUT)/6_fill.odb \
+  $(addprefix $(TOP_FLOW)/,regions.tcl clock_report.tcl clock_balance.tcl eco_common.tcl),\
+  $(addprefix $(TOP_OUT)/,6_final.odb 6_final.def 6_final.v 6_final.spef reports/6_final.clock.txt)))
 
-.PHONY: cts-top
+.PHONY: cts-top route-top fill-top final-top
 cts-top: $(TOP_OUT)/4_cts.odb
+route-top: $(TOP_OUT)/5_route.odb
+fill-top: $(TOP_OUT)/6_fill.odb
+final-top: $(TOP_OUT)/6_final.odb
+
+# GDS
+# The kit's cells come in by the shared merge, which reports the macros that have no
+# layout yet (the SRAMs, which have none in the kit, and the tile) and exits 1. The
+# tile's own layout then takes the place of its empty cell, and that step fails on any
+# empty cell but the SRAMs'; until the tile has a GDS it says that the merge is open.
+TOP_TILE_GDS ?= $(TILE_OUT)/6_final.gds
+TOP_CELL_GDS := $(addprefix $(PLATFORM_DIR)/gds/asap7sc7p5t_28_,L_220121a.gds SL_220121a.gds R_220121a.gds)
+TOP_GDS_SETTINGS := $(call gds_merge,kse_top,$(TOP_OUT)/6_final.def,$(PLATFORM_DIR)/KLayout/asap7.lyt,$(TOP_LEF_FILES),$(TOP_CELL_GDS),$(TOP_OUT)/6_final_cells.gds)
+
+$(TOP_OUT)/6_final.gds.stamp: $(TOP_OUT)/6_final.def $(GDS_MERGE_SCRIPT) $(TOP_FLOW)/tile_gds.py \
+  $(wildcard $(TOP_TILE_GDS)) FORCE
+	$(call content_stamp,$(TOP_GDS_SETTINGS) $(TOP_TILE_GDS))
+
+$(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.gds.stamp
+	{ $(call gds_merge,kse_top,$(TOP_OUT)/6_final.def,$(PLATFORM_DIR)/KLayout/asap7.lyt,$(TOP_LEF_FILES),$(TOP_CELL_GDS),$(TOP_OUT)/6_final_cells.gds) \
+	  || test -s $(TOP_OUT)/6_final_cells.gds; } 2>&1 | tee $(TOP_OUT)/gds.log
+	klayout -zz -r $(TOP_FLOW)/tile_gds.py -rd in_file=$(TOP_OUT)/6_final_cells.gds \
+	  -rd def_file=$(TOP_OUT)/6_final.def -rd tile_file=$(TOP_TILE_GDS) -rd out_file=$@ 2>&1 | tee -a $(TOP_OUT)/gds.log
+
+.PHONY: gds-top
+gds-top: $(TOP_OUT)/6_final.gds
+
+# ROUTED LAYOUT PICTURE
+doc/images/kse_top.png: $(TOP_OUT)/6_final.def $(TOP_FLOW)/image.tcl $(TOP_FLOW)/image_routed.tcl
+	mkdir -p $(@D)
+	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_VIEW=image_routed.tcl LEF_FILES="$(TOP_LEF_FILES)" \
+	  $(call view,$(TOP_FLOW)/image.tcl,$(TOP_OUT)/image_routed.log) > /dev/null
+
+.PHONY: image-routed-top
+image-routed-top: doc/images/kse_top.png
+
+# SIGN-OFF
+.PHONY: signoff-top signoff-top-timing
+signoff-top-timing: $(TOP_OUT)/6_final.def
+	signoff run signoff/kse_top.toml --only slack,electrical,clocks --out build/signoff_top_se -j 4
+
+signoff-top: $(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.gds
+	signoff run signoff/kse_top.toml --out build/signoff_top -j 4
