@@ -61,3 +61,27 @@ help:
 	@echo "Targets:"
 	@echo "  synth-tile synth-tile-lanes1 floorplan-tile place-tile cts-tile count"
 	@echo "  image-tile equiv-tile early-tile"
+
+# CONTINUOUS INTEGRATION
+# Function at both levels, the tile's flow through global placement with its
+# proof against the RTL, the early sign-off of both levels, and the project's
+# floorplan check. Each sign-off run has a folder of its own.
+CI_OUT := build/ci
+CI_JOBS := 12
+
+.PHONY: ci ci-function ci-flow ci-early ci-checks
+ci: ci-function ci-flow ci-early ci-checks
+
+ci-function:
+	signoff run signoff/kse_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/top_function
+	signoff run signoff/kse_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/tile_function
+
+ci-flow: gpl-tile equiv-tile-gpl
+
+ci-early: gpl-tile views-tile synth-top
+	signoff run signoff/kse_tile.toml --early $(TILE_OUT)/3_gpl.def --out $(CI_OUT)/tile_early
+	signoff run signoff/kse_top.toml --early $(TOP_OUT)/1_synth.v --out $(CI_OUT)/top_early
+
+ci-checks: gpl-tile place-top
+	$(MAKE) check-floorplan LEVEL=kse_tile DEF=$(TILE_OUT)/3_gpl.def
+	$(MAKE) check-floorplan LEVEL=kse_top DEF=$(TOP_OUT)/3_place.def
