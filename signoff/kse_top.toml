@@ -1,5 +1,6 @@
-# The bump model's feed points come from the floorplan, which writes them with the bumps.
-include = ["signoff/kse_top.limits.toml", "build/kse_top/reports/power_sources.toml"]
+# The bump model's feed points come from the floorplan, which writes them with the bumps;
+# the committed copy must equal the one that the floorplan writes.
+include = ["signoff/kse_top.limits.toml", "signoff/kse_top.power.toml"]
 design = "designs/kse_top.json"
 patience = 4
 
@@ -63,3 +64,7 @@ from = ["axi_rst_n"]
 to = ["u_sync_axi.stage1_q"]
 modes = ["func"]
 reason = "asynchronous AXI reset into its two-flop synchroniser"
+
+[[rebuilt]]
+committed = "signoff/kse_top.power.toml"
+built = "build/kse_top/reports/power_sources.toml"
