@@ -29,7 +29,7 @@ First round
      - Output ``axi_phase``, registered on ``core_clk``, high in each core
        cycle that ends with a rising ``axi_clk`` edge; 417 ps output budget.
      - Bench assertion in every run; sign-off timing of ``axi_phase``.
-     - open
+     - closed: the assertion holds in every bench run; ``axi_phase`` met its budget in the top's sign-off timing
    * - R2
      - The divider was held clear during a core reset, so ``axi_clk`` stopped,
        the AXI domain could not reset, and AXI outputs stayed unknown from
@@ -41,7 +41,7 @@ First round
      - Four-state simulation from all X; bench runs with each reset alone
        mid-write and mid-read, and both together at minimum length from a
        random start state.
-     - open
+     - closed: the four-state run of the synthesized top shows every control output known six edges after the pin rises; every reset run passes
    * - R3
      - A five-operand 48-bit add after the tile output register and up to
        60 µm of wire needs 620 to 710 ps against 458 ps left by the tile's
@@ -51,7 +51,7 @@ First round
        the running sum; latency 20 of 23; tile output budget 40%.
      - Flat timing of every tile-to-spine and spine-to-spine path after
        placement; the bench's ``latency_cycles``.
-     - open
+     - open: the tile-to-spine paths met timing at placement and routing through the tile's views; the project's flat timing is listed in sign-off's pending file
    * - R4
      - With shadow indices swapped at the start of the next pass one, the
        last seven particles of each batch were scaled by the next batch's
@@ -61,7 +61,7 @@ First round
        after pass two has left every lane; loads never take a particle slot.
      - Bench runs with K = 256 at N = 1, 7 and 4,096, every record checked
        against the model.
-     - open
+     - closed: every record of the batch runs and of N = 4,096 matches the model
    * - R5
      - K = 40: batch 1 loads lanes 8 to 31 from coefficient entries never
        written, so X reaches every record. The kit's SRAM models also OR each
@@ -71,7 +71,7 @@ First round
        project's simulations use SRAM models with a plain write.
      - Bench run with K = 40 and entries 40 to 255 never written; two sums
        back to back with different charges.
-     - open
+     - closed: the K = 40 and back-to-back runs match the model
    * - R6
      - Reset pipelined from the die centre reached the west cap two edges
        after the column pairs, and ``particle_ready`` accepted particles that
@@ -81,7 +81,7 @@ First round
        cleared one cycle ahead of the units and released after all of them.
      - Bench assertion that no port completes a transfer inside the reset
        window; a core reset at each cycle offset of a pass.
-     - open
+     - closed: the window assertion holds in every run, core resets at each offset included
    * - R7
      - Trial counts of 33,000 cells at two lanes and 17,500 at one would pick
        one lane under the sizing rule, and throughput would then be 16 against
@@ -90,7 +90,7 @@ First round
      - The throughput goal is ``terms_per_cycle`` at least 16 times
        ``lanes_per_tile``, read from CONFIG by the bench.
      - The workload run's figures and the goal in sign-off.
-     - open
+     - closed: 32.000 terms per cycle at 2 lanes; the goal passes in sign-off
    * - R8
      - The force FIFO and charge multiply fill 63 to 75% of an 18 µm east cap
        before the clock tree and repair.
@@ -99,7 +99,7 @@ First round
        to the credit loop.
      - The top's first placement with the utilization of each region and the
        congestion map.
-     - open
+     - closed: the east cap is at 62.1% after placement
    * - R9
      - One source point per bump read 2.7% static drop at 1.6 W/mm², over the
        top's 1.5% share.
@@ -107,7 +107,7 @@ First round
      - Bumps of 16 µm at a 50 µm pitch per rail, each fed over the M9 straps
        under its footprint.
      - Sign-off IR at the top (at most 1.5%) and at the tile (0.5%).
-     - open
+     - open: the tile's drop is 0.12% (limit 0.5%); the top's last sign-off run read 1.67% on VDD and 2.32% on VSS at the coefficient SRAM, over 1.5%
 
 Second round
 ------------
@@ -132,7 +132,7 @@ Second round
        transferred at the force port, when every credit is back.
      - Bench backpressure run with ``force_ready`` low at the end of a run,
        polling STATUS.
-     - open
+     - closed: the backpressure runs hold ``force_ready`` low at the end and poll STATUS
    * - S2
      - N is written during a run to prepare the next one. If kse_particle_in
        compares against the live register, pass two ends early and the rest of
@@ -141,4 +141,4 @@ Second round
      - N and K are captured at START and held for the run; later writes take
        effect at the next START; a START during a run gets SLVERR.
      - Bench AXI run writing N and K during a run.
-     - open
+     - closed: the AXI run writes N and K during a run and checks the next
