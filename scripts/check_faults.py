@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import glob
 import os
 import re
 import shlex
@@ -50,11 +51,6 @@ def place_pin(text, name, change):
     return text[:found.start()] + f"{found.group(1)}{x} {y}{found.group(4)}" + text[found.end():]
 
 
-def die_of(text):
-    found = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
-    return [int(value) for value in found.groups()]
-
-
 class Faults:
     def __init__(self, options):
         self.options = options
@@ -89,13 +85,26 @@ class Faults:
     def floorplan(self):
         tile = read(self.options.tile_def)
         top = read(self.options.top_def)
-        tile_die = die_of(tile)
-        top_die = die_of(top)
         tile_level = {"LEVEL": "tile"}
         top_level = {"LEVEL": "top", "TILE_DEF": self.options.tile_def}
 
+        tile_layout = Layout(self.options.tile_def)
+        top_layout = Layout(self.options.top_def)
+
+        # A pin is moved by the distance from its shape to the wrong edge.
+        def to_edge(layout, name, edge):
+            box = [min(shape[1][0] for shape in layout.pins[name]["shapes"]),
+                   min(shape[1][1] for shape in layout.pins[name]["shapes"]),
+                   max(shape[1][2] for shape in layout.pins[name]["shapes"]),
+                   max(shape[1][3] for shape in layout.pins[name]["shapes"])]
+            if edge == "south":
+                step = (0, layout.die[1] - box[1])
+            else:
+                step = (layout.die[2] - box[2], 0)
+            return lambda x, y: (x + round(step[0] * layout.dbu), y + round(step[1] * layout.dbu))
+
         planted = write(self.path("tile_pin_south.def"),
-                        place_pin(tile, "bcast_valid", lambda x, y: (x, tile_die[1] + 42)))
+                        place_pin(tile, "bcast_valid", to_edge(tile_layout, "bcast_valid", "south")))
         self.expect("tile_pin_south", "check-floorplan", dict(tile_level, DEF=planted), r"bcast_valid on the south")
 
         rows = tile.split("\n")
@@ -103,8 +112,7 @@ class Faults:
         planted = write(self.path("tile_rows_cut.def"), "\n".join(kept))
         self.expect("tile_utilization", "check-floorplan", dict(tile_level, DEF=planted), r"core .* window")
 
-        layout = Layout(self.options.tile_def)
-        order, _, _ = chain_walk(layout, layout.pins["scan_in[0]"]["net"])
+        order, _, _ = chain_walk(tile_layout, tile_layout.pins["scan_in[0]"]["net"])
         victim = escaped(order[len(order) // 2])
         planted = write(self.path("tile_chain_break.def"), tile.replace(f"( {victim} SI )", "", 1))
         self.expect("tile_chain_break", "check-floorplan", dict(tile_level, DEF=planted), r"break after")
@@ -117,7 +125,7 @@ class Faults:
         self.expect("top_macro_turned", "check-floorplan", dict(top_level, DEF=planted), r"u_tile_1 \(north\) is R0")
 
         planted = write(self.path("top_pin_east.def"),
-                        place_pin(top, "particle_valid", lambda x, y: (top_die[2] - 42, y)))
+                        place_pin(top, "particle_valid", to_edge(top_layout, "particle_valid", "east")))
         self.expect("top_pin_east", "check-floorplan", dict(top_level, DEF=planted), r"particle_valid on the east")
 
         planted = write(self.path("top_sram_off_edge.def"),
@@ -130,7 +138,7 @@ class Faults:
         planted = write(self.path("top_wide_channel.def"), shifted)
         self.expect("top_wide_channel", "check-floorplan", dict(top_level, DEF=planted), r"channels between")
 
-        layout = Layout(self.options.top_def)
+        layout = top_layout
         sram = layout.components["u_sram_coef.u_ram"]
         cell = next(name for name, component in layout.components.items()
                     if component.master.startswith("INVx1_") and component.placed)
@@ -159,10 +167,12 @@ class Faults:
 
         flow = self.path("flow_top")
         shutil.rmtree(flow, ignore_errors=True)
-        shutil.copytree("flow/kse_top", flow)
-        setup = os.path.join(flow, "setup.tcl")
-        text = read(setup)
-        write(setup, re.sub(r"-signal M2-M7", "-signal M2-M8", text))
+        os.makedirs(flow)
+        for script in glob.glob("flow/kse_top/*.tcl"):
+            script = shutil.copy(script, flow)
+            text = read(script)
+            text = re.sub(r"-signal M2-M7", "-signal M2-M8", text)
+            write(script, re.sub(r"^(\s*set route_layers) M2-M7", r"\1 M2-M8", text, flags=re.M))
         self.expect("top_flow_layers", "check-floorplan", dict(top_level, DEF=self.options.top_def, FLOORPLAN_FLOW=flow),
                     r"signal layers M2-M8")
 

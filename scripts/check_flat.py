@@ -31,6 +31,7 @@ def read_results(path):
     for fields in lines:
         if fields[0] == "clocks":
             results["clocks"] = fields[1]
+            results["fanout"] = (int(fields[2]), int(fields[3]))
         elif fields[0] == "all":
             results[fields[1]] = (float(fields[2]), float(fields[3]), int(fields[4]))
         elif fields[0] == "worst":
@@ -119,7 +120,11 @@ def main():
         results = read_results(result)
         if results is None:
             raise RuntimeError(f"the timing session did not finish (see {log})")
-        report.line(f"clocks {results['clocks']}; {results['registers'][0]} tile and "
+        reason = ""
+        if results["clocks"] == "ideal":
+            reason = " (the clk port drives {} pins in the top and {} in a tile: no tree yet)".format(
+                *results["fanout"])
+        report.line(f"clocks {results['clocks']}{reason}; {results['registers'][0]} tile and "
                     f"{results['registers'][1]} spine registers")
         for name in ("setup", "hold"):
             worst, total, failing = results[name]
@@ -133,8 +138,12 @@ def main():
                 entry = results["groups"].get((group, name), "missing")
                 if entry == "missing":
                     raise RuntimeError(f"no {name} result for {text}")
+                # With the scan enable held, shift times the chains and not the tile results.
                 if entry is None:
-                    report.miss(f"{name:5s} no paths {text}")
+                    if mode == MODES[0]:
+                        report.miss(f"{name:5s} no paths {text}")
+                    else:
+                        report.line(f"{name:5s} no paths {text} in this mode")
                     continue
                 worst, total, failing, paths, start, end = entry
                 report.judge(worst >= 0, f"{name:5s} WNS {worst:9.2f} ps  TNS {total:11.2f} ps  "

@@ -77,8 +77,9 @@ CLOCK_TILE_SDC_func ?= constraints/kse_tile.func.sdc
 CLOCK_TILE_SDC_shift ?= constraints/kse_tile.shift.sdc
 CLOCK_TOP_SDC_func ?= constraints/kse_top.func.sdc
 CLOCK_TOP_SDC_shift ?= constraints/kse_top.shift.sdc
-# $(call final_spef,def,corner)
-final_spef = $(if $(filter %/6_final.def,$(1)),$(wildcard $(patsubst %.def,%_$(2).spef,$(1))))
+# $(call final_spef,def,corner): the corner's own extraction, or the one of every corner
+final_spef = $(if $(filter %/6_final.def,$(1)),$(firstword $(wildcard $(patsubst %.def,%_$(2).spef,$(1)) \
+  $(patsubst %.def,%.spef,$(1)))))
 
 check-clocks:
 	@$(CHECK_PYTHON) scripts/check_clocks.py --out $(CHECK_OUT)/clocks --rc $(CHECK_RC) \
@@ -125,7 +126,8 @@ FAULT_GROUPS ?= floorplan slices vt clocks flat
 check-faults:
 	@$(CHECK_PYTHON) scripts/check_faults.py --out $(CHECK_OUT)/faults --make "$(MAKE) --no-print-directory" \
 	  --only $(FAULT_GROUPS) \
-	  --tile-def $(call newest,$(TILE_OUT),3_place 3_gpl,def) --top-def $(TOP_OUT)/3_place.def \
-	  --slice-def $(call newest,$(TILE_OUT),6_final 3_place,def) --tile-sites $(SLICE_SITES) \
-	  --tile-netlist $(call newest,$(TILE_OUT),6_final 3_place,v) \
+	  --tile-def $(or $(call newest,$(TILE_OUT),3_place 3_gpl,def),$(TILE_OUT)/3_place.def) \
+	  --top-def $(TOP_OUT)/3_place.def --tile-sites $(SLICE_SITES) \
+	  --slice-def $(or $(call newest,$(TILE_OUT),6_final 3_place,def),$(TILE_OUT)/6_final.def) \
+	  --tile-netlist $(or $(call newest,$(TILE_OUT),6_final 3_place,v),$(TILE_OUT)/6_final.v) \
 	  --clock-tile-def $(or $(CLOCK_TILE_DEF),$(TILE_OUT)/4_cts.def)
