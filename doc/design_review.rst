@@ -142,3 +142,40 @@ Second round
        effect at the next START; a START during a run gets SLVERR.
      - Bench AXI run writing N and K during a run.
      - closed: the AXI run writes N and K during a run and checks the next
+
+Changes found in implementation
+-------------------------------
+
+These changed the plan after the review and are listed with the failing case
+that forced them. They have not been through a separate review round.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - L1
+     - With the divider cleared in the first cycle of a core reset, a reset
+       held from power-up never has a defined first cycle, so in a four-state
+       netlist simulation the divider and the AXI domain stay unknown for good.
+     - medium
+     - The divider runs through the reset and is cleared once as the reset
+       root falls; the AXI front end holds its reset three edges longer and
+       clears its requests with its ports.
+     - Four-state run of the synthesized top; every reset run of the bench.
+     - closed: control outputs known six edges after the pin rises
+   * - L2
+     - The 18 µm spine band: the first global route of the top had 10,093
+       gcell edges over capacity, up to 991 nets crossing a column-pair
+       boundary against about 1,350 tracks.
+     - high
+     - Spine band of 32.4 µm and each pair's group adder fenced at the pair's
+       middle; die 553.932 × 192.780 µm (2.87:1).
+     - The top's global route (5 edges over) and detailed route (0
+       violations); the floorplan check.
+     - closed at routing; the outline is not frozen yet

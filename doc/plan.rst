@@ -353,8 +353,15 @@ Tile
   stay within 2 µm of their sites after detailed placement and every ECO.
 
 Top
-  The die is 553.932 × 178.470 µm (3.10:1). Widths are snapped to 0.432 µm, a
-  common multiple of the site width and the M5 pitch.
+  The die is 553.932 × 192.780 µm (2.87:1). Widths are snapped to 0.432 µm, a
+  common multiple of the site width and the M5 pitch. The plan's 18 µm spine
+  band overflowed in the first global route: up to 991 nets cross each column
+  pair boundary (the 88-bit broadcast, 3 × 48 running-sum bits, the id and
+  charge that ride along, the 64-bit return and the tile results into each
+  group adder), against about 1,350 horizontal tracks for all of them. The
+  band is therefore 32.4 µm (120 rows), and each pair's group adder is fenced
+  in a 30 µm strip at the pair's middle, which took the overflow from 10,093
+  gcell edges to 5.
 
   ==========================  ==========================================  ==========
   Figure                      Derivation                                  µm
@@ -363,9 +370,9 @@ Top
   channel                     pitch − tile width (at most 12)             6.372
   west cap                    40 µm, snapped                              40.176
   east cap                    26 µm, snapped                              25.920
-  spine band                  18 µm, whole rows (67 × 0.27)               18.090
+  spine band                  120 rows of 0.27 µm (see above)             32.400
   die width                   40.176 + 7 × 61.776 + 55.404 + 25.920       553.932
-  die height                  2 × 80.190 + 18.090                         178.470
+  die height                  2 × 80.190 + 32.400                         192.780
   ==========================  ==========================================  ==========
 
   The south row of tiles is placed R0 and the north row MX, so both face the
@@ -380,9 +387,10 @@ Top
   global placement, kse_particle_in at its west end and kse_force_out in the
   east cap. Rows stop at every tile, so the channels hold no cells.
 
-  Region utilization after placement: west cap 14.9%, spine band 31.0% and
-  east cap 62.1%. The east cap holds the force FIFO, rounding and charge
-  multiply at about the tiles' own density.
+  Region utilization after placement is 13.8% in the west cap, 16.6% in the
+  spine band and 57.0% in the east cap, and after routing, with the hold
+  buffers, 18.3%, 18.4% and 74.3%. The east cap holds the force FIFO,
+  rounding and charge multiply.
 
 Layers
   Tiles route M1 to M6 with power pins on M6. The top routes signals up to M7
