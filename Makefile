@@ -59,8 +59,13 @@ include flow/kse_tile/tile.mk
 .PHONY: help
 help:
 	@echo "Targets:"
-	@echo "  synth-tile synth-tile-lanes1 floorplan-tile place-tile cts-tile count"
-	@echo "  image-tile equiv-tile early-tile"
+	@echo "  ci                 the checks that CI runs"
+	@echo "  signoff            every level to GDS, the sign-off command and the own checks"
+	@echo "  synth-tile synth-tile-lanes1 gpl-tile place-tile cts-tile route-tile final-tile"
+	@echo "  gds-tile views-tile equiv-tile equiv-tile-gpl count image-tile"
+	@echo "  synth-top place-top cts-top route-top final-top gds-top image-top"
+	@echo "  checks check-floorplan check-vt check-slices check-clocks check-flat check-faults"
+	@echo "  fourstate fourstate-final scan-shift"
 
 # CONTINUOUS INTEGRATION
 # Function at both levels, the tile's flow through global placement with its
@@ -85,3 +90,24 @@ ci-early: gpl-tile views-tile synth-top
 ci-checks: gpl-tile place-top
 	$(MAKE) check-floorplan LEVEL=kse_tile DEF=$(TILE_OUT)/3_gpl.def
 	$(MAKE) check-floorplan LEVEL=kse_top DEF=$(TOP_OUT)/3_place.def
+
+# SIGN-OFF
+# Every level from its committed files to GDS, the sign-off command on the
+# tile and then on the top, whose levels check reads the tile's run, and the
+# project's own checks and simulations on the final databases.
+SIGNOFF_JOBS := 4
+
+.PHONY: signoff signoff-tile signoff-own
+signoff: signoff-tile signoff-top signoff-own
+
+signoff-tile: views-tile gds-tile
+	signoff run signoff/kse_tile.toml --out build/signoff_tile -j $(SIGNOFF_JOBS)
+
+signoff-top: signoff-tile
+
+signoff-own: signoff-top
+	$(MAKE) checks
+	$(MAKE) check-floorplan LEVEL=kse_tile DEF=$(TILE_OUT)/6_final.def
+	$(MAKE) check-floorplan LEVEL=kse_top DEF=$(TOP_OUT)/6_final.def
+	$(MAKE) fourstate-final
+	$(MAKE) scan-shift
