@@ -338,7 +338,9 @@ Floorplan
 ---------
 
 The outline is derived from the tile's placed abstract and the cell counts
-above. It is fixed at RTL freeze.
+above. The RTL and the outline are frozen (run record "RTL freeze"): tile die
+55.404 × 80.190 µm with a 53.244 × 78.030 µm core, top die and core
+553.932 × 192.780 µm.
 
 Tile
   The core is sized from 2,485 µm² of cells, every flop counted as its scan

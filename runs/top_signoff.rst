@@ -80,3 +80,37 @@ Diagnosis and fixes:
 Passed in that run: slack, clocks, electrical, sdc, constrained, exceptions,
 routing, placement, macros, grid, power, corners, parasitics, bench, gatesim,
 coverage, mutants and goals.
+
+Second whole run (fourth layout)
+--------------------------------
+
+With the RTL fix, the new bump columns, the GDS merge that places each tile
+from the DEF, the reset crossings listed and the tiles' scan inputs held for
+the comparison, the whole run (04:53 to 05:52) passed every check but one::
+
+    PASS  ir, drc, lvs, slack, clocks, electrical, equiv, rtl, crossings, levels ...
+    record  run runs/signoff.csv has no row for kse_top: run once with --record
+
+=====================  ===========================================
+Figure                 Value
+=====================  ===========================================
+setup slack, SS        +3.1 ps
+hold slack, FF         +9.9 ps
+static IR drop         1.19% (limit 1.5%)
+power                  53.7 mW (SRAMs at the 5 mW of the limits)
+placed cells           56,752 own, 300,215 over all levels
+utilization            74.8% with the tiles and SRAMs
+router violations      0
+=====================  ===========================================
+
+Sign-off's own ``clock_skew_ns`` reads 408 ps because it counts the
+divide-by-two register, which sits at the root at 78 ps by design; the
+project's clock check counts it apart and reads 46.2 ps of skew among the
+registers of the core domain, tiles included.
+
+Weak points: the setup margin at sign-off is 3.1 ps; the tap balance on
+extracted wires costs setup that the ECO round wins back. About 11,000 hold
+buffers went in across the stages, most of them on scan inputs at FF, and
+about 9,800 buffers from electrical repair on global routes. SLVT rose from
+about 6% at placement to 21.0% of the top's cells, near the 25% limit,
+because setup repair after the tree may swap to SLVT.
