@@ -18,3 +18,24 @@ kse_tile,setup_slack_ns,0.022029
 kse_tile,synth_cells,17090
 kse_tile,timed_endpoints,7536
 kse_tile,wire_length_um,77485.6
+kse_top,bench_cycles,2086
+kse_top,bench_lanes_per_tile,2
+kse_top,bench_latency_cycles,20
+kse_top,bench_terms_per_cycle,32
+kse_top,bench_turnaround_after_pass_one_cycles,91
+kse_top,bench_turnaround_after_pass_two_cycles,47
+kse_top,bench_turnaround_per_batch_cycles,138
+kse_top,cell_area_um2,7581.53
+kse_top,core_area_um2,106787
+kse_top,die_area_um2,106787
+kse_top,excepted_endpoints,40
+kse_top,exceptions,9
+kse_top,hold_slack_ns,0.009882
+kse_top,max_delays_ns,0.833
+kse_top,period_ns,0.833
+kse_top,power_mw,53.7174
+kse_top,setup_slack_ns,0.003098
+kse_top,synth_cells,26879
+kse_top,throughput_ratio,1
+kse_top,timed_endpoints,35808
+kse_top,wire_length_um,533953

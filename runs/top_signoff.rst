@@ -114,3 +114,13 @@ buffers went in across the stages, most of them on scan inputs at FF, and
 about 9,800 buffers from electrical repair on global routes. SLVT rose from
 about 6% at placement to 21.0% of the top's cells, near the 25% limit,
 because setup repair after the tree may swap to SLVT.
+
+Recorded run
+------------
+
+``signoff run signoff/kse_top.toml --out build/signoff_top_rec -j 8
+--record`` on the same layout wrote the top's rows of ``runs/signoff.csv``::
+
+    figures: ... setup_slack_ns=0.003098 hold_slack_ns=0.009882 timed_endpoints=35808
+    exceptions=9 excepted_endpoints=40 max_delays_ns=0.833 throughput_ratio=1
+    SIGNOFF PASS kse_top: 30 passed; not applicable: frozen, antenna, faults, record

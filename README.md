@@ -12,32 +12,58 @@ over AXI4-Lite.
 
 ## Status
 
-Not signed off. Both levels are placed at full size on their designed
-floorplans, and the testbench passes every run. Clock trees, routing, GDS
-and the whole sign-off run are open.
+Both levels pass their whole sign-off runs: **SIGNOFF PASS** for `kse_tile`
+(26 checks) and for `kse_top` (30 checks, run with `--record`), and the
+project's own checks pass on the final databases. These runs were made on
+the build folder stage by stage. A `make signoff` from a clean checkout,
+which is what signs the block off, has not been run yet, so the block is not
+declared signed off. The RTL and the outline are frozen (record "RTL
+freeze").
 
-Figures below come from commit 1fabfab (runs in `runs/`).
+Figures come from commit 4b846ae (the sign-off runs read its files) and the runs named in `runs/`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, tile, placed | 833 ps, WNS ≥ −42 ps at placement | +26.3 ps, TNS 0 | Tile placement | met at placement |
-| Core clock, top, placed | 833 ps, WNS ≥ −42 ps at placement | +17.5 ps, TNS 0 | Top placement | met at placement |
-| Setup and hold at SS and FF, routed, sign-off | ≥ 0 | not yet run | | open |
-| Pass-two latency | ≤ 23 cycles | 20 | bench, workload | met |
-| Throughput | ≥ 16 × lanes terms/cycle | 32.000 at 2 lanes | bench, workload | met |
-| Turnaround per batch | about 150 cycles (plan) | 138 (91 + 47) | bench, workload | met |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | Tile routing and sign-off | closed |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | Top clock tree, routing and sign-off | closed |
+| Setup, tile, SS | ≥ 0 at 833 ps | +22.0 ps | tile sign-off | closed |
+| Hold, tile, FF | ≥ 0 | +9.6 ps | tile sign-off | closed |
+| Setup, top, SS | ≥ 0 at 833 ps | +3.1 ps | top sign-off | closed |
+| Hold, top, FF | ≥ 0 | +9.9 ps | top sign-off | closed |
+| Flat timing, whole chip, func SS / FF | ≥ 0 | setup +11.1 ps, hold +10.1 ps | check-flat on the final netlists | closed |
+| Tile-to-spine and spine-to-spine paths | ≥ 0 | setup +201.9 / +18.7 ps (SS), hold +46.0 / +12.5 ps (FF) | check-flat | closed |
+| Insertion delay, clk to any register | ≤ 595 ps (714 via divider) | 480.0 ps core, 439.8 ps AXI (SS, func) | check-clocks on the final layouts | closed |
+| Skew within a domain | ≤ 100 ps | 46.2 ps core, 2.0 ps AXI (SS) | check-clocks | closed |
+| Static IR drop, tile | ≤ 0.5% | 0.12% | tile sign-off | closed |
+| Static IR drop, top | ≤ 1.5% | 1.19% (8.3 mV) | top sign-off | closed |
+| Power, top workload | estimate | 53.7 mW (tile 0: 1.31 mW), typical corner | top sign-off | estimate, SRAMs at 5 mW each |
+| Pass-two latency | ≤ 23 cycles | 20 | bench, workload | closed |
+| Throughput | ≥ 16 × lanes terms/cycle | 32.000 at 2 lanes | bench, workload | closed |
+| Turnaround per batch | about 150 cycles (plan) | 138 (91 + 47) | bench, workload | measured |
 | Lanes per tile | 1 to 2, nearest 24,000 cells | 2 (17,090 cells) | First synthesis and sizing | chosen |
 | Cells, whole block | about 401,000 planned | 300,323 synthesized, 327,968 placed | First synthesis, placements | corrected in the plan |
-| SLVT share | ≤ 25% per level | tile 2.2%, top 8.3% (placed) | placements | met at placement |
-| Tile utilization | start at 60% | 62.9% after placement | Tile placement | met |
-| Channels between tiles | ≤ 12 µm | 6.372 µm | Top placement | met |
-| Outline | about 3:1 | 553.932 × 178.470 µm (3.10:1) | Top placement | met |
-| East cap utilization | holds FIFO and multiply | 62.1% | Top placement | met |
-| Insertion delay | ≤ 595 ps (714 ps via divider) | tile tree alone 164–173 ps | tile clock tree trial | open at the top |
-| Skew within a domain | ≤ 100 ps | tile alone 9 ps | tile clock tree trial | open at the top |
-| Static IR drop | tile 0.5%, top 1.5% | not yet run | | open |
-| Port budgets | per the locked limits | in the constraints, judged at sign-off | | open |
-| Bench at both levels | every run passes | 10 of 10 runs | `signoff run --only lock,design,bench` | met |
+| SLVT share | ≤ 25% per level | tile 2.9%, top 21.0% (final netlists) | check-vt | closed |
+| Tile utilization | start at 60% | 62.9% placed, 64.9% final | Tile placement | closed |
+| Channels between tiles | ≤ 12 µm | 6.372 µm | check-floorplan | closed |
+| Outline | about 3:1 | 553.932 × 192.780 µm (2.87:1), spine band widened to 32.4 µm for routing | Top clock tree, routing and sign-off | frozen |
+| East cap utilization | holds FIFO and multiply | 57.0% placed, 74.3% routed | check-floorplan | closed |
+| Slice registers | within 2 µm, bit order | all 600 at 0.000 µm, final | tile sign-off record | closed |
+| Bench, coverage, mutants, both levels | pass | pass; lines 99.8% / 100%, mutants 93% / 100% | CI run of the function checks | closed |
+| Four-state run, no control output unknown | pass | known 6 edges after reset | four-state run of the synthesized top | closed |
+| Scan shift through every chain | pass | 2 tile and 32 top chains | scan-shift on the final netlists | closed |
+
+Open and weak items:
+
+- `make signoff` from a clean checkout has not been run.
+- The top's setup margin at sign-off is 3.1 ps, and its SLVT share is 21.0%
+  of the 25% allowed.
+- The constraints set no slew limit on clock paths, so the clock check
+  reports the worst clock-tree slew (71.0 ps at the top, 41.4 ps in the tile,
+  SS) and does not judge it.
+- Scan capture is not simulated, and the bench does not measure the release
+  bound of the particle and force ports after a reset.
+- Power and every SRAM timing figure rest on the SRAMs' typical-only models
+  and are estimates.
 
 ## Layout of the repository
 
