@@ -8,7 +8,7 @@ runs at 1.2 GHz on ASAP7 as sixteen copies of a hardened two-lane tile
 (`kse_tile`) under a top level (`kse_top`) with two SRAMs, and is controlled
 over AXI4-Lite.
 
-![Placed top level: sixteen tiles on either side of the spine, SRAMs in the west cap, force FIFO in the east cap](doc/images/kse_top_place.png)
+![Routed top level: sixteen tiles on either side of the spine, SRAMs in the west cap, force FIFO in the east cap](doc/images/kse_top.png)
 
 ## Status
 
