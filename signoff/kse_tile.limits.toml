@@ -20,3 +20,9 @@ ir_drop_pct = 0.5
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# The tile's outline, fixed at RTL freeze: 55.404 x 80.190 um, from its cells
+# at the starting utilization of 60%.
+[[goal]]
+figure = "die_area_um2"
+max = 4443

@@ -85,3 +85,9 @@ min = 16.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 23
+
+# The outline, fixed at RTL freeze: 553.932 x 192.780 um, from the tiles at
+# their starting utilization, the channels, the caps and the spine band.
+[[goal]]
+figure = "die_area_um2"
+max = 106790
