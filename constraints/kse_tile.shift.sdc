@@ -3,6 +3,14 @@ create_clock -name core_clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
+# CLOCK EDGES
+# Clock edges are held to 80 ps, about a tenth of the core period and inside
+# the library's 5 to 320 ps slew range. At SS the scan flop's clock-to-output
+# grows by 6 ps from a 40 ps to an 80 ps edge and by 8 ps more at 160 ps, and
+# that growth differs from tap to tap, so a slower edge would spend the setup
+# uncertainty. The shift mode uses the same tree and keeps the same limit.
+set_max_transition -clock_path 80 [all_clocks]
+
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -14,16 +14,23 @@ INSERTION_CORE = 595.0
 INSERTION_DIVIDED = 714.0
 SKEW_MAX = 100.0
 
-CORNERS = ("slow", "fast")
+CORNERS = ("slow", "fast", "typ")
 MODES = ("func", "shift")
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_latency.tcl")
 
+# CLOCK NETWORK
+# The pins that each level must show, by kind; at the top the SRAMs, the tiles, the clock
+# mux and the divider.
+KINDS = ("port", "buffer", "inverter", "gate", "mux", "divider", "register", "macro", "tile", "other")
+REQUIRED = {"top": {"tile": 16, "macro": 2, "mux": 1, "divider": 1}, "tile": {"register": 1}}
+
 
 def read_table(path):
-    """The sinks, the clock-tree slew and the notes of one session; None if it did not finish."""
+    """The sinks, the clock network and the notes of one session; None if it did not finish."""
     if not os.path.exists(path):
         return None
-    table = {"sinks": [], "over": [], "unclocked": [], "dividers": []}
+    table = {"sinks": [], "unclocked": [], "dividers": [], "pins": [], "limits": {}, "unread_limits": [],
+             "clocks": []}
     with open(path) as handle:
         lines = [line.rstrip("\n").split("\t") for line in handle]
     if not lines or lines[-1] != ["end"]:
@@ -35,21 +42,28 @@ def read_table(path):
         elif kind == "sink":
             table["sinks"].append({"kind": fields[1], "pin": fields[2], "clocks": fields[3].split(","),
                                    "early": float(fields[4]), "late": float(fields[5]), "slew": float(fields[6])})
-        elif kind == "slew_over":
-            table["over"].append((fields[1], float(fields[2])))
         elif kind == "unclocked":
             table["unclocked"].append(fields[2])
         elif kind == "divider":
             table["dividers"].append(fields[1])
-        elif kind == "slew":
-            table["slew"] = (int(fields[1]), int(fields[2]), float(fields[3]), fields[4] if len(fields) > 4 else "")
+        elif kind == "pin":
+            slew = float(fields[5]) if fields[5] else None
+            table["pins"].append({"kind": fields[1], "pin": fields[2], "found": fields[3].split(","),
+                                  "clocks": [name for name in fields[4].split(",") if name], "slew": slew})
         elif kind == "slew_limit":
-            table["limit"] = None if fields[1] == "none" else float(fields[1])
-        elif kind == "parasitics":
-            table["parasitics"] = fields[1]
-    for key in ("slew", "limit", "parasitics"):
+            value = float(fields[2])
+            table["limits"][fields[1]] = min(value, table["limits"].get(fields[1], value))
+        elif kind == "slew_limit_unread":
+            table["unread_limits"].append(fields[1])
+        elif kind == "clock":
+            table["clocks"].append(fields[1])
+        elif kind in ("parasitics", "network_pins", "registers", "divider_cells", "mux_outputs"):
+            table[kind] = fields[1]
+    for key in ("parasitics", "network_pins", "registers"):
         if key not in table:
             return None
+    if int(table["network_pins"]) != len(table["pins"]):
+        return None
     return table
 
 
@@ -92,13 +106,13 @@ def main():
     parser.add_argument("--rc", required=True, help="the kit's wire values, for estimated parasitics")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--modes", nargs="+", default=list(MODES))
-    parser.add_argument("--corners", nargs="+", default=list(CORNERS))
+    parser.add_argument("--corners", nargs="+", choices=CORNERS, default=["slow", "fast"])
     for level in ("tile", "top"):
         parser.add_argument(f"--{level}-def", required=True)
         parser.add_argument(f"--{level}-lef", nargs="+", required=True)
         for corner in CORNERS:
             parser.add_argument(f"--{level}-spef-{corner}", default="")
-            parser.add_argument(f"--{level}-libs-{corner}", nargs="+", required=True)
+            parser.add_argument(f"--{level}-libs-{corner}", nargs="+", default=[])
         for mode in MODES:
             parser.add_argument(f"--{level}-sdc-{mode}", required=True)
     options = parser.parse_args()
@@ -109,7 +123,13 @@ def main():
         if not os.path.exists(path):
             fail(check, f"no file {path}")
 
+    for corner in options.corners:
+        for level in ("tile", "top"):
+            if not getattr(options, f"{level}_libs_{corner}"):
+                fail(check, f"no libraries for the {level} at the {corner} corner")
+
     report = Report(check, f"top {options.top_def}, tile {options.tile_def}")
+    rows = []
     estimates = set()
     axi_pins = set()
     divider_pins = set()
@@ -191,16 +211,53 @@ def main():
 
         # SLEW
         for level, table in (("top", top), ("tile", tile)):
-            count, over, worst, pin = table["slew"]
-            if table["limit"] is None:
-                report.line(f"{mode} {corner} {level}: the constraints set no slew limit on clock paths; "
-                            f"{count} clock-tree pins, worst {worst:.1f} ps at {pin}")
-            else:
-                report.judge(over == 0 and count > 0,
-                             f"{mode} {corner} {level}: {count} clock-tree pins, {over} over "
-                             f"{table['limit']:g} ps, worst {worst:.1f} ps at {pin}")
-                for name, value in table["over"][:4]:
-                    report.line(f"     {name} {value:.1f} ps")
+            judge_slew(level, mode, corner, table)
+
+    def judge_slew(level, mode, corner, table):
+        name = f"{mode} {corner} {level}"
+        for line in table["unread_limits"]:
+            report.miss(f"{name}: a slew limit in the constraints was not understood: {line}")
+        limits = table["limits"]
+        unlimited = [clock for clock in table["clocks"] if clock not in limits]
+        if not limits or unlimited:
+            report.miss(f"{name}: the constraints set no clock-path slew limit on {', '.join(unlimited) or 'any clock'}")
+
+        pins = table["pins"]
+        read = [pin for pin in pins if pin["slew"] is not None]
+        unread = [pin for pin in pins if pin["slew"] is None]
+        counts = {kind: sum(1 for pin in read if pin["kind"] == kind) for kind in KINDS}
+        report.line(f"{name}: " + ", ".join(f"{counts[kind]} {kind}" for kind in KINDS if counts[kind])
+                    + f" pins; {table['registers']} register clock pins")
+        for kind, least in REQUIRED[level].items():
+            if counts[kind] < least:
+                report.miss(f"{name}: {counts[kind]} {kind} pins read in the clock network, at least {least} expected")
+        timer_only = sum(1 for pin in pins if pin["found"] == ["timer"])
+        walk_only = sum(1 for pin in pins if "walk" in pin["found"] and "timer" not in pin["found"]
+                        and pin["kind"] != "port")
+        if timer_only or walk_only:
+            report.line(f"{name}: {timer_only} pins found by the timer alone, {walk_only} by the walk alone")
+        report.judge(read and not unread, f"{name}: slew read at {len(read)} of {len(pins)} clock-network pins"
+                     + (f", none at {unread[0]['pin']} ({unread[0]['kind']}) and {len(unread) - 1} more"
+                        if unread else ""))
+
+        def limit_of(pin):
+            own = [limits[clock] for clock in pin["clocks"] if clock in limits]
+            return min(own or limits.values())
+
+        limit = min(limits.values()) if limits else None
+        over = sorted((pin for pin in read if limits and pin["slew"] > limit_of(pin)),
+                      key=lambda pin: -pin["slew"])
+        worst = max(read, key=lambda pin: pin["slew"]) if read else None
+        if worst:
+            report.judge(limit is not None and not over,
+                         f"{name}: worst clock slew {worst['slew']:.1f} ps at {worst['pin']} ({worst['kind']}), "
+                         f"{len(over)} pins over " + (f"{limit:g} ps" if limit is not None else "no limit"))
+        for pin in over[:4]:
+            report.line(f"     {pin['pin']} ({pin['kind']}) {pin['slew']:.1f} ps")
+        rows.append([level, mode, corner, f"{limit:g}" if limit is not None else "none", str(len(pins)),
+                     str(len(read)), str(len(unread)), str(len(over)), f"{worst['slew']:.2f}" if worst else "",
+                     worst["pin"] if worst else "", worst["kind"] if worst else "",
+                     getattr(options, f"{level}_def"), table["parasitics"]])
 
     for mode in options.modes:
         for corner in options.corners:
@@ -221,6 +278,14 @@ def main():
             report.line(f"estimate: {text}")
 
     report.run("estimates", notes)
+
+    # SLEW TABLE
+    with open(os.path.join(options.out, "slew.tsv"), "w") as handle:
+        handle.write("\t".join(["level", "mode", "corner", "limit_ps", "pins", "read", "unread", "over",
+                                "worst_ps", "worst_pin", "worst_kind", "database", "parasitics"]) + "\n")
+        for row in rows:
+            handle.write("\t".join(row) + "\n")
+    report.line(f"slew table {os.path.join(options.out, 'slew.tsv')}")
     report.finish([f"{mode} {corner}" for mode in options.modes for corner in options.corners] + ["estimates"])
 
 

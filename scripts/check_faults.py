@@ -240,6 +240,38 @@ class Faults:
         planted = write(self.path("top_clock_slew_limit.sdc"), limited)
         self.expect("clock_slew_limit", "check-clocks", dict(quick, CLOCK_TOP_SDC_func=planted), r"over 10 ps")
 
+        unlimited = re.sub(r"^\s*set_max_transition\s.*-clock_path.*$", "", read("constraints/kse_tile.func.sdc"),
+                           flags=re.M)
+        planted = write(self.path("tile_no_clock_slew_limit.sdc"), unlimited)
+        self.expect("clock_slew_unlimited", "check-clocks", dict(quick, CLOCK_TILE_SDC_func=planted),
+                    r"tile: the constraints set no clock-path slew limit")
+
+        # The clock buffer with the most loads is cut down to the smallest buffer of the kit.
+        nets = []
+        for net in tile[tile.index("\nNETS "):].split("\n    - ")[1:]:
+            connections = net.split(" + ")[0]
+            driver = re.search(r"\( (\S+) Y \)", connections)
+            if "+ USE CLOCK" in net and driver:
+                nets.append((connections.count("( ") - 1, driver.group(1)))
+        if not nets:
+            raise RuntimeError("no clock net of the tile is driven by a buffer")
+        loads, driver = max(nets)
+        buffer = re.search(r"^\s*- " + re.escape(driver) + r" (BUF\S+) ", tile, flags=re.M)
+        if not buffer:
+            raise RuntimeError(f"the clock net driver {driver} is no buffer")
+        weak = tile.replace(buffer.group(0), buffer.group(0).replace(buffer.group(1), "HB1xp67_ASAP7_75t_L"), 1)
+        planted = write(self.path("tile_weak_clock_buffer.def"), weak)
+        self.expect("clock_buffer_slew", "check-clocks", dict(quick, CLOCK_TILE_DEF=planted),
+                    r"tile: worst clock slew .* [1-9]\d* pins over")
+
+        # One register's clock pin is taken off its net, so no slew reaches it.
+        register = re.search(r"\( (\S+) CLK \)", tile[tile.index("\nNETS "):])
+        if not register:
+            raise RuntimeError("no register clock pin on a net of the tile")
+        opened = tile[:tile.index("\nNETS ")] + tile[tile.index("\nNETS "):].replace(register.group(0), "", 1)
+        planted = write(self.path("tile_clock_pin_open.def"), opened)
+        self.expect("clock_pin_unread", "check-clocks", dict(quick, CLOCK_TILE_DEF=planted), r"tile: slew read at .*none at")
+
     # FLAT TIMING
     def flat(self):
         text = read("constraints/kse_top.func.sdc")

@@ -20,6 +20,7 @@ CHECK_SRAM_LIBS = $(foreach sram,$(CHECK_SRAMS),$(ASAP7_LIB_DIR)/$(sram).lib)
 # The tile's fast view, until it exists, is its slow one.
 CHECK_TILE_VIEW_slow = $(TILE_OUT)/kse_tile_ss.lib
 CHECK_TILE_VIEW_fast = $(firstword $(wildcard $(TILE_OUT)/kse_tile_ff.lib) $(TILE_OUT)/kse_tile_ss.lib)
+CHECK_TILE_VIEW_typ = $(TILE_OUT)/kse_tile_tt.lib
 
 # $(call newest,folder,stages,extension): the latest stage of a level that exists
 newest = $(firstword $(foreach stage,$(2),$(wildcard $(1)/$(stage).$(3))))
@@ -72,7 +73,7 @@ check-slices:
 CLOCK_TILE_DEF ?= $(call newest,$(TILE_OUT),$(FINAL_STAGES),def)
 CLOCK_TOP_DEF ?= $(call newest,$(TOP_OUT),$(FINAL_STAGES),def)
 CLOCK_MODES ?= func shift
-CLOCK_CORNERS ?= slow fast
+CLOCK_CORNERS ?= slow fast typ
 CLOCK_TILE_SDC_func ?= constraints/kse_tile.func.sdc
 CLOCK_TILE_SDC_shift ?= constraints/kse_tile.shift.sdc
 CLOCK_TOP_SDC_func ?= constraints/kse_top.func.sdc
@@ -86,12 +87,13 @@ check-clocks:
 	  --threads $(CHECK_THREADS) --modes $(CLOCK_MODES) --corners $(CLOCK_CORNERS) \
 	  --tile-def $(or $(CLOCK_TILE_DEF),$(TILE_OUT)/4_cts.def) --top-def $(or $(CLOCK_TOP_DEF),$(TOP_OUT)/4_cts.def) \
 	  --tile-lef $(CHECK_TILE_LEF_FILES) --top-lef $(CHECK_TOP_LEF_FILES) \
-	  $(foreach corner,slow fast,\
+	  $(foreach corner,slow fast typ,\
 	    --tile-spef-$(corner) "$(call final_spef,$(CLOCK_TILE_DEF),$(corner))" \
 	    --top-spef-$(corner) "$(call final_spef,$(CLOCK_TOP_DEF),$(corner))") \
-	  --tile-libs-slow $(call check_libs,SS) --tile-libs-fast $(call check_libs,FF) \
+	  --tile-libs-slow $(call check_libs,SS) --tile-libs-fast $(call check_libs,FF) --tile-libs-typ $(call check_libs,TT) \
 	  --top-libs-slow $(call check_libs,SS) $(CHECK_SRAM_LIBS) $(CHECK_TILE_VIEW_slow) \
 	  --top-libs-fast $(call check_libs,FF) $(CHECK_SRAM_LIBS) $(CHECK_TILE_VIEW_fast) \
+	  --top-libs-typ $(call check_libs,TT) $(CHECK_SRAM_LIBS) $(CHECK_TILE_VIEW_typ) \
 	  --tile-sdc-func $(CLOCK_TILE_SDC_func) --tile-sdc-shift $(CLOCK_TILE_SDC_shift) \
 	  --top-sdc-func $(CLOCK_TOP_SDC_func) --top-sdc-shift $(CLOCK_TOP_SDC_shift)
 

@@ -8,15 +8,6 @@ foreach lib $::env(CLOCK_LIB_FILES) {
 read_def $::env(CLOCK_DEF)
 
 # CONSTRAINTS
-# Each limit on clock-path slew that the constraints set is recorded as it is read.
-set slew_limits {}
-rename set_max_transition sdc_set_max_transition
-proc set_max_transition {args} {
-  if {"-clock_path" in $args} {
-    lappend ::slew_limits [lindex [lsearch -all -inline -not -glob $args -*] 0]
-  }
-  sdc_set_max_transition {*}$args
-}
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 
@@ -107,31 +98,167 @@ foreach pin [all_registers -clock_pins] {
 }
 puts $out "sinks\t$sinks"
 
-# CLOCK TREE SLEW
-# Every pin of the clock network: buffers, gates, the mux, the divider and the clock pins.
-set limit [expr {[llength $slew_limits] ? [tcl::mathfunc::min {*}$slew_limits] : "none"}]
-puts $out "slew_limit\t$limit"
-set count 0
-set over 0
-set worst 0.0
-set worst_pin ""
-foreach inst [get_cells *] {
-  foreach pin [get_pins -of_objects $inst] {
-    if {![sta::is_clock $pin]} {
+# SLEW LIMITS
+# The limits are read back as the timer holds them, so a line that it did not take
+# leaves no limit.
+set written [file rootname $::env(CLOCK_OUT)]_session.sdc
+write_sdc $written
+set handle [open $written]
+foreach line [split [read $handle] "\n"] {
+  if {![regexp {^set_max_transition\s.*-clock_path} $line]} {
+    continue
+  }
+  if {![regexp {\s([0-9][0-9.eE+-]*)\s+\[get_clocks \{?([^]\}]+)\}?\]$} $line -> value names]} {
+    puts $out "slew_limit_unread\t$line"
+    continue
+  }
+  foreach name $names {
+    puts $out "slew_limit\t$name\t$value"
+  }
+}
+close $handle
+foreach clock [all_clocks] {
+  puts $out "clock\t[get_name $clock]"
+}
+
+# CLOCK NETWORK
+# A walk from every clock source through the nets and through every cell that is no
+# register or macro, joined with the timer's own clock network and the register clock pins.
+set leaves [dict create]
+foreach cell [all_registers -cells] {
+  dict set leaves [get_full_name $cell] 1
+}
+set cells [get_cells *]
+foreach cell $cells {
+  if {[regexp {^(kse_tile|fakeram)} [get_property $cell ref_name]]} {
+    dict set leaves [get_full_name $cell] 1
+  }
+}
+
+proc walk {starts forward} {
+  set seen [dict create]
+  set queue $starts
+  while {[llength $queue]} {
+    set pin [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    set name [get_full_name $pin]
+    if {[dict exists $seen $name]} {
       continue
     }
-    set slew [get_property $pin slew_max]
-    incr count
-    if {$slew > $worst} {
-      set worst $slew
-      set worst_pin [get_full_name $pin]
+    dict set seen $name $pin
+    set output [expr {[get_property $pin direction] eq "output"}]
+    if {$output == $forward} {
+      set filter [expr {$forward ? "direction != output" : "direction == output"}]
+      lappend queue {*}[get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter $filter]
+    } else {
+      set inst [get_cells -of_objects $pin]
+      if {![dict exists $::leaves [get_full_name $inst]]} {
+        set filter [expr {$forward ? "direction == output" : "direction != output"}]
+        lappend queue {*}[get_pins -of_objects $inst -filter $filter]
+      }
     }
-    if {$limit ne "none" && $slew > $limit} {
-      incr over
-      puts $out [format "slew_over\t%s\t%.2f" [get_full_name $pin] $slew]
+  }
+  return $seen
+}
+
+set network [dict create]
+set found [dict create]
+proc visit {pins how} {
+  dict for {name pin} $pins {
+    dict set ::network $name $pin
+    dict set ::found $name $how 1
+  }
+}
+
+# The port of a clock has no net of its own in the timer, so its loads are found in the
+# database.
+set ports {}
+set starts {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set name [get_full_name $source]
+    if {[llength [get_ports -quiet $name]]} {
+      lappend ports $name
+      visit [dict create $name $source] walk
+      set net [[[ord::get_db_block] findBTerm $name] getNet]
+      lappend starts {*}[get_pins -of_objects [get_nets [$net getName]]]
+    } else {
+      lappend starts $source
     }
   }
 }
-puts $out [format "slew\t%d\t%d\t%.2f\t%s" $count $over $worst $worst_pin]
+visit [walk $starts 1] walk
+
+# The divider's output reaches the clock mux as data in shift, where no generated clock
+# starts at the mux, so its path is found from both ends and read in both modes.
+set divider_cells {}
+foreach cell [get_cells -quiet u_clock_div.*] {
+  if {[dict exists $leaves [get_full_name $cell]]} {
+    lappend divider_cells $cell
+  }
+}
+set divider_names [lmap cell $divider_cells {get_full_name $cell}]
+set mux_outputs [get_pins -quiet -of_objects [get_cells -quiet u_clock_mux.*] -filter "direction == output"]
+puts $out "divider_cells\t[llength $divider_cells]"
+puts $out "mux_outputs\t[llength $mux_outputs]"
+if {[llength $divider_cells] && [llength $mux_outputs]} {
+  set toward_mux [walk $mux_outputs 0]
+  set divider_outputs [get_pins -of_objects $divider_cells -filter "direction == output"]
+  set path [dict filter [walk $divider_outputs 1] script {name pin} {dict exists $toward_mux $name}]
+  visit $path divider
+}
+
+foreach cell $cells {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[sta::is_clock $pin]} {
+      visit [dict create [get_full_name $pin] $pin] timer
+    }
+  }
+}
+set register_pins [all_registers -clock_pins]
+foreach pin $register_pins {
+  visit [dict create [get_full_name $pin] $pin] register
+}
+
+# CLOCK TREE SLEW
+# Every pin of the network with its kind, its clocks and the larger of its rise and fall
+# slews. A pin whose slew can not be read is written with an empty value.
+dict for {name pin} $network {
+  set how [join [dict keys [dict get $found $name]] ,]
+  if {$name in $ports} {
+    set kind port
+  } else {
+    set inst [get_cells -of_objects $pin]
+    set inst_name [get_full_name $inst]
+    set master [get_property $inst ref_name]
+    if {$master eq "kse_tile"} {
+      set kind tile
+    } elseif {[string match fakeram* $master]} {
+      set kind macro
+    } elseif {[string match u_clock_mux.* $inst_name]} {
+      set kind mux
+    } elseif {$inst_name in $divider_names || [dict exists $found $name divider]} {
+      set kind divider
+    } elseif {[dict exists $leaves $inst_name]} {
+      set kind register
+    } elseif {[string match ICG* $master]} {
+      set kind gate
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set kind buffer
+    } elseif {[string match INV* $master]} {
+      set kind inverter
+    } else {
+      set kind other
+    }
+  }
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || [string is double -strict $slew] && ($slew <= 0 || $slew >= 1e20)} {
+    set slew ""
+  }
+  set clocks [join [lmap clock [get_property $pin clocks] {get_name $clock}] ,]
+  puts $out "pin\t$kind\t$name\t$how\t$clocks\t$slew"
+}
+puts $out "network_pins\t[dict size $network]"
+puts $out "registers\t[llength $register_pins]"
 puts $out "end"
 close $out
