@@ -30,10 +30,12 @@ synthesize = $(SYNTH_TOOL) $(TOOLS_DIR)/synth.tcl -top $(1) -rtl "$(2)" -blackbo
   -threads $(SYNTH_THREADS) -out $(7) -stages $(8) -reports $(9)
 
 # LAYOUT
+# The router's own settings, which every layout step applies after reading its design.
+LAYOUT_HOOKS := $(TOOLS_DIR)/layout_hooks.tcl
 # $(call pnr,script,log)
-pnr = $(PNR_TOOL) -exit -no_splash -threads $(PNR_THREADS) -log $(2) $(1)
+pnr = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PNR_TOOL) -exit -no_splash -threads $(PNR_THREADS) -log $(2) $(1)
 # $(call pnr_threads,script,log,threads)
-pnr_threads = $(PNR_TOOL) -exit -no_splash -threads $(3) -log $(2) $(1)
+pnr_threads = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PNR_TOOL) -exit -no_splash -threads $(3) -log $(2) $(1)
 
 # PICTURES
 # $(call view,script,log); the viewer reads DEF, since it can't read the router's databases.
