@@ -12,3 +12,7 @@ simulate = mkdir -p $(SIM_CACHE) $(dir $(4)) && \
        --cache $(SIM_CACHE) $(3) > $(4) 2>&1; then status=0; else status=$$?; fi; \
   tail -n 4 $(4); \
   test $$status -eq 0 && test "$$(tail -n 1 $(4))" = "$(5)"
+
+# $(call sim_random_start,seed,module): every instance of the module starts from random
+# register values in two states, for RTL runs that a four-state power-up would stop.
+sim_random_start = --two-state=random:$(1) --two-state-module $(2)
