@@ -1,5 +1,6 @@
 set stage_input [file join $::env(RESULTS_DIR) 3_place.odb]
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 
 # CLOCK TREE
 # SLVT buffers, freed for the tree alone: they take about 20 ps off the insertion delay of
@@ -8,6 +9,9 @@ source [file join [file dirname [info script]] setup.tcl]
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set clock_root BUFx12f_ASAP7_75t_SL
 unset_dont_use [concat $clock_buffers $clock_root]
+
+# CHAIN ORDER
+restitch_tile_chains_by_leaf
 clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers
 set_dont_use [concat $clock_buffers $clock_root]
 

@@ -27,7 +27,7 @@ tile_layout_env = RESULTS_DIR=$(TILE_OUT) REPORTS_DIR=$(TILE_OUT)/reports \
   CORNERS="slow fast" SLOW_LIB_FILES="$(TILE_SLOW_LIB_FILES)" FAST_LIB_FILES="$(TILE_FAST_LIB_FILES)"
 tile_layout_settings = $(tile_layout_env) $(TILE_SLOW_LIB_FILES) $(TILE_FAST_LIB_FILES) \
   $(TILE_LEF_FILES) $(TILE_DONT_USE)
-TILE_COMMON := flow/lib/common.tcl $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/checks.tcl
+TILE_COMMON := flow/lib/common.tcl $(LAYOUT_HOOKS) $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/checks.tcl
 
 # $(call tile_stage,stage,script,inputs,outputs); tile_env_STAGE adds settings of one stage.
 # A stage is redone when the content of its inputs, scripts or settings changes. The thread
@@ -80,7 +80,7 @@ gpl-tile: $(TILE_OUT)/3_gpl.def
 place-tile: $(TILE_OUT)/3_place.odb
 
 # CLOCK TREE, ROUTING, FILL, ECO
-$(eval $(call tile_stage,4_cts,clock.tcl,$(TILE_OUT)/3_place.odb $(TILE_OUT)/slices.tsv,\
+$(eval $(call tile_stage,4_cts,clock.tcl,$(TILE_OUT)/3_place.odb $(TILE_OUT)/slices.tsv $(TILE_FLOW)/scan.tcl,\
   $(addprefix $(TILE_OUT)/,4_cts.odb 4_cts.def)))
 $(eval $(call tile_stage,5_route,route.tcl,$(TILE_OUT)/4_cts.odb $(TILE_OUT)/slices.tsv,\
   $(addprefix $(TILE_OUT)/,5_route.odb 5_route.def)))

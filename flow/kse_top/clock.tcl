@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] regions.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 
 set block [ord::get_db_block]
 
@@ -146,7 +147,8 @@ detailed_placement
 # In shift the AXI registers take clk through the mux's test input. Fed
 # straight from the root, they were clocked some 100 ps ahead of the core
 # registers there and missed hold into them. A chain of delay buffers makes
-# the test input as late as the divided clock at the other input.
+# the test input as late as the divided clock at the other input, and the
+# shift stage trims it on routed wires.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set divided [get_pins u_clock_mux.u_mux/B1]
@@ -181,6 +183,9 @@ clock_tree_synthesis -buf_list $tree_cells -root_buf BUFx12f_ASAP7_75t_L -apply_
   -clk_nets [concat $gated_nets [get_full_name $axi_net]]
 clock_tree_synthesis -buf_list $tree_cells -root_buf BUFx12f_ASAP7_75t_L -apply_ndr none \
   -clk_nets [lmap inst [dict values $taps] {get_full_name [output_net $inst]}]
+
+# CHAIN ORDER
+restitch_top_chains_by_leaf
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM joins the tree at the leaf of the nearest west cap flop that no

@@ -143,27 +143,3 @@ proc free_clock_network {} {
     $net setDoNotTouch 0
   }
 }
-
-# TAP PADDING ON ROUTED WIRES
-# As the balance above, but on timing that can't follow new wires: the number
-# of delay buffers for each early tap comes from the delay of one. Returns the
-# new buffers.
-proc pad_taps {taps cell step} {
-  set tables [tile_tree_tables]
-  set means {}
-  dict for {tap inst} $taps {
-    set output [[[ord::get_db_block] findInst [get_full_name $inst]] findITerm Y]
-    dict set means $tap [mean_arrival [tap_registers [$output getNet]] $tables]
-  }
-  set aim [tcl::mathfunc::max {*}[dict values $means]]
-  set added {}
-  dict for {tap inst} $taps {
-    set count [expr {int(round(($aim - [dict get $means $tap]) / $step))}]
-    puts [format "clock: tap %s at %.1f ps, aim %.1f, %d delay buffers" $tap [dict get $means $tap] $aim $count]
-    for {set i 0} {$i < $count} {incr i} {
-      lappend added [insert_buffer -buffer_cell $cell -load_pins [get_pins [get_full_name $inst]/A] \
-        -buffer_name clock_delay -net_name clock_delay_net]
-    }
-  }
-  return $added
-}

@@ -12,35 +12,21 @@ set stage 6_final
 set refill 1
 hold_clock_network
 
-# TAP BALANCE ON EXTRACTED WIRES
-# The taps were balanced on estimated wires. Routed, the trunk's wires on the
-# upper layers are faster than estimated and the taps drift apart, so each
-# tap that is early by more than half a delay buffer gets more of them, the
-# number from the delay of one (about 25 ps at the slow corner), and the
-# changed nets are routed again.
-set taps [dict create]
-foreach cell [get_cells clock_tap_*] {
-  dict set taps [get_full_name $cell] $cell
+# TAPS ON EXTRACTED WIRES
+# The taps were balanced on estimated wires. Routed, they spread by some
+# 40 ps, well within the skew limit, and they are left as they stand: padding
+# every tap to the latest took 29 ps of setup from the running sum between the
+# first two column pairs, since a pad comes in steps of a whole buffer, and
+# padding a cap moves its port registers or the mean arrival that the port
+# budgets count from. The clock nets are held from the tree on, so no repair
+# can drift the trunk.
+set tables [tile_tree_tables]
+foreach cell [lsort [lmap tap [get_cells clock_tap_*] {get_full_name $tap}]] {
+  set net [[[$block findInst $cell] findITerm Y] getNet]
+  puts [format "eco: tap %s at %.1f ps" $cell [mean_arrival [tap_registers $net] $tables]]
 }
 lassign [time_routed] setup hold
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup $hold]
-for {set pass 0} {$pass < 2} {incr pass} {
-  remove_fillers
-  set before [cell_snapshot]
-  global_route -start_incremental
-  free_clock_network
-  set added [pad_taps $taps BUFx4_ASAP7_75t_L 25.0]
-  hold_clock_network
-  if {![llength $added]} {
-    global_route -end_incremental
-    filler_placement $fillers
-    global_connect
-    break
-  }
-  route_changes $before {}
-  lassign [time_routed] setup hold
-  puts [format "eco: tap balance %d added %d buffers, setup %.1f ps, hold %.1f ps" $pass [llength $added] $setup $hold]
-}
 
 # ECO ROUNDS
 # A round repairs setup and hold on the extracted wires; hold repair keeps to
@@ -62,6 +48,20 @@ while {($setup < 0 || $hold < 5) && $rounds < 3} {
   lassign [time_routed] setup hold
   puts [format "eco: round %d, setup %.1f ps, hold %.1f ps" $rounds $setup $hold]
 }
+
+# THRESHOLD RECOVERY
+# Setup repair swaps cells to SLVT wherever that gains, and the swaps stay
+# once the tree and the routes give slack back: with the hold buffers gone the
+# top stood at 25.8% SLVT against the limit of 25%. On the extracted wires,
+# SLVT cells go back to their LVT twins, which have the same footprint and
+# pins, so no wire changes. The cells with the most slack go first, and a swap
+# that leaves less than 30 ps of setup at the cell is undone, which keeps the
+# margin that sign-off and a later ECO need.
+set before_share [slvt_share]
+set swapped [recover_lvt 30.0]
+lassign [time_routed] setup hold
+puts [format "eco: %d cells back to LVT, SLVT %.1f%% to %.1f%% of the cells, setup %.1f ps, hold %.1f ps" \
+  $swapped $before_share [slvt_share] $setup $hold]
 check_placement -verbose
 
 # RESULTS

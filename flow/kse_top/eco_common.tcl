@@ -80,3 +80,65 @@ proc cell_snapshot {} {
   }
   return $before
 }
+
+# THRESHOLDS
+# The share of SLVT cells among the standard cells, fill, decap and taps left out.
+proc slvt_share {} {
+  set slvt 0
+  set counted 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[$inst isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
+      continue
+    }
+    incr counted
+    if {[string match *_ASAP7_75t_SL $master]} {
+      incr slvt
+    }
+  }
+  expr {100.0 * $slvt / $counted}
+}
+
+# Each SLVT cell off the clock network takes its LVT twin while the worst
+# setup slack at its output stays above the margin, in ps; returns the count.
+proc recover_lvt {margin} {
+  set clock_cells [dict create]
+  foreach net [clock_network_nets] {
+    foreach iterm [$net getITerms] {
+      dict set clock_cells [[$iterm getInst] getName] 1
+    }
+  }
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_SL $master] || [regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[dict exists $clock_cells $name]} {
+      continue
+    }
+    set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    if {![llength $outputs]} {
+      continue
+    }
+    set slack [tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_max}]]
+    if {$slack > $margin} {
+      lappend candidates [list $slack $name [regsub {_SL$} $master _L] $outputs]
+    }
+  }
+  set swapped 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate slack name twin outputs
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    replace_cell $cell $twin
+    set slack [tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_max}]]
+    if {$slack < $margin} {
+      replace_cell $cell $master
+    } else {
+      incr swapped
+    }
+  }
+  return $swapped
+}

@@ -63,45 +63,72 @@ proc stitch_top_chains {} {
   }
 }
 
-# A synchronizer's first stage may feed only its second stage, so wherever a
-# flop takes its data straight from an input port, the flop that it feeds
-# (directly or through one inverter) is moved to follow it in the chain.
-proc data_successors {inst} {
-  set found {}
-  foreach sink [[[$inst findITerm QN] getNet] getITerms] {
-    set next [$sink getInst]
-    set master [$next getMaster]
-    if {[string match SDFH* [$master getName]] && [[$sink getMTerm] getName] eq "D"} {
-      lappend found $next
-    } elseif {[string match INV* [$master getName]]} {
-      foreach inner [[[$next findITerm Y] getNet] getITerms] {
-        if {[string match SDFH* [[[$inner getInst] getMaster] getName]] && [[$inner getMTerm] getName] eq "D"} {
-          lappend found [$inner getInst]
-        }
-      }
-    }
-  }
-  return $found
+# TOP CHAINS BY CLOCK LEAF
+# Cut by x, each segment of the east cap was a column 1.6 um wide through the
+# force FIFO's gated branches, and changed leaf at two flops of every three.
+# Once the tree stands, the top's flops are taken in the order of all chains
+# together, grouped by clock leaf in the order of each leaf's first flop, and
+# cut into the 32 segments again. A cut never ends a segment on the first
+# stage of a synchronizer. Each segment starts behind its port's buffers and
+# ends at its tile's scan input.
+proc is_first_stage {inst} {
+  set data_net [[$inst findITerm D] getNet]
+  expr {$data_net ne "NULL" && [llength [$data_net getBTerms]]}
 }
 
-proc keep_synchronizers_whole {order} {
-  set result {}
-  set moved {}
-  foreach inst $order {
-    if {[dict exists $moved $inst]} {
-      continue
-    }
-    lappend result $inst
-    set data_net [[$inst findITerm D] getNet]
-    if {$data_net eq "NULL" || ![llength [$data_net getBTerms]]} {
-      continue
-    }
-    foreach next [data_successors $inst] {
-      if {[lsearch -exact $order $next] >= 0 && [lsearch -exact $result $next] < 0} {
-        lappend result $next
-        dict set moved $next 1
-      }
-    }
+proc restitch_top_chains_by_leaf {} {
+  set block [ord::get_db_block]
+  set sequence {}
+  set starts {}
+  set ends {}
+  for {set chain 0} {$chain < 32} {incr chain} {
+    set tile [$block findInst u_tile_[expr {$chain / 2}]]
+    set tile_input [$tile findITerm "scan_in\[[expr {$chain % 2}]\]"]
+    set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set start [[next_scan_pin $port_net $tile_input] getNet]
+    lappend sequence {*}[chain_flops $start $tile_input]
+    lappend starts $start
+    lappend ends $tile_input
   }
-  return $result
+
+  set groups [dict create]
+  foreach inst $sequence {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set regrouped [keep_synchronizers_whole [concat {*}[dict values $groups]]]
+  set count [llength $regrouped]
+  if {$count != [llength $sequence]} {
+    error "regrouping changed the number of the top's scan flops"
+  }
+
+  foreach inst $regrouped {
+    [$inst findITerm SI] disconnect
+  }
+  set first 0
+  for {set chain 0} {$chain < 32} {incr chain} {
+    set last [expr {$chain == 31 ? $count - 1 : ($chain + 1) * $count / 32 - 1}]
+    while {$last < $count - 1 && [is_first_stage [lindex $regrouped $last]]} {
+      incr last
+    }
+    set segment [lrange $regrouped $first $last]
+    set first [expr {$last + 1}]
+
+    set end_iterm [lindex $ends $chain]
+    $end_iterm disconnect
+    set previous [lindex $starts $chain]
+    set previous_leaf ""
+    set leaves 0
+    foreach inst $segment {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      set leaf [[$inst findITerm CLK] getNet]
+      if {$leaf ne $previous_leaf} {
+        incr leaves
+      }
+      set previous_leaf $leaf
+    }
+    $end_iterm connect $previous
+    puts "scan: chain $chain holds [llength $segment] top flops in $leaves runs of one clock leaf"
+  }
+  puts "scan: [remove_unloaded_buffers] buffers without loads removed"
 }

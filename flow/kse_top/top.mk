@@ -12,16 +12,15 @@ TOP_SDC_SHIFT := constraints/kse_top.shift.sdc
 # layout; without a timing view the tiles are black boxes with no arcs.
 TOP_SRAMS := fakeram_256x64 fakeram7_256x34
 TOP_TILE_LEF ?= $(TILE_OUT)/kse_tile.lef
-TOP_TILE_LIB ?= $(wildcard $(TILE_OUT)/kse_tile_ss.lib)
+TOP_TILE_LIB ?= $(TILE_OUT)/kse_tile_ss.lib
 TOP_LIB_FILES := $(LIB_FILES) $(foreach sram,$(TOP_SRAMS),$(ASAP7_LIB_DIR)/$(sram).lib) $(TOP_TILE_LIB)
 TOP_LEF_FILES := $(LEF_FILES) $(foreach sram,$(TOP_SRAMS),$(ASAP7_LEF_DIR)/$(sram).lef) $(TOP_TILE_LEF)
 
 $(TOP_OUT)/%: LIB_FILES := $(TOP_LIB_FILES)
 $(TOP_OUT)/%: LEF_FILES := $(TOP_LEF_FILES)
 
-# The fast corner, for hold from the clock tree on. Until the tile has a fast view,
-# its slow one stands in.
-TOP_TILE_LIB_FAST ?= $(firstword $(wildcard $(TILE_OUT)/kse_tile_ff.lib) $(TOP_TILE_LIB))
+# The fast corner, for hold from the clock tree on.
+TOP_TILE_LIB_FAST ?= $(TILE_OUT)/kse_tile_ff.lib
 TOP_FAST_LIB_FILES := $(strip $(call asap7_libs,LVT SLVT,FF) \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz \
   $(foreach sram,$(TOP_SRAMS),$(ASAP7_LIB_DIR)/$(sram).lib) $(TOP_TILE_LIB_FAST))
@@ -54,7 +53,7 @@ $(TOP_OUT)/1_synth.v: $(TOP_OUT)/1_synth.stamp
 synth-top: $(TOP_OUT)/1_synth.v
 
 # FLOORPLAN
-$(TOP_OUT)/2_floorplan.stamp: $(TOP_OUT)/1_synth.v $(TOP_SDC) $(TOP_TILE_LEF) flow/lib/common.tcl \
+$(TOP_OUT)/2_floorplan.stamp: $(TOP_OUT)/1_synth.v $(TOP_SDC) $(TOP_TILE_LEF) flow/lib/common.tcl $(LAYOUT_HOOKS) \
   $(TILE_FLOW)/scan.tcl $(addprefix $(TOP_FLOW)/,setup.tcl floorplan.tcl macros.tcl pdn.tcl bumps.tcl pins.tcl regions.tcl scan.tcl) FORCE
 	$(call content_stamp,$(top_layout_settings) $(call top_pnr,$(TOP_FLOW)/floorplan.tcl,))
 
@@ -63,7 +62,7 @@ $(TOP_OUT)/2_floorplan.odb $(TOP_OUT)/2_floorplan.def $(TOP_OUT)/reports/power_s
 	$(top_layout_env) $(call top_pnr,$(TOP_FLOW)/floorplan.tcl,$(TOP_OUT)/2_floorplan.log) > /dev/null
 
 # PLACEMENT
-$(TOP_OUT)/3_place.stamp: $(TOP_OUT)/2_floorplan.odb $(TOP_SDC) flow/lib/common.tcl \
+$(TOP_OUT)/3_place.stamp: $(TOP_OUT)/2_floorplan.odb $(TOP_SDC) flow/lib/common.tcl $(LAYOUT_HOOKS) \
   $(TILE_FLOW)/scan.tcl $(addprefix $(TOP_FLOW)/,setup.tcl place.tcl regions.tcl scan.tcl) FORCE
 	$(call content_stamp,$(top_layout_settings) $(call top_pnr,$(TOP_FLOW)/place.tcl,))
 
@@ -88,7 +87,7 @@ early-top: $(TOP_OUT)/3_place.def
 	signoff run signoff/kse_top.toml --early $< --out build/signoff_early_top
 
 # LATER STAGES
-TOP_COMMON := flow/lib/common.tcl $(TOP_FLOW)/setup.tcl
+TOP_COMMON := flow/lib/common.tcl $(LAYOUT_HOOKS) $(TOP_FLOW)/setup.tcl
 
 # $(call top_stage,stage,script,inputs,outputs)
 # A stage is redone when the content of its inputs, scripts or settings changes.
@@ -102,8 +101,8 @@ $(4) &: $(TOP_OUT)/$(1).stamp
 endef
 
 # CLOCK TREE
-$(eval $(call top_stage,4_cts,clock.tcl,$(TOP_OUT)/3_place.odb $(TOP_TILE_LIB_FAST) \
-  $(addprefix $(TOP_FLOW)/,regions.tcl clock_report.tcl clock_balance.tcl),\
+$(eval $(call top_stage,4_cts,clock.tcl,$(TOP_OUT)/3_place.odb $(TOP_TILE_LIB_FAST) $(TILE_FLOW)/scan.tcl \
+  $(addprefix $(TOP_FLOW)/,regions.tcl clock_report.tcl clock_balance.tcl scan.tcl),\
   $(addprefix $(TOP_OUT)/,4_cts.odb 4_cts.def reports/4_cts.clock.txt)))
 
 # ROUTING, FILL AND THE LAST REPAIRS
@@ -128,13 +127,13 @@ final-top: $(TOP_OUT)/6_final.odb
 # The kit's cells come in by the shared merge, which reports the macros that have no
 # layout yet (the SRAMs, which have none in the kit, and the tile) and exits 1. The
 # tile's own layout then takes the place of its empty cell, and that step fails on any
-# empty cell but the SRAMs'; until the tile has a GDS it says that the merge is open.
+# empty cell but the SRAMs'.
 TOP_TILE_GDS ?= $(TILE_OUT)/6_final.gds
 TOP_CELL_GDS := $(addprefix $(PLATFORM_DIR)/gds/asap7sc7p5t_28_,L_220121a.gds SL_220121a.gds R_220121a.gds)
 TOP_GDS_SETTINGS := $(call gds_merge,kse_top,$(TOP_OUT)/6_final.def,$(PLATFORM_DIR)/KLayout/asap7.lyt,$(TOP_LEF_FILES),$(TOP_CELL_GDS),$(TOP_OUT)/6_final_cells.gds)
 
 $(TOP_OUT)/6_final.gds.stamp: $(TOP_OUT)/6_final.def $(GDS_MERGE_SCRIPT) $(TOP_FLOW)/tile_gds.py \
-  $(wildcard $(TOP_TILE_GDS)) FORCE
+  $(TOP_TILE_GDS) FORCE
 	$(call content_stamp,$(TOP_GDS_SETTINGS) $(TOP_TILE_GDS))
 
 $(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.gds.stamp

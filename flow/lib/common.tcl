@@ -23,11 +23,25 @@ proc read_netlist {netlist top} {
   read_libraries
   read_verilog $netlist
   link_design $top
+  apply_tool_settings
 }
 
 proc read_stage {odb} {
   read_libraries
   read_db $odb
+  apply_tool_settings
+}
+
+# TOOL SETTINGS
+# Settings that belong to one layout tool stand with that tool's files, and
+# the make include names the file.
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+proc apply_tool_settings {} {
+  if {[llength [info procs layout_tool_settings]]} {
+    layout_tool_settings
+  }
 }
 
 # STAGE RESULTS
