@@ -40,7 +40,9 @@
       "+test=reset_core +seed=4",
       "+test=reset_axi +seed=5",
       "+test=reset_min +seed=6",
-      "+test=reset_min +seed=7"
+      "+test=reset_min +seed=7",
+      "+test=release_core_first +seed=8",
+      "+test=release_axi_first +seed=9"
     ]
   },
   "spec": "doc/plan.rst",

@@ -80,8 +80,9 @@ First round
      - Reset at equal depth to every unit; port ready and valid outputs are
        cleared one cycle ahead of the units and released after all of them.
      - Bench assertion that no port completes a transfer inside the reset
-       window; a core reset at each cycle offset of a pass.
-     - closed: the window assertion holds in every run, core resets at each offset included
+       window; a core reset at each cycle offset of a pass; the release runs
+       with the two resets rising in either order.
+     - closed: the window assertion holds in every run, core resets at each offset included; both ports stay low to the units' release in both release runs
    * - R7
      - Trial counts of 33,000 cells at two lanes and 17,500 at one would pick
        one lane under the sizing rule, and throughput would then be 16 against

@@ -209,13 +209,72 @@ test=reset_min           random inputs with no reset, then both resets at       
 +seed=6 (and +seed=7)    4 cycles; core alone, AXI alone and both together at
                          4 cycles at every edge of an AXI transfer; both
                          together cutting a run; a short sum after each
+test=release_core_first  eight rounds: both resets cut a sum in pass one or     R6          6,181    0.2
++seed=8                  in pass two with records on offer, falling together
+                         or up to three cycles apart in either order, each
+                         low for 4 to 8 cycles; ``core_rst_n`` rises 1 to 8
+                         cycles before ``axi_rst_n``; both ports checked low
+                         up to the units' release; a short sum requested
+                         from the first ``axi_clk`` edge after the later rise
+test=release_axi_first   the same with ``axi_rst_n`` rising first               R6          6,299    0.3
++seed=9
 =======================  =====================================================  ==========  =======  =====
 
-The ten runs took 12 to 17 s together, one after the other on one core of a
-more or less loaded machine, each repeated from the ``.cmd`` file of a
-sign-off build. The sign-off bench check took 84 s with the Verilator compile. R1 is also covered by the ``axi_phase``
+The ten runs before the release runs took 12 to 17 s together, one after the
+other on one core of a more or less loaded machine, each repeated from the
+``.cmd`` file of a sign-off build. The sign-off bench check took 84 s with the
+Verilator compile. The two release runs took 0.24 and 0.26 s, and the ten
+others 9.2 s, in a Verilator build made with the sign-off build's command line
+in ``build/sim/release/``. With the twelve runs, ``signoff run
+signoff/kse_top.toml --only design,bench -j 3 --out build/sim/release_signoff``
+passed its bench check (15 of 15 items) in 63 s. R1 is also covered by the ``axi_phase``
 assertion in every run, and R6 by the reset-window assertion. R8 and R9 are
 layout findings and have no bench run.
+
+Release of the particle and force ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The units behind both ports leave reset on the fifth edge after the core pin
+rises: two edges in the synchronizer (no metastability in simulation) and one
+each in the root, region and unit registers. A transfer on that edge or earlier
+would reach a unit still in reset, so the two release runs check on every edge
+from the seventh after the core pin falls to the fifth after it rises that
+``particle_ready`` and ``force_valid`` are low. That is one edge beyond the
+window of the assertion in every run, which ends at the fourth. The check runs
+whichever pin rises first. While ``core_rst_n`` is up and ``axi_rst_n`` still
+low, the core units run and the ports must stay low because no sum is running.
+
+A core reset ends the run, so neither port can rise again before the next sum
+starts. The runs request it from the first ``axi_clk`` edge after the later
+pin rises (N, K, then START) and print, for each round, the first edge at
+which each port is high, counted from each pin's rise:
+
+==========================  ==============================  ===========================  ===========================
+Run                         Pins rise                       ``particle_ready`` first     ``force_valid`` first
+==========================  ==============================  ===========================  ===========================
+release_core_first seed 8   ``core_rst_n`` 1 to 8 cycles    edge 70 to 74 after core,    edge 186 to 190 after core,
+                            before ``axi_rst_n``            66 to 69 after AXI           182 to 185 after AXI
+release_axi_first seed 9    ``axi_rst_n`` 1 to 8 cycles     edge 70 after core,          edge 186 after core,
+                            before ``core_rst_n``           71 to 78 after AXI           187 to 194 after AXI
+==========================  ==============================  ===========================  ===========================
+
+Both limits hold with a wide margin, because the first transfer waits for three
+AXI writes, the index loads and, for a record, pass one, the turnaround and the
+pipeline. The figures are the same in the simulator on the RTL
+(``make release-check``, from a random start of ``kse_top``'s registers).
+
+To see the check fail, ``make release-fault`` runs both release runs in the
+simulator on two copies of the RTL in ``build/sim/release_fault/``. In one,
+``particle_ready`` is ``ready_q | rst_q``, high while the particle port's unit
+is in reset. In the other, ``force_valid`` is ``out_valid_q | (rst_q &
+~rst_region_q)``, high only in the last cycle of the unit's reset, between the
+fourth and the fifth edge after the pin rises, which the window assertion of
+the other runs does not reach (test=reset_min fails on it only because a
+record is taken where none is expected). Every one of the four runs fails with
+"particle_ready 1 while the units behind it are in reset" or "force_valid 1
+...", and the target fails if a run passes or fails on another check only. The
+force_valid copy was also built with the sign-off build's Verilator command
+line and fails both release runs there in the same way.
 
 The workload run prints these figures:
 
@@ -453,7 +512,120 @@ and then repeat its input that many cycles later, with the traced polarity::
      - FAIL, as it must
 
 The top's 37,096 flops are its own 8,024 and 16 times the tile's 1,817. Each
-row is the netlist as the flow had built it at the time of the run.
+row is the netlist as the flow had built it at the time of the run. The
+current ``6_final.v`` of the top holds 8,025 flops of its own (37,097 in all),
+and both levels pass the shift again on it.
+
+Scan capture
+------------
+
+The capture run loads every chain in shift mode, gives one clock with
+``scan_en`` low and ``test_mode`` high, and shifts the captured state out while
+the next pattern shifts in. With ``test_mode`` high the clock mux feeds the AXI
+domain from ``clk``, so every flop takes its functional next state on that one
+edge, through the clock gates as their enables decide.
+
+The expected capture never comes from the simulation. ``sim/scan_capture.py``
+reads the netlist, traces the chains with the shift script's code, and
+evaluates the netlist itself with the Boolean functions of the kit's Liberty
+cells, in three values and for all patterns at once. From the loaded state of
+every flop and the held inputs it forms each flop's D, the clock gate enables
+(their latches are open while ``clk`` is low before the edge) and so the state
+after the edge. A flop clocked through anything but buffers, clock gates and
+the clock mux stops the script. The memories' read data is unknown, so the
+flops that depend on it are masked.
+
+The patterns are, on the loaded register values along each chain, all zeros,
+all ones, 0101, 1010 and four random ones drawn from ``CAPTURE_SEED`` (1). The primary inputs
+other than the clock and the test pins hold one seeded random value per
+pattern through its load and capture. ``tb/kse_capture_check.sv`` shifts at
+10 ns, compares each chain's output bit by bit and names the flop of every
+mismatch, with its chain and position, and prints a line per chain::
+
+    make scan-capture         # both levels, the final netlists
+    make scan-capture-fault   # four faulty copies against the intact tables; each must fail
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 12 12 20
+
+   * - Netlists (``make scan-capture``)
+     - Chains
+     - Bits compared
+     - Masked
+     - Cycles
+     - Result
+   * - kse_tile ``6_final.v``
+     - 2
+     - 14,536
+     - 0
+     - 8,189
+     - PASS, every chain
+   * - kse_top ``6_final.v`` with kse_tile ``6_final.v``
+     - 32
+     - 296,692
+     - 84
+     - 10,448
+     - PASS, every chain
+
+At the top 30,019 of the 37,097 flops change their value in at least one
+pattern. The 84 masked bits are in chains 0 and 1 (52 in the 0101 pattern, 32
+in the fourth random one), which pass the west cap with both memories. The
+runs take 21 s together, most of it the evaluation of the top's 320,767 cells.
+
+``make scan-capture-fault`` writes each faulty copy with ``sim/netlist_fault.py``
+and runs it against the tables of the intact netlist:
+
+============================================================  ==================================================
+Faulty copy                                                   Result
+============================================================  ==================================================
+tile, D of ``g_lane[0].u_lane.im_acc_q[20]`` tied to 0        FAIL: that flop, in 4 of the 8 patterns
+tile, pin A1 of the cell in front of the D of                 FAIL: ``re_acc_q[30]`` of lane 1, in pattern 1
+``g_lane[1].u_lane.re_acc_q[30]`` tied to 1
+tile, the 300th flop of chain 1 left out                      FAIL: 830 wrong bits in chain 0, 2,666 in chain 1
+top, pin A of the cell in front of the D of                   FAIL: that flop (chain 11, flop 228), in 6 patterns
+``u_spine_2.sum_x_q[20]`` tied to 0
+============================================================  ==================================================
+
+A broken chain also shows in the other chain, because the wrongly loaded state
+changes the next state of flops there.
+
+Full-scan figure
+----------------
+
+``sim/scan_count.py`` counts every cell of a netlist that holds state (scan
+flops, other flops, latches, clock gates and memories), traces the chains and
+names each register that is on none, with its reason. It exits with 1 on a
+netlist that it cannot read, on a chain that does not trace and on a register
+off the chains, since the specification puts every register on a chain::
+
+    make scan-count
+
+======================================  ==============  ==========  ==============
+Level (``6_final.v``)                   On chains       Registers   Off chains
+======================================  ==============  ==========  ==============
+kse_tile                                1,817 (100 %)   1,817       none
+kse_top, own registers                  8,025 (100 %)   8,025       none
+kse_top with its 16 tiles               37,097 (100 %)  37,097      none
+======================================  ==============  ==========  ==============
+
+The scan step swaps every flop for its scan twin and excludes none, and the
+synthesized netlists hold the same 1,817 and 8,025 flops. The registers that
+the step might be expected to leave out are on chains:
+
+- The first stages of both reset synchronizers are on chains but end none.
+  ``u_sync_core.stage1_q`` is flop 177 of chain 6 and ``u_sync_axi.stage1_q``
+  flop 150 of chain 6. The second stages do not follow them in the chain
+  (flop 48 of chain 6 and flop 202 of chain 5): the top's scan script moves
+  a second stage behind its first only where the first stage's D net is an
+  input port, and in the placed netlist an input buffer stands between them.
+- The divider ``u_clock_div.div_q`` is flop 5 of chain 3, with
+  ``rst_seen_q`` and ``phase_q``. It is clocked by ``clk``, and in shift and
+  capture the clock mux takes the AXI domain off it.
+
+Not counted as registers are the clock gates (24 in a tile, 40 in the top, 424
+in all), whose latches follow their enables and which ``scan_en`` opens in
+shift, and the two memories, which no chain passes.
 
 Sign-off run times
 ------------------
@@ -479,8 +651,9 @@ more cores than three, or with the two levels run side by side.
 Running the bench
 -----------------
 
-Sign-off builds the bench with Verilator and runs the ten plusargs lines of
-``designs/kse_top.json``::
+Sign-off builds the bench with Verilator and runs the plusargs lines of
+``designs/kse_top.json`` (twelve, the most that it takes) and of
+``designs/kse_tile.json`` (the first ten)::
 
     signoff run signoff/kse_top.toml --only lock,design,bench -j 4
     signoff run signoff/kse_tile.toml --only lock,design,bench -j 4
@@ -501,10 +674,17 @@ Target                     Run
 ``scan-shift``             chain trace and shift of both levels
 ``scan-shift-fault``       shift of a tile with one flop left out of a chain; passes
                            when the shift fails
+``scan-capture``           capture of both levels against the evaluated netlist
+``scan-capture-fault``     capture of four faulty copies; passes when each fails
+``scan-count``             full-scan figure of both final netlists
+``release-check``          the two release runs on the RTL in the simulator
+``release-fault``          the two release runs on two faulty RTL copies; passes when
+                           each run fails on the release check
 =========================  ==========================================================
 
-``FOURSTATE_TOP``, ``FOURSTATE_TILE``, ``SCAN_TOP`` and ``SCAN_TILE`` name
-other netlists.
+``FOURSTATE_TOP``, ``FOURSTATE_TILE``, ``SCAN_TOP``, ``SCAN_TILE``,
+``CAPTURE_TOP`` and ``CAPTURE_TILE`` name other netlists, and ``CAPTURE_SEED``
+other random patterns.
 
 Assumptions
 -----------
@@ -525,6 +705,10 @@ Where the documents leave a choice, the bench takes the following reading.
   documents do not say which rule wins.
 - Particles and records transferred in the six edges after a core reset falls
   belong to the run that the reset cuts and are not checked.
+- The specification's "Minimum lengths" keeps the port registers low until at
+  least 4 edges after the pin rises, while its reset distribution holds the
+  port registers clear until the units' own reset has ended, on the fifth. The
+  release runs take the fifth, the other runs the fourth.
 - A request is presented at the first ``axi_clk`` edge after the pin rises,
   which is the earliest point at which a master that follows ``axi_phase`` can
   drive it.
@@ -532,12 +716,18 @@ Where the documents leave a choice, the bench takes the following reading.
 Not covered
 -----------
 
-- The release bound of the particle and force ports (8 edges after the pin
-  rises) is not measured, because neither port is offered a transfer right
-  after a reset. That of the AXI port is.
-- Scan and the shift mode are left to the shift simulation: the bench holds
-  ``test_mode`` and ``scan_en`` low and does not look at ``scan_out``. Capture
-  (``scan_en`` low with ``test_mode`` high) is not simulated.
+- The upper release bound of the particle and force ports (released at most
+  8 edges after the pin rises) cannot be seen at the ports, because after a
+  core reset neither is offered a transfer before the next sum starts. The
+  lower bound is checked by the release runs, and the AXI port's upper bound
+  by every reset run.
+- Scan is left to the netlist simulations: the bench holds ``test_mode`` and
+  ``scan_en`` low and does not look at ``scan_out``. The capture run covers
+  one capture edge per pattern with the AXI domain on ``clk``. It does not
+  cover the memories, whose read data it masks, nor capture with the divided
+  clock, which ``test_mode`` never selects in test.
+- The release runs see both ports from the pins only. A unit's own release
+  edge is taken from the specification's count, not observed.
 - Metastability of the reset synchronizers is not modelled, so a synchronizer
   that takes three edges is not exercised.
 - Every simulation here is without delays, so a register on ``axi_clk``

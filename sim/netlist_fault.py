@@ -83,6 +83,30 @@ def bypass(path, text, module, port, position):
     return reconnect(text, found[following][0], "SI", scan_input)
 
 
+def tie(text, module, instance, pin, level, fanin):
+    """Ties a pin to a constant from a new tie cell; with fanin, the first input of the cell that drives it."""
+    start, end = module_span(text, module)
+    found = {name: (match, pins) for name, match, pins in instances(text) if start <= match.start() < end}
+    if instance not in found or pin not in found[instance][1]:
+        raise SystemExit(f"no pin {pin} on {instance}")
+    if fanin:
+        net = found[instance][1][pin]
+        drivers = [(name, pins) for name, (_, pins) in found.items()
+                   if any(pins.get(output) == net for output in ("Y", "SN", "CON"))]
+        if len(drivers) != 1:
+            raise SystemExit(f"{len(drivers)} cells drive {pin} of {instance}")
+        instance, pins = drivers[0]
+        pin = next(name for name in pins if name not in ("Y", "SN", "CON"))
+        print(f"{instance} drives the net; its pin {pin} is tied")
+    net = f"fault_tie_{level}"
+    master, output = ("TIEHIx1_ASAP7_75t_L", "H") if level else ("TIELOx1_ASAP7_75t_L", "L")
+    text = reconnect(text, found[instance][0], pin, net)
+    _, end = module_span(text, module)
+    text = text[:end] + f"\n  {master} fault_tie_cell (.{output}({net}));\n" + text[end:]
+    print(f"{instance} pin {pin} tied to {level}")
+    return declare(text, module, [net])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -92,11 +116,16 @@ def main():
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_L")
     parser.add_argument("--bypass", help="scan input port of the chain to cut, such as scan_in[0]")
     parser.add_argument("--position", type=int, default=100, help="flop of the chain to leave out, from 1")
+    parser.add_argument("--tie", nargs=3, metavar=("INSTANCE", "PIN", "LEVEL"), help="pin tied to 0 or 1")
+    parser.add_argument("--fanin", action="store_true", help="tie the first input of the cell driving that pin instead")
     options = parser.parse_args()
 
     text = open(options.netlist).read()
     if options.hold:
         text = hold(text, options.module, options.hold, options.inverter)
+    if options.tie:
+        instance, pin, level = options.tie
+        text = tie(text, options.module, instance, pin, int(level), options.fanin)
     if options.bypass:
         text = bypass(options.netlist, text, options.module, options.bypass, options.position)
     open(options.output, "w").write(text)

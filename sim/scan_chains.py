@@ -175,8 +175,11 @@ def next_links(module, modules, net):
     return found
 
 
-def trace(module, modules, start, prefix=""):
-    """Follows one chain from the net start; returns (flops, inversions, end port)."""
+def trace(module, modules, start, prefix="", polarities=None, offset=0):
+    """Follows one chain from the net start; returns (flops, inversions, end port).
+
+    With a list as polarities, each flop's inversions from the chain's start to its scan input
+    are appended to it."""
     flops = []
     visited = set()
     inversions = 0
@@ -195,6 +198,8 @@ def trace(module, modules, start, prefix=""):
                 raise ValueError(f"{module.name}: the chain comes back to {target}")
             visited.add(target)
             flops.append(prefix + target)
+            if polarities is not None:
+                polarities.append((offset + inversions) % 2)
             inversions += 1   # the scan flop has only QN
             net = pin_net(module, modules, target, "QN")
             if net is None:
@@ -202,7 +207,8 @@ def trace(module, modules, start, prefix=""):
             continue
         instance, bit = target
         inner = modules[module.cells[instance][0]]
-        inner_flops, inner_inversions, inner_end = trace(inner, modules, bit, prefix + instance + "/")
+        inner_flops, inner_inversions, inner_end = trace(inner, modules, bit, prefix + instance + "/", polarities,
+                                                         offset + inversions)
         flops.extend(inner_flops)
         inversions += inner_inversions
         net = pin_net(module, modules, instance, inner_end)

@@ -142,6 +142,14 @@ module kse_tb;
   int release_rise = -1;
   int release_max = 0;
 
+  // The units behind the particle and force ports leave reset on the fifth edge after the core
+  // reset pin rises (synchronizer two edges, root, region and unit register one each), so
+  // neither port may be high before that edge.
+  localparam int UNIT_RELEASE = 5;
+  bit port_watch = 0;
+  int ready_first = -1;
+  int valid_first = -1;
+
   // REPORTING
   function automatic void fail(string message);
     errors++;
@@ -447,6 +455,23 @@ module kse_tb;
       if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0)
         fail($sformatf("AXI awready wready arready bvalid rvalid %b not low before edge %s",
                        {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}, reset_place(e)));
+    end
+
+    // release of the particle and force ports, judged until the units are out of reset
+    if (port_watch && monitor_on && e >= core_fall + 7) begin
+      if (core_rst_n !== 1'b1 || e <= core_rise + UNIT_RELEASE) begin
+        if (particle_ready !== 1'b0)
+          fail($sformatf("particle_ready %b while the units behind it are in reset, before edge %s", particle_ready,
+                         reset_place(e)));
+        if (force_valid !== 1'b0)
+          fail($sformatf("force_valid %b while the units behind it are in reset, before edge %s", force_valid,
+                         reset_place(e)));
+      end else begin
+        if (particle_ready === 1'b1 && ready_first < 0)
+          ready_first = e;
+        if (force_valid === 1'b1 && valid_first < 0)
+          valid_first = e;
+      end
     end
 
     // release of the AXI port after a reset
@@ -1444,6 +1469,113 @@ module kse_tb;
     short_sum();
   endtask
 
+  // RELEASE ORDER
+  // Both resets cut a running sum, falling in either order up to three cycles apart, and rise
+  // apart by the given number of cycles, the core pin first or last. Each pin stays low for at
+  // least four cycles.
+  task automatic two_resets(bit core_first, int gap);
+    real offset;
+    int skew;
+    bit core_falls_first;
+    skew = random_range(0, 3);
+    core_falls_first = random_next() % 2 == 0;
+    offset = (high_ns - 0.02) * real'(random_next() % 1000) / 1000.0;
+    #(offset);
+    if (skew == 0) begin
+      core_rst_n = 1'b0;
+      axi_rst_n = 1'b0;
+      note_fall(1, 1);
+    end else if (core_falls_first) begin
+      core_rst_n = 1'b0;
+      note_fall(1, 0);
+    end else begin
+      axi_rst_n = 1'b0;
+      note_fall(0, 1);
+    end
+
+    // The run goes on through an AXI reset alone and ends with the core reset.
+    if (skew == 0 || core_falls_first) begin
+      if (run_started)
+        forget_run();
+      disarm();
+    end
+    if (skew > 0) begin
+      #(period_ns * skew);
+      if (core_falls_first) begin
+        axi_rst_n = 1'b0;
+        note_fall(0, 1);
+      end else begin
+        core_rst_n = 1'b0;
+        note_fall(1, 0);
+        if (run_started)
+          forget_run();
+        disarm();
+      end
+    end
+    #(period_ns * random_range(4, 8));
+    if (core_first) begin
+      core_rst_n = 1'b1;
+      core_rise = edges;
+      ready_first = -1;
+      valid_first = -1;
+      #(period_ns * gap);
+      axi_rst_n = 1'b1;
+      axi_rise = edges;
+    end else begin
+      axi_rst_n = 1'b1;
+      axi_rise = edges;
+      #(period_ns * gap);
+      core_rst_n = 1'b1;
+      core_rise = edges;
+      ready_first = -1;
+      valid_first = -1;
+    end
+    release_rise = edges;
+  endtask
+
+  // The next sum is requested from the first axi_clk edge after the later pin rises, and the
+  // first edges at which particle_ready and force_valid are high are measured from each rise.
+  task automatic test_release(bit core_first);
+    int rounds;
+    int ready_least;
+    int valid_least;
+    string order;
+    power_up();
+    read_config();
+    load_case("mid");
+    write_coefs(0, case_k);
+    port_watch = 1;
+    rounds = 8;
+    ready_least = 1000000;
+    valid_least = 1000000;
+    order = core_first ? "core_rst_n first" : "axi_rst_n first";
+    for (int round = 0; round < rounds; round++) begin
+      int target;
+      load_case("mid");
+      ready_mode = round % 2 == 0 ? READY_ALWAYS : READY_TOGGLE;
+      start_run();
+      target = round % 4 == 0 ? random_range(1, case_n - 1) : case_n + random_range(25, case_n - 1);
+      while (source_count < target)
+        @(drive_ev);
+      if (force_valid !== 1'b1 && target > case_n + 24 && ready_mode == READY_ALWAYS)
+        fail("no record on offer when the resets fall in pass two");
+      two_resets(core_first, round + 1);
+      short_sum();
+      if (ready_first < 0 || valid_first < 0)
+        fail("particle_ready or force_valid never rose after the resets");
+      $display("release %0d, %s by %0d cycles: core_rst_n low from edge %0d to %0d, axi_rst_n from %0d to %0d; particle_ready first high before edge %0d after core_rst_n rose (%0d after axi_rst_n), force_valid before edge %0d (%0d)",
+               round, order, round + 1, core_fall, core_rise, axi_fall, axi_rise, ready_first - core_rise,
+               ready_first - axi_rise, valid_first - core_rise, valid_first - axi_rise);
+      if (ready_first - core_rise < ready_least)
+        ready_least = ready_first - core_rise;
+      if (valid_first - core_rise < valid_least)
+        valid_least = valid_first - core_rise;
+    end
+    port_watch = 0;
+    $display("release, %s: particle_ready first high before edge %0d and force_valid before edge %0d after core_rst_n rose, at the earliest; both must be low at every edge up to %0d",
+             order, ready_least, valid_least, UNIT_RELEASE);
+  endtask
+
   // Core reset alone at minimum length from an unknown start, with the AXI reset pin held high.
   // Before the reset ends the divider, and so the AXI front end, may be unknown.
   task automatic test_fourstate();
@@ -1510,6 +1642,8 @@ module kse_tb;
       "reset_core": begin edge_limit = 100000; test_reset_core(); end
       "reset_axi": begin edge_limit = 100000; test_reset_axi(); end
       "reset_min": begin edge_limit = 150000; test_reset_min(); end
+      "release_core_first": begin edge_limit = 30000; test_release(1); end
+      "release_axi_first": begin edge_limit = 30000; test_release(0); end
       "fourstate": begin edge_limit = 5000; test_fourstate(); end
       default: fail($sformatf("no test %s", test_name));
     endcase
