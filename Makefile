@@ -55,6 +55,9 @@ include flow/kse_tile/tile.mk
 # CHECKS AND SIMULATIONS OF THE PROJECT'S OWN
 -include scripts/checks.mk
 -include sim/sim.mk
+-include scripts/analysis.mk
+-include scripts/analysis2.mk
+-include flow/handoff.mk
 
 .PHONY: help
 help:
@@ -111,3 +114,5 @@ signoff-own: signoff-top
 	$(MAKE) check-floorplan LEVEL=kse_top DEF=$(TOP_OUT)/6_final.def
 	$(MAKE) fourstate-final
 	$(MAKE) scan-shift
+	$(MAKE) scan-capture
+	$(MAKE) scan-count
