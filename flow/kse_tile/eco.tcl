@@ -74,6 +74,9 @@ while {($setup < $setup_target || $hold < $hold_target) && $rounds < 3} {
       $inst setPlacementStatus [lindex [dict get $before $name] 2]
     }
   }
+  # The slice rule gates every round: a register moved more than 2 um from its
+  # site, or out of bit order, stops the stage here.
+  check_slice_sites [file join $::env(RESULTS_DIR) slices.tsv] 2.0 [file join $reports 6_final.round$rounds.slices.txt]
 
   set touched [dict create]
   foreach inst $changed {

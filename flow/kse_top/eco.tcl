@@ -12,6 +12,31 @@ set stage 6_final
 set refill 1
 hold_clock_network
 
+# TILE SITES
+# The slice registers stand inside the tiles, whose layouts are frozen here, so
+# the slice rule holds at the top while every tile stays locked where the
+# floorplan put it. The stage stops if an ECO step has moved or freed one.
+proc tile_sites {} {
+  set sites {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "kse_tile"} {
+      lappend sites [list [$inst getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    }
+  }
+  if {[llength $sites] != 16} {
+    error "eco: [llength $sites] tiles, not 16"
+  }
+  return [lsort -index 0 $sites]
+}
+proc check_tile_sites {sites} {
+  foreach site $sites now [tile_sites] {
+    if {$site ne $now || [lindex $now 3] ni {FIXED LOCKED}} {
+      error "eco: tile moved or not locked: $site, now $now"
+    }
+  }
+}
+set floorplan_tiles [tile_sites]
+
 # TAPS ON EXTRACTED WIRES
 # The taps were balanced on estimated wires. Routed, they spread by some
 # 40 ps, well within the skew limit, and they are left as they stand: padding
@@ -45,6 +70,7 @@ while {($setup < 0 || $hold < 5) && $rounds < 3} {
   repair_timing -hold -hold_margin 10
   unset_dont_use $slvt_cells
   route_changes $before {}
+  check_tile_sites $floorplan_tiles
   lassign [time_routed] setup hold
   puts [format "eco: round %d, setup %.1f ps, hold %.1f ps" $rounds $setup $hold]
 }
@@ -62,6 +88,7 @@ set swapped [recover_lvt 30.0]
 lassign [time_routed] setup hold
 puts [format "eco: %d cells back to LVT, SLVT %.1f%% to %.1f%% of the cells, setup %.1f ps, hold %.1f ps" \
   $swapped $before_share [slvt_share] $setup $hold]
+check_tile_sites $floorplan_tiles
 check_placement -verbose
 
 # RESULTS
