@@ -99,12 +99,14 @@ ci-checks: gpl-tile place-top
 # tile and then on the top, whose levels check reads the tile's run, and the
 # project's own checks and simulations on the final databases.
 SIGNOFF_JOBS := 4
+# make signoff SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moved the figures.
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-tile signoff-own
 signoff: signoff-tile signoff-top signoff-own
 
 signoff-tile: views-tile gds-tile
-	signoff run signoff/kse_tile.toml --out build/signoff_tile -j $(SIGNOFF_JOBS)
+	signoff run signoff/kse_tile.toml --out build/signoff_tile -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-tile
 

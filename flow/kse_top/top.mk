@@ -160,4 +160,4 @@ signoff-top-timing: $(TOP_OUT)/6_final.def
 	signoff run signoff/kse_top.toml --only slack,electrical,clocks --out build/signoff_top_se -j 4
 
 signoff-top: $(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.gds
-	signoff run signoff/kse_top.toml --out build/signoff_top -j 4
+	signoff run signoff/kse_top.toml --out build/signoff_top -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
