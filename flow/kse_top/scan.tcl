@@ -1,6 +1,12 @@
 # The flop swap comes from the tile's scan script.
 source [file join [file dirname [info script]] .. kse_tile scan.tcl]
 
+# The first register of a synchronizer wrapper. Its data comes from a port through the
+# port's buffers, so it is found by its name.
+proc is_first_stage {inst} {
+  string match {*u_sync_*.stage1_q*} [$inst getName]
+}
+
 # TOP CHAINS
 # Chain c runs from scan_in[c] through a segment of the top's scan flops and on
 # into chain c mod 2 of tile c/2; the tile's own output already drives
@@ -40,6 +46,9 @@ proc stitch_top_chains {} {
       set upward [expr {!$upward}]
     }
     set order [keep_synchronizers_whole $order]
+    if {[llength $order] > 1 && [is_first_stage [lindex $order end]]} {
+      set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+    }
 
     set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set tile [$block findInst u_tile_[expr {$chain / 2}]]
@@ -71,11 +80,6 @@ proc stitch_top_chains {} {
 # cut into the 32 segments again. A cut never ends a segment on the first
 # stage of a synchronizer. Each segment starts behind its port's buffers and
 # ends at its tile's scan input.
-proc is_first_stage {inst} {
-  set data_net [[$inst findITerm D] getNet]
-  expr {$data_net ne "NULL" && [llength [$data_net getBTerms]]}
-}
-
 proc restitch_top_chains_by_leaf {} {
   set block [ord::get_db_block]
   set sequence {}
