@@ -229,8 +229,8 @@ ends with a rising ``axi_clk`` edge.
 
 Targets: insertion delay from ``clk`` to any register at most 595 ps, or
 714 ps through the divider; skew within a domain at most 100 ps;
-uncertainty 25 ps for setup and 8 ps for hold. The root is at the die centre
-on the south edge, with a trunk along the spine of at most 250 ps and tile
+uncertainty 25 ps for setup and 8 ps for hold. The root is on the south edge
+in the channel between tile columns 3 and 4, 7.1 µm east of the die centre, with a trunk along the spine of at most 250 ps and tile
 trees of at most 200 ps.
 
 Resets
@@ -383,7 +383,7 @@ Top
   1.08 µm keep-out and a band at 50% density in front of their pins. The
   particle pins are on the west edge and the force pins on the east edge, both
   in the spine band. The AXI pins and ``axi_phase`` are on the south edge of
-  the west cap, ``clk`` and both resets on the south edge at the die centre,
+  the west cap, ``clk`` and both resets on the south edge in the channel between columns 3 and 4,
   and the test pins on the north edge with each chain over its tile. The four
   spine stages are fenced in the spine band over their column pairs during
   global placement, kse_particle_in at its west end and kse_force_out in the

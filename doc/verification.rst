@@ -407,16 +407,16 @@ its start value.
 
    * - Netlists
      - Result
-   * - ``1_synth.v`` of both levels, RTL as committed (``make fourstate``)
+   * - ``1_synth.v`` of both levels, RTL before commit 943ac8a (``make fourstate``)
      - FAIL: the five AXI ready and valid outputs unknown when the check
        starts at edge 16 and after it, ``particle_ready`` unknown from edge 40
-   * - ``6_final.v`` of both levels (``make fourstate-final``)
+   * - ``6_final.v`` of both levels, RTL before commit 943ac8a (``make fourstate-final``)
      - FAIL, the same as ``1_synth.v``
-   * - the RTL itself in the four-state simulator
+   * - the RTL before commit 943ac8a in the four-state simulator
      - FAIL: ``s_axi_bvalid`` unknown at edge 16 and after, ``s_axi_rvalid``
        to edge 18, ``s_axi_arready`` from edge 19
-   * - top synthesized from a copy of the RTL with both changes below, tile
-       ``1_synth.v``
+   * - top synthesized from the RTL with both changes below (commit 943ac8a
+       on), tile ``1_synth.v``
      - PASS: control outputs known from edge 10, 6 after the pin rose; the
        short sum bit for bit in 501 edges
    * - the same top with the tile's ``6_final.v``
@@ -448,7 +448,8 @@ The copy that passes has ``rst_core_tail_q`` three edges long (``rst_front``
 from its bit 2) and ``wr_req_q`` and ``rd_req_q`` cleared by ``port_rst``. It
 was synthesized with the project's synthesis step into ``build/sim/`` only,
 and it also passes the ten sign-off runs in Verilator, with the AXI port
-released 10 edges after a core reset pin rises. The RTL itself is unchanged.
+released 10 edges after a core reset pin rises. Both changes went into the
+RTL in commit 943ac8a, the last RTL change before the freeze.
 
 Before a core reset ends, the divider, ``axi_phase`` and the AXI outputs are
 unknown in this simulator when the reset is held from power-up, because the
