@@ -1,0 +1,205 @@
+Force FIFO in the east cap
+==========================
+
+The east cap is a 25.920 µm strip over the full 192.780 µm height of the die,
+east of column 7. It holds ``u_force_out``: the readback rounding, the charge
+multiply, the record register ``rec_q``, 31 FIFO entries of 112 bits
+(``g_entry[*].data_q``, one clock gate each), the read multiplexer and the
+gated output register ``out_q`` that drives ``force_data[*]``. The record
+leaves the spine at ``u_spine_3``, whose sum and ride registers sit in the
+spine band at about x = 465 µm. The spine band spans y = 80.19 to 112.59 µm,
+and the force pins stand on the east edge inside it.
+
+We read the final top of commit 47473db, built by a clean ``make signoff`` in
+its own build folder, ``$CLEAN`` below (the development build of the same commit gave
+byte-identical DEF, netlist, SPEF and database files), with ``make analyses``.
+Its layout session times the top with the final extraction at both corners,
+the functional constraints and propagated clocks: setup at SS, hold at FF.
+Cells take a role from their register's name, and the logic between registers
+takes the role of the register group whose input cone holds it. The tables are
+excerpts of ``build/analysis2/analyses.txt``. The columns marked "before" come
+from the previous issue of this record, made on the layout of commit 9917529.
+
+.. figure:: ../doc/images/kse_top_east_cap.png
+   :width: 60%
+
+   The east cap and the east end of the spine band, cells coloured by role and
+   the storage by entry (cyan for entry 0 to magenta for entry 30). The black
+   marks on the east edge are the force pins. Drawn by ``make analyses`` from
+   ``$CLEAN/kse_top/6_final.odb``, commit 47473db.
+
+.. figure:: ../doc/images/kse_top_force_bits.png
+   :width: 55%
+
+   The FIFO storage and ``out_q`` coloured by record bit (the id is bits 0 to
+   15, then F_x, F_y and F_z), with a line from each ``out_q`` bit to its
+   ``force_data`` pin. The cap is drawn three times its width. Same run and
+   layout.
+
+Placement by role
+-----------------
+
+Positions are cell centres, with the lowest and highest 5% of each role left
+out of the span.
+
+==================  =====  ========  ===============  =======
+Role                Cells  Area µm²  y span µm        y mean
+==================  =====  ========  ===============  =======
+storage (entries)   3,472  1,265.6   5.5 to 183.7     76.9
+charge multiply     6,653  864.4     88.2 to 182.7    132.1
+read multiplexer    2,183  283.9     8.8 to 180.0     77.1
+entry clock trees   392    100.9     14.7 to 172.4    81.1
+write side          419    72.2      22.8 to 173.2    82.4
+scan-path buffers   427    41.4      9.6 to 173.5     89.7
+output register     113    41.2      21.7 to 160.8    78.5
+readback rounding   214    37.2      86.8 to 124.9    104.9
+FIFO control        121    14.5      49.8 to 88.7     58.4
+port buffers        229    12.5      43.3 to 140.5    89.9
+==================  =====  ========  ===============  =======
+
+- The charge multiply fills the north half of the cap from the band upward,
+  close to the sums from ``u_spine_3``, and the rounding sits in the band.
+- The storage is placed by bit, not by entry. Every entry spreads over the
+  whole height (entry 0 from y = 9.3 to 192.6 µm), and the 31 copies of one
+  bit stand together. An entry bit lies 12 to 16 µm from its ``out_q`` bit on
+  average, but 41 to 52 µm from its ``rec_q`` bit, so the read multiplexer is
+  local to each bit and the write bus is not.
+- The bit slices are only loosely in bit order. The rank correlation of bit
+  index with height is +0.27 for ``out_q``. By field, the ``out_q`` registers
+  of the id lie lowest (mean y = 35.5 µm), then F_y (63.9), F_x (89.3) and
+  F_z (104.3).
+- The 112 ``force_data`` pins stand in the band, y = 83.0 to 109.4 µm, in
+  nearly reverse bit order (rank correlation −0.83): F_z at the south end
+  (mean 86.1), the id and F_x at the north end (105.6 and 105.3). The id's
+  registers, lowest in the cap, therefore drive the northernmost pins, and a
+  bit stands 41.0 places from its register's rank on average.
+- The 31 entry clock gates, the write pointer and the FIFO control sit
+  together at y = 49 to 62 µm, about 20 µm south of the band, so each entry's
+  gated tree runs the full height. ``force_ready`` enters at y = 94.6 µm.
+
+Paths
+-----
+
+=================  =========  ============  ===========  ============  ===================================================
+Group              Endpoints  Setup SS, ps  Hold FF, ps  Setup before  Worst setup path
+=================  =========  ============  ===========  ============  ===================================================
+spine to multiply  380        +30.0         +27.2        +26.6         ``u_spine_3.ride_q_q[3][4]`` to ``low_low_z_q[23]``
+multiply to rec_q  112        +31.0         +22.1        +72.3         ``low_high_z_q[3]`` to ``rec_q[111]``
+write data         3,472      +332.6        +11.4        +349.5        ``rec_q[110]`` to ``g_entry[11].data_q[110]``
+write enables      31         +26.9         +105.7       +15.9         ``force_ready`` to ``g_entry[30].u_gate`` enable
+read multiplexer   112        +32.6         +31.8        +64.6         ``count_q[1]`` to ``out_q[42]``
+FIFO control       18         +26.8         +41.4        +50.1         ``force_ready`` to ``count_q[4]``
+output to pins     113        +92.1         +40.1        +108.0        ``out_q[81]`` to ``force_data[81]``
+=================  =========  ============  ===========  ============  ===================================================
+
+No FIFO path fails. The write data has by far the most room, and the output
+to the pins the second most, but the output lost 16 ps against the earlier
+layout. The write enables are still the tightest path of the write side.
+``force_ready`` arrives 417 ps after the port budget's reference, which the
+constraints take at the domain's mean register arrival (383.5 ps at SS), and
+the entry clock gates are timed at their own clock pin, 212 ps after the
+root. About 171 ps of the cycle is thereby lost to the gates' early clock, and
+the path itself spends only 145 ps in logic.
+
+Routed wire by the role of the driver:
+
+================  =====  ========  =======  ======
+Driver            Nets   Total µm  Mean µm  Max µm
+================  =====  ========  =======  ======
+charge multiply   7,621  43,310.3  5.7      107.4
+storage outputs   3,472  43,049.6  12.4     99.0
+read multiplexer  2,183  28,550.1  13.1     132.2
+entry clocks      250    15,339.6  61.4     116.7
+scan-path         427    12,492.2  29.3     126.0
+write side        388    6,565.5   16.9     104.1
+port buffers      229    4,509.5   19.7     64.2
+output register   113    2,268.3   20.1     52.7
+================  =====  ========  =======  ======
+
+The distance from ``out_q`` to its pin averages 52.6 µm and reaches 103.0 µm
+(``force_data[9]``, an id bit). The output path crosses that distance through
+229 port buffers, 67 of them hold buffers.
+
+Scan chains and utilization
+---------------------------
+
+Since the earlier record the top's chains are stitched again once the clock
+tree stands, grouped by clock leaf. The FIFO's storage now chains within an
+entry, and the hold buffers that the cross-entry links needed are gone:
+
+==============================  ===============  =====  =======  ==========
+Scan link into a FIFO flop      Links before     Links  Buffers  Mean µm
+==============================  ===============  =====  =======  ==========
+storage, from the same entry    50               3,257  1        10.5
+storage, from another entry     3,261            190    147      28.6
+storage, from outside storage   161              25     76       40.6
+other FIFO flops                690              690    14       5.5
+==============================  ===============  =====  =======  ==========
+
+The scan-path buffers went from 8,655 cells (735.7 µm²) to 427 (41.4 µm²),
+and the cap from 74.9% to 56.4% utilization without fill and decaps (2,767.7
+of 4,910.0 µm² of rows). The price is wire: because an entry spans the whole
+height, the links within entries add up to 34.3 mm, which now rides on the
+storage outputs (43.0 mm against 8.0 mm before).
+
+Power
+-----
+
+The cells in the cap draw 3.956 mW on the workload (sign-off's per-instance
+power, TT), against 4.447 mW before. By role, wherever the cells stand, the
+charge multiply takes 2.855 mW, the clock buffers in the cap 0.459 mW, the
+write side with the entry clock gates 0.316 mW, the storage 0.214 mW and the
+read multiplexer 0.044 mW. The scan-path buffers take 0.002 mW, since they
+toggle only in shift.
+
+Does the floorplan follow the data flow
+---------------------------------------
+
+In part, as before. The write side does: the record enters at the band, the
+charge multiply sits next to it, and the write bus fans out north and south
+on a path with 333 ps of slack. The read side does not. The slices are in a
+loose bit order that runs against the pin order, so every bit's result comes
+back from wherever its slice landed to a pin in the 26 µm of the band, and
+the id field crosses the whole cap. The long wires of the output path use a
+path with 92 ps of slack, whose 417 ps external budget belongs to the force
+accumulator.
+
+Proposed changes
+----------------
+
+We propose these for the floorplan and pin scripts. None is made here, and
+none has been tried on a layout. The figures are what this layout suggests.
+
+1. Spread the force pins over the east edge in bit order. The east edge holds
+   no tile, so ``force_data[*]`` can take the whole height, with bit b at the
+   height of slice b. Place the FIFO's bit slices in the same order, as the
+   tile's slice script does for the lanes, bit 0 at the south. Each ``out_q``
+   bit then sits next to its pin, the 52.6 µm mean and 103 µm worst go to a
+   few µm, and most of the 229 port buffers go. The long wire moves to the
+   write bus, which has the slack for it. This changes the plan's pin rule
+   (force pins in the spine band) and the pin map that the force accumulator
+   sees, so it needs the plan's review first.
+2. If the pins stay in the band, at least give them the order of the slices.
+   The pin placer now puts F_z south and the id north, against the registers,
+   which lie roughly the other way round. Pins in bit order from the south,
+   with the slices fenced in the same order, remove the crossing, and the read
+   wires are then long but parallel.
+3. Place the entry clock gates in the band next to ``force_ready`` rather than
+   20 µm south of it. Each gated tree then reaches half the height each way,
+   and the ``force_ready`` wire shortens. The +26.9 ps margin rests mainly on
+   the gates' early clock, which placement does not change, so a register on
+   ``force_ready`` is the lasting fix. That is an RTL change and would cost one
+   cycle of the credit loop, which the five spare FIFO records cover.
+
+The proposal of the earlier record to chain the storage by entry is done by
+the restitching above.
+
+Not done
+--------
+
+- No layout was built with these changes, so the gains above are estimates
+  from this layout.
+- Slack is from our own session, not from the sign-off command, and the
+  shift mode was not timed here.
+- The FIFO's cells outside the cap (port and repair buffers in the spine band)
+  are counted by their role but drawn only west to x = 468 µm.
