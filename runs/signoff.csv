@@ -6,18 +6,18 @@ kse_tile,bench_terms_per_cycle,32
 kse_tile,bench_turnaround_after_pass_one_cycles,91
 kse_tile,bench_turnaround_after_pass_two_cycles,47
 kse_tile,bench_turnaround_per_batch_cycles,138
-kse_tile,cell_area_um2,2669.8
+kse_tile,cell_area_um2,2666.38
 kse_tile,core_area_um2,4154.63
 kse_tile,die_area_um2,4442.85
 kse_tile,excepted_endpoints,0
 kse_tile,exceptions,2
-kse_tile,hold_slack_ns,0.009607
+kse_tile,hold_slack_ns,0.010774
 kse_tile,period_ns,0.833
-kse_tile,power_mw,1.30913
-kse_tile,setup_slack_ns,0.022029
+kse_tile,power_mw,1.25017
+kse_tile,setup_slack_ns,0.027624
 kse_tile,synth_cells,17090
 kse_tile,timed_endpoints,7536
-kse_tile,wire_length_um,77485.6
+kse_tile,wire_length_um,78079.7
 kse_top,bench_cycles,2086
 kse_top,bench_lanes_per_tile,2
 kse_top,bench_latency_cycles,20
@@ -25,17 +25,17 @@ kse_top,bench_terms_per_cycle,32
 kse_top,bench_turnaround_after_pass_one_cycles,91
 kse_top,bench_turnaround_after_pass_two_cycles,47
 kse_top,bench_turnaround_per_batch_cycles,138
-kse_top,cell_area_um2,7581.53
+kse_top,cell_area_um2,5638.98
 kse_top,core_area_um2,106787
 kse_top,die_area_um2,106787
 kse_top,excepted_endpoints,40
 kse_top,exceptions,9
-kse_top,hold_slack_ns,0.009882
+kse_top,hold_slack_ns,0.007701
 kse_top,max_delays_ns,0.833
 kse_top,period_ns,0.833
-kse_top,power_mw,53.7174
-kse_top,setup_slack_ns,0.003098
-kse_top,synth_cells,26879
+kse_top,power_mw,51.0832
+kse_top,setup_slack_ns,0.02646
+kse_top,synth_cells,26961
 kse_top,throughput_ratio,1
 kse_top,timed_endpoints,35808
-kse_top,wire_length_um,533953
+kse_top,wire_length_um,551699
