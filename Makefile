@@ -64,6 +64,8 @@ help:
 	@echo "Targets:"
 	@echo "  ci                 the checks that CI runs"
 	@echo "  signoff            every level to GDS, the sign-off command and the own checks"
+	@echo "  release            signoff with the release bars, then the hand-off views and their checks"
+	@echo "  handoff check-model  the hand-off views in build/handoff and their model checks"
 	@echo "  synth-tile synth-tile-lanes1 gpl-tile place-tile cts-tile route-tile final-tile"
 	@echo "  gds-tile views-tile equiv-tile equiv-tile-gpl count image-tile"
 	@echo "  synth-top place-top cts-top route-top final-top gds-top image-top"
@@ -118,3 +120,13 @@ signoff-own: signoff-top
 	$(MAKE) scan-shift
 	$(MAKE) scan-capture
 	$(MAKE) scan-count
+
+# RELEASE
+# The sign-off of both levels with the release bars, under which nothing may stay open,
+# then the hand-off views, the model checks against flat timing and the check's planted fault.
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) handoff
+	$(MAKE) check-model
+	$(MAKE) check-model-fault

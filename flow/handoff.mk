@@ -1,0 +1,180 @@
+# HAND-OFF
+# HANDOFF_OUT holds the views and their manifest alone, so logs, stamps and the model
+# checks go to HANDOFF_WORK.
+HANDOFF_OUT ?= build/handoff
+HANDOFF_WORK ?= $(HANDOFF_OUT)_work
+HANDOFF_TILE ?= $(TILE_OUT)
+HANDOFF_TOP ?= $(TOP_OUT)
+HANDOFF_THREADS := 3
+HANDOFF_PYTHON ?= python3
+
+# Entries of the manifest: name|make target|source, without spaces
+HANDOFF_ENTRIES :=
+
+# $(call handoff_copy,name,source,make target)
+define handoff_copy
+HANDOFF_ENTRIES += $(1)|$(3)|$(2)
+
+$(HANDOFF_WORK)/stamps/$(1).stamp: $(2) FORCE
+	$$(call content_stamp,$(2))
+
+$(HANDOFF_OUT)/$(1): $(HANDOFF_WORK)/stamps/$(1).stamp
+	mkdir -p $$(@D)
+	cp $(2) $$@
+endef
+
+# LAYOUTS, NETLISTS AND PARASITICS
+# The kit has one set of extraction rules, so every corner's SPEF of a level holds the same
+# extraction. The top writes one file, which is handed off under the name of each corner
+# that the top is timed at.
+$(eval $(call handoff_copy,kse_tile.odb,$(HANDOFF_TILE)/6_final.odb,final-tile))
+$(eval $(call handoff_copy,kse_tile.def,$(HANDOFF_TILE)/6_final.def,final-tile))
+$(eval $(call handoff_copy,kse_tile.v,$(HANDOFF_TILE)/6_final.v,final-tile))
+$(eval $(call handoff_copy,kse_tile_ss.spef,$(HANDOFF_TILE)/6_final_slow.spef,final-tile))
+$(eval $(call handoff_copy,kse_tile_tt.spef,$(HANDOFF_TILE)/6_final_typ.spef,final-tile))
+$(eval $(call handoff_copy,kse_tile_ff.spef,$(HANDOFF_TILE)/6_final_fast.spef,final-tile))
+$(eval $(call handoff_copy,kse_tile.gds,$(HANDOFF_TILE)/6_final.gds,gds-tile))
+$(eval $(call handoff_copy,kse_top.odb,$(HANDOFF_TOP)/6_final.odb,final-top))
+$(eval $(call handoff_copy,kse_top.def,$(HANDOFF_TOP)/6_final.def,final-top))
+$(eval $(call handoff_copy,kse_top.v,$(HANDOFF_TOP)/6_final.v,final-top))
+$(eval $(call handoff_copy,kse_top_ss.spef,$(HANDOFF_TOP)/6_final.spef,final-top))
+$(eval $(call handoff_copy,kse_top_ff.spef,$(HANDOFF_TOP)/6_final.spef,final-top))
+$(eval $(call handoff_copy,kse_top.gds,$(HANDOFF_TOP)/6_final.gds,gds-top))
+
+# CONSTRAINTS
+$(foreach level,kse_tile kse_top,$(foreach mode,func shift,\
+  $(eval $(call handoff_copy,$(level).$(mode).sdc,constraints/$(level).$(mode).sdc,committed))))
+
+# TILE VIEWS
+$(eval $(call handoff_copy,kse_tile.lef,$(HANDOFF_TILE)/kse_tile.lef,views-tile))
+$(foreach corner,ss tt ff,\
+  $(eval $(call handoff_copy,kse_tile_$(corner).lib,$(HANDOFF_TILE)/kse_tile_$(corner).lib,views-tile)))
+
+# TOP VIEWS
+# Written like the tile's, from each mode's constraints without the boundary driver, over
+# the tile's views as handed off. The shift models differ from the functional ones, since
+# test_mode clocks the AXI front end from clk, so both modes are handed off at SS and FF.
+$(HANDOFF_WORK)/%.views.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+HANDOFF_SRAM_LIBS := $(foreach sram,$(TOP_SRAMS),$(ASAP7_LIB_DIR)/$(sram).lib)
+HANDOFF_VIEW_HOOKS := $(TOOLS_DIR)/view_hooks.tcl
+# $(call handoff_top_libs,kit corner,tile corner)
+handoff_top_libs = $(strip $(call tile_corner_libs,$(1)) $(HANDOFF_SRAM_LIBS) $(HANDOFF_OUT)/kse_tile_$(2).lib)
+
+# $(call handoff_top_view,name,mode,kit corner,tile corner,abstract)
+define handoff_top_view
+HANDOFF_ENTRIES += $(1).lib|handoff|$(TOP_FLOW)/views.tcl:$(2):$(4)
+$(if $(5),HANDOFF_ENTRIES += $(notdir $(5))|handoff|$(TOP_FLOW)/views.tcl:$(2):$(4))
+
+$(HANDOFF_WORK)/$(1).stamp: $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP)/6_final.spef $(HANDOFF_WORK)/kse_top.$(2).views.sdc \
+  $(call handoff_top_libs,$(3),$(4)) flow/lib/common.tcl $(LAYOUT_HOOKS) $(TOP_FLOW)/views.tcl $(HANDOFF_VIEW_HOOKS) FORCE
+	$$(call content_stamp,$(1) $(2) $(5) $(PNR_TOOL) $(DONT_USE))
+
+$(HANDOFF_OUT)/$(1).lib $(5) &: $(HANDOFF_WORK)/$(1).stamp
+	mkdir -p $(HANDOFF_OUT)
+	CORNERS= LIB_FILES="$(call handoff_top_libs,$(3),$(4))" VIEW_INPUT=$(HANDOFF_TOP)/6_final.odb \
+	  VIEW_SPEF=$(HANDOFF_TOP)/6_final.spef VIEW_SDC=$(HANDOFF_WORK)/kse_top.$(2).views.sdc \
+	  VIEW_LIB=$(HANDOFF_OUT)/$(1).lib VIEW_LIBRARY=$(1) VIEW_LEF=$(5) VIEW_HOOKS=$(HANDOFF_VIEW_HOOKS) \
+	  $$(call pnr_threads,$(TOP_FLOW)/views.tcl,$(HANDOFF_WORK)/$(1).log,$(HANDOFF_THREADS)) > /dev/null
+endef
+$(eval $(call handoff_top_view,kse_top_ss,func,SS,ss,$(HANDOFF_OUT)/kse_top.lef))
+$(eval $(call handoff_top_view,kse_top_ff,func,FF,ff,))
+$(eval $(call handoff_top_view,kse_top_shift_ss,shift,SS,ss,))
+$(eval $(call handoff_top_view,kse_top_shift_ff,shift,FF,ff,))
+
+# TILE IN SHIFT MODE
+# The tile's own view script writes its shift models here too, and they are compared
+# with the functional ones table by table. They have been equal, because scan_en reaches
+# no arc of the tile's model, so the functional models serve both modes. Where a table
+# differs, the hand-off stops, and the tile's shift models must be handed off as well.
+HANDOFF_SHIFT := $(HANDOFF_WORK)/tile_shift
+HANDOFF_MODEL_MATCH_PS := 0.5
+
+# $(call handoff_tile_shift,corner,suffix,lib files)
+define handoff_tile_shift
+$(HANDOFF_SHIFT)/kse_tile_$(2).stamp: $(HANDOFF_TILE)/6_final.odb $(HANDOFF_TILE)/6_final_$(1).spef \
+  $(HANDOFF_WORK)/kse_tile.shift.views.sdc $(TILE_COMMON) $(TILE_FLOW)/views.tcl FORCE
+	$$(call content_stamp,$(3) $(PNR_TOOL))
+
+$(HANDOFF_SHIFT)/kse_tile_$(2).lib: $(HANDOFF_SHIFT)/kse_tile_$(2).stamp
+	mkdir -p $$(@D)/reports
+	ln -sf $$(abspath $(HANDOFF_TILE)/6_final.odb) $$(@D)/6_final.odb
+	ln -sf $$(abspath $(HANDOFF_TILE)/6_final_$(1).spef) $$(@D)/6_final_$(1).spef
+	RESULTS_DIR=$$(@D) REPORTS_DIR=$$(@D)/reports SDC_FILE=$(HANDOFF_WORK)/kse_tile.shift.views.sdc \
+	  CORNERS= LIB_FILES="$(3)" VIEW_CORNER=$(1) \
+	  $$(call pnr_threads,$(TILE_FLOW)/views.tcl,$$(@D)/views_$(1).log,$(HANDOFF_THREADS)) > /dev/null
+
+$(HANDOFF_SHIFT)/kse_tile_$(2).txt: $(HANDOFF_OUT)/kse_tile_$(2).lib $(HANDOFF_SHIFT)/kse_tile_$(2).lib \
+  scripts/compare_models.py
+	$(HANDOFF_PYTHON) scripts/compare_models.py --tolerance $(HANDOFF_MODEL_MATCH_PS) $$(word 1,$$^) $$(word 2,$$^) \
+	  | tee $$@.new
+	mv $$@.new $$@
+endef
+$(eval $(call handoff_tile_shift,slow,ss,$(TILE_SLOW_LIB_FILES)))
+$(eval $(call handoff_tile_shift,fast,ff,$(TILE_FAST_LIB_FILES)))
+
+# MANIFEST
+HANDOFF_FILES = $(foreach entry,$(HANDOFF_ENTRIES),$(HANDOFF_OUT)/$(firstword $(subst |, ,$(entry))))
+
+$(HANDOFF_OUT)/MANIFEST.tsv: $(HANDOFF_FILES) $(HANDOFF_SHIFT)/kse_tile_ss.txt $(HANDOFF_SHIFT)/kse_tile_ff.txt \
+  scripts/manifest.py FORCE
+	printf '%s\n' $(foreach entry,$(HANDOFF_ENTRIES),'$(entry)') | tr '|' '\t' > $(HANDOFF_WORK)/expected.tsv
+	$(HANDOFF_PYTHON) scripts/manifest.py --folder $(HANDOFF_OUT) --expected $(HANDOFF_WORK)/expected.tsv --out $@
+
+.PHONY: handoff
+handoff: $(HANDOFF_OUT)/MANIFEST.tsv
+
+# MODEL CHECKS
+# Each model against the flat timing of its own layout, as handed off. The tolerance is a
+# fifth of the setup uncertainty and half of the tile's hold margin of 10 ps.
+CHECK_MODEL_OUT := $(HANDOFF_WORK)/check_model
+CHECK_MODEL_TOLERANCE_PS := 5
+# Threads of the flat session, beside which the model session runs on one.
+CHECK_MODEL_THREADS ?= 2
+
+# $(call check_model,level,label,model,constraints,kit corner,parasitics corner,out)
+check_model = $(HANDOFF_PYTHON) scripts/check_model.py --level $(1) --label "$(2)" --model $(3) --sdc $(4) \
+  --netlist $(HANDOFF_OUT)/$(1).v --spef $(HANDOFF_OUT)/$(1)_$(6).spef \
+  $(if $(filter kse_top,$(1)),--tile-netlist $(HANDOFF_OUT)/kse_tile.v --tile-spef $(HANDOFF_OUT)/kse_tile_$(6).spef) \
+  --libs $(call tile_corner_libs,$(5)) $(if $(filter kse_top,$(1)),$(HANDOFF_SRAM_LIBS)) \
+  --tolerance $(CHECK_MODEL_TOLERANCE_PS) --threads $(CHECK_MODEL_THREADS) --out $(7)
+
+# $(call check_model_case,target,level,model,mode,kit corner,parasitics corner,constraints)
+define check_model_case
+.PHONY: $(1)
+$(1): $(HANDOFF_OUT)/$(3).lib $(7) $(HANDOFF_OUT)/$(2).v $(HANDOFF_OUT)/$(2)_$(6).spef \
+  $(if $(filter kse_top,$(2)),$(HANDOFF_OUT)/kse_tile.v $(HANDOFF_OUT)/kse_tile_$(6).spef)
+	@mkdir -p $(CHECK_MODEL_OUT)
+	@$$(call check_model,$(2),$(6) $(4),$(HANDOFF_OUT)/$(3).lib,$(7),$(5),$(6),$(CHECK_MODEL_OUT)/$(3)) \
+	  | tee $(CHECK_MODEL_OUT)/$(3).txt
+endef
+$(eval $(call check_model_case,check-model-tile-ss,kse_tile,kse_tile_ss,func,SS,ss,$(HANDOFF_TILE)/views.sdc))
+$(eval $(call check_model_case,check-model-tile-ff,kse_tile,kse_tile_ff,func,FF,ff,$(HANDOFF_TILE)/views.sdc))
+$(eval $(call check_model_case,check-model-top-ss,kse_top,kse_top_ss,func,SS,ss,$(HANDOFF_WORK)/kse_top.func.views.sdc))
+$(eval $(call check_model_case,check-model-top-ff,kse_top,kse_top_ff,func,FF,ff,$(HANDOFF_WORK)/kse_top.func.views.sdc))
+$(eval $(call check_model_case,check-model-top-shift-ss,kse_top,kse_top_shift_ss,shift,SS,ss,$(HANDOFF_WORK)/kse_top.shift.views.sdc))
+$(eval $(call check_model_case,check-model-top-shift-ff,kse_top,kse_top_shift_ff,shift,FF,ff,$(HANDOFF_WORK)/kse_top.shift.views.sdc))
+
+.PHONY: check-model
+check-model: check-model-tile-ss check-model-tile-ff check-model-top-ss check-model-top-ff \
+  check-model-top-shift-ss check-model-top-shift-ff
+
+# PLANTED FAULT
+# The tile's SS model with the setup arc of bcast_valid moved by 20 ps: the check must
+# fail on that port alone.
+CHECK_MODEL_FAULT := bcast_valid setup_rising 20
+
+.PHONY: check-model-fault
+check-model-fault: $(HANDOFF_OUT)/kse_tile_ss.lib $(HANDOFF_TILE)/views.sdc $(HANDOFF_OUT)/kse_tile.v \
+  $(HANDOFF_OUT)/kse_tile_ss.spef
+	@mkdir -p $(CHECK_MODEL_OUT)
+	@if $(call check_model,kse_tile,ss func,$<,$(HANDOFF_TILE)/views.sdc,SS,ss,$(CHECK_MODEL_OUT)/fault) \
+	  --shift-arc $(CHECK_MODEL_FAULT) > $(CHECK_MODEL_OUT)/fault.txt; then \
+	  cat $(CHECK_MODEL_OUT)/fault.txt; echo "check-model-fault: the check PASSED the moved arc"; exit 1; fi
+	@grep -E '^ +MISS $(firstword $(CHECK_MODEL_FAULT)) (rise|fall):' $(CHECK_MODEL_OUT)/fault.txt \
+	  || { cat $(CHECK_MODEL_OUT)/fault.txt; echo "check-model-fault: failed, but not on the moved arc"; exit 1; }
+	@grep -Fx 'check-model: FAIL (1 misses)' $(CHECK_MODEL_OUT)/fault.txt \
+	  || { cat $(CHECK_MODEL_OUT)/fault.txt; echo "check-model-fault: failed on more than the moved arc"; exit 1; }
+	@echo "check-model-fault: fails as it must"
