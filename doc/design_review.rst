@@ -51,7 +51,7 @@ First round
        the running sum; latency 20 of 23; tile output budget 40%.
      - Flat timing of every tile-to-spine and spine-to-spine path after
        placement; the bench's ``latency_cycles``.
-     - open: the tile-to-spine paths met timing at placement and routing through the tile's views; the project's flat timing is listed in sign-off's pending file
+     - closed: flat timing of the final netlists (``make check-flat``) meets setup and hold on every tile-to-spine and spine-to-spine path; latency 20 cycles (record "Clean sign-off run of commit 47473db")
    * - R4
      - With shadow indices swapped at the start of the next pass one, the
        last seven particles of each batch were scaled by the next batch's
@@ -108,7 +108,7 @@ First round
      - Bumps of 16 µm at a 50 µm pitch per rail, each fed over the M9 straps
        under its footprint.
      - Sign-off IR at the top (at most 1.5%) and at the tile (0.5%).
-     - open: the tile's drop is 0.12% (limit 0.5%); the top's last sign-off run read 1.67% on VDD and 2.32% on VSS at the coefficient SRAM, over 1.5%
+     - closed: the top reads 1.19% on VDD and 0.92% on VSS, the tile 0.19% and 0.20% (clean sign-off run of commit 47473db, record "Analyses of the final layouts")
 
 Second round
 ------------
@@ -179,4 +179,76 @@ that forced them. They have not been through a separate review round.
        middle; die 553.932 × 192.780 µm (2.87:1).
      - The top's global route (5 edges over) and detailed route (0
        violations); the floorplan check.
-     - closed at routing; the outline is not frozen yet
+     - closed at routing; the outline was frozen with the RTL
+
+Findings from the signed-off layouts
+------------------------------------
+
+The first layouts to sign off were read for what would not survive a rebuild
+or a later ECO. Each row is a finding, its cause and the change that followed.
+The record "Closure of both levels" holds the figures before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - C1
+     - The top's setup margin of +3.1 ps rested on the ECO's tap padding on
+       extracted wires, which put column pair 0 later than pair 1 on the path
+       from ``u_spine_0.sum_z_q`` into the next pair's group adder.
+     - high
+     - Taps balanced once on estimated wires and left as they stand after
+       routing; LVT recovery keeps 30 ps of setup.
+     - Sign-off of both levels; ``make worst-paths``.
+     - closed: top +26.5 ps setup and +7.7 ps hold, tile +27.6 and +10.8 ps (clean run of 47473db)
+   * - C2
+     - About 11,990 hold buffers and 9,800 electrical buffers at the top:
+       chains cut by x through the force FIFO's gated entries, crosstalk
+       buffering on nets into and over the tiles, and the shift stage's
+       repair of D pins.
+     - medium
+     - Chains regrouped by clock leaf after the tree at both levels; the
+       router's crosstalk repair turned off; the shift stage's cause removed
+       (C4).
+     - ``make repair-counts``.
+     - closed: 2,208 hold and 620 electrical buffers at the top; no lock-up latch was needed
+   * - C3
+     - SLVT at 21.0% of the top met the 25% limit only through the hold
+       buffers: 26.6% without them.
+     - medium
+     - LVT recovery at the end of the ECO stage (5,329 cells back to LVT).
+     - ``make check-vt``; ``make repair-counts``.
+     - closed: 5.8% with and 6.2% without the hold buffers; tile 2.2%
+   * - C4
+     - In shift, the AXI registers were clocked 50 to 70 ps behind the core
+       through the test input's delay chain, so port hold failed by 43.5 ps
+       and a shift stage added 3,181 buffers.
+     - medium
+     - The shift stage trims the delay chain on routed wires to the core's
+       mean arrival.
+     - Sign-off of the top in shift.
+     - closed: 0 shift hold buffers; shift hold +7.7 ps at FF
+   * - C5
+     - No SDC limited clock edges, so the clock check could only report the
+       worst slew (71.0 ps at the top).
+     - low
+     - ``set_max_transition -clock_path 80`` with its reason in every SDC; the
+       clock check reads every clock-network pin at each corner and mode and
+       fails ``make signoff`` over the limit.
+     - ``make check-clocks``; ``make check-faults``.
+     - closed: worst 74.7 ps at the top and 50.2 ps in the tile at SS
+   * - C6
+     - The force FIFO's read side does not follow the data flow to the force
+       port: output registers 52.6 µm from their pins on average, 103 µm at
+       worst, with the pins in near reverse bit order.
+     - low
+     - None for this release: no FIFO path is within 26 ps of failing. Pins
+       in bit order, or the entries' clock gates in the band, are proposed.
+     - ``make analyses`` (record "Force FIFO in the east cap").
+     - open

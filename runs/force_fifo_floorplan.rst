@@ -18,7 +18,7 @@ the functional constraints and propagated clocks: setup at SS, hold at FF.
 Cells take a role from their register's name, and the logic between registers
 takes the role of the register group whose input cone holds it. The tables are
 excerpts of ``build/analysis2/analyses.txt``. The columns marked "before" come
-from the previous issue of this record, made on the layout of commit 9917529.
+from the previous version of this record, made on the layout of commit 9917529.
 
 .. figure:: ../doc/images/kse_top_east_cap.png
    :width: 60%
