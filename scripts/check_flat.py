@@ -116,7 +116,7 @@ def main():
             {"FLAT_LIB_FILES": " ".join(getattr(options, f"libs_{corner}")),
              "FLAT_TOP_NETLIST": options.top_netlist, "FLAT_TILE_NETLIST": options.tile_netlist,
              "FLAT_TOP_SPEF": parasitics[("top", corner)], "FLAT_TILE_SPEF": parasitics[("tile", corner)],
-             "FLAT_SDC": getattr(options, f"sdc_{mode}"), "FLAT_OUT": result}, log)
+             "FLAT_SDC": getattr(options, f"sdc_{mode}"), "FLAT_MODE": mode, "FLAT_OUT": result}, log)
         results = read_results(result)
         if results is None:
             raise RuntimeError(f"the timing session did not finish (see {log})")

@@ -40,11 +40,12 @@ foreach candidate [all_clocks] {
 if {$clock eq ""} {
   error "no clock is defined on the port clk"
 }
+
 # SHIFT MODE GATES
 # With the test enable held at 1, the timer passes no rising edge through the
-# kit's clock gate, and every register behind one goes unclocked. In the layout
-# the constant is moved from the port to the scan flops' SE pins, which leaves
-# the gates' test enable free, and the port keeps no path of its own.
+# kit's clock gate, and every register behind one goes unclocked. In the flat
+# session the constant is moved from the port to the scan flops' SE pins, which
+# leaves the gates' test enable free, and the port keeps no path of its own.
 set held_enable {}
 if {$session eq "flat" && $::env(FLAT_TEST_ENABLE) ne ""} {
   set held_enable [get_ports $::env(FLAT_TEST_ENABLE)]
@@ -81,8 +82,8 @@ proc ps {value} {
 
 # The worst path of one port, side and edge, or none.
 proc port_path {port direction side edge} {
-  set to [expr {$direction eq "in" ? "-${edge}_from" : "-${edge}_to"}]
-  lindex [find_timing_paths $to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] 0
+  set option [expr {$direction eq "in" ? "-${edge}_from" : "-${edge}_to"}]
+  lindex [find_timing_paths $option $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] 0
 }
 
 # INPUTS

@@ -15,6 +15,26 @@ if {$propagated} {
   set_propagated_clock [all_clocks]
 }
 
+# SHIFT MODE GATES
+# With scan_en held at 1 the timer passes no rising edge through the kit's clock
+# gate, and every register behind one would go unclocked. The constant is moved from
+# the port to the scan flops' SE pins, which leaves the gates' test enable free.
+if {$::env(FLAT_MODE) eq "shift"} {
+  set scan_enable [get_ports scan_en]
+  unset_case_analysis $scan_enable
+  set flop_enables {}
+  foreach pin [get_pins -hierarchical */SE] {
+    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend flop_enables $pin
+    }
+  }
+  if {![llength $flop_enables]} {
+    error "no scan flop SE pins"
+  }
+  set_case_analysis 1 $flop_enables
+  set_false_path -from $scan_enable
+}
+
 # RESULTS
 set out [open $::env(FLAT_OUT) w]
 puts $out "clocks\t[expr {$propagated ? "propagated" : "ideal"}]\t$fanout_top\t$fanout_tile"
