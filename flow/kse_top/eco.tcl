@@ -75,6 +75,39 @@ while {($setup < 0 || $hold < 5) && $rounds < 3} {
   puts [format "eco: round %d, setup %.1f ps, hold %.1f ps" $rounds $setup $hold]
 }
 
+# DIVIDER DATA LOADS
+# Besides the inverter into the clock mux, the divider's output feeds its own
+# feedback and axi_phase through a buffer that placement repair puts where
+# those loads are. Once that buffer stood 58 um from the flop, and the clock
+# edge at the inverter reached 84 ps at SS, over the 80 ps limit. The data
+# loads get a buffer of their own beside the flop, so the clock branch stays
+# a few microns long.
+free_clock_network
+set divider [get_cells -filter "ref_name =~ SDFH*" u_clock_div.div_q*]
+set divider_net [get_nets -of_objects [get_pins [get_full_name $divider]/QN]]
+set mux_input [get_nets -of_objects [get_pins u_clock_mux.u_mux/B1]]
+set clock_inverter [get_full_name [get_cells -of_objects [get_pins -of_objects $mux_input -filter "direction == output"]]]
+set data_loads {}
+foreach pin [get_pins -of_objects $divider_net -filter "direction == input"] {
+  if {[get_full_name [get_cells -of_objects $pin]] ne $clock_inverter} {
+    lappend data_loads $pin
+  }
+}
+if {[llength $data_loads]} {
+  remove_fillers
+  set before [cell_snapshot]
+  global_route -start_incremental
+  lassign [[$block findInst [get_full_name $divider]] getLocation] divider_x divider_y
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $data_loads \
+    -location [list [ord::dbu_to_microns $divider_x] [ord::dbu_to_microns $divider_y]] \
+    -buffer_name clock_div_data -net_name clock_div_data_net
+  route_changes $before [list [$block findNet [get_full_name $divider_net]]]
+  check_tile_sites $floorplan_tiles
+}
+hold_clock_network
+lassign [time_routed] setup hold
+puts [format "eco: divider data loads behind their own buffer, setup %.1f ps, hold %.1f ps" $setup $hold]
+
 # THRESHOLD RECOVERY
 # Setup repair swaps cells to SLVT wherever that gains, and the swaps stay
 # once the tree and the routes give slack back: with the hold buffers gone the
