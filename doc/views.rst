@@ -9,9 +9,11 @@ them in ``build/handoff/``. That folder holds the views and ``MANIFEST.tsv``
 alone. Logs, stamps, the tile's shift models and the model checks go to
 ``build/handoff_work/``.
 
-The release calls the hand-off and both model checks in one line::
-
-    $(MAKE) handoff check-model check-model-fault
+``make release`` runs ``make signoff SIGNOFF_FLAGS=--release`` and then
+``make handoff``, ``make check-model`` and ``make check-model-fault``, each as
+a step of its own. The figures below are from the release layout (commit
+27350a7; a build beside the release run, whose final databases are the same
+files).
 
 Views
 -----
@@ -78,9 +80,9 @@ Model                      Corner              Mode   Used for
 
 Each model holds the clock pin's insertion delay (``min_clock_tree_path`` and
 ``max_clock_tree_path``), setup and hold at each input and clock-to-output at
-each output, all against the rising edge at ``clk``. The tables reach input
-slews of 312 ps (tile) and 297 ps (top) and loads of 92 fF (tile) and 184 fF
-(top). The model check covers them at zero slew and at the SDC's 4 fF load.
+each output, all against the rising edge at ``clk``. In the SS models the
+tables reach clock slews of 312 ps (tile) and 297 ps (top), data slews of
+320 ps and loads of 92 fF (tile) and 184 fF (top). The model check covers them at zero slew and at the SDC's 4 fF load.
 
 Notes on their use:
 
@@ -98,48 +100,53 @@ Notes on their use:
   itself. The resets' ``set_max_delay -ignore_clock_latency`` is not in the
   model, and their setup arcs count from the clock edge.
 - In shift mode ``test_mode`` clocks the AXI front end from ``clk`` instead of
-  the divider, so the AXI arcs and the longest clock tree path change and the
-  top has shift models of its own.
+  the divider, so the AXI arcs change and the top has shift models of its
+  own. In the release layout the clock tree paths of the functional and the
+  shift model of a corner are the same.
 - ``scan_en`` reaches no arc of the tile's model. ``make handoff`` writes the
   tile's shift models in ``build/handoff_work/tile_shift/`` and compares them
   with the functional ones table by table (``scripts/compare_models.py``), and
-  stops where a table differs by more than 0.5 ps. In the run below the
-  1,512 tables differed by at most 0.35 ps at SS and 0.18 ps at FF, so the
-  functional models serve both modes.
+  stops where a table differs by more than 0.5 ps. On the release layout
+  (commit 27350a7) the 1,512 tables differed by at most 0.35 ps at SS and
+  0.18 ps at FF (``tile_shift/kse_tile_ss.txt`` and ``kse_tile_ff.txt``), so
+  the functional models serve both modes.
 - The layout tool times a net that drives several inputs of one gate as
   inputs that switch together, and OpenSTA takes them one at a time. The
   top's view sessions are set to the second way (``tools/view_hooks.tcl``).
   Written without that setting from the same layout, the top's SS model
   asked more hold at the AXI4-Lite inputs than the layout needs, and
   ``scripts/check_model.py`` failed it on 58 edges, up to 11.9 ps at
-  ``s_axi_wdata[22]`` (a single run by hand in ``build/handoff_work/nohook``).
+  ``s_axi_wdata[22]``. That was a single run by hand on a development build
+  of commit 47473db (``build/handoff_work/nohook``), and it was not repeated
+  on the release layout.
 
 Arcs
 ----
 
-Quoted from the models of ``make handoff`` in ``build/handoff``, over the
-layouts of commit 47473db. Setup and hold are at zero data and clock slew,
-for the rising and the falling data edge. Clock-to-output is the late table
-at zero clock slew and 4 fF, rising and falling, before the receiver's
-derate. All in ps.
+Quoted from the models of ``make handoff`` in ``build/handoff``, on the
+release layout (commit 27350a7). Insertion is the rising clock's clock tree
+path at zero slew. Setup and hold are at zero data and clock slew, for the
+rising and the falling data edge. Clock-to-output is the late table at zero
+clock slew, rising and falling, interpolated linearly to 4 fF between the
+table's load points, before the receiver's derate. All in ps.
 
-==============  ==============================  ================  ================
-Model           Arc                             SS                FF
-==============  ==============================  ================  ================
-kse_tile        clk insertion, min / max        97.0 / 131.2      60.5 / 81.0
-kse_tile        ``bcast_valid`` setup           4.2 / -1.3        -8.4 / -11.4
-kse_tile        ``bcast_valid`` hold            39.5 / 53.6       31.9 / 42.7
-kse_tile        clk to ``result_x[0]``          278.7 / 271.1     151.4 / 152.2
-kse_top         clk insertion, min / max        38.2 / 408.3      25.8 / 237.4
-kse_top         ``particle_valid`` setup        79.4 / 92.4       22.4 / 27.1
-kse_top         ``particle_valid`` hold         216.8 / 212.8     150.0 / 146.7
-kse_top         ``s_axi_wdata[0]`` setup        -202.6 / -188.3   -123.8 / -121.1
-kse_top         ``s_axi_wdata[0]`` hold         289.5 / 291.9     172.1 / 180.6
-kse_top         clk to ``force_data[0]``        578.8 / 567.3     335.7 / 336.2
-kse_top shift   clk insertion, min / max        38.2 / 351.6      25.8 / 225.0
-kse_top shift   ``s_axi_wdata[0]`` hold         208.2 / 210.7     136.8 / 145.4
-kse_top shift   ``scan_in[0]`` hold             140.6 / 148.7     96.9 / 102.6
-==============  ==============================  ================  ================
+==============  ==============================  =================  =================
+Model           Arc                             SS                 FF
+==============  ==============================  =================  =================
+kse_tile        clk insertion, min / max        97.02 / 131.23     60.55 / 80.98
+kse_tile        ``bcast_valid`` setup           4.24 / -1.27       -8.36 / -11.42
+kse_tile        ``bcast_valid`` hold            39.46 / 53.65      31.93 / 42.71
+kse_tile        clk to ``result_x[0]``          278.67 / 271.11    151.45 / 152.21
+kse_top         clk insertion, min / max        37.86 / 368.22     25.53 / 229.58
+kse_top         ``particle_valid`` setup        78.63 / 98.48      25.54 / 31.16
+kse_top         ``particle_valid`` hold         208.93 / 215.49    140.58 / 148.85
+kse_top         ``s_axi_wdata[0]`` setup        -181.34 / -164.40  -114.71 / -112.39
+kse_top         ``s_axi_wdata[0]`` hold         260.88 / 261.29    159.97 / 168.77
+kse_top         clk to ``force_data[0]``        567.72 / 560.31    331.47 / 331.73
+kse_top shift   clk insertion, min / max        37.86 / 368.22     25.53 / 229.58
+kse_top shift   ``s_axi_wdata[0]`` hold         226.55 / 226.96    148.04 / 156.84
+kse_top shift   ``scan_in[0]`` hold             187.96 / 196.03    119.02 / 123.22
+==============  ==============================  =================  =================
 
 Abstracts
 ---------
@@ -151,7 +158,7 @@ and the top's M9 bump straps. The top's obstructions reach 0.023 um past its
 lower and upper edge.
 
 The counts below were generated by ``scripts/lef_pins.py`` from the LEFs in
-``build/handoff``.
+``build/handoff`` of the release layout (commit 27350a7).
 
 ``kse_tile``, 55.404 x 80.19 um, obstructed on M1 to M6:
 
@@ -212,30 +219,54 @@ of the tile's 10 ps hold margin, which must also cover the difference between
 the tile timed alone and in the top.
 
 Results of ``make check-model`` in ``build/handoff_work/check_model``, on the
-views above (17 min 45 s on three cores). Each entry is the largest
-difference, model slack minus layout slack, over the ports and both edges, in
-ps.
+release layout (commit 27350a7). The six checks took about 14.5 min, by the
+times of their report files. Each entry is the largest difference, model
+slack minus layout slack, over the ports and both edges, in ps, with the port
+where it lies.
 
-================  =========  =====  =====  ========  =========  =========  ======
-Model             Ports      Setup  Hold   Late out  Early out  Insertion  Result
+================  =========  ===================  ==================  ================  ================  ======
+Model             Ports      Setup                Hold                Late out          Early out         Result
                   in / out
-================  =========  =====  =====  ========  =========  =========  ======
-kse_tile SS       96 / 140   +0.07  +0.06  -0.48     -0.17      -0.03      pass
-kse_tile FF       96 / 140   -0.07  +0.05  -0.29     -0.10      -0.01      pass
-kse_top SS        207 / 188  +0.96  +2.16  -2.29     +1.03      -1.95      pass
-kse_top FF        207 / 188  -0.18  +1.11  -1.67     +0.80      -1.01      pass
-kse_top SS shift  207 / 188  +0.95  +2.14  -2.29     +1.03      +0.05      pass
-kse_top FF shift  207 / 188  -0.18  +1.01  -1.67     +0.80      +0.02      pass
-================  =========  =====  =====  ========  =========  =========  ======
+================  =========  ===================  ==================  ================  ================  ======
+kse_tile SS       96 / 140   +0.07                +0.06               -0.48             -0.17             pass
+                             ``bcast_data[81]``   ``bcast_data[86]``  ``result_x[14]``  ``result_x[11]``
+kse_tile FF       96 / 140   -0.07                +0.05               -0.29             -0.10             pass
+                             ``bcast_data[82]``   ``bcast_data[82]``  ``result_z[6]``   ``result_x[15]``
+kse_top SS        207 / 188  +0.22                +2.18               -2.46             +1.10             pass
+                             ``scan_in[16]``      ``scan_in[2]``      ``scan_out[2]``   ``scan_out[31]``
+kse_top FF        207 / 188  -0.14                +1.13               -1.25             +0.66             pass
+                             ``scan_in[14]``      ``scan_in[2]``      ``scan_out[29]``  ``scan_out[1]``
+kse_top SS shift  207 / 188  +0.28                +2.14               -2.46             +1.10             pass
+                             ``s_axi_araddr[1]``  ``scan_in[2]``      ``scan_out[2]``   ``scan_out[31]``
+kse_top FF shift  207 / 188  +0.18                +1.03               -1.25             +0.66             pass
+                             ``s_axi_awvalid``    ``scan_in[2]``      ``scan_out[29]``  ``scan_out[1]``
+================  =========  ===================  ==================  ================  ================  ======
 
-Ports without a path in both sessions are ``scan_en`` and ``test_mode`` (case
-analysis), and the resets for hold (false path). The largest gaps lie at the
+The clock tree paths against the earliest and latest register clock arrival
+over every register (1,817 in the tile, 37,099 in the top), in ps:
+
+================  =========================  =========================
+Model             Min, model / layout        Max, model / layout
+================  =========================  =========================
+kse_tile SS       97.02 / 97.02 (-0.00)      131.23 / 131.26 (-0.03)
+kse_tile FF       60.55 / 60.56 (-0.01)      80.98 / 80.97 (+0.01)
+kse_top SS        37.86 / 37.82 (+0.04)      368.22 / 368.59 (-0.37)
+kse_top FF        25.53 / 25.50 (+0.03)      229.58 / 229.10 (+0.48)
+kse_top SS shift  37.86 / 37.82 (+0.04)      368.22 / 367.54 (+0.68)
+kse_top FF shift  25.53 / 25.50 (+0.03)      229.58 / 229.10 (+0.48)
+================  =========================  =========================
+
+Ports without a path in both sessions are ``scan_en`` and, at the top,
+``test_mode`` (case analysis), and the top's resets for hold (false path). The largest gaps lie at the
 top's scan ports, where the model asks 2.2 ps less hold at ``scan_in[2]`` and
-gives ``scan_out[2]`` 2.3 ps more clock-to-output than flat timing.
+gives ``scan_out[2]`` 2.5 ps more clock-to-output than flat timing, both at
+SS.
 
 ``make check-model-fault`` moves every table of the setup arc of
 ``bcast_valid`` in a copy of the tile's SS model by 20 ps and checks the copy,
-which must fail on that port alone. It did (18 s)::
+which must fail on that port alone. On the release layout it did, and
+``make check-model-fault`` reported "fails as it must" (about 16 s, by the
+times of its files)::
 
     MISS bcast_valid rise: model 783.76, layout 803.76 ps (-20.00)
     MISS bcast_valid fall: model 789.27, layout 809.25 ps (-19.98)

@@ -530,6 +530,32 @@ clock gate enables                        3                      0              
 on no endpoint's worst path               527                    2,528                    1,979                     -
 ========================================  =====================  =======================  ========================  ================
 
+Release layout
+--------------
+
+The release layout of the top (commit 27350a7, record "Worst paths by
+class", section "Release layout") was counted the same way, into
+``build/analysis_release2``. The tile did not change. The ECO stage's one
+buffer for the divider's data loads (``clock_div_data``) is counted with the
+clock tree by its name, which takes that count from 617 to 618.
+
+=======================================  ===================  ===================
+Figure, kse_top                          47473db (clean run)  27350a7 (release)
+=======================================  ===================  ===================
+kit cells (as the Vt check counts)       32,352               32,068
+hold buffers                             2,208                2,052
+hold buffers on scan inputs              256                  271
+hold buffers on D pins                   1,480                1,353
+hold buffers on SRAM pins                431                  392
+electrical repair buffers                620                  542
+setup repair buffers                     2,834                2,791
+hold buffers in the shift stage and ECO  0                    0
+LVT recovery swaps                       5,329                4,744
+SLVT share, all cells                    5.8%                 6.5%
+SLVT share without hold buffers          6.2%                 6.9%
+SLVT share without repair buffers        6.6%                 7.2%
+=======================================  ===================  ===================
+
 Not done
 --------
 
