@@ -51,7 +51,7 @@ First round
        the running sum; latency 20 of 23; tile output budget 40%.
      - Flat timing of every tile-to-spine and spine-to-spine path after
        placement; the bench's ``latency_cycles``.
-     - closed: flat timing of the final netlists (``make check-flat``) meets setup and hold on every tile-to-spine and spine-to-spine path; latency 20 cycles (record "Clean sign-off run of commit 47473db")
+     - closed: flat timing of the final netlists (``make check-flat``) meets setup and hold on every tile-to-spine and spine-to-spine path; latency 20 cycles (release run)
    * - R4
      - With shadow indices swapped at the start of the next pass one, the
        last seven particles of each batch were scaled by the next batch's
@@ -108,7 +108,7 @@ First round
      - Bumps of 16 µm at a 50 µm pitch per rail, each fed over the M9 straps
        under its footprint.
      - Sign-off IR at the top (at most 1.5%) and at the tile (0.5%).
-     - closed: the top reads 1.19% on VDD and 0.92% on VSS, the tile 0.19% and 0.20% (clean sign-off run of commit 47473db, record "Analyses of the final layouts")
+     - closed: the top reads 1.19% on VDD and 0.92% on VSS, the tile 0.19% and 0.20% (release run; record "Analyses of the final layouts")
 
 Second round
 ------------
@@ -206,7 +206,7 @@ The record "Closure of both levels" holds the figures before and after.
      - Taps balanced once on estimated wires and left as they stand after
        routing; LVT recovery keeps 30 ps of setup.
      - Sign-off of both levels; ``make worst-paths``.
-     - closed: top +26.5 ps setup and +7.7 ps hold, tile +27.6 and +10.8 ps (clean run of 47473db)
+     - closed: release top +15.8 ps setup and +6.0 ps hold, tile +27.6 and +10.8 ps (clean run of 47473db: top +26.5 and +7.7 ps)
    * - C2
      - About 11,990 hold buffers and 9,800 electrical buffers at the top:
        chains cut by x through the force FIFO's gated entries, crosstalk
@@ -217,14 +217,14 @@ The record "Closure of both levels" holds the figures before and after.
        router's crosstalk repair turned off; the shift stage's cause removed
        (C4).
      - ``make repair-counts``.
-     - closed: 2,208 hold and 620 electrical buffers at the top; no lock-up latch was needed
+     - closed: 2,052 hold and 542 electrical buffers at the top in the release; no lock-up latch was added
    * - C3
      - SLVT at 21.0% of the top met the 25% limit only through the hold
        buffers: 26.6% without them.
      - medium
      - LVT recovery at the end of the ECO stage (5,329 cells back to LVT).
      - ``make check-vt``; ``make repair-counts``.
-     - closed: 5.8% with and 6.2% without the hold buffers; tile 2.2%
+     - closed: release 6.5% with and 6.9% without the hold buffers; tile 2.2%
    * - C4
      - In shift, the AXI registers were clocked 50 to 70 ps behind the core
        through the test input's delay chain, so port hold failed by 43.5 ps
@@ -233,7 +233,7 @@ The record "Closure of both levels" holds the figures before and after.
      - The shift stage trims the delay chain on routed wires to the core's
        mean arrival.
      - Sign-off of the top in shift.
-     - closed: 0 shift hold buffers; shift hold +7.7 ps at FF
+     - closed: 0 shift hold buffers; shift hold +6.0 ps at FF in the release
    * - C5
      - No SDC limited clock edges, so the clock check could only report the
        worst slew (71.0 ps at the top).
@@ -242,7 +242,7 @@ The record "Closure of both levels" holds the figures before and after.
        clock check reads every clock-network pin at each corner and mode and
        fails ``make signoff`` over the limit.
      - ``make check-clocks``; ``make check-faults``.
-     - closed: worst 74.7 ps at the top and 50.2 ps in the tile at SS
+     - closed: release worst 74.4 ps at the top and 50.2 ps in the tile at SS, after the divider's data loads got their own buffer
    * - C6
      - The force FIFO's read side does not follow the data flow to the force
        port: output registers 52.6 µm from their pins on average, 103 µm at

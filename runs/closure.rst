@@ -10,7 +10,9 @@ paths by class" and "Inserted cells and SLVT share"), traced six findings to
 their causes and changed the layout flow. The RTL and the outline did not
 change. The figures after come from the clean ``make signoff`` of commit
 47473db (record "Clean sign-off run of commit 47473db") and from the release
-run (record "Release 1.0").
+run of commit 27350a7 (record "Release 1.0"), whose top layout differs from
+the clean run's by the placed scan chains (commit 6e1c0a2) and by a buffer
+for the divider's data loads (commit 27350a7).
 
 Before and after
 ----------------
@@ -19,31 +21,28 @@ Slack is sign-off's: setup at SS, hold at FF, the worse of the two modes.
 Cell counts are the top's own kit cells as the Vt check counts them, from
 ``make repair-counts``.
 
-============================================  ===================  ===================
-Figure                                        4b846ae (landed)     47473db (clean run)
-============================================  ===================  ===================
-kse_top setup, SS                             +3.1 ps              +26.5 ps
-kse_top hold, FF                              +9.9 ps              +7.7 ps
-kse_top setup in shift, SS                    \-                   +500.7 ps
-kse_top hold in shift, FF                     −43.5 ps before the  +7.7 ps, no shift
-                                              shift repair stage   repair
-kse_tile setup, SS                            +22.0 ps             +27.6 ps
-kse_tile hold, FF                             +9.6 ps              +10.8 ps
-kse_top cells                                 56,752               32,352
-kse_top hold buffers                          11,990               2,208
-kse_top hold buffers on scan inputs           8,644                256
-kse_top electrical repair buffers             about 9,800          620
-kse_top shift-stage hold buffers              2,653 (3,181 on a    0
-                                              first layout)
-kse_top cell area                             7,581.5 µm²          5,639.0 µm²
-kse_top SLVT, all cells                       21.0%                5.8%
-kse_top SLVT without hold buffers             26.6%                6.2%
-kse_top SLVT without all repair buffers       27.6%                6.6%
-kse_tile SLVT, all cells                      2.9%                 2.2%
-worst clock slew, top / tile, SS              71.0 / 41.4 ps,      74.7 / 50.2 ps,
-                                              no limit             limit 80 ps
-power on the workload, TT                     53.7 mW              51.1 mW
-============================================  ===================  ===================
+==========================================  ========================================  ===========================  ===========================
+Figure                                      4b846ae (landed)                          47473db (clean run)          27350a7 (release)
+==========================================  ========================================  ===========================  ===========================
+kse_top setup, SS                           +3.1 ps                                   +26.5 ps                     +15.8 ps
+kse_top hold, FF                            +9.9 ps                                   +7.7 ps                      +6.0 ps
+kse_top setup in shift, SS                  \-                                        +500.7 ps                    +550.9 ps
+kse_top hold in shift, FF                   −43.5 ps before the shift repair stage    +7.7 ps, no shift repair     +6.0 ps, no shift repair
+kse_tile setup, SS                          +22.0 ps                                  +27.6 ps                     +27.6 ps
+kse_tile hold, FF                           +9.6 ps                                   +10.8 ps                     +10.8 ps
+kse_top cells                               56,752                                    32,352                       32,067
+kse_top hold buffers                        11,990                                    2,208                        2,052
+kse_top hold buffers on scan inputs         8,644                                     256                          271
+kse_top electrical repair buffers           about 9,800                               620                          542
+kse_top shift-stage hold buffers            2,653 (3,181 on a first layout)           0                            0
+kse_top cell area                           7,581.5 µm²                               5,639.0 µm²                  5,624.6 µm²
+kse_top SLVT, all cells                     21.0%                                     5.8%                         6.5%
+kse_top SLVT without hold buffers           26.6%                                     6.2%                         6.9%
+kse_top SLVT without all repair buffers     27.6%                                     6.6%                         7.2%
+kse_tile SLVT, all cells                    2.9%                                      2.2%                         2.2%
+worst clock slew, top / tile, SS            71.0 / 41.4 ps, no limit                  74.7 / 50.2 ps, limit 80 ps  74.4 / 50.2 ps, limit 80 ps
+power on the workload, TT                   53.7 mW                                   51.1 mW                      51.1 mW
+==========================================  ========================================  ===========================  ===========================
 
 C1. Setup margin of the top
 ---------------------------
@@ -62,8 +61,12 @@ its worst path is inside a tile (the sine and cosine table, +22.2 ps flat,
 the same as the tile alone). The top's own path classes sit between +29.6
 and +31.0 ps, which is the recovery's margin, and the AXI class, padded with
 hold buffers before, went from +11.1 to +78.5 ps. Hold is +7.7 ps at FF,
-on a scan hop inside the group adder's sum register. Both levels meet the
-aim of +10 ps setup and +5 ps hold in both modes.
+on a scan hop inside the group adder's sum register. The release layout,
+whose placed chains changed (commit 6e1c0a2), reads +15.8 ps of setup and
++6.0 ps of hold at sign-off; its worst flat setup path is on the particle
+port (+6.5 ps with the layout's own extraction, record "Worst paths by
+class", section "Release layout"). Both levels meet the aim of +10 ps setup
+and +5 ps hold at sign-off in both modes, the top's hold by 1.0 ps.
 
 C2. Inserted cells at the top
 -----------------------------
@@ -141,7 +144,13 @@ the clock pins of registers, SRAMs and tiles) at SS, TT and FF in both
 modes, and ``make signoff`` fails where one is over. On the clean run's
 layouts it read 9,376 pins at the top and 2,064 in the tile; the worst were
 74.7 ps at the top's root buffer input and 50.2 ps in the tile, both at SS.
-The check was seen to fail on a planted fault (``make check-faults``).
+The check was seen to fail on a planted fault (``make check-faults``), and
+it failed the first release run of commit 37a2e37: its placed chains had
+moved the layout, and placement repair had put the buffer of the divider's
+data loads 58 µm from the flop, so the divider's output reached 84.2 ps at
+the clock mux's inverter. The ECO stage now gives those loads a buffer
+beside the flop (commit 27350a7), and the release layout reads 74.4 ps at
+the top and 50.2 ps in the tile.
 
 C6. The east cap and the force FIFO
 -----------------------------------
@@ -166,6 +175,8 @@ Not done
 - No lock-up latch was added to any chain, and no repeater plan was
   written for the spine ahead of repair.
 - The LVT recovery does not touch registers.
-- Hold at the top, +7.7 ps at FF, is set by a scan hop between two
-  registers of the group adder's sum, on which the tile's 4 to 6 ps of
-  flat-timing difference does not act.
+- Hold at the top is +6.0 ps at FF in the release, on a scan hop between
+  two registers, 1.0 ps above the aim. Flat timing of the release layout
+  with its own extraction reads +6.5 ps of setup on the particle port,
+  below the +10 ps aim, against sign-off's +15.8 ps; the gap was not
+  traced.

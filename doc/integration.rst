@@ -1,0 +1,569 @@
+Fushune-KSE integration notes
+=============================
+
+Fushune-KSE reaches chip integration as two hardened levels. ``kse_tile``
+holds two lanes and is placed sixteen times by ``kse_top``, which adds the
+spine, the sequencer, the AXI4-Lite slave, the force FIFO and two SRAMs. The
+top is a long block of about 3:1 that takes particles on its west edge,
+returns forces on its east edge and is controlled over AXI4-Lite on its south
+edge. It has one clock pin, ``clk`` (1.2 GHz), and makes the 600 MHz AXI
+clock inside. What the ports and registers do is in the interface document
+("Fushune-KSE interface"), and the files that are handed over are listed in
+"Hand-off views".
+
+Figures in these notes come from the release run, one ``make release`` from
+a clean checkout of commit 27350a7 (record "Release 1.0"). Paths such as
+``build/kse_top/...`` are in that run's build folder, and each table names
+the file behind each figure.
+
+Outline
+-------
+
+The top's die and core are one rectangle. Tiles and SRAMs stand flush with
+its edges, and there is no ring. Both outlines have been fixed since RTL
+freeze (run record "RTL freeze").
+
+========================  ========================  ====================================================
+Figure                    Value                     Source
+========================  ========================  ====================================================
+kse_tile die              55.404 × 80.190 µm        ``build/kse_tile/kse_tile.lef`` (views-tile)
+kse_tile core             53.244 × 78.030 µm        ``build/kse_tile/2_floorplan.log``, 986 sites by
+                                                    289 rows
+kse_tile utilization      64.8%                     ``build/kse_tile/reports/6_final.txt`` (final-tile)
+kse_top die and core      553.932 × 192.780 µm      ``build/kse_top/6_final.def``, DIEAREA (final-top)
+kse_top utilization       73.0%, tiles and SRAMs    ``build/kse_top/reports/6_final.txt`` (final-top)
+column pitch, channel     61.776 µm, 6.372 µm       ``build/kse_top/2_floorplan.log``
+west cap, east cap        40.176 µm, 25.920 µm      ``build/kse_top/2_floorplan.log``
+spine band                y = 80.190 to 112.590 µm  ``build/kse_top/2_floorplan.log`` (32.400 µm)
+========================  ========================  ====================================================
+
+The tiles stand in eight columns along the spine. Tile 2k is in the south row,
+placed R0 with its pin edge up. Tile 2k + 1 is in the north row, mirrored
+(MX), so its pin edge faces down. Both rows face the spine band, which holds
+the four spine stages, and column pair p is columns 2p and 2p + 1. The top's
+rows stop at every tile, so the channels hold no cells.
+
+======  ===========  ==================  ======================  ===========
+Column  x (µm)       South row, y = 0    North row, y = 112.590  Column pair
+======  ===========  ==================  ======================  ===========
+0       40.176       ``u_tile_0``        ``u_tile_1``            0
+1       101.952      ``u_tile_2``        ``u_tile_3``            0
+2       163.728      ``u_tile_4``        ``u_tile_5``            1
+3       225.504      ``u_tile_6``        ``u_tile_7``            1
+4       287.280      ``u_tile_8``        ``u_tile_9``            2
+5       349.056      ``u_tile_10``       ``u_tile_11``           2
+6       410.832      ``u_tile_12``       ``u_tile_13``           3
+7       472.608      ``u_tile_14``       ``u_tile_15``           3
+======  ===========  ==================  ======================  ===========
+
+Placements are from the COMPONENTS of ``build/kse_top/6_final.def``, where
+the two orientations read N and FS. Every tile is FIXED.
+
+Both SRAMs stand at x = 0, mirrored (MY, FN in the DEF) so that their pins face
+east into the west cap, with a halo of 1.08 µm. ``u_sram_coef.u_ram``
+(``fakeram7_256x34``, 8.930 × 42.000 µm) is at y = 37.104 µm, south of the
+spine band, and ``u_sram_sf.u_ram`` (``fakeram_256x64``, 16.720 × 42.000 µm)
+at y = 113.712 µm, north of it. The kit has no layout for either, so their
+cells in the top's GDS are empty and must be filled with the chip's own
+memory layouts.
+
+Pins
+----
+
+Each signal pin of the top is on the edge that its data flow meets. West and
+east pins lie in the spine band on M4 and M6. North and south pins are on M7,
+the only layer that crosses the tiles. The clock, both resets, ``test_mode``
+and ``scan_en`` stand close together in the channel between columns 3 and 4,
+so that their wires run down the channel clear of the tiles. Each column
+carries the eight chain pins of its two tiles on the north edge, one strap
+pitch apart. The tile has all signal pins on its pin edge (north in its own
+frame) on M5, with ``clk`` at the middle above the split between the lanes.
+Positions are along the edge, in each level's own frame.
+
+=========  =====  =====  ====  ==========================================  ====================
+Level      Edge   Layer  Pins  Ports                                       Along the edge (µm)
+=========  =====  =====  ====  ==========================================  ====================
+kse_top    west   M4     69    ``particle_data`` (68 bits),                80.3 to 108.9
+                               ``particle_valid``
+kse_top    west   M6     37    ``particle_data`` (36 bits),                80.3 to 109.7
+                               ``particle_ready``
+kse_top    east   M4     71    ``force_data`` (70 bits), ``force_valid``   83.0 to 109.4
+kse_top    east   M6     43    ``force_data`` (42 bits), ``force_ready``   83.0 to 109.3
+kse_top    south  M7     108   every ``s_axi_*`` port                      9.9 to 23.6
+kse_top    south  M7     1     ``axi_phase``                               39.4
+kse_top    south  M7     3     ``core_rst_n``, ``clk``, ``axi_rst_n``      284.0, 284.1, 284.2
+kse_top    north  M7     64    ``scan_in[31:0]``, ``scan_out[31:0]``       49.0 to 519.0
+kse_top    north  M7     2     ``test_mode``, ``scan_en``                  284.1, 284.2
+kse_top    area   M9     136   ``VDD`` 60 shapes, ``VSS`` 76 shapes        under the bumps
+kse_tile   north  M5     238   every signal pin, ``clk`` at 27.7           8.3 to 42.9
+kse_tile   area   M6     30    ``VDD`` and ``VSS``, 15 shapes each         the M6 straps
+=========  =====  =====  ====  ==========================================  ====================
+
+The counts are from the PINS section of ``build/kse_top/6_final.def``
+(final-top, 400 pins) and from ``build/kse_tile/kse_tile.lef`` (views-tile,
+240 pins, by ``scripts/lef_pins.py``). Supply rows count shapes. How a west
+or east port splits between M4 and M6 is the pin placer's choice and can
+change from build to build. ``scripts/lef_pins.py --buses`` lists the span
+of each of the tile's buses from its LEF.
+
+Power
+-----
+
+One supply pair, ``VDD`` and ``VSS``, serves both levels. The tile has
+followpin rails on M1 and M2 and straps on M5 and M6, and its M6 straps are
+its supply pins. The top repeats that grid in its own rows, adds M7 straps
+that cross the tiles and land on their M6 pins, and a mesh of M8 and M9 under
+the bumps. The SRAMs' M4 supply pins are joined from the M5 straps that pass
+over them. The top routes signals up to M7, so M8 and M9 carry power only.
+
+======  ====================  ==========  ============  ==========  ======================================
+Layer   Use                   Width (µm)  Spacing (µm)  Pitch (µm)  Source
+======  ====================  ==========  ============  ==========  ======================================
+M1      followpin rails       0.018       \-            row         ``flow/kse_tile/pdn.tcl``,
+                                                                    ``flow/kse_top/pdn.tcl``
+M2      followpin rails       0.018       \-            row         both pdn.tcl
+M5      straps, both levels   0.120       0.072         5.4         both pdn.tcl
+M6      straps, tile pins     0.288       0.096         5.4         both pdn.tcl
+M7      top straps            0.544       2.156         5.4         ``flow/kse_top/pdn.tcl``
+M8      top mesh              1.600       2.400         8.0         ``flow/kse_top/pdn.tcl``
+M9      top mesh, bumps       1.600       2.400         8.0         ``flow/kse_top/pdn.tcl``
+======  ====================  ==========  ============  ==========  ======================================
+
+The vias from M6 to M7 have a cut pitch of 0.078 µm and those from M8 to M9
+of 0.114 µm, because the default arrays break the kit's cut spacing there.
+
+Flip-chip bumps are modelled as 16 µm pads at a 50 µm pitch for each rail.
+The rails share the bump columns and alternate by rows 25 µm apart, with the
+VDD rows centred on the die. The first column stands flush with the west edge,
+over both SRAMs. Each pad is joined to the M9 straps of its own net that lie
+under it. Those pieces are the top's supply pins, and three points along each
+are the feed points of the IR analysis. The IR figures below hold only for a
+bump of the same rail over each of these pads.
+
+====  =====  ============================  ==========================  ===========  ===========
+Rail  Bumps  Row centres, y (µm)           Column centres, x (µm)      M9 shapes    Feed points
+====  =====  ============================  ==========================  ===========  ===========
+VDD   33     46.39, 96.39, 146.39          8 to 508, every 50          60           180
+VSS   44     21.39, 71.39, 121.39, 171.39  8 to 508, every 50          76           228
+====  =====  ============================  ==========================  ===========  ===========
+
+Bumps and feed points are from ``build/kse_top/2_floorplan.log`` and
+``signoff/kse_top.power.toml`` (written by ``flow/kse_top/bumps.tcl``, equal
+to ``build/kse_top/reports/power_sources.toml``), and the shapes from the PINS
+of ``build/kse_top/6_final.def``.
+
+The specification gives a static drop of 2% per rail. The drops of the two
+levels add, so the 2% is shared between them, 0.5% inside a tile (from its M6
+pins to its cells) and 1.5% at the top (from the feed points to the tile pins
+and the top's cells). The drop above the bumps is outside this budget. Each
+SRAM counts 5 mW. The drop is judged at the workload's power at the typical
+corner, so the millivolts below are at 0.70 V.
+
+==========  =====  =======  ============  ============  ============  ==========================================
+Level       Limit  At 0.70  Drop on VDD   Drop on VSS   Left          Source
+                   V (mV)
+==========  =====  =======  ============  ============  ============  ==========================================
+kse_tile    0.5%   3.5      1.33 mV       1.37 mV       2.13 mV       limit ``signoff/kse_tile.limits.toml``,
+                                                                      drop from the ir check of
+                                                                      ``make signoff-tile`` (build/signoff_tile)
+kse_top     1.5%   10.5     8.30 mV       6.43 mV       2.20 mV       limit ``signoff/kse_top.limits.toml``,
+                                                                      drop from the ir check of
+                                                                      ``make signoff-top`` (build/signoff_top)
+both        2.0%   14.0     9.63 mV       7.80 mV       4.37 mV       sum of the two rows
+==========  =====  =======  ============  ============  ============  ==========================================
+
+The drops are each level's worst point, read by the ir check of the release
+run's sign-off (1.19% and 0.92% at the top, at the coefficient SRAM; 0.19%
+and 0.20% in the tile), and "Left" is the limit less the worse rail. The sum
+adds two worst points that lie in different places, so it overstates the
+drop that any cell sees. The workload's power, which these drops rest on, is
+51.1 mW at the top, 1.25 mW of it in each tile, from the power check of the
+same runs, and it is an estimate because the SRAM views are typical only.
+
+Clock
+-----
+
+``clk`` is the only clock pin. It enters the south edge at x = 284.112 µm
+and feeds one tree for the whole top, tiles included.
+
+- A root buffer (``BUFx16f``) stands at the middle of the spine band, with one
+  buffer for each half and a tap for each column pair and each cap. A pair's
+  tap clocks its spine stage and its four tiles, and each cap's tap the top's
+  registers in that cap.
+- The trees of the clock gates and of ``axi_clk`` are built first, then each
+  tap's tree. Delay buffers go in ahead of the earlier taps until every tap's
+  mean arrival, a tile counted with its own tree from its model, is within
+  half a buffer of the latest. This is done on estimated wires. On extracted
+  wires the taps are left as they stand.
+- The SRAMs' clock pins are joined after the tree to a west cap leaf, each
+  with a ``BUFx8`` of its own beside the pin.
+- The clock network is held from the tree on, so no later repair or ECO
+  changes it. The one exception is the shift stage, which trims the delay
+  chain ahead of the mux's test input (see below).
+
+Targets are those of the specification: at most 595 ps from ``clk`` to any
+register, or 714 ps through the divider, at most 100 ps of skew within a
+domain, and 25 ps setup and 8 ps hold uncertainty. The plan gives the trunk
+at most 250 ps and a tile's tree at most 200 ps. Every SDC limits clock edges
+to 80 ps (``set_max_transition -clock_path 80``).
+
+==============================================  ===========  ===============  ==================================================
+Figure (late arrival, SS)                       Target       Release (ps)     Source
+==============================================  ===========  ===============  ==================================================
+``core_clk``, ``clk`` to registers, both        ≤ 595        356.9 to 421.1   ``build/kse_top/reports/6_final.clock.txt``
+levels                                                                        (final-top)
+``core_clk`` skew                               ≤ 100        64.2             same
+``core_clk`` mean over the top's own flops      \-           389.1            same
+``axi_clk``, ``clk`` to registers               ≤ 714        412.7 to 424.1   same
+``axi_clk`` skew                                ≤ 100        11.4             same
+divider register's clock pin                    \-           79.9             same
+SRAM clock pins                                 \-           372.8 to 376.4   same
+tap buffer outputs (trunk)                      ≤ 250        182.9 to 237.3   same
+tile tree, ``clk`` pin to registers, min/max    ≤ 200        97.0 / 131.2     ``build/kse_tile/kse_tile_ss.lib`` (views-tile),
+at zero input slew                                                            ``min_clock_tree_path``, ``max_clock_tree_path``
+tile tree at FF, min/max                        \-           60.6 / 81.0      ``build/kse_tile/kse_tile_ff.lib``
+tile tree at TT, min/max                        \-           73.5 / 98.8      ``build/kse_tile/kse_tile_tt.lib``
+insertion, skew and clock slew as sign-off      as above     release run      ``make check-clocks`` (build/checks/clocks) and
+judges them                                                                   the clocks check of ``make signoff``
+==============================================  ===========  ===============  ==================================================
+
+The flow's report counts each tile register as the late arrival at the
+tile's clock pin plus the model's clock tree path at the pin's slew, the
+longest path for the last figure and the shortest for the first.
+
+Neighbors on the same root
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The particle memory that feeds the particle port and the force pipelines at
+the force port must be clocked from the same root as ``clk`` and balanced to
+the block's registers. Every port budget of the block counts from the clock
+at the register nearest the mean arrival of the block's own registers, not
+from the pin. In the release that mean is 389.1 ps after the edge at ``clk``
+for ``core_clk`` and 422.3 ps for ``axi_clk`` (same report). The outside path
+is then given 333 ps of the 833 ps period on the particle port, 417 ps on the
+force port and on ``axi_phase``, and 750 ps of 1,667 ps on AXI4-Lite. The
+top's timing models carry the same insertion as their clock tree paths, so a
+chip timer that reads them balances against it.
+
+Divider and axi_phase
+~~~~~~~~~~~~~~~~~~~~~
+
+``axi_clk`` is ``clk`` divided by two, synchronous with it. The divide-by-two
+register (``u_clock_div.div_q``), the clock mux (``u_clock_mux.u_mux``) and
+the AXI clock buffer (``u_clock_mux.u_buf``) stand beside the root buffer, so
+that the AXI clock, which passes the mux and a tree of its own, reaches its
+registers about when the core clock reaches the rest. ``axi_clk`` is defined
+on the buffer's output. The divider runs through both resets and is cleared
+once, in the first cycle after the core reset's root register falls.
+
+``axi_phase`` is a register on ``core_clk`` that is high in each core cycle
+that ends with a rising ``axi_clk`` edge. It alternates 1, 0, except where
+the clear as a core reset ends gives two low cycles in a row. An AXI master
+drives its inputs after an ``axi_clk`` edge and holds them for two ``clk``
+cycles. At the chip level the AXI ports are two-cycle paths of ``clk`` (setup
+multiplier 2, hold multiplier 1) in step with ``axi_phase``. In shift mode
+``test_mode`` makes the mux feed the AXI registers from ``clk`` through a
+chain of delay buffers that is trimmed on routed wires to match the divided
+clock.
+
+The tile's clock pin
+~~~~~~~~~~~~~~~~~~~~
+
+- ``clk`` of ``kse_tile`` is an M5 pin at the middle of its pin edge
+  (x = 27.708 µm) with 7.05 fF of input capacitance at SS
+  (``build/kse_tile/kse_tile_ss.lib``).
+- It takes ``core_clk`` alone, one rising edge a cycle (10 ns in shift). The
+  constraints of both levels limit clock edges to 80 ps, although the model's
+  tables reach input slews of 312 ps.
+- The tile's own tree adds 97.0 to 131.2 ps at SS and zero input slew. Its port
+  budgets (``bcast_*`` and ``rst_n`` arrive at most 375 ps after the edge,
+  ``result_*`` leave 333 ps before the next) count from its own mean register
+  arrival, so the top must see each tile through the model's clock tree paths,
+  as the top's taps do.
+- The model's minimum period is 811.4 ps at SS and 458.8 ps at FF
+  (``minimum_period`` arcs of the tile's models).
+
+Resets
+------
+
+``core_rst_n`` and ``axi_rst_n`` are asynchronous and active low. Each passes
+a two-flop synchronizer on ``core_clk`` and is then distributed by pipeline
+registers as a synchronous reset, at the same depth to every unit. A tile
+takes its reset on ``rst_n``, a synchronous active-low input from its column
+pair's register. ``clk`` must run during both resets.
+
+============  ======================  ======================================  ==================================
+Pin           Minimum low             Ports released after the pin rises      Clears
+============  ======================  ======================================  ==================================
+core_rst_n    4 ``clk`` cycles        particle and force ports within         every control register, the AXI
+                                      8 edges, AXI4-Lite within 12 edges      front end included
+axi_rst_n     4 ``clk`` cycles        AXI4-Lite within 12 edges               the AXI front end and any AXI
+                                                                              request not yet taken
+============  ======================  ======================================  ==================================
+
+The port registers go low at most 6 edges after a pin falls and stay low until
+at least 4 edges after it rises. The lengths are derived in the specification,
+section "Resets".
+
+The interface sets no order between the two pins. They may be asserted and
+released together, apart or in either order, and the bench's release runs
+cover both orders. A core reset must be applied once after power-up, with
+``clk`` running, before the block is used. Before the end of the first core
+reset the block's state, ``axi_phase`` included, is undefined.
+
+=====================================  ===================================  ===================================
+Port                                   While ``core_rst_n`` is low          While ``axi_rst_n`` alone is low
+=====================================  ===================================  ===================================
+``particle_ready``                     low, so no particle is taken         unaffected
+``force_valid``                        low, and the records inside the      unaffected
+                                       block are lost
+``s_axi_awready``, ``s_axi_wready``,   low, and transfers in flight end     low, and transfers in flight end
+``s_axi_arready``                      without a response                   without a response
+``s_axi_bvalid``, ``s_axi_rvalid``     low                                  low
+``axi_phase``                          keeps alternating, and the divider   unaffected
+                                       is cleared once as the reset ends
+run, memories                          the run ends at once, and the        unaffected, and a write that the
+                                       memories keep their contents but     register unit had taken is
+                                       a word whose write the reset cut     completed
+=====================================  ===================================  ===================================
+
+A request presented in the first cycle after a pin rises waits until its
+port is released and is then served normally. The lanes' datapath registers
+have no reset and are reloaded at the start of every batch.
+
+Modes and test
+--------------
+
+============  ===========  =========  ==========================================
+Mode          test_mode    scan_en    Clocks
+============  ===========  =========  ==========================================
+functional    0            0          ``core_clk`` 833 ps, ``axi_clk`` 1,667 ps
+shift         1            1          ``clk`` at 10 ns (100 MHz), every register
+capture       1            0          one ``clk`` edge, AXI registers on ``clk``
+============  ===========  =========  ==========================================
+
+``test_mode`` is static and selects ``clk`` for the AXI registers. ``scan_en``
+enables shift in every scan flop and is the test enable of every clock gate,
+so it opens them in shift. Both constraint sets hold ``scan_en`` constant by
+case analysis, so its own switching between shift and capture is not timed.
+In shift every data and scan port is given 4 ns of the 10 ns period.
+
+Every register is a scan flop on a chain. Each tile has two chains, split
+into the west and east halves of the tile. The top has 32. Chain c runs from
+``scan_in[c]`` through a segment of 250 or 251 of the top's registers and on
+into chain c mod 2 of tile c/2, whose own output drives ``scan_out[c]``. The
+kit's scan flop has only an inverted output, so a chain with an odd number of
+flops inverts.
+
+========  ======  ===============================================  =============  ==================================
+Level     Chains  Lengths (flops)                                  Scan flops     Source
+========  ======  ===============================================  =============  ==================================
+kse_tile  2       909 (inverting), 908                             1,817          chain trace of ``make scan-shift``
+                                                                                  (``sim/scan_chains.py``) on
+                                                                                  ``build/kse_tile/6_final.v``
+kse_top   32      1,158 (3 chains), 1,159 (17, inverting),         37,097, of     the same on
+                  1,160 (12)                                       which 8,025    ``build/kse_top/6_final.v`` with
+                                                                   are the top's  the tile's
+========  ======  ===============================================  =============  ==================================
+
+At 100 MHz the longest chain shifts in 11.6 µs.
+
+- There are no lock-up latches. After the tree, each chain's flops are
+  regrouped by the clock leaf that drives them, so a chain changes leaf only
+  where a group ends. Hold along the chains is timed in the shift mode at
+  both levels, and the top's shift stage repairs it on routed wires.
+- No register is left off a chain. The reset synchronizers' first stages are
+  on chains, and no chain ends on one. The divider (``u_clock_div.div_q``) is
+  on a chain too.
+- Not on any chain are the clock gates' latches (24 ``ICGx1`` in each tile,
+  40 in the top, counted in the final netlists) and the two SRAMs.
+
+Timing models and views
+-----------------------
+
+The views, their files and what each is for are in "Hand-off views". They are
+built by ``make handoff`` into ``build/handoff``.
+
+=========================  =====  ==================  ======  =============================================
+Model                      Level  Corner              Modes   Valid for
+=========================  =====  ==================  ======  =============================================
+``kse_tile_ss.lib``        tile   SS, 0.63 V, 100 C   both    setup, written from ``kse_tile.func.sdc``
+                                                              without its driver
+``kse_tile_tt.lib``        tile   TT, 0.70 V, 25 C    both    the top's power at the typical corner, not
+                                                              checked by ``make check-model``
+``kse_tile_ff.lib``        tile   FF, 0.77 V, 0 C     both    hold
+``kse_top_ss.lib``         top    SS, 0.63 V, 100 C   func    setup in functional mode
+``kse_top_ff.lib``         top    FF, 0.77 V, 0 C     func    hold in functional mode
+``kse_top_shift_ss.lib``   top    SS, 0.63 V, 100 C   shift   shift, with the AXI registers on ``clk``
+``kse_top_shift_ff.lib``   top    FF, 0.77 V, 0 C     shift   shift, hold
+=========================  =====  ==================  ======  =============================================
+
+Corners and modes are from ``flow/handoff.mk`` and "Hand-off views", and
+the tile's voltages and temperatures from the ``nom_`` entries of its three
+models in ``build/kse_tile``. The tile's models serve both modes, since
+``scan_en`` reaches no arc. ``make handoff`` writes its shift models too and
+stops where a table differs by more than 0.5 ps. Rules that hold for every
+model:
+
+- The ports are ideal and the models carry no boundary driver, so the tables
+  take the chip's own slew and load. The tile's tables reach input slews of
+  312 ps and loads of 92 fF.
+- Setup and hold tables include the 5% derates of the block's constraints.
+  Clock-to-output and clock tree paths carry none, and the chip applies its
+  own 5% cell derate over them.
+- Arcs are against the rising edge at ``clk``. The AXI arcs of the top are
+  timed as two-cycle paths (see "Divider and axi_phase").
+- The resets have setup arcs and no hold arcs, and their ``set_max_delay
+  -ignore_clock_latency`` is not in the model. ``scan_out`` has
+  clock-to-output arcs in the functional models, and the chip applies the
+  functional false path to it.
+- Every arc through an SRAM rests on the SRAMs' typical-only Liberty with a
+  10% derate and is an estimate.
+- ``make check-model`` compares each model with flat timing of its layout
+  within 5 ps. The results are in "Hand-off views", section "Model check".
+
+Pins and arcs as handed off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstracts and models quoted here are those of ``make handoff`` in
+``build/handoff`` on the release layout (commit 27350a7; a build beside the
+release run, whose final databases are the same files). The pin counts were
+generated by ``scripts/lef_pins.py`` from ``kse_tile.lef`` and
+``kse_top.lef``, and they agree with the counts in "Pins".
+
+=========  =====  =====  ======  =======  =====
+Level      Edge   Layer  Inputs  Outputs  Pins
+=========  =====  =====  ======  =======  =====
+kse_tile   north  M5     98      140      238
+kse_top    west   M4     69      0        69
+kse_top    west   M6     36      1        37
+kse_top    south  M7     70      42       112
+kse_top    north  M7     34      32       66
+kse_top    east   M4     0       71       71
+kse_top    east   M6     1       42       43
+=========  =====  =====  ======  =======  =====
+
+The supply pins are ``VDD`` and ``VSS`` on M6 in the tile (15 shapes each)
+and on M9 in the top (60 and 76 shapes).
+
+The arcs below are read from the Liberty file named in each row, against the
+rising edge at ``clk`` and at zero slew. The input is ``bcast_valid`` in the
+tile and ``particle_valid`` in the top, and the output is ``result_x[0]`` and
+``force_data[0]``. Setup, hold and clock-to-output are given for the rising
+and the falling data edge. Clock-to-output is the late table, interpolated
+linearly to the SDC's 4 fF load, without the chip's derate. All in ps.
+
+===================  ================  ===============  ===============  ================
+Liberty file         Clock tree path   Input setup      Input hold       Clock to output
+                     min / max         rise / fall      rise / fall      rise / fall
+===================  ================  ===============  ===============  ================
+``kse_tile_ss.lib``  97.02 / 131.23    4.24 / -1.27     39.46 / 53.65    278.67 / 271.11
+``kse_tile_ff.lib``  60.55 / 80.98     -8.36 / -11.42   31.93 / 42.71    151.45 / 152.21
+``kse_top_ss.lib``   37.86 / 368.22    78.63 / 98.48    208.93 / 215.49  567.72 / 560.31
+``kse_top_ff.lib``   25.53 / 229.58    25.54 / 31.16    140.58 / 148.85  331.47 / 331.73
+===================  ================  ===============  ===============  ================
+
+The AXI4-Lite and scan arcs, the shift models and the check of every model
+against its layout are in "Hand-off views".
+
+Functional ECOs
+---------------
+
+The flow already ends each level with an ECO stage on its routed, filled
+database (``6_fill.odb`` to ``6_final.odb``). A round runs while setup or hold
+is under its target, three rounds at most. It takes out the fill, repairs
+setup at SS and hold at FF with an incremental global route, locks every cell
+that the repair did not add or resize around legalization, removes the wires
+of the nets at changed cells, routes them again and puts the fill back. The
+stage is gated on the slice rule:
+
+- The tile checks every slice register after every round and at the end
+  (``check_slice_sites`` in ``flow/kse_tile/eco.tcl``). A register more than
+  2 µm from its scripted site, or out of bit order, stops the stage. In this
+  build all 600 stand at 0.000 µm
+  (``build/kse_tile/reports/6_final.slices.txt``).
+- The top records each tile's name, place, orientation and status before its
+  rounds and checks after every round, and again after the threshold
+  recovery, that no tile has moved or been freed (``check_tile_sites`` in
+  ``flow/kse_top/eco.tcl``). The slice registers are inside the frozen tiles,
+  so this keeps the slice rule at the top. The clock network stays held.
+
+Before the stage writes its database, netlist and SPEF, the tile checks
+placement and supply pins, and the top checks placement and runs the
+router's DRC. In the release neither level needed a round (``eco_rounds 0``
+in each ``reports/6_final.txt``).
+
+A later functional ECO is made on the signed-off database and leaves the
+frozen design as it is:
+
+#. The RTL, the testbench and its cases, the constraints, the layout scripts
+   and the sign-off configurations of the signed-off design are frozen, and so
+   are the signed-off databases that ``make`` rebuilds from them
+   (``build/kse_tile/6_final.odb``, ``build/kse_top/6_final.odb``). None of
+   these is edited, so ``make`` still rebuilds the signed-off database.
+#. Any change to the RTL or to a test is a patch in ``eco/NAME/``, for
+   ``patch -p1``. ``make`` copies the tree it touches into the ECO's own build
+   folder, applies the patch there and synthesizes the copy (the levels' RTL
+   folder is a variable, ``TILE_RTL_DIR`` and ``TOP_RTL_DIR``). The new
+   netlist is the reference of the ECO, proved against the patched RTL.
+#. The ECO itself is a script on a copy of the signed-off ``6_final.odb``. It
+   takes the fan-in cones of the changed registers from the new netlist,
+   whose register names match the database's, sweeps the gates left dead,
+   and then runs the rounds above with the same gates: slice sites after
+   every round in the tile, tile sites after every round at the top, and the
+   clock network held. It writes into its own build folder only.
+#. A tile ECO keeps the tile's pins and outline, so its abstract is unchanged
+   and the top's database stays valid. The top then gets its own pass on the
+   new tile views, in which every tile stays where it is.
+#. The ECO has its own sign-off configuration. It includes the same locked
+   limits (``signoff/kse_tile.limits.toml`` or ``signoff/kse_top.limits.toml``
+   with ``signoff/kse_top.power.toml``), names the ECO's netlists, DEF and GDS
+   under ``[files]``, adds its own ``[[goal]]`` targets for the change, and
+   holds a ``[frozen]`` table that compares the result with the signed-off
+   start.
+#. ``make signoff`` runs the ECO and its sign-off after the frozen levels,
+   from a clean checkout, and the hand-off is then built from the ECO's
+   database.
+
+The ``[frozen]`` table names the start and what must be unchanged since
+then, with a reason. A functional ECO can't keep ``logic`` or ``netlist``,
+but keeps the ports, pins and outline, and the clock tree and placement with
+the new cells excepted. A top ECO, for example::
+
+    [frozen]
+    start = "build/kse_top/6_final.def"
+    keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+    except = ["eco_*"]
+    reason = "functional ECO on the signed-off top, which changes only the patched cones"
+
+The start is the signed-off DEF, since sign-off reads DEF rather than the
+router's database. ``except`` lists the names of added or removed cells as
+the check prints them. A metal-only ECO adds ``base_layers`` to ``keep``, and
+names the layers whose wires must stay under ``layers``.
+
+Known weak items
+----------------
+
+- The top's margins at sign-off are +15.8 ps of setup at SS and
+  +6.0 ps of hold at FF. Flat timing with the layout's own
+  extraction reads +6.5 ps of setup from ``particle_valid`` into the credit
+  counter of ``u_particle_in`` (record "Worst paths by class", section
+  "Release layout"), and the cause of the gap was not traced.
+- The force FIFO's read side does not follow the data flow to the force port
+  (review row C6, record "Force FIFO in the east cap"). No FIFO path fails.
+- The changes found in implementation (L1, L2) and the closure findings (C1
+  to C6) have had no review round of their own.
+- Power, IR and every SRAM timing figure rest on the SRAMs' typical-only
+  models and the 5 mW that the specification gives each macro, so they are
+  estimates.
+- ``make check-model`` does not check the tile's TT model or ports at a
+  non-zero input slew, and the chip's use of the models, such as the
+  two-cycle AXI paths, is not verified by any check of the block.
+- Scan capture covers one edge per pattern with the AXI registers on ``clk``.
+  It masks what the SRAMs' read data reaches, and capture on the divided
+  clock is not covered. The switching of ``scan_en`` is not timed.
+- The bench cannot see the upper release bound of the particle and force
+  ports after a core reset. Metastability of the reset synchronizers is not
+  modelled, and every simulation is without delays.
+- The kit has no SRAM layouts, so their cells in the top's GDS are empty.
+- Nothing stands in ``signoff/pending``.
