@@ -23,6 +23,9 @@ No.  Level     Stage reached    WNS (ps)      TNS (ps)  Hold      Overfl  DRC  C
 10   kse_top   routed, signoff  +3.1          0         +9.9 FF   5       0    56752  79,874      Top clock tree, routing and sign-off
 11   kse_tile  routed, signoff  +27.6         0         +10.8 FF  \-      0    18770  2,666       Clean sign-off run of commit 47473db
 12   kse_top   routed, signoff  +26.5         0         +7.7 FF   \-      0    32352  77,932      Clean sign-off run of commit 47473db
+13   kse_top   routed, signoff  +15.8         0         +6.0 FF   \-      0    32067  77,917      Release 1.0 (first run)
+14   kse_tile  routed, signoff  +27.6         0         +10.8 FF  \-      0    18770  2,666       Release 1.0
+15   kse_top   routed, signoff  +15.8         0         +6.0 FF   \-      0    32068  77,918      Release 1.0
 ===  ========  ===============  ============  ========  ========  ======  ===  =====  ==========  ====================================
 
 Synthesis slack is the synthesis tool's own estimate (est.) with ideal clocks
@@ -30,7 +33,8 @@ and wires by fan-out, before any repair. The top's area counts the sixteen
 tiles and both SRAMs. Run 8 is the first global route of the top on the 18 µm
 spine band, which stopped on congestion.
 
-At runs 11 and 12 the router printed a congestion warning without an
+At runs 11 to 15 the router printed a congestion warning without an
 overflow count, and detailed routing ended with no violation. Records of the analyses behind the closure: "Worst
 paths by class", "Inserted cells and SLVT share", "Analyses of the final
-layouts", "Force FIFO in the east cap" and "Closure of both levels".
+layouts", "Force FIFO in the east cap" and "Closure of both levels"; the
+release runs are in "Release 1.0".

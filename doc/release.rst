@@ -1,0 +1,80 @@
+Release 1.0
+===========
+
+Release 1.0 of Fushune-KSE is the reciprocal-space Ewald engine as two
+hardened levels on ASAP7 at 1.2 GHz: ``kse_tile`` with two lanes, placed
+sixteen times, and ``kse_top`` with the spine, the sequencer, the AXI4-Lite
+slave, the force FIFO and two SRAMs. It was built and signed off by one
+``make release`` from a clean checkout of commit 27350a7 (record
+"Release 1.0" in ``runs/``). Both levels end SIGNOFF PASS under the release
+bars, the project's own checks pass, and the hand-off views are built and
+checked against flat timing of their layouts.
+
+Contents
+--------
+
+``make release`` runs ``make signoff`` with ``signoff run --release`` for
+``kse_tile`` and then ``kse_top``, and then ``make handoff``, ``make
+check-model`` and ``make check-model-fault``. The hand-off in
+``build/handoff/`` holds, for each level, the final database, DEF, GDS (the
+top's with every tile merged), netlist, SPEF at each corner, the SDC of each
+mode, a LEF abstract and Liberty models at SS and FF (the tile's also at TT,
+the top's in both modes). None of these files is committed. The release
+run's manifest, with each file's size, SHA-256 and make target, is
+``runs/handoff_manifest.tsv``. "Hand-off views" describes each view, and the
+integration notes describe the block as chip integration sees it.
+
+Figures against the specification's targets
+-------------------------------------------
+
+The figures are those of the release run unless the last column names
+another run. Slack is sign-off's, at SS for setup and FF for hold.
+
+==========================================  ==========================  ===================================  ==========================
+Target                                      Specification               Release 1.0                          Run
+==========================================  ==========================  ===================================  ==========================
+Core clock                                  1.2 GHz (833 ps) at SS      met at both levels                   sign-off
+Setup, kse_tile, func / shift               ≥ 0                         +27.6 ps / +5,752 ps                 sign-off
+Hold, kse_tile, both modes                  ≥ 0                         +10.8 ps                             sign-off
+Setup, kse_top, func / shift                ≥ 0                         +15.8 ps / +550.9 ps                 sign-off
+Hold, kse_top, both modes                   ≥ 0                         +6.0 ps                              sign-off
+Flat timing of the whole block              ≥ 0                         +6.5 ps setup, +5.9 ps hold          ``make check-flat``
+Insertion delay, clk to any register        ≤ 595 ps, 714 via divider   426.0 ps core, 426.2 ps AXI          ``make check-clocks``
+Skew within a domain                        ≤ 100 ps                    60.8 ps core, 9.5 ps AXI             ``make check-clocks``
+Clock edges (the SDCs' limit)               ≤ 80 ps                     74.4 ps top, 50.2 ps tile            ``make check-clocks``
+Static IR drop per rail, tile / top         0.5% / 1.5% (2% shared)     0.20% / 1.19%                        sign-off
+Pass-two latency                            ≤ 23 cycles                 20 cycles                            bench
+Throughput                                  16 × lanes terms a cycle    32.000 at 2 lanes                    bench
+SLVT share, tile / top                      ≤ 25%                       2.2% / 6.5%                          ``make check-vt``
+Channels between tiles                      ≤ 12 µm                     6.372 µm                             ``make check-floorplan``
+Slice registers                             within 2 µm, in bit order   600 at 0.000 µm                      ``make check-slices``
+Outline                                     about 3:1, fixed at freeze  553.932 × 192.780 µm (2.87:1)        sign-off goals
+Full scan, tile / top                       every register on a chain   1,817 of 1,817 / 37,097 of 37,097    ``make scan-count``
+Scan shift and capture                      pass                        every chain, both levels             ``make scan-shift``,
+                                                                                                             ``make scan-capture``
+Timing models against flat timing           within 5 ps                 6 of 6 pass, worst 2.5 ps            ``make check-model``
+Power on the workload, typical corner       estimate                    51.1 mW, 1.25 mW a tile              sign-off
+==========================================  ==========================  ===================================  ==========================
+
+
+Open items
+----------
+
+- The force FIFO's read side does not follow the data flow to the force
+  port (review row C6). Its output registers stand 52.6 µm from their pins
+  on average, because the pins run in nearly the reverse of the registers'
+  bit order. No FIFO path fails, and the change would move the force pins
+  of the abstract, so it was left for a later release.
+- The top's hold margin at FF is +6.0 ps, 1.0 ps above the closure aim of
+  +5 ps. Flat timing with the layout's own extraction reads +6.5 ps of setup
+  on the particle port's credit counter, below the +10 ps aim, against
+  sign-off's +15.8 ps. The gap between the two was not traced.
+- Power and every figure through an SRAM rest on the SRAMs' typical-only
+  models and are estimates. Sign-off's DRC ran on a sample of windows (224 of
+  1,120 at the top, 36 of 54 in the tile).
+- The switching of ``scan_en`` between shift and capture is not timed, and
+  capture on the divided clock is not simulated.
+- The model check covers neither the tile's TT model nor ports at a non-zero
+  input slew.
+- Nothing stands in ``signoff/pending``.
+
