@@ -128,6 +128,13 @@ class Faults:
                         place_pin(top, "particle_valid", to_edge(top_layout, "particle_valid", "east")))
         self.expect("top_pin_east", "check-floorplan", dict(top_level, DEF=planted), r"particle_valid on the east")
 
+        # A force data pin is moved south past its neighbour, out of bit order.
+        step = round(2 * (top_layout.die[3] - top_layout.die[1]) / 112 * top_layout.dbu)
+        planted = write(self.path("top_force_order.def"),
+                        place_pin(top, "force_data[41]", lambda x, y: (x, y - step)))
+        self.expect("top_force_order", "check-floorplan", dict(top_level, DEF=planted),
+                    r"force_data\[41\] at .* not north")
+
         planted = write(self.path("top_sram_off_edge.def"),
                         place_component(top, "u_sram_sf.u_ram", lambda x, y, orient: (x + 2160, y, orient)))
         self.expect("top_sram_off_edge", "check-floorplan", dict(top_level, DEF=planted), r"u_sram_sf.*flush")

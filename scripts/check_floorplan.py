@@ -289,7 +289,8 @@ class Floorplan:
         span = CENTRE_SPAN * (die[2] - die[0])
         rules = [
             (r"particle_.*", "west", band[0], band[1], "west, in the spine band"),
-            (r"force_.*", "east", band[0], band[1], "east, in the spine band"),
+            (r"force_valid|force_ready", "east", band[0], band[1], "east, in the spine band"),
+            (r"force_data\[\d+\]", "east", die[1], die[3], "east, over the whole edge"),
             (r"s_axi_.*|axi_phase", "south", die[0], columns[0][0], "south, in the west cap"),
             (r"clk|core_rst_n|axi_rst_n", "south", middle - span, middle + span, "south, near the die centre"),
             (r"test_mode|scan_en", "north", die[0], die[2], "north"),
@@ -328,10 +329,29 @@ class Floorplan:
             for text, count in counts.items():
                 report.line(f"{count:4d} pins {text}")
             report.judge(not wrong, f"{len(pins) - len(wrong)} of {len(pins)} signal pins on their edges")
+            self.force_order(report, pins)
         for text in wrong[:8]:
             report.line(f"     {text}")
         if len(wrong) > 8:
             report.line(f"     and {len(wrong) - 8} more")
+
+    def force_order(self, report, pins):
+        """The force data pins stand in bit order from the south, each bit north of the one before."""
+        heights = {}
+        for name, pin in pins.items():
+            found = re.fullmatch(r"force_data\[(\d+)\]", name)
+            if found:
+                box = self.pin_box(pin)
+                heights[int(found.group(1))] = (box[1] + box[3]) / 2
+        if not heights or sorted(heights) != list(range(len(heights))):
+            report.judge(False, "force_data pins: not a complete bus")
+            return
+        out_of_order = [bit for bit in range(1, len(heights)) if heights[bit] <= heights[bit - 1]]
+        report.judge(not out_of_order, f"{len(heights)} force_data pins in bit order from the south, "
+                     f"y {heights[0]:.3f} to {heights[len(heights) - 1]:.3f}")
+        for bit in out_of_order[:8]:
+            report.line(f"     force_data[{bit}] at {heights[bit]:.3f}, not north of force_data[{bit - 1}] "
+                        f"at {heights[bit - 1]:.3f}")
 
     # MACROS
     def macros(self, report):

@@ -1,8 +1,9 @@
 # PIN GROUPS
-# Edges follow the data flow: particles enter west and forces leave east, both
-# in the spine band; AXI4-Lite is on the south edge of the west cap; clock and
-# resets enter at the middle of the south edge; test pins are on the north
-# edge, each chain above its tile.
+# Edges follow the data flow: particles enter west in the spine band and forces
+# leave east, each data bit at the height of its slice of the force FIFO;
+# AXI4-Lite is on the south edge of the west cap; clock and resets enter at the
+# middle of the south edge; test pins are on the north edge, each chain above
+# its tile.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 
@@ -23,7 +24,6 @@ set middle_low [lindex [dict get $columns 3] 1]
 set middle_high [lindex [dict get $columns 4] 0]
 
 set_io_pin_constraint -pin_names [pin_names {particle_*}] -region left:[span $band_low $band_high]
-set_io_pin_constraint -pin_names [pin_names {force_*}] -region right:[span $band_low $band_high]
 set_io_pin_constraint -pin_names [pin_names {s_axi_* axi_phase}] -region bottom:[span [$die xMin] $west_end]
 
 # PINS OVER THE TILES
@@ -96,7 +96,40 @@ foreach port {test_mode scan_en} offset {0 1} {
   place_on_m7 $port [expr {$channel_middle + $offset * $spacing}] [$die yMax]
 }
 
+# FORCE PINS
+# The east edge holds no tile, so the force record's 112 data pins are spread
+# over its whole height on M4, one per slot of equal height, bit 0 at the south.
+# The placer then puts each bit of the output register, and the 31 entries'
+# copies of that bit, beside its own pin, and the slices of the FIFO stand in
+# bit order. With the pins in the spine band, the output register's bits stood
+# 53 um from their pins on average, and in nearly the reverse order. force_valid
+# and force_ready stand in the middle of the band, between two data pins, next
+# to the FIFO's control and the entries' clock gates.
+set m4 [[ord::get_db_tech] findLayer M4]
+set m4_grid [$block findTrackGrid $m4]
+set m4_pitch [expr {[lindex [$m4_grid getGridY] 1] - [lindex [$m4_grid getGridY] 0]}]
+set m4_offset [lindex [$m4_grid getGridY] 0]
+set east [$die xMax]
+proc on_m4_track {y} {
+  global m4_pitch m4_offset
+  expr {$m4_offset + round(double($y - $m4_offset) / $m4_pitch) * $m4_pitch}
+}
+set data_bits [llength [get_ports {force_data[*]}]]
+set slot [expr {double([$die dy]) / $data_bits}]
+for {set bit 0} {$bit < $data_bits} {incr bit} {
+  set y [on_m4_track [expr {[$die yMin] + ($bit + 0.5) * $slot}]]
+  place_pin -pin_name force_data\[$bit\] -layer M4 -location [list [ord::dbu_to_microns $east] [ord::dbu_to_microns $y]] \
+    -force_to_die_boundary
+}
+set band_middle [expr {($band_low + $band_high) / 2}]
+set middle_slot [expr {floor(($band_middle - [$die yMin]) / $slot)}]
+foreach port {force_valid force_ready} offset {0 1} {
+  set y [on_m4_track [expr {[$die yMin] + ($middle_slot + $offset) * $slot}]]
+  place_pin -pin_name $port -layer M4 -location [list [ord::dbu_to_microns $east] [ord::dbu_to_microns $y]] \
+    -force_to_die_boundary
+}
+
 # OTHER PINS
-# North and south pins use M7 as well; west and east pins use M4 and M6 inside
-# the spine band.
+# North and south pins use M7 as well; the west pins use M4 and M6 inside the
+# spine band.
 place_pins -hor_layers {M4 M6} -ver_layers M7
