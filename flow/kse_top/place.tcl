@@ -85,7 +85,29 @@ set areas [top_areas]
 set middle_half [ord::microns_to_dbu 15.0]
 set centre_registers {cs_sum_[xyz]_q|cs_carry_[xyz]_q|sum_[xyz]_q|data_q|op_q|tile_q|lane_q|valid_q|select_q}
 fence particle [list [dict get $areas particle]] [unit_members {^u_particle_in\.}]
-fence east_cap [list [dict get $areas east_cap]] [unit_members {^u_force_out\.}]
+# The force FIFO's control (pointers, count, output valid, credit) with the
+# logic that feeds it, and the 31 entries' clock gates, have a strip of the
+# east cap at the middle of the spine band, beside force_valid and force_ready.
+# Left free, the placer drew them 50 um south of those pins, and force_ready
+# then crossed that distance in the path to the count register, the tightest
+# of the FIFO. From the middle, each entry's gated tree reaches half the height
+# each way.
+set control [unit_members {^u_force_out\.(wr_ptr_q|rd_ptr_q|count_q|out_valid_q|credit_q)(\[|\$)}]
+set control [concat $control [input_cone $control] [unit_members {^u_force_out\.g_entry\[[0-9]+\]\.u_gate\.}]]
+set control [lsort -unique $control]
+set cap_rest {}
+foreach inst [unit_members {^u_force_out\.}] {
+  if {[lsearch -exact $control $inst] < 0} {
+    lappend cap_rest $inst
+  }
+}
+lassign [dict get $areas east_cap] x1 y1 x2 y2
+lassign [spine_band] band_low band_high
+set band_middle [expr {($band_low + $band_high) / 2}]
+set control_half [ord::microns_to_dbu 4.0]
+fence force_control [list [list $x1 [expr {$band_middle - $control_half}] $x2 [expr {$band_middle + $control_half}]]] \
+  $control
+fence east_cap [list [dict get $areas east_cap]] $cap_rest
 for {set pair 0} {$pair < 4} {incr pair} {
   lassign [dict get $areas spine_$pair] x1 y1 x2 y2
   set middle [expr {($x1 + $x2) / 2}]
