@@ -124,9 +124,12 @@ signoff-own: signoff-top
 # RELEASE
 # The sign-off of both levels with the release bars, under which nothing may stay open,
 # then the hand-off views, the model checks against flat timing and the check's planted fault.
+# make release RELEASE_FLAGS="--release --record" renews runs/signoff.csv on the release run,
+# after a change that moved the figures.
+RELEASE_FLAGS ?= --release
 .PHONY: release
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) signoff SIGNOFF_FLAGS="$(RELEASE_FLAGS)"
 	$(MAKE) handoff
 	$(MAKE) check-model
 	$(MAKE) check-model-fault
