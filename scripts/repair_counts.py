@@ -17,6 +17,9 @@ NAME_KINDS = (
     ("hold", re.compile(r"^hold\d+$")),
     ("electrical", re.compile(r"^(load_slew|max_length|max_cap|split|wire)\d+$")),
     ("setup", re.compile(r"^(rebuffer|remap|clone|gate_clone)\d+$")),
+    # The ECO stage's buffer between the clock divider's flop and its data loads
+    # carries data, not clock: it takes those loads off the divided clock's net.
+    ("electrical", re.compile(r"^clock_div_data\d*$")),
     ("clock", re.compile(r"^(clkbuf_|clkload|clock_|cts_)")),
     ("port", re.compile(r"^(input|output)\d+$")),
 )
@@ -28,7 +31,7 @@ MASTER_KINDS = (
 KINDS = ("logic", "hold", "electrical", "setup", "clock", "port", "tie", "fill", "tap", "macro")
 KIND_TEXT = {
     "logic": "synthesized logic", "hold": "hold buffers (hold*)",
-    "electrical": "electrical repair (load_slew*, max_length*)", "setup": "setup repair (rebuffer*, remap*)",
+    "electrical": "electrical repair (load_slew*, max_length*, clock_div_data)", "setup": "setup repair (rebuffer*, remap*)",
     "clock": "clock tree (clkbuf*, clock_*)", "port": "port buffers (input*, output*)", "tie": "tie cells",
     "fill": "fill and decap", "tap": "tap and end cells", "macro": "macros",
 }
