@@ -152,13 +152,14 @@ $(1): $(HANDOFF_OUT)/$(3).lib $(7) $(HANDOFF_OUT)/$(2).v $(HANDOFF_OUT)/$(2)_$(6
 endef
 $(eval $(call check_model_case,check-model-tile-ss,kse_tile,kse_tile_ss,func,SS,ss,$(HANDOFF_TILE)/views.sdc))
 $(eval $(call check_model_case,check-model-tile-ff,kse_tile,kse_tile_ff,func,FF,ff,$(HANDOFF_TILE)/views.sdc))
+$(eval $(call check_model_case,check-model-tile-tt,kse_tile,kse_tile_tt,func,TT,tt,$(HANDOFF_TILE)/views.sdc))
 $(eval $(call check_model_case,check-model-top-ss,kse_top,kse_top_ss,func,SS,ss,$(HANDOFF_WORK)/kse_top.func.views.sdc))
 $(eval $(call check_model_case,check-model-top-ff,kse_top,kse_top_ff,func,FF,ff,$(HANDOFF_WORK)/kse_top.func.views.sdc))
 $(eval $(call check_model_case,check-model-top-shift-ss,kse_top,kse_top_shift_ss,shift,SS,ss,$(HANDOFF_WORK)/kse_top.shift.views.sdc))
 $(eval $(call check_model_case,check-model-top-shift-ff,kse_top,kse_top_shift_ff,shift,FF,ff,$(HANDOFF_WORK)/kse_top.shift.views.sdc))
 
 .PHONY: check-model
-check-model: check-model-tile-ss check-model-tile-ff check-model-top-ss check-model-top-ff \
+check-model: check-model-tile-ss check-model-tile-tt check-model-tile-ff check-model-top-ss check-model-top-ff \
   check-model-top-shift-ss check-model-top-shift-ff
 
 # PLANTED FAULT

@@ -220,6 +220,8 @@ proc write_ends {file ends args} {
 }
 write_ends $::env(PATHS_OUT).json $kept -format json -digits 3
 write_ends $::env(PATHS_OUT).rpt $worst_ends -format full -fields {input_pins} -digits 1
+# The same paths with their clock paths stage by stage, to set beside sign-off's reports.
+write_ends $::env(PATHS_OUT).clock.rpt $worst_ends -format full_clock_expanded -fields {input_pins} -digits 1
 
 if {$side eq "max" && $mode eq "func"} {
   foreach entry $slvt_cells {
