@@ -135,6 +135,12 @@ class Faults:
         self.expect("top_force_order", "check-floorplan", dict(top_level, DEF=planted),
                     r"force_data\[41\] at .* not north")
 
+        # The last data pin south of the band is moved 5 um north, into the band.
+        planted = write(self.path("top_force_in_band.def"),
+                        place_pin(top, "force_data[55]", lambda x, y: (x, y + round(5 * top_layout.dbu))))
+        self.expect("top_force_in_band", "check-floorplan", dict(top_level, DEF=planted),
+                    r"force_data\[55\] at .* inside the band")
+
         planted = write(self.path("top_sram_off_edge.def"),
                         place_component(top, "u_sram_sf.u_ram", lambda x, y, orient: (x + 2160, y, orient)))
         self.expect("top_sram_off_edge", "check-floorplan", dict(top_level, DEF=planted), r"u_sram_sf.*flush")

@@ -352,6 +352,12 @@ class Floorplan:
         for bit in out_of_order[:8]:
             report.line(f"     force_data[{bit}] at {heights[bit]:.3f}, not north of force_data[{bit - 1}] "
                         f"at {heights[bit - 1]:.3f}")
+        _, band, _, _ = self.tile_array()
+        in_band = [bit for bit, height in sorted(heights.items()) if band[0] < height < band[1]]
+        report.judge(not in_band, f"no force_data pin in the spine band (y {band[0]:.3f} to {band[1]:.3f}), "
+                     "whose rows in the east cap hold the charge multiply")
+        for bit in in_band[:8]:
+            report.line(f"     force_data[{bit}] at {heights[bit]:.3f}, inside the band")
 
     # MACROS
     def macros(self, report):

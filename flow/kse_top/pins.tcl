@@ -97,14 +97,16 @@ foreach port {test_mode scan_en} offset {0 1} {
 }
 
 # FORCE PINS
-# The east edge holds no tile, so the force record's 112 data pins are spread
-# over its whole height on M4, one per slot of equal height, bit 0 at the south.
+# The east edge holds no tile. The rows of the east cap inside the spine band
+# hold the rounding and the charge multiply, which take the sums from the
+# spine, so the force record's 112 data pins stand on M4 north and south of
+# the band, in bit order from the south: bits 0 to 55 over the south part of
+# the edge and 56 to 111 over the north part, one per slot of equal height.
 # The placer then puts each bit of the output register, and the 31 entries'
-# copies of that bit, beside its own pin, and the slices of the FIFO stand in
-# bit order. With the pins in the spine band, the output register's bits stood
-# 53 um from their pins on average, and in nearly the reverse order. force_valid
-# and force_ready stand in the middle of the band, between two data pins, next
-# to the FIFO's control and the entries' clock gates.
+# copies of that bit, beside its own pin. With the data pins over the band
+# too, the bits whose pins faced the band stood 20 to 110 um from them.
+# force_valid and force_ready stand in the middle of the band, next to the
+# FIFO's control and the entries' clock gates.
 set m4 [[ord::get_db_tech] findLayer M4]
 set m4_grid [$block findTrackGrid $m4]
 set m4_pitch [expr {[lindex [$m4_grid getGridY] 1] - [lindex [$m4_grid getGridY] 0]}]
@@ -114,20 +116,26 @@ proc on_m4_track {y} {
   global m4_pitch m4_offset
   expr {$m4_offset + round(double($y - $m4_offset) / $m4_pitch) * $m4_pitch}
 }
-set data_bits [llength [get_ports {force_data[*]}]]
-set slot [expr {double([$die dy]) / $data_bits}]
-for {set bit 0} {$bit < $data_bits} {incr bit} {
-  set y [on_m4_track [expr {[$die yMin] + ($bit + 0.5) * $slot}]]
-  place_pin -pin_name force_data\[$bit\] -layer M4 -location [list [ord::dbu_to_microns $east] [ord::dbu_to_microns $y]] \
+proc place_east {port y} {
+  global east
+  place_pin -pin_name $port -layer M4 -location [list [ord::dbu_to_microns $east] [ord::dbu_to_microns [on_m4_track $y]]] \
     -force_to_die_boundary
+}
+set data_bits [llength [get_ports {force_data[*]}]]
+set half [expr {$data_bits / 2}]
+set south_slot [expr {double($band_low - [$die yMin]) / $half}]
+set north_slot [expr {double([$die yMax] - $band_high) / ($data_bits - $half)}]
+for {set bit 0} {$bit < $data_bits} {incr bit} {
+  if {$bit < $half} {
+    place_east force_data\[$bit\] [expr {[$die yMin] + ($bit + 0.5) * $south_slot}]
+  } else {
+    place_east force_data\[$bit\] [expr {$band_high + ($bit - $half + 0.5) * $north_slot}]
+  }
 }
 set band_middle [expr {($band_low + $band_high) / 2}]
-set middle_slot [expr {floor(($band_middle - [$die yMin]) / $slot)}]
-foreach port {force_valid force_ready} offset {0 1} {
-  set y [on_m4_track [expr {[$die yMin] + ($middle_slot + $offset) * $slot}]]
-  place_pin -pin_name $port -layer M4 -location [list [ord::dbu_to_microns $east] [ord::dbu_to_microns $y]] \
-    -force_to_die_boundary
-}
+set control_pitch [ord::microns_to_dbu 1.0]
+place_east force_valid [expr {$band_middle - $control_pitch}]
+place_east force_ready [expr {$band_middle + $control_pitch}]
 
 # OTHER PINS
 # North and south pins use M7 as well; the west pins use M4 and M6 inside the
