@@ -25,17 +25,17 @@ kse_top,bench_terms_per_cycle,32
 kse_top,bench_turnaround_after_pass_one_cycles,91
 kse_top,bench_turnaround_after_pass_two_cycles,47
 kse_top,bench_turnaround_per_batch_cycles,138
-kse_top,cell_area_um2,5634.57
+kse_top,cell_area_um2,5617.37
 kse_top,core_area_um2,106787
 kse_top,die_area_um2,106787
 kse_top,excepted_endpoints,40
 kse_top,exceptions,9
-kse_top,hold_slack_ns,0.008834
+kse_top,hold_slack_ns,0.008207
 kse_top,max_delays_ns,0.833
 kse_top,period_ns,0.833
-kse_top,power_mw,51.1324
-kse_top,setup_slack_ns,0.024563
+kse_top,power_mw,51.1344
+kse_top,setup_slack_ns,0.025004
 kse_top,synth_cells,26961
 kse_top,throughput_ratio,1
 kse_top,timed_endpoints,35808
-kse_top,wire_length_um,527866
+kse_top,wire_length_um,529146
