@@ -233,6 +233,26 @@ uncertainty 25 ps for setup and 8 ps for hold. The root is on the south edge
 in the channel between tile columns 3 and 4, 7.1 µm east of the die centre, with a trunk along the spine of at most 250 ps and tile
 trees of at most 200 ps.
 
+Port budgets. Each synchronous port gives the logic outside a fixed share of
+the period, and the block keeps the rest:
+
+================================  =========  ===============  =============
+Ports                             Clock      Outside (max)    Outside (min)
+================================  =========  ===============  =============
+``particle_*``                    core_clk   333 of 833 ps    0 ps
+``force_*``, ``axi_phase``        core_clk   417 of 833 ps    0 ps
+``scan_in`` (functional mode)     core_clk   417 of 833 ps    0 ps
+``s_axi_*``                       axi_clk    750 of 1,667 ps  0 ps
+================================  =========  ===============  =============
+
+The budgets count from the clock at the block's register nearest the
+domain's mean arrival, not from the edge at ``clk``, since the particle
+memory and the force pipelines are balanced to the same root. At the force
+port the block thus keeps 833 − 417 − 25 = 391 ps from that arrival for a
+register's clock-to-output and wire, or for the wire and logic after
+``force_ready``. With a minimum delay of 0 ps outside, a port's hold is
+judged against the same arrival, with the 8 ps hold uncertainty.
+
 Resets
 ------
 
@@ -381,13 +401,26 @@ Top
   spine band between them. Both SRAMs sit flush with the west edge, MY with
   their pins facing east, one north and one south of the spine band, with a
   1.08 µm keep-out and a band at 50% density in front of their pins. The
-  particle pins are on the west edge and the force pins on the east edge, both
-  in the spine band. The AXI pins and ``axi_phase`` are on the south edge of
+  particle pins are on the west edge in the spine band. The force pins are on
+  the east edge, which holds no tile. The east cap's rows inside the spine
+  band hold the rounding and the charge multiply, next to the sums from the
+  spine, so the 112 ``force_data`` pins stand on M4 north and south of the
+  band, in bit order from the south: bits 0 to 55 one to each of 56 slots of
+  equal height (1.432 µm) between the die's south edge and the band, bits 56
+  to 111 in the same way between the band and the north edge.
+  ``force_valid`` and ``force_ready`` stand on M4 1 µm either side of the
+  band's middle. Each bit of the force FIFO (its 31 entries and the output
+  register) can then stand beside its own pin, and the slices of the FIFO
+  follow the bit
+  order. The AXI pins and ``axi_phase`` are on the south edge of
   the west cap, ``clk`` and both resets on the south edge in the channel between columns 3 and 4,
   and the test pins on the north edge with each chain over its tile. The four
   spine stages are fenced in the spine band over their column pairs during
   global placement, kse_particle_in at its west end and kse_force_out in the
-  east cap. Rows stop at every tile, so the channels hold no cells.
+  east cap, where the FIFO's pointers, count, output valid and credit, with
+  the logic that feeds them and the 31 entries' clock gates, have a strip
+  8 µm high at the middle of the band, beside ``force_valid`` and
+  ``force_ready``. Rows stop at every tile, so the channels hold no cells.
 
   Region utilization after placement is 13.8% in the west cap, 16.6% in the
   spine band and 57.0% in the east cap, and after routing, with the hold
