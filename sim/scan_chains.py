@@ -4,8 +4,8 @@ import re
 import sys
 
 SCAN_FLOP = re.compile(r"^SDFH")
-PASS_CELL = re.compile(r"^(BUF|HB|INV)")
-INVERTING = re.compile(r"^INV")
+PASS_CELL = re.compile(r"^(BUF|HB|INV|CKINV)")
+INVERTING = re.compile(r"^(INV|CKINV)")
 
 
 class Module:
