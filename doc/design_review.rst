@@ -248,7 +248,63 @@ The record "Closure of both levels" holds the figures before and after.
        port: output registers 52.6 µm from their pins on average, 103 µm at
        worst, with the pins in near reverse bit order.
      - low
-     - None for this release: no FIFO path is within 26 ps of failing. Pins
-       in bit order, or the entries' clock gates in the band, are proposed.
+     - Force data pins in bit order over the east edge north and south of
+       the band, bit 0 at the south, with valid and ready at the band's
+       middle; the FIFO's control and entry clock gates fenced in a strip
+       there (rows P1 to P3 below).
+     - ``make analyses`` (record "Force FIFO in the east cap"); the floorplan
+       check holds the pin order.
+     - closed in release 1.1: output registers 20.3 µm from their pins on average, rank correlation +0.98; top setup +23.0 ps, hold +8.2 ps
+
+Review of the force pin change
+------------------------------
+
+The change behind C6, which moved the force pins and fenced the FIFO's
+control, was reviewed from the requirements and the changed plan alone, as
+the first round was. The cases below were found in the plan's text as first
+changed (data pins over the whole east edge, control strip 8 µm high at the
+band's middle); the second was then seen on the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - P1
+     - The band's middle, y = 96.39 µm, is the boundary between data slots 55
+       and 56, so "valid and ready at the middle of the band" puts both
+       control pins on one point among the data pins, and the plan gives
+       them no layer.
+     - low
+     - The plan gives the control pins their own places on M4, 1 µm either
+       side of the band's middle, with no data pin in the band.
+     - ``make check-floorplan`` (pins on their edges, data pins in bit
+       order and out of the band).
+     - closed
+   * - P2
+     - The control strip (y = 92.39 to 100.39 µm over the cap's width) holds
+       the rows of data slots 54 to 57, so those bits' entries and output
+       registers cannot stand beside their pins. On the layout of 551a630
+       the bits whose pins faced the band stood 20 to 110 µm from them.
+     - low
+     - Data pins north and south of the band, whose rows in the east cap
+       hold the charge multiply; bits 0 to 55 south, 56 to 111 north.
      - ``make analyses`` (record "Force FIFO in the east cap").
-     - open
+     - closed in release 1.1: copies of a bit 11.3 µm from its pin (median), ten bits still over 30 µm
+   * - P3
+     - The plan gave neither the port budgets nor what they count from. Read
+       from the edge at ``clk``, a force output register at the allowed
+       595 ps insertion would miss the 391 ps left by the 417 ps budget by
+       over 200 ps, and hold at the ports had no minimum delay to be judged
+       against.
+     - medium
+     - The clocking section gives each port's outside share, that it counts
+       from the register nearest the domain's mean arrival, and the minimum
+       delay of 0 ps.
+     - Sign-off of the top (the constraints use that reference).
+     - closed

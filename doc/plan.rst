@@ -422,10 +422,10 @@ Top
   8 µm high at the middle of the band, beside ``force_valid`` and
   ``force_ready``. Rows stop at every tile, so the channels hold no cells.
 
-  Region utilization after placement is 13.8% in the west cap, 16.6% in the
-  spine band and 57.0% in the east cap, and after routing, with the hold
-  buffers, 18.3%, 18.4% and 74.3%. The east cap holds the force FIFO,
-  rounding and charge multiply.
+  Region utilization in release 1.1 (taps counted, fill and decaps left out)
+  is 13.0% in the west cap, 12.9% in the spine band and 55.1% in the east cap
+  after placement, and 14.9%, 13.1% and 56.1% in the final layout. The east
+  cap holds the force FIFO, rounding and charge multiply.
 
 Layers
   Tiles route M1 to M6 with power pins on M6. The top routes signals up to M7

@@ -21,28 +21,28 @@ Slack is sign-off's: setup at SS, hold at FF, the worse of the two modes.
 Cell counts are the top's own kit cells as the Vt check counts them, from
 ``make repair-counts``.
 
-==========================================  ========================================  ===========================  ===========================
-Figure                                      4b846ae (landed)                          47473db (clean run)          27350a7 (release)
-==========================================  ========================================  ===========================  ===========================
-kse_top setup, SS                           +3.1 ps                                   +26.5 ps                     +15.8 ps
-kse_top hold, FF                            +9.9 ps                                   +7.7 ps                      +6.0 ps
-kse_top setup in shift, SS                  \-                                        +500.7 ps                    +550.9 ps
-kse_top hold in shift, FF                   −43.5 ps before the shift repair stage    +7.7 ps, no shift repair     +6.0 ps, no shift repair
-kse_tile setup, SS                          +22.0 ps                                  +27.6 ps                     +27.6 ps
-kse_tile hold, FF                           +9.6 ps                                   +10.8 ps                     +10.8 ps
-kse_top cells                               56,752                                    32,352                       32,067
-kse_top hold buffers                        11,990                                    2,208                        2,052
-kse_top hold buffers on scan inputs         8,644                                     256                          271
-kse_top electrical repair buffers           about 9,800                               620                          542
-kse_top shift-stage hold buffers            2,653 (3,181 on a first layout)           0                            0
-kse_top cell area                           7,581.5 µm²                               5,639.0 µm²                  5,624.6 µm²
-kse_top SLVT, all cells                     21.0%                                     5.8%                         6.5%
-kse_top SLVT without hold buffers           26.6%                                     6.2%                         6.9%
-kse_top SLVT without all repair buffers     27.6%                                     6.6%                         7.2%
-kse_tile SLVT, all cells                    2.9%                                      2.2%                         2.2%
-worst clock slew, top / tile, SS            71.0 / 41.4 ps, no limit                  74.7 / 50.2 ps, limit 80 ps  74.4 / 50.2 ps, limit 80 ps
-power on the workload, TT                   53.7 mW                                   51.1 mW                      51.1 mW
-==========================================  ========================================  ===========================  ===========================
+==========================================  ========================================  ===========================  ===========================  ===========================
+Figure                                      4b846ae (landed)                          47473db (clean run)          27350a7 (release)            bdd5e71 (release 1.1)
+==========================================  ========================================  ===========================  ===========================  ===========================
+kse_top setup, SS                           +3.1 ps                                   +26.5 ps                     +15.8 ps                     +23.0 ps
+kse_top hold, FF                            +9.9 ps                                   +7.7 ps                      +6.0 ps                      +8.2 ps
+kse_top setup in shift, SS                  \-                                        +500.7 ps                    +550.9 ps                    +603.3 ps
+kse_top hold in shift, FF                   −43.5 ps before the shift repair stage    +7.7 ps, no shift repair     +6.0 ps, no shift repair     +8.2 ps, no shift repair
+kse_tile setup, SS                          +22.0 ps                                  +27.6 ps                     +27.6 ps                     +27.6 ps
+kse_tile hold, FF                           +9.6 ps                                   +10.8 ps                     +10.8 ps                     +10.8 ps
+kse_top cells                               56,752                                    32,352                       32,067                       31,709
+kse_top hold buffers                        11,990                                    2,208                        2,052                        2,088
+kse_top hold buffers on scan inputs         8,644                                     256                          271                          264
+kse_top electrical repair buffers           about 9,800                               620                          542                          527
+kse_top shift-stage hold buffers            2,653 (3,181 on a first layout)           0                            0                            0
+kse_top cell area                           7,581.5 µm²                               5,639.0 µm²                  5,624.6 µm²                  5,617.2 µm²
+kse_top SLVT, all cells                     21.0%                                     5.8%                         6.5%                         5.9%
+kse_top SLVT without hold buffers           26.6%                                     6.2%                         6.9%                         6.3%
+kse_top SLVT without all repair buffers     27.6%                                     6.6%                         7.2%                         6.7%
+kse_tile SLVT, all cells                    2.9%                                      2.2%                         2.2%                         2.2%
+worst clock slew, top / tile, SS            71.0 / 41.4 ps, no limit                  74.7 / 50.2 ps, limit 80 ps  74.4 / 50.2 ps, limit 80 ps  76.1 / 50.2 ps, limit 80 ps
+power on the workload, TT                   53.7 mW                                   51.1 mW                      51.1 mW                      51.1 mW
+==========================================  ========================================  ===========================  ===========================  ===========================
 
 C1. Setup margin of the top
 ---------------------------
@@ -169,14 +169,24 @@ the order of the registers; the entries' clock gates moved into the band,
 or ``force_ready`` registered) are recorded and not made. This finding
 stays open.
 
+Release 1.1 changed it. The force data pins now stand in bit order north and
+south of the band, valid and ready at its middle, and the FIFO's control and
+entry clock gates in a strip there. On the release layout of bdd5e71 the
+output registers stand 20.3 µm from their pins on average (80.6 µm at
+worst), in bit order (rank correlation +0.98), the control path has +24.6 ps
+and the output paths +98.1 ps. Ten bits still stand more than 30 µm from
+their pins (record "Force FIFO in the east cap"), and the row is closed with
+that item open.
+
 Not done
 --------
 
 - No lock-up latch was added to any chain, and no repeater plan was
   written for the spine ahead of repair.
 - The LVT recovery does not touch registers.
-- Hold at the top is +6.0 ps at FF in the release, on a scan hop between
-  two registers, 1.0 ps above the aim. Flat timing of the release layout
-  with its own extraction reads +6.5 ps of setup on the particle port,
-  below the +10 ps aim, against sign-off's +15.8 ps; the gap was not
-  traced.
+- In release 1.0 hold at the top was +6.0 ps at FF, 1.0 ps above the aim,
+  and flat timing read +6.5 ps of setup on the particle port against
+  sign-off's +15.8 ps. Release 1.1 reads +8.2 ps of hold and +23.0 ps of
+  setup at sign-off, and the gap to flat timing was traced to the flow's
+  one extraction and the port budgets' reference (record "Worst paths by
+  class").

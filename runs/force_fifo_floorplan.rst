@@ -20,7 +20,7 @@ takes the role of the register group whose input cone holds it. The tables are
 excerpts of ``build/analysis2/analyses.txt``. The columns marked "before" come
 from the previous version of this record, made on the layout of commit 9917529.
 
-.. figure:: ../doc/images/kse_top_east_cap.png
+.. figure:: ../doc/images/kse_top_east_cap_47473db.png
    :width: 60%
 
    The east cap and the east end of the spine band, cells coloured by role and
@@ -28,7 +28,7 @@ from the previous version of this record, made on the layout of commit 9917529.
    marks on the east edge are the force pins. Drawn by ``make analyses`` from
    ``$CLEAN/kse_top/6_final.odb``, commit 47473db.
 
-.. figure:: ../doc/images/kse_top_force_bits.png
+.. figure:: ../doc/images/kse_top_force_bits_47473db.png
    :width: 55%
 
    The FIFO storage and ``out_q`` coloured by record bit (the id is bits 0 to
@@ -194,11 +194,111 @@ none has been tried on a layout. The figures are what this layout suggests.
 The proposal of the earlier record to chain the storage by entry is done by
 the restitching above.
 
+Pins in bit order, release 1.1
+------------------------------
+
+We made the first proposal and the third, in three steps, none of which
+changes the RTL. Each step was built and read by ``make analyses-layout``
+before the next.
+
+1. Commit 71f520c spread the force data pins over the whole east edge on M4,
+   one to each of 112 slots, bit 0 at the south, with ``force_valid`` and
+   ``force_ready`` at the middle of the band. The output registers followed
+   their pins, but the placer drew the FIFO's pointers, count and entry clock
+   gates to y = 36 to 51 µm, 50 µm south of ``force_ready``, and its path into
+   ``count_q[1]`` fell from +16.6 to +10.2 ps at SS.
+2. Commit 551a630 gives these registers, the logic that feeds them and the 31
+   entry clock gates a fence 8 µm high over the cap's width at the middle of
+   the band, for global placement only, like the other fences. The control
+   path came back to +24.6 ps. The bits whose pins faced the band still stood
+   away from them, since the cap's rows in the band hold the charge multiply:
+   bits 48 to 63 had their entries 20 to 110 µm from their pins, and the
+   copies of a bit stood 18.7 µm from its pin (median over the bits).
+3. Commit 7f8a9ec moves the data pins out of the band: bits 0 to 55 over the
+   edge south of it, bits 56 to 111 north of it, valid and ready 1 µm either
+   side of its middle. The floorplan check holds the data pins in bit order
+   and out of the band, and planted faults (bit 41 moved south of bit 40, bit
+   55 moved into the band) fail it.
+
+The columns below compare the release layout of 27350a7 with the release
+layout of 95fb26d, each read by ``make analyses-layout`` (into
+``build/analysis_rel`` and ``build/analysis_dev4``). Between the third step
+and the release, commit 95fb26d changed only the ECO stage, which moves the
+clock mux's select inverter (record "Release 1.1"); the FIFO's cells and
+wires are those of the third step. The layout read here was built stage by
+stage from 95fb26d, and its release run rebuilt it to the same SHA-256 of
+the final DEF, netlist and extraction.
+
+==========================================  =================  =================
+Figure                                      27350a7            95fb26d
+==========================================  =================  =================
+``out_q`` to its pin, mean / worst          52.6 / 101.6 µm    20.3 / 80.6 µm
+a bit's copies to its pin, median / worst   \-                 11.3 / 81.8 µm
+rank correlation of bit with y, ``out_q``   +0.28              +0.98
+rank correlation of bit with y, pins        −0.83              +1.00
+a pin's places from its register's rank     41.0               5.0
+FIFO control, y mean                        59.9 µm            94.8 µm
+entry clock gates, y                        52.7 to 64.0 µm    in the strip
+wire of the storage outputs                 42.4 mm            38.8 mm
+wire of the read multiplexer                28.0 mm            24.0 mm
+wire of ``out_q`` and the port buffers      6.5 mm             3.1 mm
+wire of the entry clocks (mean a net)       15.0 mm (59.6 µm)  15.6 mm (54.6 µm)
+wire of the charge multiply                 40.4 mm            36.9 mm
+==========================================  =================  =================
+
+Paths of the FIFO, setup at SS and hold at FF, in ps, from the same sessions:
+
+=================  ===============  ===============
+Group              27350a7          95fb26d
+=================  ===============  ===============
+spine to multiply  +29.9 / +45.9    +29.9 / +28.7
+multiply to rec_q  +30.0 / +21.6    +30.5 / +22.2
+write data         +343.9 / +9.7    +447.9 / +21.4
+write enables      +22.9 / +106.6   +33.4 / +91.0
+read multiplexer   +50.1 / +31.1    +37.7 / +26.7
+FIFO control       +16.6 / +27.7    +24.6 / +29.0
+output to pins     +88.4 / +40.0    +98.1 / +21.8
+=================  ===============  ===============
+
+The control gained 8 ps and the write enables 10 ps. The read multiplexer
+lost 12 ps, since the count now stands at the middle and its select runs to
+both ends of the cap, and keeps +37.7 ps. The top's whole wire length fell by
+2.7% (543,650 to 529,146 µm at sign-off), outside the record's 2%, so the
+record was renewed before the release run. The release run's sign-off of the
+top reads +23.0 ps of setup at SS and +8.2 ps of hold at FF (from +15.8 and
++6.0); the third step alone had read +25.0 ps of setup before the ECO change.
+
+.. figure:: ../doc/images/kse_top_east_cap.png
+   :width: 60%
+
+   The east cap of the release 1.1 layout, cells coloured by role and the
+   storage by entry, as in the first picture. Drawn by ``make analyses``
+   from the release run's layout.
+
+.. figure:: ../doc/images/kse_top_force_bits.png
+   :width: 55%
+
+   The FIFO's storage and ``out_q`` coloured by record bit, with a line from
+   each ``out_q`` bit to its pin, on the same layout (the cap drawn three
+   times its width).
+
+The order holds, but not every bit stands beside its pin. The 31 copies of a
+bit lie within 9.6 µm of height (median over the bits, 82.9 µm at worst), and
+only 30 bits have their pin inside that height. Ten bits stand more than 30
+µm from their pins, seven of them of F_y (bits 58 to 79), whose copies and
+output register the placer put in or south of the band while their pins are
+north of it. The worst output distance
+(bit 69, 80.6 µm) is one of these. Fencing the slices by bit, as the tile
+does for its lanes, would close the rest and was not tried.
+
 Not done
 --------
 
-- No layout was built with these changes, so the gains above are estimates
-  from this layout.
+- Of the proposals, the second (pins in the band in bit order) was not
+  tried, since the first replaced it, and the register on ``force_ready`` was
+  not made (RTL change).
+- The figures in the sections above the last one are from the layout of
+  47473db and were not redone; the last section compares the two releases.
 - Slack is from our own session, not from the sign-off command, and the
   shift mode was not timed here.
 - The FIFO's cells outside the cap (port and repair buffers in the spine band)

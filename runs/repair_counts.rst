@@ -556,6 +556,50 @@ SLVT share without hold buffers          6.2%                 6.9%
 SLVT share without repair buffers        6.6%                 7.2%
 =======================================  ===================  ===================
 
+Release 1.1 layout
+------------------
+
+The release layout of 95fb26d, with the force data pins north and south of
+the band and the FIFO's control fenced at its middle (record "Force FIFO in
+the east cap"), was counted the same way into ``build/analysis_13``, on a
+build of 95fb26d whose final DEF, netlist and extraction its release run
+rebuilt to the same SHA-256. From this release on, the ECO's buffer for the
+divider's data loads (``clock_div_data``) counts as electrical repair, not
+clock tree.
+
+=======================================  ===================  ===================
+Figure, kse_top                          27350a7 (release)    95fb26d (release)
+=======================================  ===================  ===================
+kit cells (as the Vt check counts)       32,068               31,709
+hold buffers                             2,052                2,088
+hold buffers on scan inputs              271                  264
+hold buffers on D pins                   1,353                1,366
+hold buffers on SRAM pins                392                  354
+electrical repair buffers                542                  527
+setup repair buffers                     2,791                2,370
+hold buffers in the shift stage and ECO  0                    0
+LVT recovery swaps                       4,744                3,745
+SLVT share, all cells                    6.5%                 5.9%
+SLVT share without hold buffers          6.9%                 6.3%
+SLVT share without repair buffers        7.2%                 6.7%
+=======================================  ===================  ===================
+
+Setup repair fell by 421 buffers, and fewer cells needed SLVT, so the LVT
+recovery swapped 999 fewer back. The ECO stage removed two electrical
+buffers from the clock mux's select (529 to 527). The hold buffers moved between classes:
+the particle port's data into ``u_particle_in`` took 587 (357 before), the
+AXI registers among themselves 413 (423), the SRAMs' pins 188 and 166 (202
+and 190), the FIFO's entries among themselves on scan 176 (166), and the
+force output into the spine 39 (171) and into the entries 45 (92). The
+particle port's class rose because its capture registers in the west cap are
+now clocked later against the budget's reference: in sign-off's reports at
+SS, ``u_particle_in.credit_q[5]`` at 335.0 ps against a reference at 395.5
+ps, where release 1.0 had 320.4 and 398.3 ps. The tree was left as it
+stands.
+
+The step before (commit 551a630, pins over the whole edge, counted into
+``build/analysis_11``) had 2,404 hold buffers, 568 of them on SRAM pins.
+
 Not done
 --------
 
