@@ -11,10 +11,14 @@ clock inside. What the ports and registers do is in the interface document
 ("Fushune-KSE interface"), and the files that are handed over are listed in
 "Hand-off views".
 
-Figures in these notes come from the release run, one ``make release`` from
-a clean checkout of commit 27350a7 (record "Release 1.0"). Paths such as
-``build/kse_top/...`` are in that run's build folder, and each table names
-the file behind each figure.
+Figures in these notes are of release 1.1, one ``make release`` from a clean
+checkout of commit bdd5e71 (record "Release 1.1"). They were read from a
+build of commit 95fb26d, whose layout scripts bdd5e71 keeps, made stage by stage beside the release run, whose
+final databases equal the release run's. Paths such as ``build/kse_top/...``
+are in that build's folder, and each table names the file behind each
+figure. The tile has not changed since release 1.0 (commit 27350a7), and its
+figures are the same in both. Where a figure still stands from release 1.0,
+the text says so.
 
 Outline
 -------
@@ -70,26 +74,32 @@ memory layouts.
 Pins
 ----
 
-Each signal pin of the top is on the edge that its data flow meets. West and
-east pins lie in the spine band on M4 and M6. North and south pins are on M7,
-the only layer that crosses the tiles. The clock, both resets, ``test_mode``
-and ``scan_en`` stand close together in the channel between columns 3 and 4,
-so that their wires run down the channel clear of the tiles. Each column
-carries the eight chain pins of its two tiles on the north edge, one strap
-pitch apart. The tile has all signal pins on its pin edge (north in its own
-frame) on M5, with ``clk`` at the middle above the split between the lanes.
-Positions are along the edge, in each level's own frame.
+Each signal pin of the top is on the edge that its data flow meets. West pins
+lie in the spine band on M4 and M6. East pins are all on M4. The 112
+``force_data`` pins stand outside the band in bit order from the south, bits 0
+to 55 in 56 equal slots between the south edge and the band and bits 56 to 111
+between the band and the north edge, so that each bit of the force FIFO can
+stand beside its pin. ``force_valid`` and ``force_ready`` stand 1 µm either
+side of the band's middle (y = 96.39 µm). North and south pins are on M7, the
+only layer that crosses the tiles. The clock, both resets, ``test_mode`` and
+``scan_en`` stand close together in the channel between columns 3 and 4, so
+that their wires run down the channel clear of the tiles. Each column carries
+the eight chain pins of its two tiles on the north edge, one strap pitch
+apart. The tile has all signal pins on its pin edge (north in its own frame)
+on M5, with ``clk`` at the middle above the split between the lanes. Positions
+are along the edge, in each level's own frame.
 
 =========  =====  =====  ====  ==========================================  ====================
 Level      Edge   Layer  Pins  Ports                                       Along the edge (µm)
 =========  =====  =====  ====  ==========================================  ====================
-kse_top    west   M4     69    ``particle_data`` (68 bits),                80.3 to 108.9
-                               ``particle_valid``
-kse_top    west   M6     37    ``particle_data`` (36 bits),                80.3 to 109.7
+kse_top    west   M4     68    ``particle_data`` (67 bits),                80.3 to 104.1
                                ``particle_ready``
-kse_top    east   M4     71    ``force_data`` (70 bits), ``force_valid``   83.0 to 109.4
-kse_top    east   M6     43    ``force_data`` (42 bits), ``force_ready``   83.0 to 109.3
-kse_top    south  M7     108   every ``s_axi_*`` port                      9.9 to 23.6
+kse_top    west   M6     38    ``particle_data`` (37 bits),                80.3 to 104.1
+                               ``particle_valid``
+kse_top    east   M4     56    ``force_data[55:0]``, bit 0 lowest          0.7 to 79.5
+kse_top    east   M4     2     ``force_valid``, ``force_ready``            95.4, 97.4
+kse_top    east   M4     56    ``force_data[111:56]``, bit 56 lowest       113.3 to 192.1
+kse_top    south  M7     108   every ``s_axi_*`` port                      9.7 to 23.4
 kse_top    south  M7     1     ``axi_phase``                               39.4
 kse_top    south  M7     3     ``core_rst_n``, ``clk``, ``axi_rst_n``      284.0, 284.1, 284.2
 kse_top    north  M7     64    ``scan_in[31:0]``, ``scan_out[31:0]``       49.0 to 519.0
@@ -101,10 +111,13 @@ kse_tile   area   M6     30    ``VDD`` and ``VSS``, 15 shapes each         the M
 
 The counts are from the PINS section of ``build/kse_top/6_final.def``
 (final-top, 400 pins) and from ``build/kse_tile/kse_tile.lef`` (views-tile,
-240 pins, by ``scripts/lef_pins.py``). Supply rows count shapes. How a west
-or east port splits between M4 and M6 is the pin placer's choice and can
-change from build to build. ``scripts/lef_pins.py --buses`` lists the span
-of each of the tile's buses from its LEF.
+240 pins, by ``scripts/lef_pins.py``). Supply rows count shapes. How the
+particle port splits between M4 and M6 is the pin placer's choice and can
+change from build to build (in release 1.0 ``particle_valid`` was on M4 and
+``particle_ready`` on M6). The force port's places are set by the pin script,
+and ``make check-floorplan`` holds its data pins in bit order and out of the
+band. ``scripts/lef_pins.py --buses`` lists the span of each of the tile's
+buses from its LEF.
 
 Power
 -----
@@ -166,10 +179,10 @@ Level       Limit  At 0.70  Drop on VDD   Drop on VSS   Left          Source
 kse_tile    0.5%   3.5      1.33 mV       1.37 mV       2.13 mV       limit ``signoff/kse_tile.limits.toml``,
                                                                       drop from the ir check of
                                                                       ``make signoff-tile`` (build/signoff_tile)
-kse_top     1.5%   10.5     8.30 mV       6.43 mV       2.20 mV       limit ``signoff/kse_top.limits.toml``,
+kse_top     1.5%   10.5     8.32 mV       6.45 mV       2.18 mV       limit ``signoff/kse_top.limits.toml``,
                                                                       drop from the ir check of
                                                                       ``make signoff-top`` (build/signoff_top)
-both        2.0%   14.0     9.63 mV       7.80 mV       4.37 mV       sum of the two rows
+both        2.0%   14.0     9.65 mV       7.82 mV       4.35 mV       sum of the two rows
 ==========  =====  =======  ============  ============  ============  ==========================================
 
 The drops are each level's worst point, read by the ir check of the release
@@ -179,6 +192,9 @@ adds two worst points that lie in different places, so it overstates the
 drop that any cell sees. The workload's power, which these drops rest on, is
 51.1 mW at the top, 1.25 mW of it in each tile, from the power check of the
 same runs, and it is an estimate because the SRAM views are typical only.
+These figures are of the release 1.1 run; the tile's are the same as in
+release 1.0, since the tile did not change, and the top's moved by 0.02 mV
+(8.30 and 6.43 mV in release 1.0).
 
 Clock
 -----
@@ -208,23 +224,25 @@ at most 250 ps and a tile's tree at most 200 ps. Every SDC limits clock edges
 to 80 ps (``set_max_transition -clock_path 80``).
 
 ==============================================  ===========  ===============  ==================================================
-Figure (late arrival, SS)                       Target       Release (ps)     Source
+Figure (late arrival at SS, ps)                 Target       Release 1.1      Source
 ==============================================  ===========  ===============  ==================================================
-``core_clk``, ``clk`` to registers, both        ≤ 595        356.9 to 421.1   ``build/kse_top/reports/6_final.clock.txt``
+``core_clk``, ``clk`` to registers, both        ≤ 595        340.7 to 406.3   ``build/kse_top/reports/6_final.clock.txt``
 levels                                                                        (final-top)
-``core_clk`` skew                               ≤ 100        64.2             same
-``core_clk`` mean over the top's own flops      \-           389.1            same
-``axi_clk``, ``clk`` to registers               ≤ 714        412.7 to 424.1   same
-``axi_clk`` skew                                ≤ 100        11.4             same
-divider register's clock pin                    \-           79.9             same
-SRAM clock pins                                 \-           372.8 to 376.4   same
-tap buffer outputs (trunk)                      ≤ 250        182.9 to 237.3   same
+``core_clk`` skew                               ≤ 100        65.6             same
+``core_clk`` mean over the top's own flops      \-           385.8            same
+``axi_clk``, ``clk`` to registers               ≤ 714        442.0 to 448.0   same
+``axi_clk`` skew                                ≤ 100        6.0              same
+divider register's clock pin                    \-           80.9             same
+SRAM clock pins                                 \-           381.1 to 382.0   same
+tap buffer outputs (trunk)                      ≤ 250        179.6 to 238.6   same
 tile tree, ``clk`` pin to registers, min/max    ≤ 200        97.0 / 131.2     ``build/kse_tile/kse_tile_ss.lib`` (views-tile),
 at zero input slew                                                            ``min_clock_tree_path``, ``max_clock_tree_path``
 tile tree at FF, min/max                        \-           60.6 / 81.0      ``build/kse_tile/kse_tile_ff.lib``
 tile tree at TT, min/max                        \-           73.5 / 98.8      ``build/kse_tile/kse_tile_tt.lib``
-insertion, skew and clock slew as sign-off      as above     release run      ``make check-clocks`` (build/checks/clocks) and
-judges them                                                                   the clocks check of ``make signoff``
+``core_clk`` insertion / skew, own check        ≤ 595 / 100  409.1 / 48.7     ``make check-clocks`` (build/checks/clocks) of the
+                                                                              release run, func at SS, tiles' trees included
+``axi_clk`` insertion / skew, own check         ≤ 714 / 100  448.2 / 5.3      same
+worst clock edge, top / tile                    ≤ 80         76.1 / 50.2      same
 ==============================================  ===========  ===============  ==================================================
 
 The flow's report counts each tile register as the late arrival at the
@@ -238,8 +256,8 @@ The particle memory that feeds the particle port and the force pipelines at
 the force port must be clocked from the same root as ``clk`` and balanced to
 the block's registers. Every port budget of the block counts from the clock
 at the register nearest the mean arrival of the block's own registers, not
-from the pin. In the release that mean is 389.1 ps after the edge at ``clk``
-for ``core_clk`` and 422.3 ps for ``axi_clk`` (same report). The outside path
+from the pin. In release 1.1 that mean is 385.8 ps after the edge at ``clk``
+for ``core_clk`` and 446.2 ps for ``axi_clk`` (same report). The outside path
 is then given 333 ps of the 833 ps period on the particle port, 417 ps on the
 force port and on ``axi_phase``, and 750 ps of 1,667 ps on AXI4-Lite. The
 top's timing models carry the same insertion as their clock tree paths, so a
@@ -252,9 +270,16 @@ Divider and axi_phase
 register (``u_clock_div.div_q``), the clock mux (``u_clock_mux.u_mux``) and
 the AXI clock buffer (``u_clock_mux.u_buf``) stand beside the root buffer, so
 that the AXI clock, which passes the mux and a tree of its own, reaches its
-registers about when the core clock reaches the rest. ``axi_clk`` is defined
-on the buffer's output. The divider runs through both resets and is cleared
-once, in the first cycle after the core reset's root register falls.
+registers about when the core clock reaches the rest. In release 1.1 that is
+442.0 to 448.0 ps after the edge at ``clk``, against a mean of 385.8 ps over
+the top's own ``core_clk`` flops (``build/kse_top/reports/6_final.clock.txt``).
+``axi_clk`` is defined on the buffer's output. The mux's select inverter
+(``u_clock_mux.u_inv``, ``test_mode`` inverted into ``B2``) is placed beside
+the mux by the ECO stage, which also takes out the buffers that placement
+repair had put on its wires (record "Release 1.1"). In the final DEF it
+stands at (289.1, 96.4) µm and the mux at (289.3, 96.1) µm. The divider runs
+through both resets and is cleared once, in the first cycle after the core
+reset's root register falls.
 
 ``axi_phase`` is a register on ``core_clk`` that is high in each core cycle
 that ends with a rising ``axi_clk`` edge. It alternates 1, 0, except where
@@ -368,6 +393,13 @@ kse_top   32      1,158 (3 chains), 1,159 (17, inverting),         37,097, of   
 
 At 100 MHz the longest chain shifts in 11.6 µs.
 
+The path from ``scan_in[18]`` to the first flop of chain 18
+(``u_force_out.g_entry[25].data_q[105]``) passes ``rebuffer5050``, which
+repair in the routing stage resized to a ``CKINVDCx20``. The trace passes
+``CKINV`` cells as inverters since commit bdd5e71, and in the release run
+every chain of both levels shifted and captured correctly (``make
+scan-shift``, ``make scan-capture``).
+
 - There are no lock-up latches. After the tree, each chain's flops are
   regrouped by the clock leaf that drives them, so a chain changes leaf only
   where a group ends. Hold along the chains is timed in the shift mode at
@@ -389,8 +421,7 @@ Model                      Level  Corner              Modes   Valid for
 =========================  =====  ==================  ======  =============================================
 ``kse_tile_ss.lib``        tile   SS, 0.63 V, 100 C   both    setup, written from ``kse_tile.func.sdc``
                                                               without its driver
-``kse_tile_tt.lib``        tile   TT, 0.70 V, 25 C    both    the top's power at the typical corner, not
-                                                              checked by ``make check-model``
+``kse_tile_tt.lib``        tile   TT, 0.70 V, 25 C    both    the top's power at the typical corner
 ``kse_tile_ff.lib``        tile   FF, 0.77 V, 0 C     both    hold
 ``kse_top_ss.lib``         top    SS, 0.63 V, 100 C   func    setup in functional mode
 ``kse_top_ff.lib``         top    FF, 0.77 V, 0 C     func    hold in functional mode
@@ -426,8 +457,8 @@ Pins and arcs as handed off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The abstracts and models quoted here are those of ``make handoff`` in
-``build/handoff`` on the release layout (commit 27350a7; a build beside the
-release run, whose final databases are the same files). The pin counts were
+``build/handoff`` on the release 1.1 layout (built from commit 95fb26d as the release commit bdd5e71 builds it, in the build
+these notes were read from). The pin counts were
 generated by ``scripts/lef_pins.py`` from ``kse_tile.lef`` and
 ``kse_top.lef``, and they agree with the counts in "Pins".
 
@@ -435,12 +466,11 @@ generated by ``scripts/lef_pins.py`` from ``kse_tile.lef`` and
 Level      Edge   Layer  Inputs  Outputs  Pins
 =========  =====  =====  ======  =======  =====
 kse_tile   north  M5     98      140      238
-kse_top    west   M4     69      0        69
-kse_top    west   M6     36      1        37
+kse_top    west   M4     67      1        68
+kse_top    west   M6     38      0        38
 kse_top    south  M7     70      42       112
 kse_top    north  M7     34      32       66
-kse_top    east   M4     0       71       71
-kse_top    east   M6     1       42       43
+kse_top    east   M4     1       113      114
 =========  =====  =====  ======  =======  =====
 
 The supply pins are ``VDD`` and ``VSS`` on M6 in the tile (15 shapes each)
@@ -459,9 +489,15 @@ Liberty file         Clock tree path   Input setup      Input hold       Clock t
 ===================  ================  ===============  ===============  ================
 ``kse_tile_ss.lib``  97.02 / 131.23    4.24 / -1.27     39.46 / 53.65    278.67 / 271.11
 ``kse_tile_ff.lib``  60.55 / 80.98     -8.36 / -11.42   31.93 / 42.71    151.45 / 152.21
-``kse_top_ss.lib``   37.86 / 368.22    78.63 / 98.48    208.93 / 215.49  567.72 / 560.31
-``kse_top_ff.lib``   25.53 / 229.58    25.54 / 31.16    140.58 / 148.85  331.47 / 331.73
+``kse_top_ss.lib``   39.55 / 390.23    85.90 / 91.21    211.54 / 227.28  460.69 / 458.60
+``kse_top_ff.lib``   27.21 / 234.73    19.31 / 23.59    144.50 / 152.88  279.73 / 279.68
 ===================  ================  ===============  ===============  ================
+
+The top's clock-to-output at ``force_data[0]`` is 107 ps shorter at SS than
+in release 1.0 (567.72 ps). Its register, ``out_q[0]``, now stands 14 µm west
+of its pin at the south end of the east edge. In release 1.0 it stood 67 µm
+south of its pin, which was in the band (``make analyses-layout``, into
+``build/analysis_dev4`` and ``build/analysis_rel``).
 
 The AXI4-Lite and scan arcs, the shift models and the check of every model
 against its layout are in "Hand-off views".
@@ -490,8 +526,10 @@ stage is gated on the slice rule:
 
 Before the stage writes its database, netlist and SPEF, the tile checks
 placement and supply pins, and the top checks placement and runs the
-router's DRC. In the release neither level needed a round (``eco_rounds 0``
-in each ``reports/6_final.txt``).
+router's DRC. In release 1.1 neither level needed a round (``eco_rounds 0``
+in each ``reports/6_final.txt``). After its rounds the top's stage also
+gives the divider's data loads a buffer of their own and moves the clock
+mux's select inverter (see "Divider and axi_phase").
 
 A later functional ECO is made on the signed-off database and leaves the
 frozen design as it is:
@@ -544,21 +582,33 @@ names the layers whose wires must stay under ``layers``.
 Known weak items
 ----------------
 
-- The top's margins at sign-off are +15.8 ps of setup at SS and
-  +6.0 ps of hold at FF. Flat timing with the layout's own
-  extraction reads +6.5 ps of setup from ``particle_valid`` into the credit
-  counter of ``u_particle_in`` (record "Worst paths by class", section
-  "Release layout"), and the cause of the gap was not traced.
-- The force FIFO's read side does not follow the data flow to the force port
-  (review row C6, record "Force FIFO in the east cap"). No FIFO path fails.
-- The changes found in implementation (L1, L2) and the closure findings (C1
-  to C6) have had no review round of their own.
+- The top's margins are small. On this build sign-off reads +23.0 ps of
+  setup at SS and +8.2 ps of hold at FF, in a partial run by hand of its
+  slack, electrical and equivalence checks (``signoff run
+  signoff/kse_top.toml --only electrical,slack,equiv``, into
+  ``build/signoff_top_eco``). The release run's full sign-off was not read
+  for these notes. Flat timing with the layout's own extraction reads
+  +22.2 ps of setup at SS, inside a tile, with the particle port at +22.6 ps
+  and the force FIFO at +22.9 ps next, and +8.3 ps of hold at FF (``make
+  worst-paths``, into ``build/analysis_13``, record "Worst paths by class",
+  section "Release 1.1 layout"). The difference between flat timing and
+  sign-off was traced on an earlier layout to the flow's single extraction
+  and to the reference register of the port budgets (same record, section
+  "Flat timing and sign-off").
+- Review row C6, the force FIFO's read side, is closed in release 1.1: the
+  force data pins stand in bit order and the FIFO's bit slices follow them
+  (record "Force FIFO in the east cap"). Ten bits of the FIFO still stand
+  more than 30 µm from their pins, seven of them of F_y, and the farthest
+  output register is 80.6 µm from its pin (bit 69). No FIFO path fails.
+- The force pin change behind C6 had a review round of its own (rows P1 to P3
+  of the design review). The other changes found in implementation (L1, L2)
+  and the closure findings C1 to C5 have had none.
 - Power, IR and every SRAM timing figure rest on the SRAMs' typical-only
   models and the 5 mW that the specification gives each macro, so they are
   estimates.
-- ``make check-model`` does not check the tile's TT model or ports at a
-  non-zero input slew, and the chip's use of the models, such as the
-  two-cycle AXI paths, is not verified by any check of the block.
+- ``make check-model`` does not check ports at a non-zero input slew, and
+  the chip's use of the models, such as the two-cycle AXI paths, is not
+  verified by any check of the block.
 - Scan capture covers one edge per pattern with the AXI registers on ``clk``.
   It masks what the SRAMs' read data reaches, and capture on the divided
   clock is not covered. The switching of ``scan_en`` is not timed.

@@ -1,3 +1,85 @@
+Release 1.1
+===========
+
+Release 1.1 of Fushune-KSE moves the force port's pins and the force FIFO's
+control so that the east cap follows the data flow to the force port (review
+rows C6 and P1 to P3). The RTL, the tile, the outline and the limits are
+those of release 1.0. It was built and signed off by one ``make release``
+from a clean checkout of commit bdd5e71 (record "Release 1.1" in ``runs/``).
+Both levels end SIGNOFF PASS under the release bars, the project's own checks
+pass, and the hand-off views are built and checked against flat timing of
+their layouts.
+
+Changes from release 1.0
+------------------------
+
+- The 112 ``force_data`` pins stand on M4 in bit order from the south, bits 0
+  to 55 between the south edge and the spine band and bits 56 to 111 between
+  the band and the north edge; ``force_valid`` and ``force_ready`` stand 1 µm
+  either side of the band's middle. The chip's force accumulator sees a new
+  pin map on the east edge (integration notes, "Pins").
+- The FIFO's pointers, count, output valid and credit, the logic that feeds
+  them and the 31 entry clock gates are fenced at the band's middle during
+  global placement.
+- The ECO stage puts the clock mux's select inverter beside the mux and
+  removes the buffers that placement gave its wires.
+- The floorplan check holds the force data pins in bit order and out of the
+  band, the model check also covers the tile's TT model, and the scan trace
+  passes clock inverters that repair puts on a chain.
+- The plan states the port budgets and the clock arrival they count from.
+
+Figures against the specification's targets
+-------------------------------------------
+
+The figures are those of the release run unless the last column names
+another run. Slack is sign-off's, at SS for setup and FF for hold.
+
+==========================================  ==========================  ===================================  ==========================
+Target                                      Specification               Release 1.1                          Run
+==========================================  ==========================  ===================================  ==========================
+Core clock                                  1.2 GHz (833 ps) at SS      met at both levels                   sign-off
+Setup, kse_tile, func / shift               ≥ 0                         +27.6 ps / +5,752 ps                 sign-off
+Hold, kse_tile, both modes                  ≥ 0                         +10.8 ps                             sign-off
+Setup, kse_top, func / shift                ≥ 0                         +23.0 ps / +603.3 ps                 sign-off
+Hold, kse_top, both modes                   ≥ 0                         +8.2 ps                              sign-off
+Flat timing of the whole block              ≥ 0                         +22.2 ps setup, +8.3 ps hold         ``make check-flat``
+Insertion delay, clk to any register        ≤ 595 ps, 714 via divider   409.1 ps core, 448.2 ps AXI          ``make check-clocks``
+Skew within a domain                        ≤ 100 ps                    48.7 ps core, 5.3 ps AXI             ``make check-clocks``
+Clock edges (the SDCs' limit)               ≤ 80 ps                     76.1 ps top, 50.2 ps tile            ``make check-clocks``
+Static IR drop per rail, tile / top         0.5% / 1.5% (2% shared)     0.20% / 1.19%                        sign-off
+Pass-two latency                            ≤ 23 cycles                 20 cycles                            bench
+Throughput                                  16 × lanes terms a cycle    32.000 at 2 lanes                    bench
+SLVT share, tile / top                      ≤ 25%                       2.2% / 5.9%                          ``make check-vt``
+Channels between tiles                      ≤ 12 µm                     6.372 µm                             ``make check-floorplan``
+Slice registers                             within 2 µm, in bit order   600 at 0.000 µm                      ``make check-slices``
+Outline                                     about 3:1, fixed at freeze  553.932 × 192.780 µm (2.87:1)        sign-off goals
+Full scan, tile / top                       every register on a chain   1,817 of 1,817 / 37,097 of 37,097    ``make scan-count``
+Scan shift and capture                      pass                        every chain, both levels             ``make scan-shift``,
+                                                                                                             ``make scan-capture``
+Timing models against flat timing           within 5 ps                 7 of 7 pass, worst 2.3 ps            ``make check-model``
+Power on the workload, typical corner       estimate                    51.1 mW, 1.25 mW a tile              sign-off
+==========================================  ==========================  ===================================  ==========================
+
+Open items
+----------
+
+- Ten bits of the force FIFO, seven of them of F_y, stand more than 30 µm
+  from their pins, because the placer put their slices in or south of the
+  band. No FIFO path is within 20 ps of failing; fencing the slices by bit
+  was not tried.
+- The flow's own extraction reads long wires faster than sign-off's. One
+  select net passed the flow and failed sign-off's slew limit until the ECO
+  stage moved its inverter, and the flow's and the flat check's slack run a
+  few picoseconds ahead of sign-off's (record "Worst paths by class").
+- The particle port's hold buffers rose from 357 to 587 with the clock tree's
+  new balance; the cause in the west cap was not traced further.
+- Power and every figure through an SRAM rest on the SRAMs' typical-only
+  models and are estimates. Sign-off's DRC ran on a sample of windows.
+- The switching of ``scan_en`` between shift and capture is not timed, and
+  capture on the divided clock is not simulated. The model check covers no
+  port at a non-zero input slew.
+- Nothing stands in ``signoff/pending``.
+
 Release 1.0
 ===========
 

@@ -11,9 +11,12 @@ alone. Logs, stamps, the tile's shift models and the model checks go to
 
 ``make release`` runs ``make signoff SIGNOFF_FLAGS=--release`` and then
 ``make handoff``, ``make check-model`` and ``make check-model-fault``, each as
-a step of its own. The figures below are from the release layout (commit
-27350a7; a build beside the release run, whose final databases are the same
-files).
+a step of its own. The figures below are of release 1.1, one ``make
+release`` from a clean checkout of commit bdd5e71 (record "Release 1.1").
+They were read from a build of commit 95fb26d, whose layout scripts bdd5e71
+keeps, made stage by stage beside
+the release run, whose final databases equal the release run's. The tile has
+not changed since release 1.0 (commit 27350a7).
 
 Views
 -----
@@ -70,7 +73,7 @@ models as handed off.
 Model                      Corner              Mode   Used for
 =========================  ==================  =====  ==================================
 ``kse_tile_ss.lib``        SS, 0.63 V, 100 C   both   setup, and the top's own views
-``kse_tile_tt.lib``        TT, 0.70 V, 25 C    both   typical power; not checked
+``kse_tile_tt.lib``        TT, 0.70 V, 25 C    both   typical power
 ``kse_tile_ff.lib``        FF, 0.77 V, 0 C     both   hold
 ``kse_top_ss.lib``         SS, 0.63 V, 100 C   func   setup
 ``kse_top_ff.lib``         FF, 0.77 V, 0 C     func   hold
@@ -101,15 +104,20 @@ Notes on their use:
   model, and their setup arcs count from the clock edge.
 - In shift mode ``test_mode`` clocks the AXI front end from ``clk`` instead of
   the divider, so the AXI arcs change and the top has shift models of its
-  own. In the release layout the clock tree paths of the functional and the
-  shift model of a corner are the same.
+  own. In the release 1.1 layout the shortest clock tree path is the same in
+  the functional and the shift model of a corner (39.55 ps at SS, 27.21 ps at
+  FF), but the longest is not: 390.23 against 353.04 ps at SS, and 234.73
+  against 224.25 ps at FF. In release 1.0 both paths were the same in the
+  two models.
 - ``scan_en`` reaches no arc of the tile's model. ``make handoff`` writes the
   tile's shift models in ``build/handoff_work/tile_shift/`` and compares them
   with the functional ones table by table (``scripts/compare_models.py``), and
-  stops where a table differs by more than 0.5 ps. On the release layout
-  (commit 27350a7) the 1,512 tables differed by at most 0.35 ps at SS and
-  0.18 ps at FF (``tile_shift/kse_tile_ss.txt`` and ``kse_tile_ff.txt``), so
-  the functional models serve both modes.
+  stops where a table differs by more than 0.5 ps. On the tile's layout,
+  which release 1.1 shares with release 1.0, the 1,512 tables differed by at
+  most 0.35 ps at SS and 0.18 ps at FF (``tile_shift/kse_tile_ss.txt`` and
+  ``kse_tile_ff.txt``), so the functional models serve both modes. The
+  release run of bdd5e71 wrote and compared them again from its clean build,
+  with the same largest differences.
 - The layout tool times a net that drives several inputs of one gate as
   inputs that switch together, and OpenSTA takes them one at a time. The
   top's view sessions are set to the second way (``tools/view_hooks.tcl``).
@@ -118,17 +126,17 @@ Notes on their use:
   ``scripts/check_model.py`` failed it on 58 edges, up to 11.9 ps at
   ``s_axi_wdata[22]``. That was a single run by hand on a development build
   of commit 47473db (``build/handoff_work/nohook``), and it was not repeated
-  on the release layout.
+  on either release layout.
 
 Arcs
 ----
 
 Quoted from the models of ``make handoff`` in ``build/handoff``, on the
-release layout (commit 27350a7). Insertion is the rising clock's clock tree
-path at zero slew. Setup and hold are at zero data and clock slew, for the
-rising and the falling data edge. Clock-to-output is the late table at zero
-clock slew, rising and falling, interpolated linearly to 4 fF between the
-table's load points, before the receiver's derate. All in ps.
+release 1.1 layout (built from commit 95fb26d, as the release commit bdd5e71 builds it). Insertion is the rising clock's clock
+tree path at zero slew. Setup and hold are at zero data and clock slew, for
+the rising and the falling data edge. Clock-to-output is the late table at
+zero clock slew, rising and falling, interpolated linearly to 4 fF between
+the table's load points, before the receiver's derate. All in ps.
 
 ==============  ==============================  =================  =================
 Model           Arc                             SS                 FF
@@ -137,15 +145,15 @@ kse_tile        clk insertion, min / max        97.02 / 131.23     60.55 / 80.98
 kse_tile        ``bcast_valid`` setup           4.24 / -1.27       -8.36 / -11.42
 kse_tile        ``bcast_valid`` hold            39.46 / 53.65      31.93 / 42.71
 kse_tile        clk to ``result_x[0]``          278.67 / 271.11    151.45 / 152.21
-kse_top         clk insertion, min / max        37.86 / 368.22     25.53 / 229.58
-kse_top         ``particle_valid`` setup        78.63 / 98.48      25.54 / 31.16
-kse_top         ``particle_valid`` hold         208.93 / 215.49    140.58 / 148.85
-kse_top         ``s_axi_wdata[0]`` setup        -181.34 / -164.40  -114.71 / -112.39
-kse_top         ``s_axi_wdata[0]`` hold         260.88 / 261.29    159.97 / 168.77
-kse_top         clk to ``force_data[0]``        567.72 / 560.31    331.47 / 331.73
-kse_top shift   clk insertion, min / max        37.86 / 368.22     25.53 / 229.58
-kse_top shift   ``s_axi_wdata[0]`` hold         226.55 / 226.96    148.04 / 156.84
-kse_top shift   ``scan_in[0]`` hold             187.96 / 196.03    119.02 / 123.22
+kse_top         clk insertion, min / max        39.55 / 390.23     27.21 / 234.73
+kse_top         ``particle_valid`` setup        85.90 / 91.21      19.31 / 23.59
+kse_top         ``particle_valid`` hold         211.54 / 227.28    144.50 / 152.88
+kse_top         ``s_axi_wdata[0]`` setup        -203.09 / -187.77  -129.75 / -127.09
+kse_top         ``s_axi_wdata[0]`` hold         284.79 / 286.47    176.38 / 184.35
+kse_top         clk to ``force_data[0]``        460.69 / 458.60    279.73 / 279.68
+kse_top shift   clk insertion, min / max        39.55 / 353.04     27.21 / 224.25
+kse_top shift   ``s_axi_wdata[0]`` hold         230.20 / 231.89    152.03 / 160.00
+kse_top shift   ``scan_in[0]`` hold             206.64 / 227.94    136.33 / 140.58
 ==============  ==============================  =================  =================
 
 Abstracts
@@ -158,7 +166,7 @@ and the top's M9 bump straps. The top's obstructions reach 0.023 um past its
 lower and upper edge.
 
 The counts below were generated by ``scripts/lef_pins.py`` from the LEFs in
-``build/handoff`` of the release layout (commit 27350a7).
+``build/handoff`` of the release 1.1 layout (built from commit 95fb26d, as the release commit bdd5e71 builds it).
 
 ``kse_tile``, 55.404 x 80.19 um, obstructed on M1 to M6:
 
@@ -175,12 +183,11 @@ area   M6                      ``VSS`` (ground, 15 shapes)
 =====  =====  ======  =======  ===========================
 Edge   Layer  Inputs  Outputs  Pins
 =====  =====  ======  =======  ===========================
-east   M4     0       71       71
-east   M6     1       42       43
+east   M4     1       113      114
 north  M7     34      32       66
 south  M7     70      42       112
-west   M4     69      0        69
-west   M6     36      1        37
+west   M4     67      1        68
+west   M6     38      0        38
 area   M9                      ``VDD`` (power, 60 shapes)
 area   M9                      ``VSS`` (ground, 76 shapes)
 =====  =====  ======  =======  ===========================
@@ -188,21 +195,26 @@ area   M9                      ``VSS`` (ground, 76 shapes)
 The particle port is on the west edge, the force port on the east edge, the
 AXI4-Lite port with ``clk`` and the resets on the south edge, and the scan
 ports on the north edge. ``scripts/lef_pins.py --buses`` lists each bus with
-its span along the edge.
+its span along the edge. The ``force_data`` pins stand on M4 in bit order
+from the south, bits 0 to 55 at y = 0.7 to 79.5 um and bits 56 to 111 at
+y = 113.3 to 192.1 um, clear of the spine band (y = 80.19 to 112.59 um).
+``force_valid`` and ``force_ready`` stand at y = 95.4 and 97.4 um, either
+side of the band's middle.
 
 Model check
 -----------
 
-``make check-model`` compares each SS and FF model with flat timing of the
-layout that it was written from, port by port, in OpenSTA. The flat session
-reads the handed-off netlist and SPEF (the top's with each tile's netlist and
-SPEF in its place). The model session reads the model alone under a wrapper
-with the same ports. Both take the mode's clocks, case analysis, uncertainty,
-derates and loads, a delay of 0 at every port from the clock edge at ``clk``,
-and the false paths that start at ports. For every input we compare the setup
-and hold slack at the port, and for every output the late and early slack,
-each for the rising and the falling edge. The earliest and latest register
-clock arrival, without derates, is compared with the model's clock tree paths.
+``make check-model`` compares each model, the tile's three and the top's four,
+with flat timing of the layout that it was written from, port by port, in
+OpenSTA. The flat session reads the handed-off netlist and SPEF (the top's
+with each tile's netlist and SPEF in its place). The model session reads the
+model alone under a wrapper with the same ports. Both take the mode's clocks,
+case analysis, uncertainty, derates and loads, a delay of 0 at every port from
+the clock edge at ``clk``, and the false paths that start at ports. For every
+input we compare the setup and hold slack at the port, and for every output
+the late and early slack, each for the rising and the falling edge. The
+earliest and latest register clock arrival, without derates, is compared with
+the model's clock tree paths.
 
 In shift mode the timer passes no rising edge through the kit's clock gate
 while its test enable is held at 1, and every register behind a gate would go
@@ -219,28 +231,30 @@ of the tile's 10 ps hold margin, which must also cover the difference between
 the tile timed alone and in the top.
 
 Results of ``make check-model`` in ``build/handoff_work/check_model``, on the
-release layout (commit 27350a7). The six checks took about 14.5 min, by the
-times of their report files. Each entry is the largest difference, model
-slack minus layout slack, over the ports and both edges, in ps, with the port
-where it lies.
+release 1.1 layout (built from commit 95fb26d, as the release commit bdd5e71 builds it). The seven checks, the tile's TT model
+among them for the first time, took about 12 min, by the times of their
+report files. Each entry is the largest difference, model slack minus layout
+slack, over the ports and both edges, in ps, with the port where it lies.
 
-================  =========  ===================  ==================  ================  ================  ======
-Model             Ports      Setup                Hold                Late out          Early out         Result
+================  =========  ===================  ====================  ================  ================  ======
+Model             Ports      Setup                Hold                  Late out          Early out         Result
                   in / out
-================  =========  ===================  ==================  ================  ================  ======
-kse_tile SS       96 / 140   +0.07                +0.06               -0.48             -0.17             pass
-                             ``bcast_data[81]``   ``bcast_data[86]``  ``result_x[14]``  ``result_x[11]``
-kse_tile FF       96 / 140   -0.07                +0.05               -0.29             -0.10             pass
-                             ``bcast_data[82]``   ``bcast_data[82]``  ``result_z[6]``   ``result_x[15]``
-kse_top SS        207 / 188  +0.22                +2.18               -2.46             +1.10             pass
-                             ``scan_in[16]``      ``scan_in[2]``      ``scan_out[2]``   ``scan_out[31]``
-kse_top FF        207 / 188  -0.14                +1.13               -1.25             +0.66             pass
-                             ``scan_in[14]``      ``scan_in[2]``      ``scan_out[29]``  ``scan_out[1]``
-kse_top SS shift  207 / 188  +0.28                +2.14               -2.46             +1.10             pass
-                             ``s_axi_araddr[1]``  ``scan_in[2]``      ``scan_out[2]``   ``scan_out[31]``
-kse_top FF shift  207 / 188  +0.18                +1.03               -1.25             +0.66             pass
-                             ``s_axi_awvalid``    ``scan_in[2]``      ``scan_out[29]``  ``scan_out[1]``
-================  =========  ===================  ==================  ================  ================  ======
+================  =========  ===================  ====================  ================  ================  ======
+kse_tile SS       96 / 140   +0.07                +0.06                 -0.48             -0.17             pass
+                             ``bcast_data[81]``   ``bcast_data[86]``    ``result_x[14]``  ``result_x[11]``
+kse_tile FF       96 / 140   -0.07                +0.05                 -0.29             -0.10             pass
+                             ``bcast_data[82]``   ``bcast_data[82]``    ``result_z[6]``   ``result_x[15]``
+kse_tile TT       96 / 140   -0.08                +0.08                 -0.34             -0.16             pass
+                             ``bcast_data[78]``   ``bcast_data[74]``    ``result_x[11]``  ``result_x[13]``
+kse_top SS        207 / 188  +0.30                +0.43                 -2.30             +1.01             pass
+                             ``scan_in[14]``      ``particle_valid``    ``scan_out[2]``   ``scan_out[2]``
+kse_top FF        207 / 188  -0.16                +0.19                 -1.48             +0.66             pass
+                             ``scan_in[10]``      ``s_axi_wdata[25]``   ``scan_out[2]``   ``scan_out[2]``
+kse_top SS shift  207 / 188  +0.35                +0.43                 -2.30             +1.01             pass
+                             ``s_axi_wstrb[1]``   ``particle_valid``    ``scan_out[2]``   ``scan_out[2]``
+kse_top FF shift  207 / 188  -0.16                +0.13                 -1.48             +0.66             pass
+                             ``scan_in[10]``      ``scan_in[23]``       ``scan_out[2]``   ``scan_out[2]``
+================  =========  ===================  ====================  ================  ================  ======
 
 The clock tree paths against the earliest and latest register clock arrival
 over every register (1,817 in the tile, 37,099 in the top), in ps:
@@ -250,27 +264,28 @@ Model             Min, model / layout        Max, model / layout
 ================  =========================  =========================
 kse_tile SS       97.02 / 97.02 (-0.00)      131.23 / 131.26 (-0.03)
 kse_tile FF       60.55 / 60.56 (-0.01)      80.98 / 80.97 (+0.01)
-kse_top SS        37.86 / 37.82 (+0.04)      368.22 / 368.59 (-0.37)
-kse_top FF        25.53 / 25.50 (+0.03)      229.58 / 229.10 (+0.48)
-kse_top SS shift  37.86 / 37.82 (+0.04)      368.22 / 367.54 (+0.68)
-kse_top FF shift  25.53 / 25.50 (+0.03)      229.58 / 229.10 (+0.48)
+kse_tile TT       73.51 / 73.53 (-0.02)      98.75 / 98.81 (-0.06)
+kse_top SS        39.55 / 39.48 (+0.07)      390.23 / 390.30 (-0.07)
+kse_top FF        27.21 / 27.22 (-0.01)      234.73 / 234.90 (-0.17)
+kse_top SS shift  39.55 / 39.48 (+0.07)      353.04 / 352.34 (+0.70)
+kse_top FF shift  27.21 / 27.22 (-0.01)      224.25 / 223.93 (+0.32)
 ================  =========================  =========================
 
 Ports without a path in both sessions are ``scan_en`` and, at the top,
-``test_mode`` (case analysis), and the top's resets for hold (false path). The largest gaps lie at the
-top's scan ports, where the model asks 2.2 ps less hold at ``scan_in[2]`` and
-gives ``scan_out[2]`` 2.5 ps more clock-to-output than flat timing, both at
-SS.
+``test_mode`` (case analysis), and the top's resets for hold (false path).
+The largest gaps lie at the top's ``scan_out[2]``, which the model gives
+2.3 ps more clock-to-output than flat timing at SS (late) and 1.0 ps more
+early slack. At every input the model and flat timing agree within 0.5 ps.
 
 ``make check-model-fault`` moves every table of the setup arc of
 ``bcast_valid`` in a copy of the tile's SS model by 20 ps and checks the copy,
-which must fail on that port alone. On the release layout it did, and
-``make check-model-fault`` reported "fails as it must" (about 16 s, by the
-times of its files)::
+which must fail on that port alone. On the release 1.1 build it did, and
+``make check-model-fault`` reported "fails as it must" (about 11 s, from the
+end of the check before it to its report file)::
 
     MISS bcast_valid rise: model 783.76, layout 803.76 ps (-20.00)
     MISS bcast_valid fall: model 789.27, layout 809.25 ps (-19.98)
     check-model: FAIL (1 misses)
 
-The check was not run on the tile's TT model, away from zero slew, or on the
-receiver's use of the models, such as the two-cycle AXI4-Lite paths.
+The check was not run away from zero slew, or on the receiver's use of the
+models, such as the two-cycle AXI4-Lite paths.

@@ -26,6 +26,12 @@ No.  Level     Stage reached    WNS (ps)      TNS (ps)  Hold      Overfl  DRC  C
 13   kse_top   routed, signoff  +15.8         0         +6.0 FF   \-      0    32067  77,917      Release 1.0 (first run)
 14   kse_tile  routed, signoff  +27.6         0         +10.8 FF  \-      0    18770  2,666       Release 1.0
 15   kse_top   routed, signoff  +15.8         0         +6.0 FF   \-      0    32068  77,918      Release 1.0
+16   kse_top   routed, signoff  +24.6         0         +8.8 FF   \-      0    32036  \-          Force FIFO in the east cap
+17   kse_top   routed, signoff  +25.0         0         +8.2 FF   \-      0    31711  77,910      Force FIFO in the east cap
+18   kse_top   routed, signoff  +25.0         0         +8.2 FF   \-      0    31711  77,910      Release 1.1 (failed run)
+19   kse_top   routed, signoff  +23.0         0         +8.2 FF   \-      0    31709  77,910      Release 1.1 (ECO check)
+20   kse_tile  routed, signoff  +27.6         0         +10.8 FF  \-      0    18770  2,666       Release 1.1
+21   kse_top   routed, signoff  +23.0         0         +8.2 FF   \-      0    31709  77,910      Release 1.1
 ===  ========  ===============  ============  ========  ========  ======  ===  =====  ==========  ====================================
 
 Synthesis slack is the synthesis tool's own estimate (est.) with ideal clocks
@@ -33,8 +39,11 @@ and wires by fan-out, before any repair. The top's area counts the sixteen
 tiles and both SRAMs. Run 8 is the first global route of the top on the 18 µm
 spine band, which stopped on congestion.
 
-At runs 11 to 15 the router printed a congestion warning without an
+Runs 16, 17 and 19 are sign-off runs of some checks only (record renewal
+and the ECO's electrical check), on builds of 551a630, 7f8a9ec and 95fb26d.
+Run 18 failed sign-off's electrical check on one pin. At runs 11 to 21 the
+router printed a congestion warning without an
 overflow count, and detailed routing ended with no violation. Records of the analyses behind the closure: "Worst
 paths by class", "Inserted cells and SLVT share", "Analyses of the final
 layouts", "Force FIFO in the east cap" and "Closure of both levels"; the
-release runs are in "Release 1.0".
+release runs are in "Release 1.0" and "Release 1.1".

@@ -12,31 +12,34 @@ over AXI4-Lite.
 
 ## Status
 
-**Release 1.0**, made by one `make release` from a clean checkout of commit
-27350a7 (record "Release 1.0" in `runs/`). Both levels end **SIGNOFF PASS** under
-the release bars (`kse_tile` 28 checks, `kse_top` 31 checks), the
+**Release 1.1**, made by one `make release` from a clean checkout of commit
+bdd5e71 (record "Release 1.1" in `runs/`). Both levels end **SIGNOFF PASS**
+under the release bars (`kse_tile` 28 checks, `kse_top` 31 checks), the
 project's own checks pass on the final databases, and the hand-off views are
 built into `build/handoff/` with each timing model checked against flat
-timing of its layout. The block is signed off. The RTL and the outline are
-frozen. The release notes are in `doc/release.rst`, the integration notes in
-`doc/integration.rst`.
+timing of its layout. The block is signed off. The RTL, the tile and the
+outline are unchanged since release 1.0 (commit 27350a7); release 1.1 moves
+the force pins and the force FIFO's control so that the east cap follows the
+data flow to the force port. The release notes are in `doc/release.rst`, the
+integration notes in `doc/integration.rst`.
 
-Figures come from the release run of commit 27350a7 unless the run column names
-another; "analysis" rows come from `make worst-paths`, `make repair-counts`
-and `make analyses` on the same layouts.
+Figures come from the release run of commit bdd5e71 unless the run column
+names another; "analysis" rows come from `make worst-paths`, `make
+repair-counts` and `make analyses` on a build of the same layout whose final
+DEF, netlist and extraction equal the release run's.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, release bars | release | closed |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, release bars | release | closed |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, release bars | release, sign-off | closed |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, release bars | release, sign-off | closed |
 | Setup, tile, SS | ≥ 0 at 833 ps | +27.6 ps func, +5,752 ps shift | release, sign-off | closed |
 | Hold, tile, FF | ≥ 0 | +10.8 ps, both modes | release, sign-off | closed |
-| Setup, top, SS | ≥ 0 at 833 ps | +15.8 ps func, +550.9 ps shift | release, sign-off | closed |
-| Hold, top, FF | ≥ 0 | +6.0 ps, both modes | release, sign-off | closed |
-| Flat timing, whole chip | ≥ 0 | func: setup +6.5 ps at SS, hold +5.9 ps at FF; shift: hold +5.9 ps; tile-to-spine setup +334.9 ps, spine-to-spine +26.6 ps | release, check-flat | closed |
-| Insertion delay, clk to any register | ≤ 595 ps (714 via divider) | 426.0 ps core, 426.2 ps AXI (SS, func) | release, check-clocks | closed |
-| Skew within a domain | ≤ 100 ps | 60.8 ps core, 9.5 ps AXI (SS) | release, check-clocks | closed |
-| Clock edge, every clock pin | ≤ 80 ps (the SDCs' limit) | 74.4 ps top (root buffer), 50.2 ps tile, at SS; 9,366 and 2,064 pins read | release, check-clocks | closed |
+| Setup, top, SS | ≥ 0 at 833 ps | +23.0 ps func, +603.3 ps shift | release, sign-off | closed |
+| Hold, top, FF | ≥ 0 | +8.2 ps, both modes | release, sign-off | closed |
+| Flat timing, whole chip | ≥ 0 | func: setup +22.2 ps at SS (inside a tile), hold +8.3 ps at FF; shift: hold +8.3 ps; the port paths +22.6 ps and up (analysis) | release, check-flat | closed |
+| Insertion delay, clk to any register | ≤ 595 ps (714 via divider) | 409.1 ps core, 448.2 ps AXI (SS, func) | release, check-clocks | closed |
+| Skew within a domain | ≤ 100 ps | 48.7 ps core, 5.3 ps AXI (SS) | release, check-clocks | closed |
+| Clock edge, every clock pin | ≤ 80 ps (the SDCs' limit) | 76.1 ps top (a leaf buffer of a FIFO entry), 50.2 ps tile, at SS; 9,436 and 2,064 pins read | release, check-clocks | closed |
 | Static IR drop, tile | ≤ 0.5% | 0.19% VDD, 0.20% VSS (1.37 mV) | release, sign-off | closed |
 | Static IR drop, top | ≤ 1.5% | 1.19% VDD (8.3 mV, at the coefficient SRAM), 0.92% VSS | release, sign-off | closed |
 | Power, top workload | estimate | 51.1 mW (one tile 1.25 mW), typical corner | release, sign-off | estimate, SRAMs at 5 mW each |
@@ -45,8 +48,8 @@ and `make analyses` on the same layouts.
 | Turnaround per batch | about 150 cycles (plan) | 138 (91 + 47) | release, bench | measured |
 | Lanes per tile | 1 to 2, nearest 24,000 cells | 2 (17,090 cells) | First synthesis and sizing | chosen |
 | Cells, whole block | about 401,000 planned | 300,297 placed | release, sign-off | corrected in the plan |
-| SLVT share | ≤ 25% per level | tile 2.2%, top 6.5%; top 6.9% without hold buffers, 7.2% without any inserted buffer | release, check-vt; analysis | closed |
-| Inserted cells, top | as few as serve | 2,052 hold, 542 electrical, 2,791 setup, 378 port buffers; no hold buffer from the shift stage or the ECO; 4,744 cells back to LVT | analysis | closed |
+| SLVT share | ≤ 25% per level | tile 2.2%, top 5.9%; top 6.3% without hold buffers, 6.7% without any inserted buffer | release, check-vt; analysis | closed |
+| Inserted cells, top | as few as serve | 2,088 hold, 527 electrical, 2,370 setup, 380 port buffers; no hold buffer from the shift stage or the ECO; 3,745 cells back to LVT | analysis | closed |
 | Tile utilization | start at 60% | 63.3% placed, 64.8% final | release, check-floorplan; sign-off | closed |
 | Channels between tiles | ≤ 12 µm | 6.372 µm | release, check-floorplan | closed |
 | Outline | about 3:1 | 553.932 × 192.780 µm (2.87:1) | release, sign-off goals | frozen |
@@ -57,23 +60,26 @@ and `make analyses` on the same layouts.
 | Scan capture on the final netlists | pass | 2 tile and 32 top chains, 8 patterns each | release, scan-capture | closed |
 | Full scan | every register on a chain | tile 1,817 of 1,817, top 37,097 of 37,097 | release, scan-count | closed |
 | Particle and force ports low in reset | pass, both reset orders | pass (release_core_first, release_axi_first) | release, bench | closed |
-| Timing models against flat timing | within 5 ps | six models pass, worst 2.5 ps (top SS, `scan_out[2]`), tile 0.5 ps; a model with an arc moved by 20 ps fails | release, check-model | closed |
-| Force FIFO floorplan follows the data flow | \- | write side yes, read side no (C6) | analysis | open |
+| Timing models against flat timing | within 5 ps | seven models pass (tile SS, TT, FF; top SS, FF in both modes), worst 2.3 ps (top SS, `scan_out[2]`), tile 0.5 ps; a model with an arc moved by 20 ps fails | release, check-model | closed |
+| Force pins in bit order, out of the band | check-floorplan | 112 pins in order, none in the band | release, check-floorplan | closed |
+| Force FIFO floorplan follows the data flow | \- | output registers 20.3 µm from their pins on average (52.6 in 1.0), bit order +0.98; ten bits still over 30 µm (C6) | analysis | closed, with the ten bits open |
 
 Open and weak items (each in `doc/release.rst` with its reason):
 
-- C6: the force FIFO's read side does not follow the data flow to the force
-  port (output registers 52.6 µm from their pins on average, pins in near
-  reverse bit order). No FIFO path fails; the proposals are recorded in
-  `runs/force_fifo_floorplan.rst` and not made.
-- The top's margins at sign-off are +15.8 ps of setup and
-  +6.0 ps of hold. Flat timing with the layout's own extraction
-  reads the particle port's credit counter at +6.5 ps of setup, and the
-  cause of the gap to sign-off's figure was not traced.
+- Ten bits of the force FIFO (seven of F_y) still stand more than 30 µm from
+  their pins, since the placer put their slices in or south of the band;
+  fencing the slices by bit was not tried (record "Force FIFO in the east
+  cap").
+- The flow's own extraction reads long wires faster than sign-off's: the
+  clock mux's select passed the flow at the slew limit and failed sign-off
+  at 334 ps against 320 ps until the ECO stage moved it (record "Release
+  1.1"). Flat timing with the flow's extraction differs from sign-off by
+  some picoseconds for the same cause (record "Worst paths by class").
+- The particle port's hold buffers rose from 357 to 587 with the new clock
+  tree balance, and were not traced further.
 - Power and every SRAM timing figure rest on the SRAMs' typical-only models
-  and are estimates. Sign-off's DRC runs on a sample of windows (224 of 1,120
-  at the top, 36 of 54 in the tile), and its RTL check rests 431 of 25,907
-  compare points on random cycles.
+  and are estimates. Sign-off's DRC runs on a sample of windows, and its RTL
+  check rests some compare points on random cycles.
 - The switching of `scan_en` between shift and capture is not timed, and the
   LVT recovery leaves registers alone.
 
