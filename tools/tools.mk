@@ -4,6 +4,7 @@ PNR_TOOL := laypnr
 EQUIV_TOOL := eqcheck
 SIM_TOOL := poppy
 VIEW_TOOL := openroad
+EXTRACT_TOOL := openroad
 
 TOOLS_DIR := tools
 
@@ -32,10 +33,12 @@ synthesize = $(SYNTH_TOOL) $(TOOLS_DIR)/synth.tcl -top $(1) -rtl "$(2)" -blackbo
 # LAYOUT
 # The router's own settings, which every layout step applies after reading its design.
 LAYOUT_HOOKS := $(TOOLS_DIR)/layout_hooks.tcl
+# The routed stages take their parasitics from the open extractor, which sign-off runs too.
+EXTRACT_COMMAND := $(EXTRACT_TOOL) -exit -no_splash -threads 2
 # $(call pnr,script,log)
-pnr = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PNR_TOOL) -exit -no_splash -threads $(PNR_THREADS) -log $(2) $(1)
+pnr = LAYOUT_HOOKS=$(LAYOUT_HOOKS) EXTRACT_TOOL="$(EXTRACT_COMMAND)" $(PNR_TOOL) -exit -no_splash -threads $(PNR_THREADS) -log $(2) $(1)
 # $(call pnr_threads,script,log,threads)
-pnr_threads = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PNR_TOOL) -exit -no_splash -threads $(3) -log $(2) $(1)
+pnr_threads = LAYOUT_HOOKS=$(LAYOUT_HOOKS) EXTRACT_TOOL="$(EXTRACT_COMMAND)" $(PNR_TOOL) -exit -no_splash -threads $(3) -log $(2) $(1)
 
 # PICTURES
 # $(call view,script,log); the viewer reads DEF, since it can't read the router's databases.
