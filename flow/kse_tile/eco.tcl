@@ -13,7 +13,7 @@ proc time_routed {} {
       read_spef -corner $corner [file join $::env(ECO_PARASITICS) $corner.spef]
     }
   } else {
-    read_extraction 6_eco $::rc_rules
+    read_extraction 6_eco
   }
   list [worst_slack -max] [worst_slack -min]
 }
@@ -110,9 +110,9 @@ check_supply_pins
 # parasitics; each corner's timing comes from its libraries.
 save_stage 6_final
 write_verilog [file join $::env(RESULTS_DIR) 6_final.v]
-extract_parasitics -ext_model_file $rc_rules
-foreach corner {slow typ fast} {
-  write_spef [file join $::env(RESULTS_DIR) 6_final_$corner.spef]
+extract_routed [file join $::env(RESULTS_DIR) 6_final_slow.spef]
+foreach corner {typ fast} {
+  file copy -force [file join $::env(RESULTS_DIR) 6_final_slow.spef] [file join $::env(RESULTS_DIR) 6_final_$corner.spef]
 }
 read_spef [file join $::env(RESULTS_DIR) 6_final_slow.spef]
 report_stage 6_final

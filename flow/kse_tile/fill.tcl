@@ -11,7 +11,7 @@ check_cell_placement [file join $reports 6_fill.placement.txt]
 check_supply_pins
 
 save_stage 6_fill
-read_extraction 6_fill $rc_rules
+read_extraction 6_fill
 report_stage 6_fill
 report_clock_tree 6_fill
 report_routing 6_fill

@@ -33,7 +33,7 @@ check_slice_sites [file join $::env(RESULTS_DIR) slices.tsv] 2.0 [file join $rep
 check_supply_pins
 
 save_stage 5_route
-read_extraction 5_route $rc_rules
+read_extraction 5_route
 report_stage 5_route
 report_clock_tree 5_route
 report_routing 5_route

@@ -2,8 +2,7 @@
 # The kit has one set of extraction rules, so both corners read the same file;
 # each corner's timing comes from its libraries.
 proc time_routed {} {
-  extract_parasitics -ext_model_file $::rc_rules
-  write_spef $::spef
+  extract_routed $::spef
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::spef
   }

@@ -87,7 +87,7 @@ early-top: $(TOP_OUT)/3_place.def
 	signoff run signoff/kse_top.toml --early $< --out build/signoff_early_top
 
 # LATER STAGES
-TOP_COMMON := flow/lib/common.tcl $(LAYOUT_HOOKS) $(TOP_FLOW)/setup.tcl
+TOP_COMMON := flow/lib/common.tcl flow/lib/extract.tcl $(LAYOUT_HOOKS) $(TOP_FLOW)/setup.tcl
 
 # $(call top_stage,stage,script,inputs,outputs)
 # A stage is redone when the content of its inputs, scripts or settings changes.

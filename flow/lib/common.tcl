@@ -1,3 +1,5 @@
+set ::flow_lib_dir [file normalize [file dirname [info script]]]
+
 # LIBRARIES AND DESIGN
 # With CORNERS set (such as "slow fast"), each corner reads the files of NAME_LIB_FILES.
 proc read_libraries {} {
@@ -97,13 +99,56 @@ proc report_clock_tree {name} {
   close $channel
 }
 
+# EXTRACTION
+# The extraction rules hold no via resistance and the technology LEF states none. The
+# kit's wire estimates give each cut a value in kohm, which the database takes in ohm
+# ahead of extraction.
+proc set_cut_resistances {} {
+  set channel [open [file join $::env(PLATFORM_DIR) setRC.tcl]]
+  set text [read $channel]
+  close $channel
+  set tech [ord::get_db_tech]
+  set count 0
+  foreach {- cut kohm} [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $text] {
+    set layer [$tech findLayer $cut]
+    if {$layer eq "NULL"} {
+      error "set_cut_resistances: no layer $cut in the technology"
+    }
+    $layer setResistance [expr {1000.0 * $kohm}]
+    incr count
+  }
+  if {$count == 0} {
+    error "set_cut_resistances: no via resistance found in the kit's wire estimates"
+  }
+  puts "extraction: resistance set on $count cut layers"
+}
+
+# The router's own extraction read the top's west clock branch 6.6 ps faster than the
+# open extractor that sign-off runs, and passed a select net whose edge sign-off read at
+# 333.7 ps against 320. Every routed stage takes its parasitics from the open extractor,
+# on the stage's DEF.
+proc extract_routed {spef} {
+  set def [file rootname $spef].extract.def
+  set log [file rootname $spef].extract.log
+  write_def $def
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  set ::env(EXTRACT_RULES) $::rc_rules
+  file delete $spef
+  exec {*}$::env(EXTRACT_TOOL) [file join $::flow_lib_dir extract.tcl] > $log 2>@1
+  if {![file exists $spef] || [file size $spef] == 0} {
+    error "extraction wrote no parasitics (see $log)"
+  }
+  file delete $def
+  puts "extraction: [file tail $spef] from the open extractor"
+}
+
 # ROUTED TIMING
 # Extracts the routed wires and times them: the extraction goes to RESULTS_DIR/NAME.spef,
 # which the timer then reads.
-proc read_extraction {name rules} {
+proc read_extraction {name} {
   set spef [file join $::env(RESULTS_DIR) $name.spef]
-  extract_parasitics -ext_model_file $rules
-  write_spef $spef
+  extract_routed $spef
   read_spef $spef
 }
 
