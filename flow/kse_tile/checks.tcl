@@ -8,6 +8,7 @@ proc read_constraints {sdc} {
   if {[regexp -line {^\[WARNING [^\]]*\].*$} $messages warning]} {
     error "constraints: $sdc gives $warning"
   }
+  check_clocked_registers func
 }
 
 # Every finding of the timer's set-up check stops the stage: unconstrained endpoints,

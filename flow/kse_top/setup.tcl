@@ -14,15 +14,21 @@ if {![info exists constraints]} {
 }
 read_sdc $constraints
 
-# Scan enable is left free in the functional mode, so that shift paths are timed
-# at the functional clock and get hold repair. Sign-off's modes hold it by case
-# analysis.
-proc free_scan_enable {} {
+# SCAN ENABLE
+# In the functional mode scan enable is left free, so that shift paths are timed
+# at the functional clock and get hold repair; sign-off's modes hold it by case
+# analysis. In shift it is held at the scan flops, and every register must see a
+# rising clock edge in either mode.
+proc apply_scan_enable {} {
   if {$::constraints eq $::env(SDC_FILE)} {
     unset_case_analysis [get_ports scan_en]
+    check_clocked_registers func
+  } else {
+    hold_scan_enable_at_flops scan_en
+    check_clocked_registers shift
   }
 }
-free_scan_enable
+apply_scan_enable
 
 # RC
 # The kit's wire values for signals; clock nets are estimated on M5, where the tree is routed.
@@ -57,6 +63,6 @@ foreach flavour {L SL} {
 proc read_constraints_behind_tree {} {
   set ::clock_tree_built 1
   read_sdc $::constraints
-  free_scan_enable
   set_propagated_clock [all_clocks]
+  apply_scan_enable
 }
