@@ -17,7 +17,7 @@ NAME_KINDS = (
     ("hold", re.compile(r"^hold\d+$")),
     ("electrical", re.compile(r"^(load_slew|max_length|max_cap|split|wire)\d+$")),
     ("setup", re.compile(r"^(rebuffer|remap|clone|gate_clone)\d+$")),
-    # The ECO stage's buffer between the clock divider's flop and its data loads
+    # The clock stage's buffer between the clock divider's flop and its data loads
     # carries data, not clock: it takes those loads off the divided clock's net.
     ("electrical", re.compile(r"^clock_div_data\d*$")),
     ("clock", re.compile(r"^(clkbuf_|clkload|clock_|cts_)")),

@@ -135,12 +135,72 @@ replace_cell $inverter INVx3_ASAP7_75t_L
 replace_cell [get_cells u_clock_mux.u_mux] AO22x2_ASAP7_75t_L
 replace_cell [get_cells u_clock_mux.u_buf] BUFx8_ASAP7_75t_L
 
+# MUX SELECT
+# Placement leaves the select inverter (test_mode into the mux's B2) where the mux
+# stood before it came to the root, and placement repair buffers the wire between.
+# In release 1.1 it stood at the die's north-west corner, about 680 um of wire from
+# the mux, and sign-off read a 333.7 ps edge on that wire at SS, over the 320 ps
+# limit. The inverter is fed from the net at the mux's A2, the buffers between go,
+# and it stands beside the mux.
+proc driver_cell {net} {
+  get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]
+}
+set test_net [get_nets -of_objects [get_pins u_clock_mux.u_mux/A2]]
+set select_net [get_nets -of_objects [get_pins u_clock_mux.u_mux/B2]]
+set select_buffers {}
+set select_inverter [driver_cell $select_net]
+while {[string match BUF* [get_property $select_inverter ref_name]]} {
+  lappend select_buffers [get_full_name $select_inverter]
+  set select_inverter [driver_cell [get_nets -of_objects [get_pins [get_full_name $select_inverter]/A]]]
+}
+if {![string match INV* [get_property $select_inverter ref_name]]} {
+  error "the clock mux's select is not driven by an inverter through buffers"
+}
+set select_name [get_full_name $select_inverter]
+set feed_net [get_nets -of_objects [get_pins $select_name/A]]
+while {[get_full_name $feed_net] ne [get_full_name $test_net]} {
+  set feeder [driver_cell $feed_net]
+  if {![string match BUF* [get_property $feeder ref_name]]} {
+    error "the clock mux's select inverter is not fed from test_mode through buffers"
+  }
+  lappend select_buffers [get_full_name $feeder]
+  set feed_net [get_nets -of_objects [get_pins [get_full_name $feeder]/A]]
+}
+set select_output [get_nets -of_objects [get_pins $select_name/Y]]
+if {[get_full_name $select_output] ne [get_full_name $select_net]} {
+  disconnect_pin $select_net [get_pins u_clock_mux.u_mux/B2]
+  connect_pin $select_output [get_pins u_clock_mux.u_mux/B2]
+}
+set select_input [get_nets -of_objects [get_pins $select_name/A]]
+if {[get_full_name $select_input] ne [get_full_name $test_net]} {
+  disconnect_pin $select_input [get_pins $select_name/A]
+  connect_pin $test_net [get_pins $select_name/A]
+}
+foreach name $select_buffers {
+  set output [[[$block findInst $name] findITerm Y] getNet]
+  if {[llength [get_pins -of_objects [get_nets [$output getName]] -filter "direction == input"]]} {
+    error "$name still drives a load"
+  }
+  odb::dbInst_destroy [$block findInst $name]
+  if {[$output getITermCount] == 0 && [$output getBTermCount] == 0} {
+    odb::dbNet_destroy $output
+  }
+}
+replace_cell $select_inverter INVx2_ASAP7_75t_L
+puts "clock: mux select inverter $select_name beside the mux, [llength $select_buffers] buffers removed"
+
+# ROOT CELLS
+# The divider, its inverter, the mux and the AXI clock buffer stand in a line beside
+# the root buffer, and the select inverter a row above the mux.
 set step [ord::microns_to_dbu 1.5]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set position [expr {$middle + [ord::microns_to_dbu 2.0]}]
 foreach cell [list $divider_flop $inverter [get_cells u_clock_mux.u_mux] [get_cells u_clock_mux.u_buf]] {
   [$block findInst [get_full_name $cell]] setLocation $position $trunk_y
   set position [expr {$position + $step}]
 }
+lassign [[$block findInst u_clock_mux.u_mux] getLocation] mux_x mux_y
+[$block findInst $select_name] setLocation $mux_x [expr {$mux_y + $row_height}]
 detailed_placement
 
 # TEST SIDE OF THE MUX
@@ -186,6 +246,28 @@ clock_tree_synthesis -buf_list $tree_cells -root_buf BUFx12f_ASAP7_75t_L -apply_
 
 # CHAIN ORDER
 restitch_top_chains_by_leaf
+
+# DIVIDER DATA LOADS
+# Once the chains are restitched, the divider's data loads (its own feedback,
+# axi_phase and the next scan flop, some through the buffer that placement repair
+# gave them) go behind a buffer of their own a row above the flop. Hung on the
+# clock branch, such a buffer once stood 58 um away and slowed the edge at the
+# inverter to 84 ps at SS, over the 80 ps limit.
+set divider_output [get_nets -of_objects [get_pins [get_full_name $divider_flop]/QN]]
+set data_loads {}
+foreach pin [get_pins -of_objects $divider_output -filter "direction == input"] {
+  if {[get_full_name $pin] ne [get_full_name $inverter_input]} {
+    lappend data_loads $pin
+  }
+}
+if {![llength $data_loads]} {
+  error "the divider drives no data load besides the clock mux"
+}
+lassign [[$block findInst [get_full_name $divider_flop]] getLocation] divider_x divider_y
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $data_loads \
+  -location [list [um $divider_x] [um [expr {$divider_y + $row_height}]]] \
+  -buffer_name clock_div_data -net_name clock_div_data_net
+detailed_placement
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM joins the tree at the leaf of the nearest west cap flop that no

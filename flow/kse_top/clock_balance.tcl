@@ -97,12 +97,24 @@ proc balance_taps {taps cell} {
 }
 
 # CLOCK NETS
+# The root's own nets: the divider's output, its inverter into the mux and the mux's
+# select, which the clock stage placed and which no repair may buffer.
+proc clock_root_nets {} {
+  set block [ord::get_db_block]
+  set mux [$block findInst u_clock_mux.u_mux]
+  set divider [$block findInst [get_full_name [get_cells -filter "ref_name =~ SDFH*" u_clock_div.div_q*]]]
+  list [[$divider findITerm QN] getNet] [[$mux findITerm B1] getNet] [[$mux findITerm B2] getNet]
+}
+
 # Every net of the clock network, from the clock port and from the AXI clock
 # buffer down through buffers, inverters, clock gates and the clock mux to the
 # register pins.
 proc clock_network_nets {} {
   set block [ord::get_db_block]
   set found [dict create]
+  foreach net [clock_root_nets] {
+    dict set found [$net getName] $net
+  }
   set pending [list [[$block findBTerm clk] getNet] \
     [[[$block findInst u_clock_mux.u_buf] findITerm Y] getNet]]
   while {[llength $pending]} {
