@@ -27,7 +27,7 @@ newest = $(firstword $(foreach stage,$(2),$(wildcard $(1)/$(stage).$(3))))
 FINAL_STAGES := 6_final 5_route 4_cts
 PLACED_STAGES := 6_final 5_route 4_cts 3_place 3_gpl
 
-.PHONY: checks check-floorplan check-vt check-slices check-clocks check-flat check-faults
+.PHONY: checks check-floorplan check-vt check-slices check-clocks check-flat check-faults check-unclocked-fault
 checks: check-floorplan check-vt check-slices check-clocks check-flat
 
 # FLOORPLAN AND SCAN
@@ -133,3 +133,14 @@ check-faults:
 	  --slice-def $(or $(call newest,$(TILE_OUT),6_final 3_place,def),$(TILE_OUT)/6_final.def) \
 	  --tile-netlist $(or $(call newest,$(TILE_OUT),6_final 3_place,v),$(TILE_OUT)/6_final.v) \
 	  --clock-tile-def $(or $(CLOCK_TILE_DEF),$(TILE_OUT)/4_cts.def)
+
+# UNCLOCKED REGISTERS
+# The layout sessions stop on any register without a rising clock edge. The check is
+# seen to fail on the top's final layout under the shift constraints as read, with
+# scan_en held at the port, and to pass once the constant is on the scan flops.
+check-unclocked-fault: $(TOP_OUT)/6_final.odb
+	mkdir -p $(CHECK_OUT)
+	CHECK_ODB=$< CHECK_SDC=constraints/kse_top.shift.sdc CHECK_LEF_FILES="$(CHECK_TOP_LEF_FILES)" \
+	  CHECK_LIB_FILES="$(call check_libs,SS) $(CHECK_SRAM_LIBS) $(CHECK_TILE_VIEW_slow)" \
+	  $(call pnr_threads,scripts/check_unclocked.tcl,$(CHECK_OUT)/unclocked_fault.log,$(CHECK_THREADS)) > /dev/null
+	grep -q "unclocked fault: PASS" $(CHECK_OUT)/unclocked_fault.log
