@@ -51,6 +51,7 @@ FORCE:
 # LEVELS
 include flow/kse_tile/tile.mk
 -include flow/kse_top/top.mk
+-include scripts/correlation.mk
 
 # CHECKS AND SIMULATIONS OF THE PROJECT'S OWN
 -include scripts/checks.mk
@@ -120,6 +121,7 @@ signoff-own: signoff-top
 	$(MAKE) scan-shift
 	$(MAKE) scan-capture
 	$(MAKE) scan-count
+	$(MAKE) check-unclocked-fault
 
 # RELEASE
 # The sign-off of both levels with the release bars, under which nothing may stay open,
