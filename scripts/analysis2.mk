@@ -67,6 +67,7 @@ REGIONS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 analyses: analyses-signoff-inputs analyses-layout analyses-clocks analyses-vt
 	$(REGIONS_PYTHON) scripts/analysis_regions.py --out $(REGIONS_OUT) \
 	  --top-out $(TOP_OUT) --tile-out $(TILE_OUT) $(if $(REGIONS_COMMIT),--commit $(REGIONS_COMMIT)) \
+	  --caption "$(call image_caption,analyses)" \
 	  --signoff-top $(SIGNOFF_TOP_DIR) --signoff-tile $(SIGNOFF_TILE_DIR) \
 	  --limits-top signoff/kse_top.limits.toml --limits-tile signoff/kse_tile.limits.toml \
 	  --tile-def $(TILE_OUT)/6_final.def --tile-lef $(CHECK_TILE_LEF_FILES)
@@ -83,6 +84,7 @@ analyses-images:
 REGIONS_PICTURES := kse_tile_place kse_tile kse_top_place kse_top
 # $(call regions_picture,name,def,lef files,script,settings)
 regions_picture = IMAGE_DEF=$(2) IMAGE_FILE=$(REGIONS_OUT)/pictures/$(1).png LEF_FILES="$(3)" $(5) \
+  IMAGE_CAPTION="$(call image_caption,analyses-pictures)" IMAGE_CAPTION_ROWS=$(IMAGE_CAPTION_ROWS) \
   $(call view,$(4),$(REGIONS_OUT)/pictures/$(1).log) > /dev/null
 
 analyses-pictures: analyses-layout-inputs
@@ -91,5 +93,6 @@ analyses-pictures: analyses-layout-inputs
 	$(call regions_picture,kse_tile,$(TILE_OUT)/6_final.def,$(TILE_LEF_FILES),$(TILE_FLOW)/image.tcl,IMAGE_WIRES=1)
 	$(call regions_picture,kse_top_place,$(TOP_OUT)/3_place.def,$(TOP_LEF_FILES),$(TOP_FLOW)/image.tcl,)
 	$(call regions_picture,kse_top,$(TOP_OUT)/6_final.def,$(TOP_LEF_FILES),$(TOP_FLOW)/image.tcl,IMAGE_VIEW=image_routed.tcl)
-	$(REGIONS_PYTHON) scripts/analysis_regions.py --compare-pictures $(REGIONS_OUT)/pictures doc/images $(REGIONS_PICTURES) \
+	$(REGIONS_PYTHON) scripts/analysis_regions.py --compare-pictures $(REGIONS_OUT)/pictures doc/images \
+	  $(IMAGE_CAPTION_ROWS) $(REGIONS_PICTURES) \
 	  | tee $(REGIONS_OUT)/pictures/compare.log

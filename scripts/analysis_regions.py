@@ -678,8 +678,9 @@ def fifo_analysis(out, cells, pins, nets):
 
 
 # LAYOUT PICTURES
-# Pixels that differ between a picture drawn again and the one in the documents.
-def compare_pictures(fresh_folder, document_folder, names):
+# Pixels that differ between a picture drawn again and the one in the documents, below the
+# caption's band of rows, which names another run.
+def compare_pictures(fresh_folder, document_folder, caption_rows, names):
     import klayout.lay as lay
     status = 0
     for name in names:
@@ -696,11 +697,12 @@ def compare_pictures(fresh_folder, document_folder, names):
             print(f"pictures: {name} differs, {new.width()} x {new.height()} against "
                   f"{old.width()} x {old.height()} in {document_folder}")
             continue
-        differing = sum(1 for x in range(new.width()) for y in range(new.height())
+        differing = sum(1 for x in range(new.width()) for y in range(caption_rows, new.height())
                         if new.pixel(x, y) != old.pixel(x, y))
-        share = 100 * differing / (new.width() * new.height())
+        compared = new.width() * (new.height() - caption_rows)
+        share = 100 * differing / compared
         verdict = "same" if differing == 0 else "differs"
-        print(f"pictures: {name} {verdict}, {differing} of {new.width() * new.height()} pixels "
+        print(f"pictures: {name} {verdict}, {differing} of {compared} pixels below the caption "
               f"({share:.2f}%) differ from {document}")
     return status
 
@@ -710,7 +712,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--top-out", required=True)
     parser.add_argument("--tile-out", required=True)
-    parser.add_argument("--commit", default="")
+    parser.add_argument("--commit", default="", help="the commit of the layouts")
+    parser.add_argument("--caption", required=True, help="the make target and commit that draw the pictures")
     parser.add_argument("--signoff-top", help="without it, the top's power and IR drop are left out")
     parser.add_argument("--signoff-tile", required=True)
     parser.add_argument("--limits-top", required=True)
@@ -725,6 +728,7 @@ def main():
         label = f"layouts in {parent}{commit}"
     else:
         label = f"top {options.top_out}, tile {options.tile_out}{commit}"
+    caption = options.caption + (f", layouts of commit {options.commit}" if options.commit else "")
     try:
         instances = {}
         for row in read_table(os.path.join(options.out, "instances.tsv")):
@@ -770,9 +774,9 @@ def main():
 
         for rail, (points, worst, _) in maps.items():
             ir_picture(os.path.join(options.out, f"kse_top_ir_{rail.lower()}.png"), rail, points, worst,
-                       areas, instances, label)
-        fifo_picture(os.path.join(options.out, "kse_top_east_cap.png"), cells, pins, areas, instances, label)
-        bits_picture(os.path.join(options.out, "kse_top_force_bits.png"), cells, pins, areas, label)
+                       areas, instances, caption)
+        fifo_picture(os.path.join(options.out, "kse_top_east_cap.png"), cells, pins, areas, instances, caption)
+        bits_picture(os.path.join(options.out, "kse_top_force_bits.png"), cells, pins, areas, caption)
     except (AnalysisError, LayoutError, KeyError, OSError) as error:
         print(f"analyses: {error}")
         print("analyses: FAIL")
@@ -790,5 +794,5 @@ def main():
 
 if __name__ == "__main__":
     if sys.argv[1:2] == ["--compare-pictures"]:
-        sys.exit(compare_pictures(sys.argv[2], sys.argv[3], sys.argv[4:]))
+        sys.exit(compare_pictures(sys.argv[2], sys.argv[3], int(sys.argv[4]), sys.argv[5:]))
     main()

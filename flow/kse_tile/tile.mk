@@ -163,13 +163,21 @@ count: count-tile
 count-tile: $(TILE_OUT)/counts.txt
 
 # LAYOUT PICTURES
-doc/images/kse_tile_place.png: $(TILE_OUT)/3_place.def $(TILE_FLOW)/image.tcl
-	mkdir -p $(@D)
-	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIRES=0 $(call view,$(TILE_FLOW)/image.tcl,$(TILE_OUT)/image.log) > /dev/null
+# Every picture's caption names the make target and the commit that drew it, in a band of
+# IMAGE_CAPTION_ROWS pixels that the comparison of pictures leaves out.
+IMAGE_COMMIT ?= $(shell git rev-parse --short HEAD)
+image_caption = make $(1) at commit $(or $(IMAGE_COMMIT),$(error pictures: no commit to name in the caption))
+IMAGE_CAPTION_ROWS := 20
 
-doc/images/kse_tile.png: $(TILE_OUT)/6_final.def $(TILE_FLOW)/image.tcl
+doc/images/kse_tile_place.png: $(TILE_OUT)/3_place.def $(TILE_FLOW)/image.tcl flow/lib/caption.tcl
 	mkdir -p $(@D)
-	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIRES=1 $(call view,$(TILE_FLOW)/image.tcl,$(TILE_OUT)/image.log) > /dev/null
+	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIRES=0 IMAGE_CAPTION="$(call image_caption,image-tile)" \
+	  IMAGE_CAPTION_ROWS=$(IMAGE_CAPTION_ROWS) $(call view,$(TILE_FLOW)/image.tcl,$(TILE_OUT)/image.log) > /dev/null
+
+doc/images/kse_tile.png: $(TILE_OUT)/6_final.def $(TILE_FLOW)/image.tcl flow/lib/caption.tcl
+	mkdir -p $(@D)
+	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIRES=1 IMAGE_CAPTION="$(call image_caption,image-tile)" \
+	  IMAGE_CAPTION_ROWS=$(IMAGE_CAPTION_ROWS) $(call view,$(TILE_FLOW)/image.tcl,$(TILE_OUT)/image.log) > /dev/null
 
 .PHONY: image-tile
 image-tile: doc/images/kse_tile_place.png doc/images/kse_tile.png

@@ -12,4 +12,4 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Shape Types/Routing/*" visible true
 gui::set_display_controls "Shape Types/Pins" visible true
-save_image -width 1100 $::env(IMAGE_FILE)
+save_image -area [caption_area 1100] -width 1100 $::env(IMAGE_FILE)

@@ -26,4 +26,4 @@ set unit_colours {
 foreach {pattern colour} $unit_colours {
   select -name $pattern -type Inst -highlight $colour
 }
-save_image -width 1100 $::env(IMAGE_FILE)
+save_image -area [caption_area 1100] -width 1100 $::env(IMAGE_FILE)

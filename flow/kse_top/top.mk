@@ -74,9 +74,10 @@ floorplan-top: $(TOP_OUT)/2_floorplan.odb
 place-top: $(TOP_OUT)/3_place.odb
 
 # LAYOUT PICTURE
-doc/images/kse_top_place.png: $(TOP_OUT)/3_place.def $(TOP_FLOW)/image.tcl $(TOP_FLOW)/image_view.tcl
+doc/images/kse_top_place.png: $(TOP_OUT)/3_place.def $(TOP_FLOW)/image.tcl $(TOP_FLOW)/image_view.tcl flow/lib/caption.tcl
 	mkdir -p $(@D)
-	IMAGE_DEF=$< IMAGE_FILE=$@ LEF_FILES="$(TOP_LEF_FILES)" $(call view,$(TOP_FLOW)/image.tcl,$(TOP_OUT)/image.log) > /dev/null
+	IMAGE_DEF=$< IMAGE_FILE=$@ LEF_FILES="$(TOP_LEF_FILES)" IMAGE_CAPTION="$(call image_caption,image-top)" \
+	  IMAGE_CAPTION_ROWS=$(IMAGE_CAPTION_ROWS) $(call view,$(TOP_FLOW)/image.tcl,$(TOP_OUT)/image.log) > /dev/null
 
 .PHONY: image-top
 image-top: doc/images/kse_top_place.png
@@ -146,9 +147,10 @@ $(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.gds.stamp
 gds-top: $(TOP_OUT)/6_final.gds
 
 # ROUTED LAYOUT PICTURE
-doc/images/kse_top.png: $(TOP_OUT)/6_final.def $(TOP_FLOW)/image.tcl $(TOP_FLOW)/image_routed.tcl
+doc/images/kse_top.png: $(TOP_OUT)/6_final.def $(TOP_FLOW)/image.tcl $(TOP_FLOW)/image_routed.tcl flow/lib/caption.tcl
 	mkdir -p $(@D)
 	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_VIEW=image_routed.tcl LEF_FILES="$(TOP_LEF_FILES)" \
+	  IMAGE_CAPTION="$(call image_caption,image-routed-top)" IMAGE_CAPTION_ROWS=$(IMAGE_CAPTION_ROWS) \
 	  $(call view,$(TOP_FLOW)/image.tcl,$(TOP_OUT)/image_routed.log) > /dev/null
 
 .PHONY: image-routed-top
