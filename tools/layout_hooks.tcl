@@ -7,3 +7,10 @@ proc layout_tool_settings {} {
   # Slew, capacitance and fanout are still repaired.
   set_signoff_parts -noise_cures 0
 }
+
+# By default the router's hold repair also pads ends that already meet the margin.
+# At the top's routing stage it put 651 buffers in for 2 failing ends, many of
+# them on the particle port's inputs, which then held by 40 ps at sign-off.
+proc hold_repair_options {} {
+  return {-hold_missed_only}
+}
