@@ -66,7 +66,7 @@ while {($setup < 0 || $hold < 5) && $rounds < 3} {
   global_route -start_incremental
   repair_timing -setup -skip_pin_swap -setup_margin 5
   set_dont_use $slvt_cells
-  repair_timing -hold -hold_margin 10
+  repair_timing -hold -hold_margin 10 {*}[hold_repair_options]
   unset_dont_use $slvt_cells
   route_changes $before {}
   check_tile_sites $floorplan_tiles

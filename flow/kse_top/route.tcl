@@ -21,7 +21,7 @@ repair_design
 unset_dont_use $slvt_cells
 repair_timing -setup -skip_pin_swap -setup_margin 5
 set_dont_use $slvt_cells
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 {*}[hold_repair_options]
 unset_dont_use $slvt_cells
 detailed_placement
 check_placement -verbose

@@ -83,7 +83,7 @@ if {$hold < 5} {
   set before [cell_snapshot]
   global_route -start_incremental
   set_dont_use $slvt_cells
-  repair_timing -hold -hold_margin 10
+  repair_timing -hold -hold_margin 10 {*}[hold_repair_options]
   unset_dont_use $slvt_cells
   route_changes $before {}
   lassign [time_routed] setup hold

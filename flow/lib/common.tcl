@@ -36,7 +36,11 @@ proc read_stage {odb} {
 
 # TOOL SETTINGS
 # Settings that belong to one layout tool stand with that tool's files, and
-# the make include names the file.
+# the make include names the file. That file may also name options that the
+# top's hold repairs add.
+proc hold_repair_options {} {
+  return {}
+}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }
