@@ -67,6 +67,7 @@ help:
 	@echo "  signoff            every level to GDS, the sign-off command and the own checks"
 	@echo "  release            signoff with the release bars, then the hand-off views and their checks"
 	@echo "  handoff check-model  the hand-off views in build/handoff and their model checks"
+	@echo "  check-handoff-sdc  the hand-off constraints against the project's, on the hand-off layout"
 	@echo "  synth-tile synth-tile-lanes1 gpl-tile place-tile cts-tile route-tile final-tile"
 	@echo "  gds-tile views-tile equiv-tile equiv-tile-gpl count image-tile"
 	@echo "  synth-top place-top cts-top route-top final-top gds-top image-top"
@@ -125,7 +126,8 @@ signoff-own: signoff-top
 
 # RELEASE
 # The sign-off of both levels with the release bars, under which nothing may stay open,
-# then the hand-off views, the model checks against flat timing and the check's planted fault.
+# then the hand-off views, the model checks against flat timing, the hand-off constraints
+# against the project's, and each check's planted fault.
 # make release RELEASE_FLAGS="--release --record" renews runs/signoff.csv on the release run,
 # after a change that moved the figures.
 RELEASE_FLAGS ?= --release
@@ -135,3 +137,6 @@ release:
 	$(MAKE) handoff
 	$(MAKE) check-model
 	$(MAKE) check-model-fault
+	$(MAKE) check-handoff-sdc
+	$(MAKE) check-handoff-sdc-fault
+	$(MAKE) correlation CORRELATION_COMMIT=$$(git rev-parse --short HEAD) CORRELATION_RUN="make release"

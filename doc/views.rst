@@ -6,13 +6,15 @@ which ``kse_top`` places sixteen times, and ``kse_top`` itself, which holds
 the tiles, the two SRAMs and the spine. ``make handoff`` builds every view
 from the committed files through the stage targets of each level and collects
 them in ``build/handoff/``. That folder holds the views and ``MANIFEST.tsv``
-alone. Logs, stamps, the tile's shift models and the model checks go to
-``build/handoff_work/``.
+alone. Logs, stamps, the tile's shift models, the sessions that resolve the
+constraints and the checks go to ``build/handoff_work/``.
 
 ``make release`` runs ``make signoff SIGNOFF_FLAGS=--release`` and then
-``make handoff``, ``make check-model`` and ``make check-model-fault``, each as
-a step of its own. The figures below are of release 1.1, one ``make
-release`` from a clean checkout of commit bdd5e71 (record "Release 1.1").
+``make handoff``, ``make check-model``, ``make check-model-fault``, ``make
+check-handoff-sdc`` and ``make check-handoff-sdc-fault``, each as a step of
+its own. The figures below are of release 1.1, one ``make
+release`` from a clean checkout of commit bdd5e71 (record "Release 1.1"),
+except those of the constraints, which came later (see there).
 They were read from a build of commit 95fb26d, whose layout scripts bdd5e71
 keeps, made stage by stage beside
 the release run, whose final databases equal the release run's. The tile has
@@ -30,7 +32,7 @@ File                                        Use                                 
 ``kse_tile.v``, ``kse_top.v``               final netlist                                   ``final-*``
 ``kse_tile_{ss,tt,ff}.spef``                tile parasitics, one file a corner              ``final-tile``
 ``kse_top_{ss,ff}.spef``                    top parasitics, one file a corner               ``final-top``
-``kse_{tile,top}.{func,shift}.sdc``         constraints of each mode, as signed off         committed
+``kse_*.{func,shift}.{SS,TT,FF}.sdc``       constraints of each mode and corner             ``handoff``
 ``kse_tile.lef``, ``kse_top.lef``           abstract for placement and routing              ``views-tile``,
                                                                                             ``handoff``
 ``kse_tile_{ss,tt,ff}.lib``                 tile timing model, both modes                   ``views-tile``
@@ -54,9 +56,77 @@ receiver places the memory layouts of its own process in them.
 
 The receiver needs the ASAP7 cell libraries and LEFs (LVT and SLVT, and the RVT
 buffer that the constraints name as the boundary driver), the SRAMs' Liberty
-and LEF views, and the tile's views wherever it reads the top's netlist. Every
-SDC sources the sign-off command's helper ``/opt/signoff/sdc.tcl`` for its port
-budgets and does not read without it.
+and LEF views, and the tile's views wherever it reads the top's netlist. The
+SDCs read no file.
+
+Constraints
+-----------
+
+The committed SDC of each mode sets the port budgets against the mean clock
+arrival at the registers. It takes that reference from the sign-off
+command's budget helper, which it sources from the machine's sign-off
+installation, and sign-off reads it in that form. The hand-off carries
+instead one SDC for each level, mode and corner (``kse_top.func.SS.sdc`` and
+so on), written by ``make handoff`` with every budget resolved. Each is the
+committed SDC with these changes:
+
+- The helper is not sourced. Each budget takes the words that the helper
+  returned, ``-clock CLOCK -reference_pin [get_pins {PIN}]``. PIN is the
+  clock pin of the register nearest the clock's mean arrival at that corner.
+  A comment at the budgets gives each pin's clock arrival and the mean.
+- Tcl variables are replaced by the object queries that they held, so every
+  line is a plain SDC command.
+- ``set_units -time ps -capacitance fF`` states the kit's units, in which
+  the values were written all along.
+- The head names the generator, the committed SDC with its SHA-256, the
+  corner and the netlist and SPEF.
+
+The budgets count from the clock arrival at the reference pin, so the
+receiver must time the layout with propagated clocks, as sign-off does.
+
+We resolve in OpenROAD, one corner to a session as sign-off times them, on
+the handed-off netlist and SPEF with the kit's libraries of the corner. The
+abstracts are read first, since the helper leaves the SRAMs and the tiles
+out of a clock's registers only where it finds them as blocks in the
+database. At the top each tile is its handed-off model of the corner, and TT
+is resolved on the top's one SPEF. The session marks the clock tree as
+built, sources the committed SDC and logs what each ``at_mean_arrival``
+returns (``scripts/resolve_sdc.tcl``), and ``scripts/resolve_sdc.py`` writes
+the files. An SDC that uses the helper in another way, sets another kind of
+variable or sources another file stops the hand-off.
+
+The reference pins differ between the corners at both levels and in both
+modes, so every corner has its own file. The pins below are from ``make
+handoff`` on the release 1.1 layout. Arrival and mean are in ps.
+
+==================  ======  ========  ==================================================  =======  ======
+SDC                 Corner  Clock     Reference pin                                       Arrival  Mean
+==================  ======  ========  ==================================================  =======  ======
+``kse_tile.func``   SS      core_clk  ``charge_q[34]$_DFF_P_/CLK``                        135.69   135.69
+``kse_tile.func``   TT      core_clk  ``charge_q[23]$_DFF_P_/CLK``                        99.26    99.25
+``kse_tile.func``   FF      core_clk  ``g_lane[0].u_lane.term_x_q[0]$_DFF_P_/CLK``        79.92    79.91
+``kse_tile.shift``  SS      core_clk  ``in_data_q[56]$_DFF_P_/CLK``                       129.63   129.62
+``kse_tile.shift``  TT      core_clk  ``in_data_q[60]$_DFF_P_/CLK``                       95.80    95.79
+``kse_tile.shift``  FF      core_clk  ``in_data_q[10]$_DFF_P_/CLK``                       77.58    77.60
+``kse_top.func``    SS      core_clk  ``u_spine_3.cs_carry_z_q[47]$_DFF_P_/CLK``          359.69   359.69
+``kse_top.func``    SS      axi_clk   ``u_axi_slave.rdata_q[9]$_DFFE_PP_/CLK``            418.71   418.72
+``kse_top.func``    TT      core_clk  ``u_spine_2.ride_id_q[2][1]$_DFF_P_/CLK``           268.73   268.73
+``kse_top.func``    TT      axi_clk   ``u_axi_slave.rd_addr_q[4]$_DFFE_PP_/CLK``          306.33   306.34
+``kse_top.func``    FF      core_clk  ``u_force_out.g_entry[25].data_q[20]$_DFF_P_/CLK``  218.66   218.66
+``kse_top.func``    FF      axi_clk   ``u_axi_slave.wr_data_q[1]$_DFFE_PP_/CLK``          243.32   243.32
+``kse_top.shift``   SS      core_clk  ``u_axi_slave.rdata_q[4]$_DFFE_PP_/CLK``            365.18   365.57
+``kse_top.shift``   TT      core_clk  ``u_spine_2.ret_im_q[28]$_DFF_P_/CLK``              270.24   270.24
+``kse_top.shift``   FF      core_clk  ``u_spine_2.sum_y_q[20]$_DFF_P_/CLK``               217.20   217.20
+==================  ======  ========  ==================================================  =======  ======
+
+A file of one corner does not serve another. In a run by hand, the tile's
+functional SDC of TT, timed at SS, gave every input 1.18 ps less setup slack
+and 0.86 ps more hold slack than the SS file, and every output the reverse.
+
+Sign-off extracts parasitics of its own, and its sessions named other pins
+(``charge_q[40]`` for the tile's functional mode at SS, whose clock arrives
+0.82 ps after that of ``charge_q[34]`` on the handed-off SPEF, by hand). The
+hand-off's files hold for the handed-off SPEF.
 
 Timing models
 -------------
@@ -289,3 +359,76 @@ end of the check before it to its report file)::
 
 The check was not run away from zero slew, or on the receiver's use of the
 models, such as the two-cycle AXI4-Lite paths.
+
+Constraints check
+-----------------
+
+``make check-handoff-sdc`` times each handed-off SDC against the committed
+SDC of its mode on the handed-off netlist and SPEF, at each corner, in two
+OpenROAD sessions side by side (``scripts/check_handoff_sdc.py`` and
+``.tcl``). The project session reads the committed SDC with the helper, as
+sign-off does. The hand-off session reads the handed-off SDC with
+``source``, ``read_sdc`` and ``include`` refusing every file outside that
+SDC's folder, and fails where the helper's procedures exist after the read.
+Both then propagate the clocks, time on-chip variation, read the SPEF again
+and report the setup and hold slack of every port for the rising and the
+falling edge.
+
+We use OpenROAD rather than OpenSTA alone because the helper needs the
+database to leave the SRAMs and the tiles out of the mean, and would name
+other pins in ``sta``. The router runs the helper's other variant, which
+sign-off does not run.
+
+The check fails on:
+
+- a handed-off SDC that names ``/opt``, the helper or its procedures, or a
+  line that is not a plain SDC command (an unknown command, a variable,
+  ``{*}``, or a bracket that holds no object query);
+- a warning while the handed-off SDC is read, a session that does not
+  finish, or a missing file;
+- a port in one session alone, or a port whose kind (clock, constant or
+  data) differs between the sessions;
+- an edge with a slack in one session alone, and a data port without a
+  slack in both that no false path from or to ports explains;
+- a difference of more than 0.01 ps.
+
+Both sessions time the same layout in the same timer, so equal constraints
+give equal slacks, and the tolerance covers the rounding of the report. In
+shift mode both sessions hold the scan flops' SE pins at 1 in place of
+``scan_en``, as the model check does, so that the registers behind the clock
+gates stay clocked.
+
+Results on the release 1.1 layout, of ``make handoff``, ``make
+check-handoff-sdc`` and ``make check-handoff-sdc-fault`` run on the release
+run's views with the hand-off written to ``build/handoff_sdc/handoff``.
+Every corner gave the same counts. Clock and constant ports are counted
+where they have a slack.
+
+===============  =========  ============  ============  ==================  ======
+SDC              Ports      Setup         Hold          Largest difference  Result
+                 in / out   ports, edges  ports, edges  SS, TT, FF
+===============  =========  ============  ============  ==================  ======
+kse_tile func    98 / 140   238, 475      238, 475      0.0000 ps           pass
+kse_tile shift   98 / 140   237, 473      237, 473      0.0000 ps           pass
+kse_top func     210 / 188  366, 731      364, 727      0.0000 ps           pass
+kse_top shift    210 / 188  397, 793      395, 789      0.0000 ps           pass
+===============  =========  ============  ============  ==================  ======
+
+Without a slack in both sessions, by a false path, are the top's resets for
+hold in both modes and ``scan_out[0:31]`` in functional mode.
+
+``make check-handoff-sdc-fault`` moves the ``-max`` input delay of
+``scan_in*`` in a copy of ``kse_tile.func.SS.sdc`` by 1 ps and checks the
+copy at SS, which must fail on the setup of those ports alone. It did, with
+"fails as it must"::
+
+    MISS scan_in[0] rise: hand-off 302.9828, project 303.9828 ps (-1.0000)
+    MISS scan_in[1] fall: hand-off 283.1918, project 284.1918 ps (-1.0000)
+    MISS scan_in[1] rise: hand-off 289.3205, project 290.3204 ps (-0.9999)
+    MISS scan_in[0] fall: hand-off 296.0042, project 297.0041 ps (-0.9999)
+    check-handoff-sdc: FAIL (1 misses)
+
+The resolution took 77 s for the four SDCs with the manifest, the check
+129 s and the planted fault 20 s. By hand, OpenSTA's own ``sta`` read the
+tile's and the top's functional SS files without a warning. No other reader
+was tried.

@@ -41,10 +41,6 @@ $(eval $(call handoff_copy,kse_top_ss.spef,$(HANDOFF_TOP)/6_final.spef,final-top
 $(eval $(call handoff_copy,kse_top_ff.spef,$(HANDOFF_TOP)/6_final.spef,final-top))
 $(eval $(call handoff_copy,kse_top.gds,$(HANDOFF_TOP)/6_final.gds,gds-top))
 
-# CONSTRAINTS
-$(foreach level,kse_tile kse_top,$(foreach mode,func shift,\
-  $(eval $(call handoff_copy,$(level).$(mode).sdc,constraints/$(level).$(mode).sdc,committed))))
-
 # TILE VIEWS
 $(eval $(call handoff_copy,kse_tile.lef,$(HANDOFF_TILE)/kse_tile.lef,views-tile))
 $(foreach corner,ss tt ff,\
@@ -83,6 +79,50 @@ $(eval $(call handoff_top_view,kse_top_ss,func,SS,ss,$(HANDOFF_OUT)/kse_top.lef)
 $(eval $(call handoff_top_view,kse_top_ff,func,FF,ff,))
 $(eval $(call handoff_top_view,kse_top_shift_ss,shift,SS,ss,))
 $(eval $(call handoff_top_view,kse_top_shift_ff,shift,FF,ff,))
+
+# CONSTRAINTS
+# Each mode's SDC with its port budgets resolved on the handed-off layout, so that the
+# receiver reads it without the budget helper. The helper names the register nearest the
+# mean clock arrival at the corners that a session has loaded, and sign-off times one
+# corner a session, so each corner is resolved alone and has a file of its own. The top
+# writes one SPEF, which serves TT as well.
+HANDOFF_SDC_CORNERS := SS TT FF
+HANDOFF_SDC_HELPER := /opt/signoff/sdc.tcl
+HANDOFF_SDC_WORK := $(HANDOFF_WORK)/sdc
+# Threads of each session; the three corners run side by side.
+HANDOFF_SDC_THREADS := 2
+HANDOFF_SDC_LEFS_kse_tile = $(LEF_FILES)
+HANDOFF_SDC_LEFS_kse_top = $(LEF_FILES) $(foreach sram,$(TOP_SRAMS),$(ASAP7_LEF_DIR)/$(sram).lef) \
+  $(HANDOFF_OUT)/kse_tile.lef
+lower_corner = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+# $(call handoff_sdc_spef,level,corner)
+handoff_sdc_spef = $(HANDOFF_OUT)/$(1)_$(call lower_corner,$(if $(filter kse_top,$(1)),$(subst TT,SS,$(2)),$(2))).spef
+# $(call handoff_sdc_libs,level,corner)
+handoff_sdc_libs = $(if $(filter kse_top,$(1)),$(call handoff_top_libs,$(2),$(call lower_corner,$(2))),\
+  $(call tile_corner_libs,$(2)))
+# $(call handoff_sdc_corners,level,corners): the options of each corner
+handoff_sdc_corners = $(foreach corner,$(2),--corner $(corner) $(call handoff_sdc_spef,$(1),$(corner)) \
+  $(call handoff_sdc_libs,$(1),$(corner)))
+# $(call handoff_sdc_inputs,level,corners)
+handoff_sdc_inputs = $(HANDOFF_OUT)/$(1).v $(HANDOFF_SDC_LEFS_$(1)) \
+  $(foreach corner,$(2),$(call handoff_sdc_spef,$(1),$(corner)) $(call handoff_sdc_libs,$(1),$(corner)))
+
+# $(call handoff_sdc,level,mode)
+define handoff_sdc
+HANDOFF_ENTRIES += $(foreach corner,$(HANDOFF_SDC_CORNERS),$(1).$(2).$(corner).sdc|handoff|scripts/resolve_sdc.py:$(2):$(corner))
+
+$(HANDOFF_SDC_WORK)/$(1).$(2).stamp: constraints/$(1).$(2).sdc $(call handoff_sdc_inputs,$(1),$(HANDOFF_SDC_CORNERS)) \
+  $(HANDOFF_SDC_HELPER) scripts/resolve_sdc.py scripts/resolve_sdc.tcl scripts/handoff_sdc.py scripts/handoff_design.tcl FORCE
+	$$(call content_stamp,$(1) $(2) $(HANDOFF_SDC_CORNERS))
+
+$(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_OUT)/$(1).$(2).$(corner).sdc) &: $(HANDOFF_SDC_WORK)/$(1).$(2).stamp
+	mkdir -p $(HANDOFF_OUT)
+	$(HANDOFF_PYTHON) scripts/resolve_sdc.py --level $(1) --mode $(2) --sdc constraints/$(1).$(2).sdc \
+	  --helper $(HANDOFF_SDC_HELPER) --netlist $(HANDOFF_OUT)/$(1).v --lefs $(HANDOFF_SDC_LEFS_$(1)) \
+	  $(call handoff_sdc_corners,$(1),$(HANDOFF_SDC_CORNERS)) --threads $(HANDOFF_SDC_THREADS) \
+	  --out $(HANDOFF_OUT) --work $(HANDOFF_SDC_WORK) | tee $(HANDOFF_SDC_WORK)/$(1).$(2).txt
+endef
+$(foreach level,kse_tile kse_top,$(foreach mode,func shift,$(eval $(call handoff_sdc,$(level),$(mode)))))
 
 # TILE IN SHIFT MODE
 # The tile's own view script writes its shift models here too, and they are compared
@@ -179,3 +219,59 @@ check-model-fault: $(HANDOFF_OUT)/kse_tile_ss.lib $(HANDOFF_TILE)/views.sdc $(HA
 	@grep -Fx 'check-model: FAIL (1 misses)' $(CHECK_MODEL_OUT)/fault.txt \
 	  || { cat $(CHECK_MODEL_OUT)/fault.txt; echo "check-model-fault: failed on more than the moved arc"; exit 1; }
 	@echo "check-model-fault: fails as it must"
+
+# CONSTRAINTS CHECK
+# Every handed-off SDC against the project's SDC on the handed-off layout, port by port, at
+# each corner. The hand-off session is refused every file outside the hand-off folder. Both
+# sessions run in the same timer, so a correct SDC gives the same slacks to rounding, and
+# the tolerance is set at that.
+CHECK_SDC_OUT := $(HANDOFF_WORK)/check_sdc
+CHECK_SDC_TOLERANCE_PS := 0.01
+# Threads of each session; the two sessions of every corner run side by side.
+CHECK_SDC_THREADS := 1
+
+# $(call check_handoff_sdc,level,mode,corners,out,options)
+check_handoff_sdc = $(HANDOFF_PYTHON) scripts/check_handoff_sdc.py --level $(1) --mode $(2) \
+  --project-sdc constraints/$(1).$(2).sdc --handoff $(HANDOFF_OUT) --netlist $(HANDOFF_OUT)/$(1).v \
+  --lefs $(HANDOFF_SDC_LEFS_$(1)) $(call handoff_sdc_corners,$(1),$(3)) --tolerance $(CHECK_SDC_TOLERANCE_PS) \
+  --threads $(CHECK_SDC_THREADS) --out $(4) $(5)
+
+# $(call check_handoff_sdc_case,target,level,mode)
+define check_handoff_sdc_case
+.PHONY: $(1)
+$(1): $(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_OUT)/$(2).$(3).$(corner).sdc) constraints/$(2).$(3).sdc \
+  $(call handoff_sdc_inputs,$(2),$(HANDOFF_SDC_CORNERS))
+	@mkdir -p $(CHECK_SDC_OUT)
+	@$$(call check_handoff_sdc,$(2),$(3),$(HANDOFF_SDC_CORNERS),$(CHECK_SDC_OUT)/$(2).$(3)) \
+	  | tee $(CHECK_SDC_OUT)/$(2).$(3).txt
+endef
+$(eval $(call check_handoff_sdc_case,check-handoff-sdc-tile-func,kse_tile,func))
+$(eval $(call check_handoff_sdc_case,check-handoff-sdc-tile-shift,kse_tile,shift))
+$(eval $(call check_handoff_sdc_case,check-handoff-sdc-top-func,kse_top,func))
+$(eval $(call check_handoff_sdc_case,check-handoff-sdc-top-shift,kse_top,shift))
+
+.PHONY: check-handoff-sdc
+check-handoff-sdc: check-handoff-sdc-tile-func check-handoff-sdc-tile-shift check-handoff-sdc-top-func \
+  check-handoff-sdc-top-shift
+
+# PLANTED FAULT
+# A copy of the tile's functional SS constraints with the setup budget of the chain inputs
+# moved by 1 ps: the check must fail on those ports' setup alone.
+CHECK_SDC_FAULT_PORTS := scan_in
+CHECK_SDC_FAULT := '$(CHECK_SDC_FAULT_PORTS)*' max 1
+
+.PHONY: check-handoff-sdc-fault
+check-handoff-sdc-fault: $(HANDOFF_OUT)/kse_tile.func.SS.sdc constraints/kse_tile.func.sdc \
+  $(call handoff_sdc_inputs,kse_tile,SS)
+	@mkdir -p $(CHECK_SDC_OUT)
+	@if $(call check_handoff_sdc,kse_tile,func,SS,$(CHECK_SDC_OUT)/fault,--move-delay $(CHECK_SDC_FAULT)) \
+	  > $(CHECK_SDC_OUT)/fault.txt; then \
+	  cat $(CHECK_SDC_OUT)/fault.txt; echo "check-handoff-sdc-fault: the check PASSED the moved budget"; exit 1; fi
+	@grep -E '^    MISS $(CHECK_SDC_FAULT_PORTS)\[[0-9]+\] (rise|fall): .*\(-(0\.999[0-9]|1\.000[0-9])\)$$' \
+	  $(CHECK_SDC_OUT)/fault.txt \
+	  || { cat $(CHECK_SDC_OUT)/fault.txt; echo "check-handoff-sdc-fault: failed, but not on the moved budget"; exit 1; }
+	@! grep -E '^    MISS ' $(CHECK_SDC_OUT)/fault.txt | grep -v ' $(CHECK_SDC_FAULT_PORTS)\[' \
+	  || { cat $(CHECK_SDC_OUT)/fault.txt; echo "check-handoff-sdc-fault: failed on other ports too"; exit 1; }
+	@grep -Fx 'check-handoff-sdc: FAIL (1 misses)' $(CHECK_SDC_OUT)/fault.txt \
+	  || { cat $(CHECK_SDC_OUT)/fault.txt; echo "check-handoff-sdc-fault: failed on more than the moved budget"; exit 1; }
+	@echo "check-handoff-sdc-fault: fails as it must"

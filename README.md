@@ -108,8 +108,9 @@ GNU make, and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`.
 The test command is `make ci`, which `.ci/run` calls. Other targets:
 
     make signoff                   # every level to GDS, the sign-off command on both levels, the own checks
-    make release                   # signoff with the release bars, then handoff, check-model, check-model-fault
+    make release                   # signoff with the release bars, then handoff and the checks of the hand-off
     make handoff check-model       # the hand-off views in build/handoff and their model checks
+    make check-handoff-sdc         # the hand-off SDCs against the project's, port by port
     make synth-tile place-tile     # tile through placement
     make place-top                 # top through placement (needs the tile's views)
     make worst-paths repair-counts analyses   # the analyses in runs/
