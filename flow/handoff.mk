@@ -65,7 +65,7 @@ HANDOFF_ENTRIES += $(1).lib|handoff|$(TOP_FLOW)/views.tcl:$(2):$(4)
 $(if $(5),HANDOFF_ENTRIES += $(notdir $(5))|handoff|$(TOP_FLOW)/views.tcl:$(2):$(4))
 
 $(HANDOFF_WORK)/$(1).stamp: $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP)/6_final.spef $(HANDOFF_WORK)/kse_top.$(2).views.sdc \
-  $(call handoff_top_libs,$(3),$(4)) flow/lib/common.tcl $(LAYOUT_HOOKS) $(TOP_FLOW)/views.tcl $(HANDOFF_VIEW_HOOKS) FORCE
+  $(call handoff_top_libs,$(3),$(4)) flow/lib/common.tcl $(LAYOUT_HOOKS) $(TOP_FLOW)/views.tcl $(HANDOFF_VIEW_HOOKS) flow/lib/scan_enable.tcl FORCE
 	$$(call content_stamp,$(1) $(2) $(5) $(PNR_TOOL) $(DONT_USE))
 
 $(HANDOFF_OUT)/$(1).lib $(5) &: $(HANDOFF_WORK)/$(1).stamp

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] handoff_design.tcl]
+source [file join [file dirname [info script]] .. flow lib scan_enable.tcl]
 
 # CONSTRAINTS
 # The project session reads the project's SDC as sign-off does, which sources the budget
@@ -63,23 +64,11 @@ foreach port [concat [all_inputs] [all_outputs]] {
 }
 
 # SHIFT MODE GATES
-# With the test enable held at 1, the timer passes no rising edge through the kit's clock
-# gate, and every register behind one goes unclocked. Both sessions move that constant
-# from the port to the scan flops' SE pins, which leaves the gates' test enable free.
+# Both sessions move the scan enable's constant from the port to the scan flops.
 set enable [get_ports -quiet scan_en]
 if {$enable ne "" && [sta::pin_sim_logic_value [sta::get_port_pin $enable]] eq "1"} {
-  unset_case_analysis $enable
-  set flop_enables {}
-  foreach pin [get_pins -hierarchical */SE] {
-    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend flop_enables $pin
-    }
-  }
-  if {![llength $flop_enables]} {
-    error "no scan flop SE pins"
-  }
-  set_case_analysis 1 $flop_enables
-  puts "test enable: held at 1 on [llength $flop_enables] scan flop SE pins in place of the port"
+  set count [hold_scan_enable_at_flops scan_en]
+  puts "test enable: held at 1 on $count scan flop SE pins in place of the port"
 }
 
 # TIMING

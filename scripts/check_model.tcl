@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. flow lib scan_enable.tcl]
+
 # DESIGN
 # The layout itself (flat), or the timing model alone, linked under a wrapper
 # with the same ports (model). The top's layout reads each tile's netlist and
@@ -42,24 +44,12 @@ if {$clock eq ""} {
 }
 
 # SHIFT MODE GATES
-# With the test enable held at 1, the timer passes no rising edge through the
-# kit's clock gate, and every register behind one goes unclocked. In the flat
-# session the constant is moved from the port to the scan flops' SE pins, which
-# leaves the gates' test enable free, and the port keeps no path of its own.
+# In the flat session the test enable's constant goes on the scan flops, and the port
+# keeps no path of its own.
 set held_enable {}
 if {$session eq "flat" && $::env(FLAT_TEST_ENABLE) ne ""} {
   set held_enable [get_ports $::env(FLAT_TEST_ENABLE)]
-  unset_case_analysis $held_enable
-  set flop_enables {}
-  foreach pin [get_pins -hierarchical */SE] {
-    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend flop_enables $pin
-    }
-  }
-  if {![llength $flop_enables]} {
-    error "no scan flop SE pins"
-  }
-  set_case_analysis 1 $flop_enables
+  hold_scan_enable_at_flops $::env(FLAT_TEST_ENABLE)
 }
 
 set inputs {}

@@ -35,7 +35,7 @@ final_timing_tables = $(foreach mode,$(FINAL_TIMING_MODES),$(foreach corner,$(FI
 # $(call final_timing,level,folder,parasitics,mode,corner); the top also reads the tile's views.
 define final_timing
 $(call final_timing_table,$(2),$(4),$(5)): $(2)/6_final.odb $(3) constraints/$(1).$(4).sdc \
-  $(filter $(TILE_OUT)/%,$(final_timing_libs_$(1)_$(5))) $(FINAL_TIMING_SCRIPT) flow/lib/common.tcl
+  $(filter $(TILE_OUT)/%,$(final_timing_libs_$(1)_$(5))) $(FINAL_TIMING_SCRIPT) flow/lib/common.tcl flow/lib/scan_enable.tcl
 	mkdir -p $$(@D)
 	RESULTS_DIR=$(2) LIB_FILES="$$(strip $$(final_timing_libs_$(1)_$(5)))" SDC_FILE=constraints/$(1).$(4).sdc \
 	  TIMING_LEVEL=$(1) TIMING_MODE=$(4) TIMING_CORNER=$(subst f,F,$(subst t,T,$(subst s,S,$(5)))) \

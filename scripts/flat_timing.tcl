@@ -1,5 +1,6 @@
 # DESIGN
 source [file join [file dirname [info script]] flat_design.tcl]
+source [file join [file dirname [info script]] .. flow lib scan_enable.tcl]
 
 # CLOCKS
 # Before a level has its tree, the port drives every register of that level, and a
@@ -16,23 +17,10 @@ if {$propagated} {
 }
 
 # SHIFT MODE GATES
-# With scan_en held at 1 the timer passes no rising edge through the kit's clock
-# gate, and every register behind one would go unclocked. The constant is moved from
-# the port to the scan flops' SE pins, which leaves the gates' test enable free.
+# The scan enable's constant goes on the scan flops, and the port keeps no path of its own.
 if {$::env(FLAT_MODE) eq "shift"} {
-  set scan_enable [get_ports scan_en]
-  unset_case_analysis $scan_enable
-  set flop_enables {}
-  foreach pin [get_pins -hierarchical */SE] {
-    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend flop_enables $pin
-    }
-  }
-  if {![llength $flop_enables]} {
-    error "no scan flop SE pins"
-  }
-  set_case_analysis 1 $flop_enables
-  set_false_path -from $scan_enable
+  hold_scan_enable_at_flops scan_en
+  set_false_path -from [get_ports scan_en]
 }
 
 # RESULTS

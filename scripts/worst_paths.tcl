@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. flow lib scan_enable.tcl]
+
 # DESIGN
 # The top is timed flat, each tile's netlist and parasitics linked in under its instance
 # by the loader of the flat timing check.
@@ -108,24 +110,11 @@ set registers [llength [all_registers -edge_triggered -clock_pins]]
 set unclocked [unclocked_registers]
 
 # SHIFT MODE GATES
-# With scan_en held at 1, the kit's clock gate has only its falling arc from CLK to GCLK
-# enabled, so no register behind a gate sees a rising edge and most chain hops go untimed.
-# The constant is moved from the port to the SE pin of every scan flop, which leaves the
-# gates' test enable free and their rising arc in place. scan_en drives nothing but these
-# SE pins and the gates' own.
+# scan_en drives nothing but the scan flops' SE pins and the gates' own, so its
+# constant goes on the scan flops.
 set freed $unclocked
 if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set flop_enables {}
-  foreach pin [get_pins -hierarchical */SE] {
-    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend flop_enables $pin
-    }
-  }
-  if {![llength $flop_enables]} {
-    error "no scan flop SE pins"
-  }
-  set_case_analysis 1 $flop_enables
+  hold_scan_enable_at_flops scan_en
   set freed [unclocked_registers]
 }
 

@@ -27,7 +27,7 @@ tile_layout_env = RESULTS_DIR=$(TILE_OUT) REPORTS_DIR=$(TILE_OUT)/reports \
   CORNERS="slow fast" SLOW_LIB_FILES="$(TILE_SLOW_LIB_FILES)" FAST_LIB_FILES="$(TILE_FAST_LIB_FILES)"
 tile_layout_settings = $(tile_layout_env) $(TILE_SLOW_LIB_FILES) $(TILE_FAST_LIB_FILES) \
   $(TILE_LEF_FILES) $(TILE_DONT_USE)
-TILE_COMMON := flow/lib/common.tcl flow/lib/extract.tcl $(LAYOUT_HOOKS) $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/checks.tcl
+TILE_COMMON := flow/lib/common.tcl flow/lib/scan_enable.tcl flow/lib/extract.tcl $(LAYOUT_HOOKS) $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/checks.tcl
 
 # $(call tile_stage,stage,script,inputs,outputs); tile_env_STAGE adds settings of one stage.
 # A stage is redone when the content of its inputs, scripts or settings changes. The thread
@@ -149,7 +149,7 @@ tile_count = COUNT_LABEL=$(1) COUNT_INPUT=$(2) COUNT_TABLE=$@.new \
   $(call pnr,$(TILE_FLOW)/count.tcl,$(TILE_OUT)/count.log) > /dev/null
 
 $(TILE_OUT)/counts.txt: $(TILE_OUT)/lanes1/1_synth.v $(TILE_OUT)/1_synth.v $(TILE_OUT)/3_place.odb \
-  $(TILE_OUT)/6_final.odb flow/lib/common.tcl $(TILE_FLOW)/count.tcl
+  $(TILE_OUT)/6_final.odb flow/lib/common.tcl flow/lib/scan_enable.tcl $(TILE_FLOW)/count.tcl
 	rm -f $@.new
 	$(call tile_count,synth_lanes1,$(TILE_OUT)/lanes1/1_synth.v)
 	$(call tile_count,synth_lanes$(TILE_LANES),$(TILE_OUT)/1_synth.v)

@@ -53,7 +53,7 @@ $(TOP_OUT)/1_synth.v: $(TOP_OUT)/1_synth.stamp
 synth-top: $(TOP_OUT)/1_synth.v
 
 # FLOORPLAN
-$(TOP_OUT)/2_floorplan.stamp: $(TOP_OUT)/1_synth.v $(TOP_SDC) $(TOP_TILE_LEF) flow/lib/common.tcl $(LAYOUT_HOOKS) \
+$(TOP_OUT)/2_floorplan.stamp: $(TOP_OUT)/1_synth.v $(TOP_SDC) $(TOP_TILE_LEF) flow/lib/common.tcl flow/lib/scan_enable.tcl $(LAYOUT_HOOKS) \
   $(TILE_FLOW)/scan.tcl $(addprefix $(TOP_FLOW)/,setup.tcl floorplan.tcl macros.tcl pdn.tcl bumps.tcl pins.tcl regions.tcl scan.tcl) FORCE
 	$(call content_stamp,$(top_layout_settings) $(call top_pnr,$(TOP_FLOW)/floorplan.tcl,))
 
@@ -62,7 +62,7 @@ $(TOP_OUT)/2_floorplan.odb $(TOP_OUT)/2_floorplan.def $(TOP_OUT)/reports/power_s
 	$(top_layout_env) $(call top_pnr,$(TOP_FLOW)/floorplan.tcl,$(TOP_OUT)/2_floorplan.log) > /dev/null
 
 # PLACEMENT
-$(TOP_OUT)/3_place.stamp: $(TOP_OUT)/2_floorplan.odb $(TOP_SDC) flow/lib/common.tcl $(LAYOUT_HOOKS) \
+$(TOP_OUT)/3_place.stamp: $(TOP_OUT)/2_floorplan.odb $(TOP_SDC) flow/lib/common.tcl flow/lib/scan_enable.tcl $(LAYOUT_HOOKS) \
   $(TILE_FLOW)/scan.tcl $(addprefix $(TOP_FLOW)/,setup.tcl place.tcl regions.tcl scan.tcl) FORCE
 	$(call content_stamp,$(top_layout_settings) $(call top_pnr,$(TOP_FLOW)/place.tcl,))
 
@@ -88,7 +88,7 @@ early-top: $(TOP_OUT)/3_place.def
 	signoff run signoff/kse_top.toml --early $< --out build/signoff_early_top
 
 # LATER STAGES
-TOP_COMMON := flow/lib/common.tcl flow/lib/extract.tcl $(LAYOUT_HOOKS) $(TOP_FLOW)/setup.tcl
+TOP_COMMON := flow/lib/common.tcl flow/lib/scan_enable.tcl flow/lib/extract.tcl $(LAYOUT_HOOKS) $(TOP_FLOW)/setup.tcl
 
 # $(call top_stage,stage,script,inputs,outputs)
 # A stage is redone when the content of its inputs, scripts or settings changes.

@@ -83,25 +83,7 @@ proc report_stage {name} {
   report_wns -digits 1
 }
 
-# SCAN ENABLE IN SHIFT
-# With SE held at 1 the kit's clock gate has only its falling arc from CLK to GCLK, so
-# every register behind a gate would see no rising edge and the chain hops would go
-# untimed. In shift the constant goes on the scan flops' SE pins instead of the port,
-# which leaves the gates' test enable free and their rising arc in place.
-proc hold_scan_enable_at_flops {port} {
-  unset_case_analysis [get_ports $port]
-  set pins {}
-  foreach pin [get_pins -hierarchical */SE] {
-    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend pins $pin
-    }
-  }
-  if {![llength $pins]} {
-    error "no scan flop SE pins"
-  }
-  set_case_analysis 1 $pins
-  puts "timing: scan enable held at 1 on [llength $pins] scan flops"
-}
+source [file join $::flow_lib_dir scan_enable.tcl]
 
 # UNCLOCKED REGISTERS
 # Every session counts the registers whose clock pin sees no rising edge, and stops

@@ -76,11 +76,7 @@ proc limit_rows {kind count} {
 # in either mode, and this timer leaves a held net out of its limit reports. The
 # constant goes before the limits are read; the slacks above keep it.
 if {$mode eq "shift"} {
-  foreach pin [get_pins -hierarchical */SE] {
-    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      unset_case_analysis $pin
-    }
-  }
+  unset_case_analysis [scan_flop_enables]
 } else {
   unset_case_analysis [get_ports scan_en]
 }
