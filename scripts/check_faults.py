@@ -141,6 +141,27 @@ class Faults:
         self.expect("top_force_in_band", "check-floorplan", dict(top_level, DEF=planted),
                     r"force_data\[55\] at .* inside the band")
 
+        # One bit of the force output register is moved 3 um west of its site beside the pin.
+        def output_flop(bit):
+            return next(name for name in top_layout.components if name.startswith(f"u_force_out.out_q[{bit}]"))
+
+        step = round(3 * top_layout.dbu)
+        planted = write(self.path("top_force_output_moved.def"),
+                        place_component(top, output_flop(60), lambda x, y, orient: (x - step, y, orient)))
+        self.expect("top_force_output_far", "check-floorplan", dict(top_level, DEF=planted),
+                    r"out_q\[60\] at .* from force_data\[60\]")
+
+        # Two neighbouring bits of the force output register trade rows.
+        low = top_layout.components[output_flop(40)]
+        high = top_layout.components[output_flop(41)]
+        swapped = place_component(top, output_flop(40),
+                                  lambda x, y, orient: (x, round(high.y * top_layout.dbu), orient))
+        swapped = place_component(swapped, output_flop(41),
+                                  lambda x, y, orient: (x, round(low.y * top_layout.dbu), orient))
+        planted = write(self.path("top_force_output_order.def"), swapped)
+        self.expect("top_force_output_order", "check-floorplan", dict(top_level, DEF=planted),
+                    r"out_q\[41\] at y .* not north")
+
         planted = write(self.path("top_sram_off_edge.def"),
                         place_component(top, "u_sram_sf.u_ram", lambda x, y, orient: (x + 2160, y, orient)))
         self.expect("top_sram_off_edge", "check-floorplan", dict(top_level, DEF=planted), r"u_sram_sf.*flush")

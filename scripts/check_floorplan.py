@@ -15,6 +15,7 @@ REGION_UTILIZATION_MAX = 70.0     # percent of each top region's rows
 CHANNEL_MAX = 12.0                # um between tile columns
 SRAM_KEEPOUT = 1.08               # um on every side of an SRAM
 CENTRE_SPAN = 0.05                # clock and reset pins within this share of the die width of its middle
+OUTPUT_DISTANCE = 2.0             # um, Manhattan, from each out_q bit's centre to its force_data pin
 CHAIN_SPREAD = 0.05               # longest chain at most this much over the mean
 TOP_LAYER = {"tile": 6, "top": 7}
 SUPPLY_LAYERS = (8, 9)
@@ -359,6 +360,45 @@ class Floorplan:
         for bit in in_band[:8]:
             report.line(f"     force_data[{bit}] at {heights[bit]:.3f}, inside the band")
 
+    # FORCE OUTPUT REGISTER
+    def force_output(self, report):
+        """Each out_q bit stands beside its force_data pin, and the bits rise in bit order."""
+        pins = {}
+        for name, pin in self.signal_pins().items():
+            found = re.fullmatch(r"force_data\[(\d+)\]", name)
+            if found:
+                box = self.pin_box(pin)
+                pins[int(found.group(1))] = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        flops = {}
+        for name, component in self.layout.components.items():
+            found = re.match(r"u_force_out\.out_q\[(\d+)\]", name)
+            if found and component.placed:
+                flops.setdefault(int(found.group(1)), []).append(name)
+        complete = bool(pins) and sorted(flops) == sorted(pins) and all(len(names) == 1 for names in flops.values())
+        report.judge(complete, f"{len(flops)} placed out_q bits for {len(pins)} force_data pins, one flop each")
+        if not complete:
+            return
+        centres = {}
+        far = []
+        for bit, (name,) in sorted(flops.items()):
+            box = self.boxes[name]
+            centres[bit] = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+            distance = abs(centres[bit][0] - pins[bit][0]) + abs(centres[bit][1] - pins[bit][1])
+            far.append((distance, bit))
+        worst, worst_bit = max(far)
+        mean = sum(distance for distance, _ in far) / len(far)
+        over = sorted((entry for entry in far if entry[0] > OUTPUT_DISTANCE), reverse=True)
+        report.judge(not over, f"out_q to its force_data pin: mean {mean:.2f} um, farthest {worst:.2f} um "
+                     f"(bit {worst_bit}), {len(over)} over {OUTPUT_DISTANCE:g} um")
+        for distance, bit in over[:8]:
+            report.line(f"     out_q[{bit}] at ({centres[bit][0]:.3f} {centres[bit][1]:.3f}), "
+                        f"{distance:.3f} um from force_data[{bit}] at ({pins[bit][0]:.3f} {pins[bit][1]:.3f})")
+        bits = sorted(centres)
+        wrong = [bit for previous, bit in zip(bits, bits[1:]) if centres[bit][1] <= centres[previous][1]]
+        report.judge(not wrong, f"{len(bits)} out_q bits in bit order from the south")
+        for bit in wrong[:8]:
+            report.line(f"     out_q[{bit}] at y {centres[bit][1]:.3f}, not north of the bit before")
+
     # MACROS
     def macros(self, report):
         columns, band, south, north = self.tile_array()
@@ -564,7 +604,8 @@ def main():
                     ("scan chains", floorplan.chains), ("routing layers", floorplan.flow_layers)]
     else:
         sections = [("outline", floorplan.outline), ("utilization", floorplan.utilization),
-                    ("keep-outs", floorplan.keepouts), ("pins", floorplan.pins), ("macros", floorplan.macros),
+                    ("keep-outs", floorplan.keepouts), ("pins", floorplan.pins),
+                    ("force output", floorplan.force_output), ("macros", floorplan.macros),
                     ("scan chains", floorplan.chains), ("routing layers", floorplan.flow_layers)]
     for name, function in sections:
         report.run(name, function, report)

@@ -2,6 +2,7 @@ set stage_input [file join $::env(RESULTS_DIR) 2_floorplan.odb]
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] regions.tcl]
+source [file join [file dirname [info script]] fifo_out.tcl]
 
 # REGIONS
 # Units go where the data flow puts them: the particle input in the west end
@@ -97,7 +98,7 @@ set control [concat $control [input_cone $control] [unit_members {^u_force_out\.
 set control [lsort -unique $control]
 set cap_rest {}
 foreach inst [unit_members {^u_force_out\.}] {
-  if {[lsearch -exact $control $inst] < 0} {
+  if {[lsearch -exact $control $inst] < 0 && ![dict exists $force_output_sites [$inst getName]]} {
     lappend cap_rest $inst
   }
 }
@@ -156,6 +157,7 @@ repair_timing -setup -skip_pin_swap -skip_vt_swap
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_force_output_sites
 
 estimate_parasitics -placement
 save_stage 3_place
