@@ -38,8 +38,9 @@ proc check_tile_sites {sites} {
 set floorplan_tiles [tile_sites]
 
 # TAPS ON EXTRACTED WIRES
-# The taps were balanced on estimated wires. Routed, they spread by some
-# 40 ps, well within the skew limit, and they are left as they stand: padding
+# The taps were balanced on estimated wires. Routed, their registers' mean
+# arrivals spread over 35 ps at SS (200.3 to 235.2 ps on the release 1.2
+# layout), well within the skew limit, and they are left as they stand: padding
 # every tap to the latest took 29 ps of setup from the running sum between the
 # first two column pairs, since a pad comes in steps of a whole buffer, and
 # padding a cap moves its port registers or the mean arrival that the port
@@ -76,12 +77,12 @@ while {($setup < 0 || $hold < 5) && $rounds < 3} {
 
 # THRESHOLD RECOVERY
 # Setup repair swaps cells to SLVT wherever that gains, and the swaps stay
-# once the tree and the routes give slack back: with the hold buffers gone the
-# top stood at 25.8% SLVT against the limit of 25%. On the extracted wires,
-# SLVT cells go back to their LVT twins, which have the same footprint and
-# pins, so no wire changes. The cells with the most slack go first, and a swap
-# that leaves less than 30 ps of setup at the cell is undone, which keeps the
-# margin that sign-off and a later ECO need.
+# once the tree and the routes give slack back: on the release 1.2 layout the
+# top stands at 18.0% SLVT here against the limit of 25%. On the extracted
+# wires, SLVT cells go back to their LVT twins, which have the same footprint
+# and pins, so no wire changes (4,099 cells, leaving 4.9%). The cells with the
+# most slack go first, and a swap that leaves less than 30 ps of setup at the
+# cell is undone, which keeps the margin that sign-off and a later ECO need.
 set before_share [slvt_share]
 set swapped [recover_lvt 30.0]
 lassign [time_routed] setup hold
