@@ -48,3 +48,21 @@ repair-counts:
 	  --kse-tile-stages $(REPAIR_TILE_STAGES) --kse-top-stages $(REPAIR_TOP_STAGES) \
 	  --kse-tile-slack $(ANALYSIS_OUT)/worst_paths/kse_tile_func_slow.tsv \
 	  --kse-top-slack $(ANALYSIS_OUT)/worst_paths/kse_top_func_slow.tsv
+
+# PARTICLE PORT HOLD
+# The hold buffers on each particle input's worst hold path and its hold slack at FF and SS,
+# with and without those buffers. One session a corner on the top's final DEF with the
+# extraction and constraints of its sign-off, whose reference register and port slacks the
+# figures must match.
+SIGNOFF_TOP_DIR ?= build/signoff_top
+PARTICLE_OUT ?= $(ANALYSIS_OUT)/particle_hold
+PARTICLE_TIMER ?= openroad
+PARTICLE_JOBS ?= 2
+
+.PHONY: particle-hold
+particle-hold:
+	$(ANALYSIS_PYTHON) scripts/particle_hold.py --out $(PARTICLE_OUT) --timer $(PARTICLE_TIMER) --jobs $(PARTICLE_JOBS) \
+	  --layout $(TOP_OUT)/6_final.def --lefs $(CHECK_TOP_LEF_FILES) \
+	  --libs-fast $(call check_libs,FF) $(CHECK_SRAM_LIBS) --libs-slow $(call check_libs,SS) $(CHECK_SRAM_LIBS) \
+	  --tile-lib-fast $(TILE_OUT)/kse_tile_ff.lib --tile-lib-slow $(TILE_OUT)/kse_tile_ss.lib \
+	  --sdc constraints/kse_top.func.sdc --signoff $(SIGNOFF_TOP_DIR)
