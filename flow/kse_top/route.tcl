@@ -5,6 +5,15 @@ read_constraints_behind_tree
 hold_clock_network
 set reports $::env(REPORTS_DIR)
 
+# CLOCK PORT WIRE
+# The clock pin stands on the south edge in the channel between two tiles, where
+# there are no rows, so its net runs 96 um on M7 to the root buffer at the band's
+# middle. At the layer's own width the open extractor read an 81.1 ps edge at the
+# root's input at SS, over the 80 ps clock-path limit. The net takes the next width
+# of M7's width table, 0.16 um, with the spacing that the layer asks of wide wires.
+create_ndr -name clock_port -width {M7 0.16} -spacing {M7 0.072}
+assign_ndr -ndr clock_port -net clk
+
 # GLOBAL ROUTE
 # A fifth of each layer's tracks is held back for the detailed router. The
 # kit's flow holds a quarter, which left about a hundred gcell edges over in
