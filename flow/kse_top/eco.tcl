@@ -78,9 +78,9 @@ while {($setup < 0 || $hold < 5) && $rounds < 3} {
 # THRESHOLD RECOVERY
 # Setup repair swaps cells to SLVT wherever that gains, and the swaps stay
 # once the tree and the routes give slack back: on the release 1.2 layout the
-# top stands at 18.0% SLVT here against the limit of 25%. On the extracted
+# top stands at 17.5% SLVT here against the limit of 25%. On the extracted
 # wires, SLVT cells go back to their LVT twins, which have the same footprint
-# and pins, so no wire changes (4,099 cells, leaving 4.9%). The cells with the
+# and pins, so no wire changes (3,933 cells, leaving 4.9%). The cells with the
 # most slack go first, and a swap that leaves less than 30 ps of setup at the
 # cell is undone, which keeps the margin that sign-off and a later ECO need.
 set before_share [slvt_share]
