@@ -32,6 +32,8 @@ No.  Level     Stage reached    WNS (ps)      TNS (ps)  Hold      Overfl  DRC  C
 19   kse_top   routed, signoff  +23.0         0         +8.2 FF   \-      0    31709  77,910      Release 1.1 (ECO check)
 20   kse_tile  routed, signoff  +27.6         0         +10.8 FF  \-      0    18770  2,666       Release 1.1
 21   kse_top   routed, signoff  +23.0         0         +8.2 FF   \-      0    31709  77,910      Release 1.1
+22   kse_tile  routed, signoff  +24.5         0         +9.9 FF   \-      0    18721  2,668       Release 1.2
+23   kse_top   routed, signoff  +23.4         0         +9.9 FF   \-      0    31166  77,861      Release 1.2
 ===  ========  ===============  ============  ========  ========  ======  ===  =====  ==========  ====================================
 
 Synthesis slack is the synthesis tool's own estimate (est.) with ideal clocks
@@ -46,4 +48,7 @@ router printed a congestion warning without an
 overflow count, and detailed routing ended with no violation. Records of the analyses behind the closure: "Worst
 paths by class", "Inserted cells and SLVT share", "Analyses of the final
 layouts", "Force FIFO in the east cap" and "Closure of both levels"; the
-release runs are in "Release 1.0" and "Release 1.1".
+release runs are in "Release 1.0", "Release 1.1" and "Release 1.2". Release
+1.2's flow against its sign-off is in "Flow against sign-off" with the
+generated table "Final timing against sign-off", and its particle port in
+"Particle port hold buffers".

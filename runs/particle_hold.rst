@@ -174,22 +174,32 @@ placement estimates.
 Release 1.2
 -----------
 
-To be filled from ``make particle-hold`` on the release 1.2 layout and its
-sign-off, naming the commit and the release run. Means over the 104 data
-ports, worst port in parentheses:
+``make particle-hold`` on the release 1.2 run's layout and its sign-off
+(commit f55ff72, record "Release 1.2"), beside the release 1.1 run's. Means
+over the 104 data ports, worst port in parentheses:
 
 =========================================  ==============  ==============
 Figure                                     Release 1.1     Release 1.2
 =========================================  ==============  ==============
-hold buffers on the worst paths            587 (4 to 7)
-hold buffers the ports reach               587
-their delay at FF (ps)                     66.2
-hold slack at FF (ps)                      +42.0 (+33.6)
-hold slack at SS (ps)                      +92.2 (+76.1)
-slack without hold buffers at FF (ps)      −24.2 (−26.7)
-slack without hold buffers at SS (ps)      −29.5 (−38.8)
-``particle_valid``: hold slack at FF (ps)  +32.0
+hold buffers on the worst paths            587 (4 to 7)    420 (3 to 5)
+hold buffers the ports reach               587             420
+their delay at FF (ps)                     66.2            47.3
+hold slack at FF (ps)                      +42.0 (+33.6)   +28.5 (+22.9)
+hold slack at SS (ps)                      +92.2 (+76.1)   +69.4 (+58.3)
+slack without hold buffers at FF (ps)      −24.2 (−26.7)   −18.8 (−21.1)
+slack without hold buffers at SS (ps)      −29.5 (−38.8)   −21.4 (−25.5)
+``particle_valid``: hold slack at FF (ps)  +32.0           +19.3
 =========================================  ==============  ==============
+
+Of the 167 buffers saved, part is the budget: with the release 1.2 tree the
+ports miss hold by 18.8 ps without buffers where they missed by 24.2 ps. The
+rest is the repair, which no longer pads ends that already meet their margin.
+The ports still hold by 22.9 ps at worst against the 10 ps that the ECO
+stage aims for, so about one buffer a port is still more than the budget
+needs. Which stage put in that surplus was not measured on release 1.2; in
+release 1.1 it was the clock tree stage's repair on placement estimates.
+Holding these nets until the ECO stage was not tried. The 210 port slacks of the target equal sign-off's within
+0.0005 ps.
 
 Not done
 --------
