@@ -308,3 +308,86 @@ band's middle); the second was then seen on the layout.
        delay of 0 ps.
      - Sign-off of the top (the constraints use that reference).
      - closed
+
+Hand-off review of release 1.1
+-------------------------------
+
+Release 1.1 was read as a receiving team would read it. Five points would not
+have been accepted at hand-off, and each had a failing case in the release's
+own records. The RTL and the outline did not change. The record "Release 1.2"
+holds the run that covers each row, and "Flow against sign-off" the
+correlation table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - D1
+     - The router's own extraction, which the repairs after routing read,
+       does not match the open extractor that sign-off runs: the clock mux's
+       select passed the flow and failed sign-off's slew limit (333.7 ps
+       against 320 ps), and the west clock branch read 6.6 ps faster in the
+       flow.
+     - high
+     - Every routed stage writes its DEF and takes its parasitics from the
+       open extractor with the kit's rules and via resistances; the SPEF
+       equals sign-off's apart from the date line. The final timing of each
+       level, mode and corner is set beside sign-off's.
+     - ``make correlation`` (record "Flow against sign-off").
+     - closed in release 1.2: both levels' SPEF equal sign-off's; hold equal and setup within 1 ps at every level, mode and corner but for output paths (7 to 43 ps pessimistic in the flow) and the top's func SS row (+2.4 ps in the flow, from the budgets' reference register); the open extractor exposed an 81.1 ps clock edge at the root, mended by a wider clock port wire
+   * - D2
+     - The ECO stage mended two faults of the clock root after routing: the
+       mux's select inverter that placement left at the die's north-west
+       corner, about 680 µm of wire from the mux, and the divider's data
+       loads hung on its clock branch.
+     - medium
+     - The clock stage feeds the select inverter from the mux's test input
+       net, removes the buffers between and places it a row above the mux,
+       and puts the divider's data loads behind a buffer a row above the
+       flop once the chains are restitched. Those nets are held with the
+       clock nets. The ECO stage keeps timing repair and its gates only.
+     - Sign-off of the top (electrical, clocks); ``make check-clocks``.
+     - closed in release 1.2: select inverter beside the mux and the divider's data behind ``clock_div_data`` from the clock stage on; worst clock edge 76.8 ps at SS; the ECO stage ran one timing round
+   * - D3
+     - Every SDC, the handed-off ones too, sourced the sign-off command's
+       helper from its installed path for the port budgets, so a receiver
+       could not read the constraints without this machine.
+     - high
+     - ``make handoff`` writes one SDC for each level, mode and corner with
+       each budget's reference pin named and no file sourced.
+       ``check-handoff-sdc`` compares every port's slack under it with the
+       project's SDC on the hand-off layout, in a session refused every
+       file outside the hand-off, and fails on a copy with one budget moved.
+     - ``make check-handoff-sdc check-handoff-sdc-fault``.
+     - closed in release 1.2: 12 SDCs, every port equal to the project's within 0.01 ps at every corner; the moved budget fails the check
+   * - D4
+     - Under the shift constraints the open timer passes no rising edge
+       through the kit's clock gate, so 31,041 of the top's 37,099 registers
+       had no clock in the worst-path analysis, and the flow's shift hold
+       stage was not shown to time those hops.
+     - medium
+     - Every shift session of the flow holds scan enable at the scan flops'
+       SE pins, as the worst-path analysis and the model check do, and every
+       layout session prints its count of registers without a rising edge
+       and stops on any. The router's timer itself keeps the gate's rising
+       arc (0 of 8,043 unclocked with scan enable held at the port).
+     - Every layout log; ``make check-unclocked-fault``.
+     - closed in release 1.2: 0 registers without a rising edge in every layout session of both levels, shift included; the planted fault stops the count
+   * - D5
+     - Ten force FIFO bits stood over 30 µm from their pins; the particle
+       port's hold buffers rose from 357 to 587; the committed pictures
+       printed a build folder of this machine.
+     - low
+     - Each FIFO output bit placed by script at the east end of the row of
+       its pin and held there; the top's hold repairs keep nothing in hand
+       at ends that already meet the margin (record "Particle port hold
+       buffers"); captions name the make target and the commit.
+     - ``make check-floorplan`` (bits within 2 µm, in order);
+       ``make particle-hold``; the pictures.
+     - closed in release 1.2: output register 0.96 µm from its pins on average (1.19 µm worst); particle port 420 hold buffers (587 in 1.1); captions name target and commit

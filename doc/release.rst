@@ -1,3 +1,96 @@
+Release 1.2
+===========
+
+Release 1.2 of Fushune-KSE changes how the block is laid out and handed off,
+not what it does: the RTL, the outline, the pins and the limits are those of
+release 1.1. It answers the five points of the hand-off review (rows D1 to D5
+of the design review). It was built and signed off by one ``make release``
+from a clean checkout of commit f55ff72 (record "Release 1.2" in ``runs/``).
+Both levels end SIGNOFF PASS under the release bars, the project's own checks
+pass, and the hand-off is built and checked.
+
+Changes from release 1.1
+------------------------
+
+- Every routed stage takes its parasitics from the open extractor that
+  sign-off runs, so the repairs after routing close against the wires they
+  are judged on. The flow's final timing of each level, mode and corner is
+  set beside sign-off's in a generated table (record "Flow against
+  sign-off").
+- The clock port's net is routed at M7's next width: on the open extractor's
+  wires its edge at the root buffer had reached 81.1 ps, over the 80 ps limit.
+- The clock stage places the clock mux's select inverter beside the mux and
+  puts the divider's data loads behind a buffer of their own; the ECO stage
+  keeps only timing repair and its gates.
+- The hand-off carries one SDC for each level, mode and corner with every
+  port budget's reference register named, readable without the sign-off
+  command's helper, and a check compares each port's slack under it with the
+  project's SDC (``make check-handoff-sdc``). Receivers of release 1.1 must
+  switch from ``kse_*.func.sdc`` and ``kse_*.shift.sdc`` to these files.
+- Every layout session counts the registers without a rising clock edge and
+  stops on any; shift sessions hold scan enable at the scan flops.
+- Each bit of the force FIFO's output register stands by script at the east
+  end of the row of its pin.
+- The top's hold repairs no longer pad ends that already meet their margin,
+  which cut the particle port's hold buffers (record "Particle port hold
+  buffers").
+- Picture captions name the make target and the commit that drew them.
+
+Figures against the specification's targets
+-------------------------------------------
+
+The figures are those of the release run unless the last column names
+another run. Slack is sign-off's, at SS for setup and FF for hold.
+
+==========================================  ==========================  ===================================  ==========================
+Target                                      Specification               Release 1.2                          Run
+==========================================  ==========================  ===================================  ==========================
+Core clock                                  1.2 GHz (833 ps) at SS      met at both levels                   sign-off
+Setup, kse_tile, func / shift               ≥ 0                         +24.5 ps / +5,811.8 ps               sign-off
+Hold, kse_tile, both modes                  ≥ 0                         +9.9 ps                              sign-off
+Setup, kse_top, func / shift                ≥ 0                         +23.4 ps / +597.9 ps                 sign-off
+Hold, kse_top, both modes                   ≥ 0                         +9.9 ps                              sign-off
+Flow's final timing against sign-off        within 2 ps (the review)    hold equal; setup within 1 ps but    ``make correlation``
+                                                                        output paths and one top row
+Flat timing of the whole block              ≥ 0                         +19.4 ps setup, +9.9 ps hold         ``make check-flat``
+Insertion delay, clk to any register        ≤ 595 ps, 714 via divider   419.3 ps core, 428.4 ps AXI          ``make check-clocks``
+Skew within a domain                        ≤ 100 ps                    60.7 ps core, 1.4 ps AXI             ``make check-clocks``
+Clock edges (the SDCs' limit)               ≤ 80 ps                     76.8 ps top, 54.1 ps tile            ``make check-clocks``
+Static IR drop per rail, tile / top         0.5% / 1.5% (2% shared)     0.14% / 1.19%                        sign-off
+Pass-two latency                            ≤ 23 cycles                 20 cycles                            bench
+Throughput                                  16 × lanes terms a cycle    32.000 at 2 lanes                    bench
+SLVT share, tile / top                      ≤ 25%                       2.3% / 4.9%                          ``make check-vt``
+Channels between tiles                      ≤ 12 µm                     6.372 µm                             ``make check-floorplan``
+Slice registers                             within 2 µm, in bit order   600 at 0.000 µm                      ``make check-slices``
+Outline                                     about 3:1, fixed at freeze  553.932 × 192.780 µm (2.87:1)        sign-off goals
+Full scan, tile / top                       every register on a chain   1,817 of 1,817 / 37,097 of 37,097    ``make scan-count``
+Scan shift and capture                      pass                        every chain, both levels             ``make scan-shift``,
+                                                                                                             ``make scan-capture``
+Timing models against flat timing           within 5 ps                 7 of 7 pass, worst 2.4 ps            ``make check-model``
+Hand-off SDCs against the project's         every port equal            12 of 12, 0.0000 ps                  ``make check-handoff-sdc``
+Power on the workload, typical corner       estimate                    51.0 mW, 1.26 mW a tile              sign-off
+==========================================  ==========================  ===================================  ==========================
+
+Open items
+----------
+
+- The router's timer reads output ports 7 to 43 ps lower than sign-off, and
+  the port budgets' reference register can differ between the flow's
+  sessions and sign-off's; in the release the top's func setup at SS reads
+  +25.8 ps in the flow's final session against +23.4 ps at sign-off (record
+  "Flow against sign-off").
+- The particle port still holds about 13 ps more than the ECO stage aims for,
+  about one hold buffer a port over what the budget costs (420 buffers, 587
+  in release 1.1). The entries of ten force FIFO bits stand more than 30 µm
+  from their output register, which now stands beside its pin.
+- Top core skew at SS rose to 60.7 ps (48.7 ps in release 1.1), within the
+  100 ps limit, and the worst clock edge stands 3.2 ps under its limit.
+- Power and every figure through an SRAM rest on the SRAMs' typical-only
+  models and are estimates. Sign-off's DRC ran on a sample of windows.
+- The switching of ``scan_en`` between shift and capture is not timed, and
+  capture on the divided clock is not simulated. The model check covers no
+  port at a non-zero input slew.
+
 Release 1.1
 ===========
 
