@@ -11,14 +11,15 @@ clock inside. What the ports and registers do is in the interface document
 ("Fushune-KSE interface"), and the files that are handed over are listed in
 "Hand-off views".
 
-Figures in these notes are of release 1.1, one ``make release`` from a clean
-checkout of commit bdd5e71 (record "Release 1.1"). They were read from a
-build of commit 95fb26d, whose layout scripts bdd5e71 keeps, made stage by stage beside the release run, whose
-final databases equal the release run's. Paths such as ``build/kse_top/...``
-are in that build's folder, and each table names the file behind each
-figure. The tile has not changed since release 1.0 (commit 27350a7), and its
-figures are the same in both. Where a figure still stands from release 1.0,
-the text says so.
+Figures in these notes are of release 1.2, one ``make release`` from a clean
+checkout of commit f55ff72 (record "Release 1.2"). Figures of sign-off and
+of the hand-off are those of the release run. The others were read from the
+outputs of ``make`` targets on a development build of the same commit, whose
+final DEF and netlist of each level have the same SHA-256 as the release
+run's. Paths such as ``build/kse_top/...`` are in that build's folder, and
+each table names the file behind each figure. Both levels changed in release
+1.2, since every routed stage now takes the open extractor's parasitics, so
+no figure stands from an earlier release unless the text says so.
 
 Outline
 -------
@@ -35,7 +36,7 @@ kse_tile core             53.244 × 78.030 µm        ``build/kse_tile/2_floorpl
                                                     289 rows
 kse_tile utilization      64.8%                     ``build/kse_tile/reports/6_final.txt`` (final-tile)
 kse_top die and core      553.932 × 192.780 µm      ``build/kse_top/6_final.def``, DIEAREA (final-top)
-kse_top utilization       73.0%, tiles and SRAMs    ``build/kse_top/reports/6_final.txt`` (final-top)
+kse_top utilization       72.9%, tiles and SRAMs    ``build/kse_top/reports/6_final.txt`` (final-top)
 column pitch, channel     61.776 µm, 6.372 µm       ``build/kse_top/2_floorplan.log``
 west cap, east cap        40.176 µm, 25.920 µm      ``build/kse_top/2_floorplan.log``
 spine band                y = 80.190 to 112.590 µm  ``build/kse_top/2_floorplan.log`` (32.400 µm)
@@ -92,15 +93,14 @@ are along the edge, in each level's own frame.
 =========  =====  =====  ====  ==========================================  ====================
 Level      Edge   Layer  Pins  Ports                                       Along the edge (µm)
 =========  =====  =====  ====  ==========================================  ====================
-kse_top    west   M4     68    ``particle_data`` (67 bits),                80.3 to 104.1
-                               ``particle_ready``
-kse_top    west   M6     38    ``particle_data`` (37 bits),                80.3 to 104.1
-                               ``particle_valid``
+kse_top    west   M4     74    ``particle_data`` (72 bits),                80.3 to 104.7
+                               ``particle_valid``, ``particle_ready``
+kse_top    west   M6     32    ``particle_data`` (32 bits)                 80.3 to 104.7
 kse_top    east   M4     56    ``force_data[55:0]``, bit 0 lowest          0.7 to 79.5
 kse_top    east   M4     2     ``force_valid``, ``force_ready``            95.4, 97.4
 kse_top    east   M4     56    ``force_data[111:56]``, bit 56 lowest       113.3 to 192.1
 kse_top    south  M7     108   every ``s_axi_*`` port                      9.7 to 23.4
-kse_top    south  M7     1     ``axi_phase``                               39.4
+kse_top    south  M7     1     ``axi_phase``                               38.7
 kse_top    south  M7     3     ``core_rst_n``, ``clk``, ``axi_rst_n``      284.0, 284.1, 284.2
 kse_top    north  M7     64    ``scan_in[31:0]``, ``scan_out[31:0]``       49.0 to 519.0
 kse_top    north  M7     2     ``test_mode``, ``scan_en``                  284.1, 284.2
@@ -112,12 +112,18 @@ kse_tile   area   M6     30    ``VDD`` and ``VSS``, 15 shapes each         the M
 The counts are from the PINS section of ``build/kse_top/6_final.def``
 (final-top, 400 pins) and from ``build/kse_tile/kse_tile.lef`` (views-tile,
 240 pins, by ``scripts/lef_pins.py``). Supply rows count shapes. How the
-particle port splits between M4 and M6 is the pin placer's choice and can
-change from build to build (in release 1.0 ``particle_valid`` was on M4 and
-``particle_ready`` on M6). The force port's places are set by the pin script,
-and ``make check-floorplan`` holds its data pins in bit order and out of the
-band. ``scripts/lef_pins.py --buses`` lists the span of each of the tile's
-buses from its LEF.
+particle port splits between M4 and M6, and where ``axi_phase`` stands in the
+south edge's span under the west cap, is the pin placer's choice and can
+change from build to build (in release 1.1 ``particle_valid`` was on M6 with
+37 data bits, and ``axi_phase`` stood at 39.4 µm). The force port's places
+are set by the pin script, and ``make check-floorplan`` holds its data pins in
+bit order and out of the band. Each bit of the force FIFO's output register
+(``u_force_out.out_q``) is placed by script (``flow/kse_top/fifo_out.tcl``)
+at the east end of the row of its pin and keeps that site to the end of the
+flow. On ``build/kse_top/6_final.def`` the floorplan check reads 0.96 µm from
+a bit's centre to its pin on average and 1.19 µm at worst (bit 31), with the
+bits in order from the south. ``scripts/lef_pins.py --buses`` lists the span
+of each of the tile's buses from its LEF.
 
 Power
 -----
@@ -172,29 +178,26 @@ and the top's cells). The drop above the bumps is outside this budget. Each
 SRAM counts 5 mW. The drop is judged at the workload's power at the typical
 corner, so the millivolts below are at 0.70 V.
 
-==========  =====  =======  ============  ============  ============  ==========================================
-Level       Limit  At 0.70  Drop on VDD   Drop on VSS   Left          Source
+==========  =====  =======  ===========  ===========  =======
+Level       Limit  At 0.70  Drop on VDD  Drop on VSS  Left
                    V (mV)
-==========  =====  =======  ============  ============  ============  ==========================================
-kse_tile    0.5%   3.5      1.33 mV       1.37 mV       2.13 mV       limit ``signoff/kse_tile.limits.toml``,
-                                                                      drop from the ir check of
-                                                                      ``make signoff-tile`` (build/signoff_tile)
-kse_top     1.5%   10.5     8.32 mV       6.45 mV       2.18 mV       limit ``signoff/kse_top.limits.toml``,
-                                                                      drop from the ir check of
-                                                                      ``make signoff-top`` (build/signoff_top)
-both        2.0%   14.0     9.65 mV       7.82 mV       4.35 mV       sum of the two rows
-==========  =====  =======  ============  ============  ============  ==========================================
+==========  =====  =======  ===========  ===========  =======
+kse_tile    0.5%   3.5      0.91 mV      0.95 mV      2.55 mV
+kse_top     1.5%   10.5     8.31 mV      6.44 mV      2.19 mV
+both        2.0%   14.0     9.22 mV      7.39 mV      4.78 mV
+==========  =====  =======  ===========  ===========  =======
 
-The drops are each level's worst point, read by the ir check of the release
-run's sign-off (1.19% and 0.92% at the top, at the coefficient SRAM; 0.19%
-and 0.20% in the tile), and "Left" is the limit less the worse rail. The sum
-adds two worst points that lie in different places, so it overstates the
-drop that any cell sees. The workload's power, which these drops rest on, is
-51.1 mW at the top, 1.25 mW of it in each tile, from the power check of the
-same runs, and it is an estimate because the SRAM views are typical only.
-These figures are of the release 1.1 run; the tile's are the same as in
-release 1.0, since the tile did not change, and the top's moved by 0.02 mV
-(8.30 and 6.43 mV in release 1.0).
+The limits are those of ``signoff/kse_tile.limits.toml`` and
+``signoff/kse_top.limits.toml``. The drops are each level's worst point, read
+by the ir check of the release run's sign-off (1.19% on VDD and 0.92% on VSS
+at the top, both at the coefficient SRAM's node on the west edge, and 0.13%
+and 0.14% in the tile), and "Left" is the limit less the worse rail. The
+"both" row adds two worst points that lie in different places, so it
+overstates the drop that any cell sees. The workload's power, which these
+drops rest on, is 51.0 mW at the top, 1.26 mW of it in each tile, from the
+power check of the same run, and it is an estimate because the SRAM views are
+typical only. In release 1.1 the top read 8.32 mV on VDD and 6.45 mV on VSS,
+and the tile 1.33 and 1.37 mV.
 
 Clock
 -----
@@ -202,6 +205,12 @@ Clock
 ``clk`` is the only clock pin. It enters the south edge at x = 284.112 µm
 and feeds one tree for the whole top, tiles included.
 
+- The pin stands in a channel, where there are no rows, so its net runs
+  96 µm on M7 to the root buffer at the band's middle. The net is routed at
+  0.16 µm, the next width of M7's table (``flow/kse_top/route.tcl``), because
+  at the layer's own width the open extractor read an 81.1 ps edge at the
+  root buffer's input at SS. On this layout ``make check-clocks`` reads
+  72.3 ps there.
 - A root buffer (``BUFx16f``) stands at the middle of the spine band, with one
   buffer for each half and a tap for each column pair and each cap. A pair's
   tap clocks its spine stage and its four tiles, and each cap's tap the top's
@@ -224,30 +233,36 @@ at most 250 ps and a tile's tree at most 200 ps. Every SDC limits clock edges
 to 80 ps (``set_max_transition -clock_path 80``).
 
 ==============================================  ===========  ===============  ==================================================
-Figure (late arrival at SS, ps)                 Target       Release 1.1      Source
+Figure (late arrival at SS, ps)                 Target       Release 1.2      Source
 ==============================================  ===========  ===============  ==================================================
-``core_clk``, ``clk`` to registers, both        ≤ 595        340.7 to 406.3   ``build/kse_top/reports/6_final.clock.txt``
+``core_clk``, ``clk`` to registers, both        ≤ 595        344.2 to 419.3   ``build/kse_top/reports/6_final.clock.txt``
 levels                                                                        (final-top)
-``core_clk`` skew                               ≤ 100        65.6             same
-``core_clk`` mean over the top's own flops      \-           385.8            same
-``axi_clk``, ``clk`` to registers               ≤ 714        442.0 to 448.0   same
-``axi_clk`` skew                                ≤ 100        6.0              same
-divider register's clock pin                    \-           80.9             same
-SRAM clock pins                                 \-           381.1 to 382.0   same
-tap buffer outputs (trunk)                      ≤ 250        179.6 to 238.6   same
-tile tree, ``clk`` pin to registers, min/max    ≤ 200        97.0 / 131.2     ``build/kse_tile/kse_tile_ss.lib`` (views-tile),
+``core_clk`` skew                               ≤ 100        75.1             same
+``core_clk`` mean over the top's own flops      \-           380.3            same
+``axi_clk``, ``clk`` to registers               ≤ 714        426.3 to 428.2   same
+``axi_clk`` skew                                ≤ 100        2.0              same
+divider register's clock pin                    \-           80.8             same
+SRAM clock pins                                 \-           361.4 to 369.2   same
+tap buffer outputs (trunk)                      ≤ 250        181.0 to 219.3   same
+tile tree, ``clk`` pin to registers, min/max    ≤ 200        99.3 / 129.3     ``build/kse_tile/kse_tile_ss.lib`` (views-tile),
 at zero input slew                                                            ``min_clock_tree_path``, ``max_clock_tree_path``
-tile tree at FF, min/max                        \-           60.6 / 81.0      ``build/kse_tile/kse_tile_ff.lib``
-tile tree at TT, min/max                        \-           73.5 / 98.8      ``build/kse_tile/kse_tile_tt.lib``
-``core_clk`` insertion / skew, own check        ≤ 595 / 100  409.1 / 48.7     ``make check-clocks`` (build/checks/clocks) of the
-                                                                              release run, func at SS, tiles' trees included
-``axi_clk`` insertion / skew, own check         ≤ 714 / 100  448.2 / 5.3      same
-worst clock edge, top / tile                    ≤ 80         76.1 / 50.2      same
+tile tree at FF, min/max                        \-           61.9 / 79.9      ``build/kse_tile/kse_tile_ff.lib``
+tile tree at TT, min/max                        \-           75.3 / 97.4      ``build/kse_tile/kse_tile_tt.lib``
+``core_clk`` insertion / skew, own check        ≤ 595 / 100  419.3 / 60.7     ``make check-clocks`` (build/checks/clocks),
+                                                                              func at SS, tiles' trees included
+``axi_clk`` insertion / skew, own check         ≤ 714 / 100  428.4 / 1.4      same
+worst clock edge, top / tile                    ≤ 80         76.8 / 54.1      same, every corner and mode
 ==============================================  ===========  ===============  ==================================================
 
 The flow's report counts each tile register as the late arrival at the
 tile's clock pin plus the model's clock tree path at the pin's slew, the
-longest path for the last figure and the shortest for the first.
+longest path for the last figure and the shortest for the first. The clock
+check takes the insertion as the latest late arrival and the skew over the
+middle of each register's early and late arrival, with each tile's registers
+from the tile's own database at the slew that the top gives its clock pin.
+Its worst edges are at the input of the east half's buffer
+(``clock_east7825/A``) in the top and at a lane register's clock pin in the
+tile.
 
 Neighbors on the same root
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -256,8 +271,8 @@ The particle memory that feeds the particle port and the force pipelines at
 the force port must be clocked from the same root as ``clk`` and balanced to
 the block's registers. Every port budget of the block counts from the clock
 at the register nearest the mean arrival of the block's own registers, not
-from the pin. In release 1.1 that mean is 385.8 ps after the edge at ``clk``
-for ``core_clk`` and 446.2 ps for ``axi_clk`` (same report). The outside path
+from the pin. In release 1.2 that mean is 380.3 ps after the edge at ``clk``
+for ``core_clk`` and 427.5 ps for ``axi_clk`` (same report). The outside path
 is then given 333 ps of the 833 ps period on the particle port, 417 ps on the
 force port and on ``axi_phase``, and 750 ps of 1,667 ps on AXI4-Lite. The
 top's timing models carry the same insertion as their clock tree paths, so a
@@ -270,16 +285,41 @@ Divider and axi_phase
 register (``u_clock_div.div_q``), the clock mux (``u_clock_mux.u_mux``) and
 the AXI clock buffer (``u_clock_mux.u_buf``) stand beside the root buffer, so
 that the AXI clock, which passes the mux and a tree of its own, reaches its
-registers about when the core clock reaches the rest. In release 1.1 that is
-442.0 to 448.0 ps after the edge at ``clk``, against a mean of 385.8 ps over
+registers about when the core clock reaches the rest. In release 1.2 that is
+426.3 to 428.2 ps after the edge at ``clk``, against a mean of 380.3 ps over
 the top's own ``core_clk`` flops (``build/kse_top/reports/6_final.clock.txt``).
-``axi_clk`` is defined on the buffer's output. The mux's select inverter
-(``u_clock_mux.u_inv``, ``test_mode`` inverted into ``B2``) is placed beside
-the mux by the ECO stage, which also takes out the buffers that placement
-repair had put on its wires (record "Release 1.1"). In the final DEF it
-stands at (289.1, 96.4) µm and the mux at (289.3, 96.1) µm. The divider runs
-through both resets and is cleared once, in the first cycle after the core
-reset's root register falls.
+``axi_clk`` is defined on the buffer's output.
+
+Since release 1.2 the clock stage (``flow/kse_top/clock.tcl``) also sets up
+the rest of the root, which the ECO stage did in release 1.1. It feeds the
+mux's select inverter (``u_clock_mux.u_inv``, ``test_mode`` inverted into
+``B2``) from the net at the mux's ``A2``, removes any buffers that placement
+repair put on its wires (none in this build) and places it a row above the
+mux. After the tree it puts the divider's data loads (its feedback,
+``axi_phase`` and the next scan flop) behind a buffer of their own
+(``clock_div_data``) a row above the flop. The nets of the divider's output,
+the inverter into the mux and the select are held with the clock nets, so no
+repair buffers them. The cells stand as follows in the final DEF (lower left
+corners, in µm):
+
+=========================  ==========  ==================  ==========================================
+Cell                       Type        Place               Role
+=========================  ==========  ==================  ==========================================
+``clock_root7823``         BUFx16f     (284.094, 96.390)   root buffer, fed from ``clk``
+``u_clock_div.div_q``      SDFHx3      (286.092, 96.390)   divide-by-two register
+``clock_div_data7841``     BUFx2       (286.092, 96.660)   the divider's data loads
+``_4597_``                 INVx3       (286.416, 96.120)   divider output into the mux's ``B1``
+``u_clock_mux.u_mux``      AO22x2      (289.278, 96.120)   clock mux
+``u_clock_mux.u_inv``      INVx2       (289.440, 96.660)   ``test_mode`` inverted into ``B2``
+``clock_test7838`` to      BUFx2       (288.900 to         delay chain into the mux's ``A1``
+``clock_test7840``                     289.440, 96.390)
+``u_clock_mux.u_buf``      BUFx8       (290.574, 96.390)   AXI clock buffer, ``axi_clk`` at its output
+=========================  ==========  ==================  ==========================================
+
+The stage's legalization then moved the mux a row down, so its select
+inverter stands two rows (0.54 µm) above it. The divider runs through
+both resets and is cleared once, in the first cycle after the core reset's
+root register falls.
 
 ``axi_phase`` is a register on ``core_clk`` that is high in each core cycle
 that ends with a rising ``axi_clk`` edge. It alternates 1, 0, except where
@@ -289,23 +329,24 @@ cycles. At the chip level the AXI ports are two-cycle paths of ``clk`` (setup
 multiplier 2, hold multiplier 1) in step with ``axi_phase``. In shift mode
 ``test_mode`` makes the mux feed the AXI registers from ``clk`` through a
 chain of delay buffers that is trimmed on routed wires to match the divided
-clock.
+clock. In this build the clock stage put in nine and the shift stage left
+three (``build/kse_top/4_cts.log``, ``5_shift.log``).
 
 The tile's clock pin
 ~~~~~~~~~~~~~~~~~~~~
 
 - ``clk`` of ``kse_tile`` is an M5 pin at the middle of its pin edge
-  (x = 27.708 µm) with 7.05 fF of input capacitance at SS
+  (x = 27.708 µm) with 6.29 fF of input capacitance at SS
   (``build/kse_tile/kse_tile_ss.lib``).
 - It takes ``core_clk`` alone, one rising edge a cycle (10 ns in shift). The
   constraints of both levels limit clock edges to 80 ps, although the model's
   tables reach input slews of 312 ps.
-- The tile's own tree adds 97.0 to 131.2 ps at SS and zero input slew. Its port
+- The tile's own tree adds 99.3 to 129.3 ps at SS and zero input slew. Its port
   budgets (``bcast_*`` and ``rst_n`` arrive at most 375 ps after the edge,
   ``result_*`` leave 333 ps before the next) count from its own mean register
   arrival, so the top must see each tile through the model's clock tree paths,
   as the top's taps do.
-- The model's minimum period is 811.4 ps at SS and 458.8 ps at FF
+- The model's minimum period is 808.6 ps at SS and 468.4 ps at FF
   (``minimum_period`` arcs of the tile's models).
 
 Resets
@@ -373,6 +414,17 @@ so it opens them in shift. Both constraint sets hold ``scan_en`` constant by
 case analysis, so its own switching between shift and capture is not timed.
 In shift every data and scan port is given 4 ns of the 10 ns period.
 
+Since release 1.2 every shift session of the flow and of the project's own
+timing checks moves that constant from the port to the scan flops' ``SE``
+pins (``flow/lib/scan_enable.tcl``). Held at the port, it leaves the open
+timer only the falling arc through the kit's clock gate, so the registers
+behind a gate would have no clock and the chain hops between them would go
+untimed. Every layout session also counts the registers without a rising
+clock edge and stops on any. In this build every count reads 0 (8,043
+registers in the top, 1,817 in the tile), and ``make check-unclocked-fault``
+(``build/checks/unclocked_fault.log``) saw the count stop on the final top
+once one scan flop's clock pin was cut.
+
 Every register is a scan flop on a chain. Each tile has two chains, split
 into the west and east halves of the tile. The top has 32. Chain c runs from
 ``scan_in[c]`` through a segment of 250 or 251 of the top's registers and on
@@ -393,12 +445,12 @@ kse_top   32      1,158 (3 chains), 1,159 (17, inverting),         37,097, of   
 
 At 100 MHz the longest chain shifts in 11.6 µs.
 
-The path from ``scan_in[18]`` to the first flop of chain 18
-(``u_force_out.g_entry[25].data_q[105]``) passes ``rebuffer5050``, which
-repair in the routing stage resized to a ``CKINVDCx20``. The trace passes
-``CKINV`` cells as inverters since commit bdd5e71, and in the release run
-every chain of both levels shifted and captured correctly (``make
-scan-shift``, ``make scan-capture``).
+Repair can put a clock inverter on a chain link, as it did on the link from
+``scan_in[18]`` in the release 1.1 layout (a ``CKINVDCx20``), so the chain
+trace passes ``CKINV`` cells as inverters. The release 1.2 top holds two
+``CKINVDCx16``, both in logic that no chain passes. On this build every chain
+of both levels shifted and captured correctly (``make scan-shift``, ``make
+scan-capture``, into ``build/sim``).
 
 - There are no lock-up latches. After the tree, each chain's flops are
   regrouped by the clock leaf that drives them, so a chain changes leaf only
@@ -414,7 +466,13 @@ Timing models and views
 -----------------------
 
 The views, their files and what each is for are in "Hand-off views". They are
-built by ``make handoff`` into ``build/handoff``.
+built by ``make handoff`` into ``build/handoff``. Since release 1.2 the
+hand-off carries one SDC for each level, mode and corner
+(``kse_top.func.SS.sdc`` and so on), with the reference register of every
+port budget named for that corner and no file sourced ("Hand-off views",
+section "Constraints"). They replace the ``kse_*.func.sdc`` and
+``kse_*.shift.sdc`` of the earlier hand-offs, and the file of one corner
+does not serve another.
 
 =========================  =====  ==================  ======  =============================================
 Model                      Level  Corner              Modes   Valid for
@@ -456,18 +514,22 @@ model:
 Pins and arcs as handed off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The abstracts and models quoted here are those of ``make handoff`` in
-``build/handoff`` on the release 1.1 layout (built from commit 95fb26d as the release commit bdd5e71 builds it, in the build
-these notes were read from). The pin counts were
-generated by ``scripts/lef_pins.py`` from ``kse_tile.lef`` and
-``kse_top.lef``, and they agree with the counts in "Pins".
+The tile's abstract and models quoted here are those that ``make views-tile``
+wrote into ``build/kse_tile`` on the release 1.2 layout, and ``make handoff``
+copies them. They are byte for byte the files of the release run's
+``kse_tile`` folder. The top's models are written by ``make handoff`` alone,
+so their figures are the release run's. The pin counts of the tile were
+generated by ``scripts/lef_pins.py`` from ``kse_tile.lef``. Those of the top
+were generated the same way from the release run's hand-off ``kse_top.lef``
+(398 signal pins). They agree with the counts in "Pins", which are read
+from the PINS of ``build/kse_top/6_final.def``.
 
 =========  =====  =====  ======  =======  =====
 Level      Edge   Layer  Inputs  Outputs  Pins
 =========  =====  =====  ======  =======  =====
 kse_tile   north  M5     98      140      238
-kse_top    west   M4     67      1        68
-kse_top    west   M6     38      0        38
+kse_top    west   M4     73      1        74
+kse_top    west   M6     32      0        32
 kse_top    south  M7     70      42       112
 kse_top    north  M7     34      32       66
 kse_top    east   M4     1       113      114
@@ -483,21 +545,25 @@ tile and ``particle_valid`` in the top, and the output is ``result_x[0]`` and
 and the falling data edge. Clock-to-output is the late table, interpolated
 linearly to the SDC's 4 fF load, without the chip's derate. All in ps.
 
-===================  ================  ===============  ===============  ================
-Liberty file         Clock tree path   Input setup      Input hold       Clock to output
-                     min / max         rise / fall      rise / fall      rise / fall
-===================  ================  ===============  ===============  ================
-``kse_tile_ss.lib``  97.02 / 131.23    4.24 / -1.27     39.46 / 53.65    278.67 / 271.11
-``kse_tile_ff.lib``  60.55 / 80.98     -8.36 / -11.42   31.93 / 42.71    151.45 / 152.21
-``kse_top_ss.lib``   39.55 / 390.23    85.90 / 91.21    211.54 / 227.28  460.69 / 458.60
-``kse_top_ff.lib``   27.21 / 234.73    19.31 / 23.59    144.50 / 152.88  279.73 / 279.68
-===================  ================  ===============  ===============  ================
+===================  ===============  ===============  ===============  ===============
+Liberty file         Clock tree path  Input setup      Input hold       Clock to output
+                     min / max        rise / fall      rise / fall      rise / fall
+===================  ===============  ===============  ===============  ===============
+``kse_tile_ss.lib``  99.30 / 129.28   13.53 / 14.02    28.66 / 37.65    261.38 / 256.41
+``kse_tile_ff.lib``  61.88 / 79.92    -1.44 / -2.90    25.44 / 34.38    144.07 / 144.92
+``kse_top_ss.lib``   39.62 / 371.56   88.59 / 97.14    226.87 / 244.26  416.96 / 415.52
+``kse_top_ff.lib``   27.65 / 227.63   23.60 / 25.75    155.48 / 163.02  262.57 / 263.25
+===================  ===============  ===============  ===============  ===============
 
-The top's clock-to-output at ``force_data[0]`` is 107 ps shorter at SS than
-in release 1.0 (567.72 ps). Its register, ``out_q[0]``, now stands 14 µm west
-of its pin at the south end of the east edge. In release 1.0 it stood 67 µm
-south of its pin, which was in the band (``make analyses-layout``, into
-``build/analysis_dev4`` and ``build/analysis_rel``).
+Against release 1.1 at SS, the tile's setup at ``bcast_valid`` rose by 9 and
+15 ps (from 4.24 / -1.27 ps), its hold fell by 11 and 16 ps (from 39.46 /
+53.65 ps), and its clock-to-output at ``result_x[0]`` fell by 17 and 15 ps
+(from 278.67 / 271.11 ps). In release 1.1 the top's clock-to-output at
+``force_data[0]`` was 460.69 / 458.60 ps at SS, 44 and 43 ps more than now,
+with its register,
+``out_q[0]``, 14 µm west of its pin. That register now stands at the east end
+of the row of its pin, 1.1 µm from it (``make analyses-layout``, into
+``build/analysis_rel12``, against ``build/analysis_dev4`` for release 1.1).
 
 The AXI4-Lite and scan arcs, the shift models and the check of every model
 against its layout are in "Hand-off views".
@@ -510,7 +576,12 @@ database (``6_fill.odb`` to ``6_final.odb``). A round runs while setup or hold
 is under its target, three rounds at most. It takes out the fill, repairs
 setup at SS and hold at FF with an incremental global route, locks every cell
 that the repair did not add or resize around legalization, removes the wires
-of the nets at changed cells, routes them again and puts the fill back. The
+of the nets at changed cells, routes them again and puts the fill back. At
+the top, every hold repair (in the clock, routing, shift and ECO stages)
+pads only the ends that miss their margin (``tools/layout_hooks.tcl``), which
+cut the particle port's hold buffers (record "Particle port hold buffers").
+Since release 1.2 the stage does timing repair and nothing else, because the
+clock root that it mended in release 1.1 is set up by the clock stage. The
 stage is gated on the slice rule:
 
 - The tile checks every slice register after every round and at the end
@@ -526,10 +597,15 @@ stage is gated on the slice rule:
 
 Before the stage writes its database, netlist and SPEF, the tile checks
 placement and supply pins, and the top checks placement and runs the
-router's DRC. In release 1.1 neither level needed a round (``eco_rounds 0``
-in each ``reports/6_final.txt``). After its rounds the top's stage also
-gives the divider's data loads a buffer of their own and moves the clock
-mux's select inverter (see "Divider and axi_phase").
+router's DRC. Since release 1.2 each round and the final figures read the
+open extractor's parasitics of the stage's DEF, the same as sign-off's.
+
+In this build the tile needed no round (setup +24.4 ps, hold +9.9 ps before
+the stage). The top read +48.6 ps of setup and -3.4 ps of hold before it. One
+round put in 49 hold buffers and routed 88 nets again, which left +48.6 ps
+and +10.0 ps. The threshold recovery that follows then returned 3,933 cells
+to LVT, from 17.5% SLVT to 4.9%, and left +29.6 ps of setup and +9.9 ps of
+hold (``build/kse_top/6_final.log``, ``build/kse_tile/6_final.log``).
 
 A later functional ECO is made on the signed-off database and leaves the
 frozen design as it is:
@@ -582,27 +658,22 @@ names the layers whose wires must stay under ``layers``.
 Known weak items
 ----------------
 
-- The top's margins are small. On this build sign-off reads +23.0 ps of
-  setup at SS and +8.2 ps of hold at FF, in a partial run by hand of its
-  slack, electrical and equivalence checks (``signoff run
-  signoff/kse_top.toml --only electrical,slack,equiv``, into
-  ``build/signoff_top_eco``). The release run's full sign-off was not read
-  for these notes. Flat timing with the layout's own extraction reads
-  +22.2 ps of setup at SS, inside a tile, with the particle port at +22.6 ps
-  and the force FIFO at +22.9 ps next, and +8.3 ps of hold at FF (``make
-  worst-paths``, into ``build/analysis_13``, record "Worst paths by class",
-  section "Release 1.1 layout"). The difference between flat timing and
-  sign-off was traced on an earlier layout to the flow's single extraction
-  and to the reference register of the port budgets (same record, section
-  "Flat timing and sign-off").
-- Review row C6, the force FIFO's read side, is closed in release 1.1: the
-  force data pins stand in bit order and the FIFO's bit slices follow them
-  (record "Force FIFO in the east cap"). Ten bits of the FIFO still stand
-  more than 30 µm from their pins, seven of them of F_y, and the farthest
-  output register is 80.6 µm from its pin (bit 69). No FIFO path fails.
-- The force pin change behind C6 had a review round of its own (rows P1 to P3
-  of the design review). The other changes found in implementation (L1, L2)
-  and the closure findings C1 to C5 have had none.
+- The top's margins are small. The release run's sign-off reads +23.4 ps
+  of setup at SS in functional mode and +9.9 ps of hold at FF. Flat timing of
+  the whole block (``make check-flat``, into ``build/checks/flat``) reads
+  +19.4 ps of setup at SS on the particle port (``particle_valid`` into
+  ``u_particle_in.credit_q[5]``), with ``force_ready`` into the force FIFO's
+  ``count_q[0]`` next at +21.4 ps, and +9.9 ps of hold at FF on a scan link
+  inside ``u_spine_3``. The flow's own final figures are +29.6 ps of setup
+  and +9.9 ps of hold at the top, and +24.4 ps and +9.9 ps in the tile
+  (``build/*/reports/6_final.txt``). The flow's final timing of each level,
+  mode and corner is set beside sign-off's in the record "Final timing
+  against sign-off", which ``make correlation`` writes in the release run.
+- The force FIFO's output bits stand beside their pins, but its entries stand
+  where the placer puts them. The 31 copies of ten bits lie more than 30 µm
+  (median, in height) from their pins, at worst 68.1 µm (bit 80), so the read
+  multiplexer carries that distance (record "Force FIFO in the east cap",
+  section "Release 1.2"). No FIFO path fails.
 - Power, IR and every SRAM timing figure rest on the SRAMs' typical-only
   models and the 5 mW that the specification gives each macro, so they are
   estimates.

@@ -12,13 +12,12 @@ constraints and the checks go to ``build/handoff_work/``.
 ``make release`` runs ``make signoff SIGNOFF_FLAGS=--release`` and then
 ``make handoff``, ``make check-model``, ``make check-model-fault``, ``make
 check-handoff-sdc`` and ``make check-handoff-sdc-fault``, each as a step of
-its own. The figures below are of release 1.1, one ``make
-release`` from a clean checkout of commit bdd5e71 (record "Release 1.1"),
-except those of the constraints, which came later (see there).
-They were read from a build of commit 95fb26d, whose layout scripts bdd5e71
-keeps, made stage by stage beside
-the release run, whose final databases equal the release run's. The tile has
-not changed since release 1.0 (commit 27350a7).
+its own. The figures below are of release 1.2, one ``make release`` from a
+clean checkout of commit f55ff72 (record "Release 1.2"). They were read from
+the views, logs and reports that the release run left in ``build/handoff``
+and ``build/handoff_work`` and from its log, unless the text names a run by
+hand. Both levels changed in release 1.2, so no figure stands from an
+earlier release.
 
 Views
 -----
@@ -96,37 +95,57 @@ the files. An SDC that uses the helper in another way, sets another kind of
 variable or sources another file stops the hand-off.
 
 The reference pins differ between the corners at both levels and in both
-modes, so every corner has its own file. The pins below are from ``make
-handoff`` on the release 1.1 layout. Arrival and mean are in ps.
+modes, so every corner has its own file. The pins below are those of the
+release 1.2 run of commit f55ff72, from the resolution logs in
+``build/handoff_work/sdc`` and the comments of the SDCs. Arrival and mean
+are in ps.
 
-==================  ======  ========  ==================================================  =======  ======
-SDC                 Corner  Clock     Reference pin                                       Arrival  Mean
-==================  ======  ========  ==================================================  =======  ======
-``kse_tile.func``   SS      core_clk  ``charge_q[34]$_DFF_P_/CLK``                        135.69   135.69
-``kse_tile.func``   TT      core_clk  ``charge_q[23]$_DFF_P_/CLK``                        99.26    99.25
-``kse_tile.func``   FF      core_clk  ``g_lane[0].u_lane.term_x_q[0]$_DFF_P_/CLK``        79.92    79.91
-``kse_tile.shift``  SS      core_clk  ``in_data_q[56]$_DFF_P_/CLK``                       129.63   129.62
-``kse_tile.shift``  TT      core_clk  ``in_data_q[60]$_DFF_P_/CLK``                       95.80    95.79
-``kse_tile.shift``  FF      core_clk  ``in_data_q[10]$_DFF_P_/CLK``                       77.58    77.60
-``kse_top.func``    SS      core_clk  ``u_spine_3.cs_carry_z_q[47]$_DFF_P_/CLK``          359.69   359.69
-``kse_top.func``    SS      axi_clk   ``u_axi_slave.rdata_q[9]$_DFFE_PP_/CLK``            418.71   418.72
-``kse_top.func``    TT      core_clk  ``u_spine_2.ride_id_q[2][1]$_DFF_P_/CLK``           268.73   268.73
-``kse_top.func``    TT      axi_clk   ``u_axi_slave.rd_addr_q[4]$_DFFE_PP_/CLK``          306.33   306.34
-``kse_top.func``    FF      core_clk  ``u_force_out.g_entry[25].data_q[20]$_DFF_P_/CLK``  218.66   218.66
-``kse_top.func``    FF      axi_clk   ``u_axi_slave.wr_data_q[1]$_DFFE_PP_/CLK``          243.32   243.32
-``kse_top.shift``   SS      core_clk  ``u_axi_slave.rdata_q[4]$_DFFE_PP_/CLK``            365.18   365.57
-``kse_top.shift``   TT      core_clk  ``u_spine_2.ret_im_q[28]$_DFF_P_/CLK``              270.24   270.24
-``kse_top.shift``   FF      core_clk  ``u_spine_2.sum_y_q[20]$_DFF_P_/CLK``               217.20   217.20
-==================  ======  ========  ==================================================  =======  ======
+==================  ======  ========  ========================================================  =======  ======
+SDC                 Corner  Clock     Reference pin                                             Arrival  Mean
+==================  ======  ========  ========================================================  =======  ======
+``kse_tile.func``   SS      core_clk  ``g_lane[1].u_lane.u_sincos.cos_base_q[12]$_DFF_P_/CLK``  133.31   133.30
+``kse_tile.func``   TT      core_clk  ``in_data_q[3]$_DFF_P_/CLK``                              97.89    97.89
+``kse_tile.func``   FF      core_clk  ``g_lane[0].u_lane.u_phase.phase_sum_q[14]$_DFF_P_/CLK``  78.84    78.83
+``kse_tile.shift``  SS      core_clk  ``in_data_q[65]$_DFF_P_/CLK``                             130.03   128.46
+``kse_tile.shift``  TT      core_clk  ``in_data_q[44]$_DFF_P_/CLK``                             96.38    95.71
+``kse_tile.shift``  FF      core_clk  ``in_data_q[44]$_DFF_P_/CLK``                             77.99    77.92
+``kse_top.func``    SS      core_clk  ``u_force_out.g_entry[30].data_q[44]$_DFF_P_/CLK``        354.52   354.52
+``kse_top.func``    SS      axi_clk   ``u_axi_slave.wr_data_q[10]$_DFFE_PP_/CLK``               400.36   400.36
+``kse_top.func``    TT      core_clk  ``u_force_out.g_entry[10].data_q[61]$_DFF_P_/CLK``        266.00   266.00
+``kse_top.func``    TT      axi_clk   ``u_axi_slave.wr_data_q[6]$_DFFE_PP_/CLK``                294.99   294.99
+``kse_top.func``    FF      core_clk  ``u_force_out.g_entry[21].data_q[4]$_DFF_P_/CLK``         217.32   217.32
+``kse_top.func``    FF      axi_clk   ``u_axi_slave.wr_addr_q[0]$_DFFE_PP_/CLK``                236.52   236.52
+``kse_top.shift``   SS      core_clk  ``u_spine_3.sum_z_q[29]$_DFF_P_/CLK``                     357.90   361.11
+``kse_top.shift``   TT      core_clk  ``u_spine_3.ret_im_q[25]$_DFF_P_/CLK``                    266.67   267.71
+``kse_top.shift``   FF      core_clk  ``u_spine_0.sum_y_q[11]$_DFF_P_/CLK``                     215.69   215.70
+==================  ======  ========  ========================================================  =======  ======
 
-A file of one corner does not serve another. In a run by hand, the tile's
-functional SDC of TT, timed at SS, gave every input 1.18 ps less setup slack
-and 0.86 ps more hold slack than the SS file, and every output the reverse.
+A file of one corner does not serve another. In a run by hand in OpenSTA on
+the release 1.2 hand-off, the tile's functional SDC of TT, timed at SS, gave
+every input 3.95 ps more setup slack and 1.00 ps more hold slack than the SS
+file, and every output the reverse.
 
-Sign-off extracts parasitics of its own, and its sessions named other pins
-(``charge_q[40]`` for the tile's functional mode at SS, whose clock arrives
-0.82 ps after that of ``charge_q[34]`` on the handed-off SPEF, by hand). The
-hand-off's files hold for the handed-off SPEF.
+Sign-off now extracts with the same extractor and rules as the flow, and in
+the release run its SPEF of each level differs from the handed-off one only
+in the date line. In functional mode its sessions named the same reference
+pins as the hand-off at every corner of both levels (``reference`` lines of
+``sta.tsv`` in each ``timing/func`` folder of the release run's sign-off).
+In shift mode they named other pins at every corner of both levels, at SS
+``g_lane[1].u_lane.u_sincos.cos_base_q[12]`` in the tile (the functional
+mode's pin, 133.31 ps) and ``u_spine_3.data_q[37]`` at the top (354.69 ps).
+The cause is the clock gate, not the parasitics. Sign-off reads copies of the
+kit's sequential libraries in which the clock gate's falling arc from ``CLK``
+has no ``when`` condition, and with them every register behind a gate has a
+rising clock edge in shift and counts towards the mean. The hand-off session
+reads the kit's libraries as they are, and with ``scan_en`` held at 1 only
+131 of the tile's 1,817 registers then have a rising clock edge at SS (by hand
+in OpenSTA), so the mean is taken over those. Resolved again by hand at SS on
+the handed-off files with ``scripts/resolve_sdc.py``, the shift SDCs gave the
+hand-off's pins with the kit's libraries and sign-off's pins with sign-off's
+copies, at both levels. At SS the two references lie 3.3 ps apart in the tile
+and 3.2 ps at the top, against shift budgets of 4,000 ps. The hand-off's
+shift files name the references that a timer finds with the kit's libraries
+as they are.
 
 Timing models
 -------------
@@ -154,8 +173,9 @@ Model                      Corner              Mode   Used for
 Each model holds the clock pin's insertion delay (``min_clock_tree_path`` and
 ``max_clock_tree_path``), setup and hold at each input and clock-to-output at
 each output, all against the rising edge at ``clk``. In the SS models the
-tables reach clock slews of 312 ps (tile) and 297 ps (top), data slews of
-320 ps and loads of 92 fF (tile) and 184 fF (top). The model check covers them at zero slew and at the SDC's 4 fF load.
+tables reach clock slews of 312 ps (tile) and 296 ps (top), data slews of
+320 ps and loads of 92 fF (tile) and 184 fF (top). The model check covers
+them at zero slew and at the SDC's 4 fF load.
 
 Notes on their use:
 
@@ -174,20 +194,17 @@ Notes on their use:
   model, and their setup arcs count from the clock edge.
 - In shift mode ``test_mode`` clocks the AXI front end from ``clk`` instead of
   the divider, so the AXI arcs change and the top has shift models of its
-  own. In the release 1.1 layout the shortest clock tree path is the same in
-  the functional and the shift model of a corner (39.55 ps at SS, 27.21 ps at
-  FF), but the longest is not: 390.23 against 353.04 ps at SS, and 234.73
-  against 224.25 ps at FF. In release 1.0 both paths were the same in the
-  two models.
+  own. In the release 1.2 models the shortest clock tree path is the same
+  in the functional and the shift model of a corner (39.62 ps at SS, 27.65 ps
+  at FF), but the longest is not: 371.56 against 363.23 ps at SS, and 227.63
+  against 225.01 ps at FF.
 - ``scan_en`` reaches no arc of the tile's model. ``make handoff`` writes the
   tile's shift models in ``build/handoff_work/tile_shift/`` and compares them
   with the functional ones table by table (``scripts/compare_models.py``), and
-  stops where a table differs by more than 0.5 ps. On the tile's layout,
-  which release 1.1 shares with release 1.0, the 1,512 tables differed by at
-  most 0.35 ps at SS and 0.18 ps at FF (``tile_shift/kse_tile_ss.txt`` and
-  ``kse_tile_ff.txt``), so the functional models serve both modes. The
-  release run of bdd5e71 wrote and compared them again from its clean build,
-  with the same largest differences.
+  stops where a table differs by more than 0.5 ps. In the release run the
+  1,512 tables differed by at most 0.36 ps at SS and 0.19 ps at FF
+  (``tile_shift/kse_tile_ss.txt`` and ``kse_tile_ff.txt``), so the
+  functional models serve both modes.
 - The layout tool times a net that drives several inputs of one gate as
   inputs that switch together, and OpenSTA takes them one at a time. The
   top's view sessions are set to the second way (``tools/view_hooks.tcl``).
@@ -196,35 +213,35 @@ Notes on their use:
   ``scripts/check_model.py`` failed it on 58 edges, up to 11.9 ps at
   ``s_axi_wdata[22]``. That was a single run by hand on a development build
   of commit 47473db (``build/handoff_work/nohook``), and it was not repeated
-  on either release layout.
+  on a release layout.
 
 Arcs
 ----
 
-Quoted from the models of ``make handoff`` in ``build/handoff``, on the
-release 1.1 layout (built from commit 95fb26d, as the release commit bdd5e71 builds it). Insertion is the rising clock's clock
-tree path at zero slew. Setup and hold are at zero data and clock slew, for
-the rising and the falling data edge. Clock-to-output is the late table at
-zero clock slew, rising and falling, interpolated linearly to 4 fF between
-the table's load points, before the receiver's derate. All in ps.
+Quoted from the models that the release 1.2 run of commit f55ff72 wrote
+into ``build/handoff``. Insertion is the rising clock's clock tree path at
+zero slew. Setup and hold are at zero data and clock slew, for the rising and
+the falling data edge. Clock-to-output is the late table at zero clock slew,
+rising and falling, interpolated linearly to 4 fF between the table's load
+points, before the receiver's derate. All in ps.
 
-==============  ==============================  =================  =================
-Model           Arc                             SS                 FF
-==============  ==============================  =================  =================
-kse_tile        clk insertion, min / max        97.02 / 131.23     60.55 / 80.98
-kse_tile        ``bcast_valid`` setup           4.24 / -1.27       -8.36 / -11.42
-kse_tile        ``bcast_valid`` hold            39.46 / 53.65      31.93 / 42.71
-kse_tile        clk to ``result_x[0]``          278.67 / 271.11    151.45 / 152.21
-kse_top         clk insertion, min / max        39.55 / 390.23     27.21 / 234.73
-kse_top         ``particle_valid`` setup        85.90 / 91.21      19.31 / 23.59
-kse_top         ``particle_valid`` hold         211.54 / 227.28    144.50 / 152.88
-kse_top         ``s_axi_wdata[0]`` setup        -203.09 / -187.77  -129.75 / -127.09
-kse_top         ``s_axi_wdata[0]`` hold         284.79 / 286.47    176.38 / 184.35
-kse_top         clk to ``force_data[0]``        460.69 / 458.60    279.73 / 279.68
-kse_top shift   clk insertion, min / max        39.55 / 353.04     27.21 / 224.25
-kse_top shift   ``s_axi_wdata[0]`` hold         230.20 / 231.89    152.03 / 160.00
-kse_top shift   ``scan_in[0]`` hold             206.64 / 227.94    136.33 / 140.58
-==============  ==============================  =================  =================
+=============  ========================  =================  =================
+Model          Arc                       SS                 FF
+=============  ========================  =================  =================
+kse_tile       clk insertion, min / max  99.30 / 129.28     61.88 / 79.92
+kse_tile       ``bcast_valid`` setup     13.53 / 14.02      -1.44 / -2.90
+kse_tile       ``bcast_valid`` hold      28.66 / 37.65      25.44 / 34.38
+kse_tile       clk to ``result_x[0]``    261.38 / 256.41    144.07 / 144.92
+kse_top        clk insertion, min / max  39.62 / 371.56     27.65 / 227.63
+kse_top        ``particle_valid`` setup  88.59 / 97.14      23.60 / 25.75
+kse_top        ``particle_valid`` hold   226.87 / 244.26    155.48 / 163.02
+kse_top        ``s_axi_wdata[0]`` setup  -156.03 / -137.42  -106.96 / -103.99
+kse_top        ``s_axi_wdata[0]`` hold   242.63 / 239.26    156.71 / 163.22
+kse_top        clk to ``force_data[0]``  416.96 / 415.52    262.57 / 263.25
+kse_top shift  clk insertion, min / max  39.62 / 363.23     27.65 / 225.01
+kse_top shift  ``s_axi_wdata[0]`` hold   207.77 / 204.39    143.13 / 149.63
+kse_top shift  ``scan_in[0]`` hold       208.40 / 229.06    138.07 / 143.85
+=============  ========================  =================  =================
 
 Abstracts
 ---------
@@ -235,8 +252,8 @@ Every signal pin lies on an edge. The supply pins are the tile's M6 straps
 and the top's M9 bump straps. The top's obstructions reach 0.023 um past its
 lower and upper edge.
 
-The counts below were generated by ``scripts/lef_pins.py`` from the LEFs in
-``build/handoff`` of the release 1.1 layout (built from commit 95fb26d, as the release commit bdd5e71 builds it).
+The counts below were generated by ``scripts/lef_pins.py`` from the LEFs
+that the release 1.2 run wrote into ``build/handoff``.
 
 ``kse_tile``, 55.404 x 80.19 um, obstructed on M1 to M6:
 
@@ -256,8 +273,8 @@ Edge   Layer  Inputs  Outputs  Pins
 east   M4     1       113      114
 north  M7     34      32       66
 south  M7     70      42       112
-west   M4     67      1        68
-west   M6     38      0        38
+west   M4     73      1        74
+west   M6     32      0        32
 area   M9                      ``VDD`` (power, 60 shapes)
 area   M9                      ``VSS`` (ground, 76 shapes)
 =====  =====  ======  =======  ===========================
@@ -300,31 +317,31 @@ The tolerance is 5 ps. It is a fifth of the 25 ps setup uncertainty and half
 of the tile's 10 ps hold margin, which must also cover the difference between
 the tile timed alone and in the top.
 
-Results of ``make check-model`` in ``build/handoff_work/check_model``, on the
-release 1.1 layout (built from commit 95fb26d, as the release commit bdd5e71 builds it). The seven checks, the tile's TT model
-among them for the first time, took about 12 min, by the times of their
-report files. Each entry is the largest difference, model slack minus layout
-slack, over the ports and both edges, in ps, with the port where it lies.
+Results of ``make check-model`` in the release 1.2 run of commit f55ff72
+(``build/handoff_work/check_model`` and the run's log). The seven checks took
+about 12 min, by the times of their report files. Each entry is the largest
+difference, model slack minus layout slack, over the ports and both edges, in
+ps, with the port where it lies.
 
-================  =========  ===================  ====================  ================  ================  ======
-Model             Ports      Setup                Hold                  Late out          Early out         Result
+================  =========  ====================  ==================  ================  ================  ======
+Model             Ports      Setup                 Hold                Late out          Early out         Result
                   in / out
-================  =========  ===================  ====================  ================  ================  ======
-kse_tile SS       96 / 140   +0.07                +0.06                 -0.48             -0.17             pass
-                             ``bcast_data[81]``   ``bcast_data[86]``    ``result_x[14]``  ``result_x[11]``
-kse_tile FF       96 / 140   -0.07                +0.05                 -0.29             -0.10             pass
-                             ``bcast_data[82]``   ``bcast_data[82]``    ``result_z[6]``   ``result_x[15]``
-kse_tile TT       96 / 140   -0.08                +0.08                 -0.34             -0.16             pass
-                             ``bcast_data[78]``   ``bcast_data[74]``    ``result_x[11]``  ``result_x[13]``
-kse_top SS        207 / 188  +0.30                +0.43                 -2.30             +1.01             pass
-                             ``scan_in[14]``      ``particle_valid``    ``scan_out[2]``   ``scan_out[2]``
-kse_top FF        207 / 188  -0.16                +0.19                 -1.48             +0.66             pass
-                             ``scan_in[10]``      ``s_axi_wdata[25]``   ``scan_out[2]``   ``scan_out[2]``
-kse_top SS shift  207 / 188  +0.35                +0.43                 -2.30             +1.01             pass
-                             ``s_axi_wstrb[1]``   ``particle_valid``    ``scan_out[2]``   ``scan_out[2]``
-kse_top FF shift  207 / 188  -0.16                +0.13                 -1.48             +0.66             pass
-                             ``scan_in[10]``      ``scan_in[23]``       ``scan_out[2]``   ``scan_out[2]``
-================  =========  ===================  ====================  ================  ================  ======
+================  =========  ====================  ==================  ================  ================  ======
+kse_tile SS       96 / 140   +0.08                 -0.08               -0.46             -0.24             pass
+                             ``bcast_data[85]``    ``bcast_data[85]``  ``result_x[12]``  ``result_x[11]``
+kse_tile FF       96 / 140   -0.06                 +0.05               -0.30             -0.12             pass
+                             ``bcast_data[86]``    ``bcast_data[76]``  ``result_x[12]``  ``result_x[11]``
+kse_tile TT       96 / 140   -0.07                 +0.07               -0.31             -0.14             pass
+                             ``bcast_data[74]``    ``bcast_data[74]``  ``result_x[9]``   ``result_x[15]``
+kse_top SS        207 / 188  +0.21                 +0.20               -2.36             +1.13             pass
+                             ``scan_in[23]``       ``scan_in[2]``      ``scan_out[2]``   ``scan_out[2]``
+kse_top FF        207 / 188  -0.13                 +0.18               -1.72             +0.86             pass
+                             ``scan_in[14]``       ``scan_in[2]``      ``scan_out[2]``   ``scan_out[2]``
+kse_top SS shift  207 / 188  +0.32                 -0.19               -2.36             +1.13             pass
+                             ``s_axi_awaddr[8]``   ``scan_in[23]``     ``scan_out[2]``   ``scan_out[2]``
+kse_top FF shift  207 / 188  +0.13                 +0.16               -1.72             +0.86             pass
+                             ``s_axi_awaddr[12]``  ``scan_in[14]``     ``scan_out[2]``   ``scan_out[2]``
+================  =========  ====================  ==================  ================  ================  ======
 
 The clock tree paths against the earliest and latest register clock arrival
 over every register (1,817 in the tile, 37,099 in the top), in ps:
@@ -332,29 +349,29 @@ over every register (1,817 in the tile, 37,099 in the top), in ps:
 ================  =========================  =========================
 Model             Min, model / layout        Max, model / layout
 ================  =========================  =========================
-kse_tile SS       97.02 / 97.02 (-0.00)      131.23 / 131.26 (-0.03)
-kse_tile FF       60.55 / 60.56 (-0.01)      80.98 / 80.97 (+0.01)
-kse_tile TT       73.51 / 73.53 (-0.02)      98.75 / 98.81 (-0.06)
-kse_top SS        39.55 / 39.48 (+0.07)      390.23 / 390.30 (-0.07)
-kse_top FF        27.21 / 27.22 (-0.01)      234.73 / 234.90 (-0.17)
-kse_top SS shift  39.55 / 39.48 (+0.07)      353.04 / 352.34 (+0.70)
-kse_top FF shift  27.21 / 27.22 (-0.01)      224.25 / 223.93 (+0.32)
+kse_tile SS       99.30 / 99.31 (-0.02)      129.28 / 129.31 (-0.03)
+kse_tile FF       61.88 / 61.89 (-0.01)      79.92 / 79.91 (+0.01)
+kse_tile TT       75.27 / 75.28 (-0.01)      97.44 / 97.45 (-0.02)
+kse_top SS        39.62 / 39.53 (+0.09)      371.56 / 371.69 (-0.13)
+kse_top FF        27.65 / 27.62 (+0.03)      227.63 / 227.78 (-0.15)
+kse_top SS shift  39.62 / 39.53 (+0.09)      363.23 / 363.19 (+0.04)
+kse_top FF shift  27.65 / 27.62 (+0.03)      225.01 / 224.34 (+0.67)
 ================  =========================  =========================
 
 Ports without a path in both sessions are ``scan_en`` and, at the top,
 ``test_mode`` (case analysis), and the top's resets for hold (false path).
 The largest gaps lie at the top's ``scan_out[2]``, which the model gives
-2.3 ps more clock-to-output than flat timing at SS (late) and 1.0 ps more
+2.4 ps more clock-to-output than flat timing at SS (late) and 1.1 ps more
 early slack. At every input the model and flat timing agree within 0.5 ps.
 
 ``make check-model-fault`` moves every table of the setup arc of
 ``bcast_valid`` in a copy of the tile's SS model by 20 ps and checks the copy,
-which must fail on that port alone. On the release 1.1 build it did, and
-``make check-model-fault`` reported "fails as it must" (about 11 s, from the
+which must fail on that port alone. In the release run it did, and
+``make check-model-fault`` reported "fails as it must" (about 13 s, from the
 end of the check before it to its report file)::
 
-    MISS bcast_valid rise: model 783.76, layout 803.76 ps (-20.00)
-    MISS bcast_valid fall: model 789.27, layout 809.25 ps (-19.98)
+    MISS bcast_valid rise: model 774.47, layout 794.50 ps (-20.03)
+    MISS bcast_valid fall: model 773.98, layout 793.96 ps (-19.98)
     check-model: FAIL (1 misses)
 
 The check was not run away from zero slew, or on the receiver's use of the
@@ -398,11 +415,10 @@ shift mode both sessions hold the scan flops' SE pins at 1 in place of
 ``scan_en``, as the model check does, so that the registers behind the clock
 gates stay clocked.
 
-Results on the release 1.1 layout, of ``make handoff``, ``make
-check-handoff-sdc`` and ``make check-handoff-sdc-fault`` run on the release
-run's views with the hand-off written to ``build/handoff_sdc/handoff``.
-Every corner gave the same counts. Clock and constant ports are counted
-where they have a slack.
+Results of ``make check-handoff-sdc`` and ``make check-handoff-sdc-fault`` in
+the release 1.2 run of commit f55ff72 (``build/handoff_work/check_sdc``),
+on the SDCs that its ``make handoff`` wrote. Every corner gave the same
+counts. Clock and constant ports are counted where they have a slack.
 
 ===============  =========  ============  ============  ==================  ======
 SDC              Ports      Setup         Hold          Largest difference  Result
@@ -419,16 +435,17 @@ hold in both modes and ``scan_out[0:31]`` in functional mode.
 
 ``make check-handoff-sdc-fault`` moves the ``-max`` input delay of
 ``scan_in*`` in a copy of ``kse_tile.func.SS.sdc`` by 1 ps and checks the
-copy at SS, which must fail on the setup of those ports alone. It did, with
-"fails as it must"::
+copy at SS, which must fail on the setup of those ports alone. In the
+release run it did, with "fails as it must"::
 
-    MISS scan_in[0] rise: hand-off 302.9828, project 303.9828 ps (-1.0000)
-    MISS scan_in[1] fall: hand-off 283.1918, project 284.1918 ps (-1.0000)
-    MISS scan_in[1] rise: hand-off 289.3205, project 290.3204 ps (-0.9999)
-    MISS scan_in[0] fall: hand-off 296.0042, project 297.0041 ps (-0.9999)
+    MISS scan_in[0] rise: hand-off 287.3661, project 288.3661 ps (-1.0000)
+    MISS scan_in[0] fall: hand-off 278.6227, project 279.6227 ps (-1.0000)
+    MISS scan_in[1] rise: hand-off 285.0768, project 286.0768 ps (-1.0000)
+    MISS scan_in[1] fall: hand-off 276.1232, project 277.1232 ps (-1.0000)
     check-handoff-sdc: FAIL (1 misses)
 
-The resolution took 77 s for the four SDCs with the manifest, the check
-129 s and the planted fault 20 s. By hand, OpenSTA's own ``sta`` read the
-tile's and the top's functional SS files without a warning. No other reader
-was tried.
+By the times of their stamps and report files, the four SDCs took 76 s to
+resolve, the check 131 s and the planted fault 23 s. By hand, OpenSTA's own
+``sta`` read the tile's and the top's functional and shift SS files of the
+release run, each in a session of its own, without a warning. No other
+reader was tried.

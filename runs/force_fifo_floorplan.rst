@@ -20,21 +20,8 @@ takes the role of the register group whose input cone holds it. The tables are
 excerpts of ``build/analysis2/analyses.txt``. The columns marked "before" come
 from the previous version of this record, made on the layout of commit 9917529.
 
-.. figure:: ../doc/images/kse_top_east_cap_47473db.png
-   :width: 60%
-
-   The east cap and the east end of the spine band, cells coloured by role and
-   the storage by entry (cyan for entry 0 to magenta for entry 30). The black
-   marks on the east edge are the force pins. Drawn by ``make analyses`` from
-   ``$CLEAN/kse_top/6_final.odb``, commit 47473db.
-
-.. figure:: ../doc/images/kse_top_force_bits_47473db.png
-   :width: 55%
-
-   The FIFO storage and ``out_q`` coloured by record bit (the id is bits 0 to
-   15, then F_x, F_y and F_z), with a line from each ``out_q`` bit to its
-   ``force_data`` pin. The cap is drawn three times its width. Same run and
-   layout.
+The two pictures of this layout were withdrawn because their captions named
+a build folder that no longer exists.
 
 Placement by role
 -----------------
@@ -268,20 +255,6 @@ record was renewed before the release run. The release run's sign-off of the
 top reads +23.0 ps of setup at SS and +8.2 ps of hold at FF (from +15.8 and
 +6.0); the third step alone had read +25.0 ps of setup before the ECO change.
 
-.. figure:: ../doc/images/kse_top_east_cap.png
-   :width: 60%
-
-   The east cap of the release 1.1 layout, cells coloured by role and the
-   storage by entry, as in the first picture. Drawn by ``make analyses``
-   from the release run's layout.
-
-.. figure:: ../doc/images/kse_top_force_bits.png
-   :width: 55%
-
-   The FIFO's storage and ``out_q`` coloured by record bit, with a line from
-   each ``out_q`` bit to its pin, on the same layout (the cap drawn three
-   times its width).
-
 The order holds, but not every bit stands beside its pin. The 31 copies of a
 bit lie within 9.6 µm of height (median over the bits, 82.9 µm at worst), and
 only 30 bits have their pin inside that height. Ten bits stand more than 30
@@ -291,14 +264,113 @@ north of it. The worst output distance
 (bit 69, 80.6 µm) is one of these. Fencing the slices by bit, as the tile
 does for its lanes, would close the rest and was not tried.
 
+Release 1.2
+-----------
+
+In release 1.1 the output register's bits were left to the placer, and ten of
+them stood 30 to 81 µm from their pins. Release 1.2 places them by script
+(``flow/kse_top/fifo_out.tcl``, sourced by the placement stage before global
+placement). Each bit of ``u_force_out.out_q`` goes to the free site farthest
+east in the row nearest its ``force_data`` pin, takes the row's orientation
+and the status FIRM, which holds the cell and leaves its nets free for the
+tree and the repairs. Since the pins rise in bit order from the south, so do
+the bits. The placement stage stops if a bit has moved or been freed by the
+time it saves its database, and the floorplan check holds every bit within
+2 µm of its pin and in bit order. Global placement is then left to draw each
+bit's read multiplexer and entries towards it. The RTL did not change. From
+``build/kse_top/3_place.log`` and ``make check-floorplan`` on the final DEF
+of the release 1.2 layout::
+
+    force output: 112 bits of out_q placed beside their force_data pins
+
+    FORCE OUTPUT
+      ok   112 placed out_q bits for 112 force_data pins, one flop each
+      ok   out_q to its force_data pin: mean 0.96 um, farthest 1.19 um (bit 31), 0 over 2 um
+      ok   112 out_q bits in bit order from the south
+
+The columns below compare the release 1.1 layout (95fb26d, the same files as
+the release run of bdd5e71) with the release 1.2 layout (a development build
+of f55ff72 whose final DEF and netlist equal the release run's), each
+read by ``make analyses-layout`` (into ``build/analysis_dev4`` and
+``build/analysis_rel12``). Distances are Manhattan, from cell centres. A
+bit's copies are its 31 entries, and their distance to the pin is the median
+over the copies, in height.
+
+==========================================  =================  =================
+Figure                                      95fb26d            f55ff72
+==========================================  =================  =================
+``out_q`` to its pin, mean / worst          20.3 / 80.6 µm     0.96 / 1.19 µm
+``out_q`` bits over 2 µm / over 30 µm       111 / 10           0 / 0
+rank correlation of bit with y, ``out_q``   +0.98              +1.00
+a pin's places from its register's rank     5.0                0.0
+a bit's copies to its pin, median / worst   11.3 / 81.8 µm     12.4 / 68.1 µm
+bits whose copies stand over 30 µm away     10                 10
+height of a bit's copies, median / worst    9.6 / 82.9 µm      8.6 / 49.1 µm
+wire of ``out_q`` and the port buffers      3.1 mm             0.4 mm
+wire of the read multiplexer (longest net)  24.0 mm (153 µm)   25.8 mm (170 µm)
+wire of the storage outputs                 38.8 mm            38.4 mm
+==========================================  =================  =================
+
+Paths of the FIFO, setup at SS and hold at FF, in ps, from the same sessions:
+
+=================  ===============  ===============
+Group              95fb26d          f55ff72
+=================  ===============  ===============
+spine to multiply  +29.9 / +28.7    +30.2 / +26.9
+multiply to rec_q  +30.5 / +22.2    +31.2 / +19.4
+write data         +447.9 / +21.4   +505.7 / +17.3
+write enables      +33.4 / +91.0    +30.6 / +81.2
+read multiplexer   +37.7 / +26.7    +31.5 / +27.5
+FIFO control       +24.6 / +29.0    +26.5 / +23.7
+output to pins     +98.1 / +21.8    +218.0 / +18.4
+=================  ===============  ===============
+
+The output paths gained the most. Their worst setup path is now
+``out_valid_q`` to ``force_valid`` at +218.0 ps, where it was ``out_q[64]`` to
+its pin at +98.1 ps, and the wire from the output register to the pins fell
+from 3.1 to 0.4 mm. The read multiplexer, which now drives registers at the
+east end of the rows, gained 1.8 mm of wire and lost 6.2 ps (``count_q[1]``
+to ``out_q[11]``), and keeps +31.5 ps. No FIFO path fails. The
+comparison is not of the script alone, since the release 1.2 sessions read
+the flow's final parasitics, which are now the open extractor's, and the
+clock stage and the hold repairs changed in the same release. Flat timing of
+the whole block (``make check-flat``) has ``force_ready`` into ``count_q[0]``
+as its second worst setup path at SS, at +21.4 ps. The release run's sign-off
+of the top reads +23.4 ps of setup at SS in functional mode and +9.9 ps of
+hold at FF (from +23.0 and +8.2 in release 1.1).
+
+The entries did not follow as far. Their copies stand a little closer
+together, but the copies of ten bits still lie more than 30 µm from their
+pins, now at worst bit 80 (68.1 µm), and only 27 bits have their pin inside
+the height of their copies. Fencing the entries by bit was not tried.
+
+.. figure:: ../doc/images/kse_top_east_cap.png
+   :width: 60%
+
+   The east cap, cells coloured by role and the storage by entry (cyan for
+   entry 0 to magenta for entry 30), with the force pins as black marks on
+   the east edge. Release 1.2 layout, drawn by ``make analyses`` at commit
+   f55ff72.
+
+.. figure:: ../doc/images/kse_top_force_bits.png
+   :width: 55%
+
+   The FIFO's storage and ``out_q`` coloured by record bit (the id is bits 0
+   to 15, then F_x, F_y and F_z), with a line from each ``out_q`` bit to its
+   pin and the cap drawn three times its width. Release 1.2 layout, drawn by
+   ``make analyses`` at commit f55ff72.
+
 Not done
 --------
 
 - Of the proposals, the second (pins in the band in bit order) was not
   tried, since the first replaced it, and the register on ``force_ready`` was
   not made (RTL change).
-- The figures in the sections above the last one are from the layout of
-  47473db and were not redone; the last section compares the two releases.
+- The figures in the sections above the last two are from the layout of
+  47473db and were not redone. The last two compare each release with the
+  one before.
+- The entries were not fenced by bit, so the copies of ten bits still stand
+  more than 30 µm from their pins.
 - Slack is from our own session, not from the sign-off command, and the
   shift mode was not timed here.
 - The FIFO's cells outside the cap (port and repair buffers in the spine band)

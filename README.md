@@ -42,7 +42,7 @@ on a build whose final DEF and netlist equal the release run's, and
 | Insertion delay, clk to any register | ≤ 595 ps (714 via divider) | 419.3 ps core, 428.4 ps AXI (SS, func) | release, check-clocks | closed |
 | Skew within a domain | ≤ 100 ps | 60.7 ps core, 1.4 ps AXI (SS) | release, check-clocks | closed |
 | Clock edge, every clock pin | ≤ 80 ps (the SDCs' limit) | 76.8 ps top (east trunk buffer), 54.1 ps tile, at SS; 9,304 and 2,060 pins read | release, check-clocks | closed |
-| Static IR drop, tile | ≤ 0.5% | 0.13% VDD, 0.14% VSS (0.95 mV) | release, sign-off | closed |
+| Static IR drop, tile | ≤ 0.5% | 0.13% VDD, 0.14% VSS (0.945 mV) | release, sign-off | closed |
 | Static IR drop, top | ≤ 1.5% | 1.19% VDD (8.31 mV, at the coefficient SRAM), 0.92% VSS | release, sign-off | closed |
 | Power, top workload | estimate | 51.0 mW (one tile 1.26 mW), typical corner | release, sign-off | estimate, SRAMs at 5 mW each |
 | Pass-two latency | ≤ 23 cycles | 20 | release, bench | closed |
@@ -65,7 +65,7 @@ on a build whose final DEF and netlist equal the release run's, and
 | Full scan | every register on a chain | tile 1,817 of 1,817, top 37,097 of 37,097 | release, scan-count | closed |
 | Particle and force ports low in reset | pass, both reset orders | pass (release_core_first, release_axi_first) | release, bench | closed |
 | Timing models against flat timing | within 5 ps | seven models pass (tile SS, TT, FF; top SS, FF in both modes), worst 2.4 ps (top SS, `scan_out[2]`), tile 0.5 ps; a model with an arc moved by 20 ps fails | release, check-model | closed |
-| Hand-off SDCs against the project's | every port equal | 12 SDCs (level × mode × corner), no file sourced; every port's setup and hold slack equal to the project's SDC to 0.0000 ps (238 tile and 398 top ports); a copy with one budget moved by 1 ps fails | release, check-handoff-sdc | closed |
+| Hand-off SDCs against the project's | every port equal | 12 SDCs (level × mode × corner), no file sourced; every port's setup and hold slack equal to the project's SDC to 0.0000 ps (238 tile and 398 top ports); a copy with one budget moved by 1 ps fails; shift files' references 3.2 ps from sign-off's | release, check-handoff-sdc | closed for func, open in shift |
 
 Open and weak items (each in `doc/release.rst` with its reason):
 
@@ -82,6 +82,12 @@ Open and weak items (each in `doc/release.rst` with its reason):
   bits stand more than 30 µm from their output register.
 - Top core skew rose to 60.7 ps at SS (48.7 in 1.1), within the 100 ps
   limit; the tap balance pads in whole buffers.
+- The handed-off shift-mode SDCs count their budgets from reference
+  registers 3.2 to 3.3 ps of clock arrival away from those that sign-off
+  picks, against 4,000 ps shift budgets: the resolving session reads the
+  kit's clock gate as it is, where sign-off mends its Liberty, so the mean
+  counts only the ungated registers (`doc/views.rst`, "Constraints"). The
+  functional files name sign-off's registers.
 - Power and every SRAM timing figure rest on the SRAMs' typical-only models
   and are estimates. Sign-off's DRC runs on a sample of windows, and its RTL
   check rests some compare points on random cycles.
