@@ -112,7 +112,8 @@ define handoff_sdc
 HANDOFF_ENTRIES += $(foreach corner,$(HANDOFF_SDC_CORNERS),$(1).$(2).$(corner).sdc|handoff|scripts/resolve_sdc.py:$(2):$(corner))
 
 $(HANDOFF_SDC_WORK)/$(1).$(2).stamp: constraints/$(1).$(2).sdc $(call handoff_sdc_inputs,$(1),$(HANDOFF_SDC_CORNERS)) \
-  $(HANDOFF_SDC_HELPER) scripts/resolve_sdc.py scripts/resolve_sdc.tcl scripts/handoff_sdc.py scripts/handoff_design.tcl FORCE
+  $(HANDOFF_SDC_HELPER) scripts/resolve_sdc.py scripts/resolve_sdc.tcl scripts/handoff_sdc.py scripts/handoff_design.tcl \
+  flow/lib/scan_enable.tcl FORCE
 	$$(call content_stamp,$(1) $(2) $(HANDOFF_SDC_CORNERS))
 
 $(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_OUT)/$(1).$(2).$(corner).sdc) &: $(HANDOFF_SDC_WORK)/$(1).$(2).stamp

@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] .. flow lib scan_enable.tcl]
 set sdc $::env(HANDOFF_CHECKED_SDC)
 if {$::env(HANDOFF_SESSION) eq "project"} {
   set ::clock_tree_built 1
+  move_scan_enable_from_port scan_en
   puts "sdc: begin"
   source $sdc
   puts "sdc: end"
@@ -60,6 +61,14 @@ set constant_ports {}
 foreach port [concat [all_inputs] [all_outputs]] {
   if {[sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1}} {
     lappend constant_ports [get_full_name $port]
+  }
+}
+# A port whose constant went to the scan flops as the SDC set it is still the SDC's constant.
+if {[info exists ::scan_enable_moved_ports]} {
+  foreach name $::scan_enable_moved_ports {
+    if {$name ni $constant_ports} {
+      lappend constant_ports $name
+    }
   }
 }
 

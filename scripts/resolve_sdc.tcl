@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] handoff_design.tcl]
+source [file join [file dirname [info script]] .. flow lib scan_enable.tcl]
 
 # HELPER CALLS
 # The project's SDC sources the budget helper itself. Once it is read, each at_mean_arrival
@@ -26,6 +27,7 @@ proc ::source {args} {
 }
 
 set ::clock_tree_built 1
+move_scan_enable_from_port scan_en
 ::source $::env(HANDOFF_PROJECT_SDC)
 rename ::source {}
 rename ::resolve::source ::source

@@ -23,3 +23,23 @@ proc hold_scan_enable_at_flops {port} {
   puts "timing: scan enable held at 1 on [llength $pins] scan flops"
   return [llength $pins]
 }
+
+# A session that reads an SDC of the shift mode, in which the port takes the constant, can
+# have it go to the scan flops as the SDC sets it. The port budgets that the SDC sets later
+# then count from the mean over every register, behind the gates too, as sign-off counts it.
+proc move_scan_enable_from_port {port} {
+  if {[info commands ::port_set_case_analysis] ne ""} {
+    return
+  }
+  rename ::set_case_analysis ::port_set_case_analysis
+  proc ::set_case_analysis {value objects} [string map [list PORT $port] {
+    if {$value eq "1" && [llength $objects] == 1 && [get_full_name [lindex $objects 0]] eq "PORT"} {
+      set pins [scan_flop_enables]
+      ::port_set_case_analysis 1 $pins
+      lappend ::scan_enable_moved_ports PORT
+      puts "timing: scan enable held at 1 on [llength $pins] scan flops, where the SDC sets it on PORT"
+      return
+    }
+    ::port_set_case_analysis $value $objects
+  }]
+}
