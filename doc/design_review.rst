@@ -365,7 +365,7 @@ correlation table.
        project's SDC on the hand-off layout, in a session refused every
        file outside the hand-off, and fails on a copy with one budget moved.
      - ``make check-handoff-sdc check-handoff-sdc-fault``.
-     - closed in release 1.2 for the functional mode: 12 SDCs, every port equal to the project's within 0.01 ps at every corner, the moved budget fails the check, and the functional files name sign-off's reference pins. Open in shift: the resolving session reads the kit's clock gate as it is, so the mean there counts only the ungated registers and the shift files' references lie 3.2 to 3.3 ps of arrival from sign-off's (views notes, "Constraints")
+     - closed: 12 SDCs, every port equal to the project's within 0.01 ps at every corner, the moved budget fails the check. The release run's shift files named references 3.2 to 3.3 ps of arrival from sign-off's, since the resolving session read the kit's clock gate as it is; after the release the session puts the constant on the scan flops and names sign-off's registers in both modes (views notes, "Constraints")
    * - D4
      - Under the shift constraints the open timer passes no rising edge
        through the kit's clock gate, so 31,041 of the top's 37,099 registers

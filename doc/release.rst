@@ -83,10 +83,13 @@ Open items
   about one hold buffer a port over what the budget costs (420 buffers, 587
   in release 1.1). The entries of ten force FIFO bits stand more than 30 µm
   from their output register, which now stands beside its pin.
-- The handed-off shift-mode SDCs name reference registers 3.2 to 3.3 ps of
-  clock arrival away from sign-off's, because the resolving session reads
-  the kit's clock gate as it is and counts only the ungated registers in the
-  mean (views notes, "Constraints"). The functional files name sign-off's.
+- The handed-off shift-mode SDCs of the release run name reference
+  registers 3.2 to 3.3 ps of clock arrival away from sign-off's, because the
+  resolving session read the kit's clock gate as it is and counted only the
+  ungated registers in the mean (views notes, "Constraints"). The functional
+  files name sign-off's. After the release the session puts the constant on
+  the scan flops, and ``make handoff`` names sign-off's registers in both
+  modes; a receiver who needs those files rebuilds the hand-off from main.
 - Top core skew at SS rose to 60.7 ps (48.7 ps in release 1.1), within the
   100 ps limit, and the worst clock edge stands 3.2 ps under its limit.
 - Power and every figure through an SRAM rest on the SRAMs' typical-only

@@ -95,10 +95,11 @@ the files. An SDC that uses the helper in another way, sets another kind of
 variable or sources another file stops the hand-off.
 
 The reference pins differ between the corners at both levels and in both
-modes, so every corner has its own file. The pins below are those of the
-release 1.2 run of commit f55ff72, from the resolution logs in
-``build/handoff_work/sdc`` and the comments of the SDCs. Arrival and mean
-are in ps.
+modes, so every corner has its own file. The functional pins below are
+those of the release 1.2 run of commit f55ff72, from the resolution logs in
+``build/handoff_work/sdc`` and the comments of the SDCs. The shift pins are
+those of ``make handoff`` after the change described below, on a build whose
+final DEF and netlist equal the release run's. Arrival and mean are in ps.
 
 ==================  ======  ========  ========================================================  =======  ======
 SDC                 Corner  Clock     Reference pin                                             Arrival  Mean
@@ -106,18 +107,18 @@ SDC                 Corner  Clock     Reference pin                             
 ``kse_tile.func``   SS      core_clk  ``g_lane[1].u_lane.u_sincos.cos_base_q[12]$_DFF_P_/CLK``  133.31   133.30
 ``kse_tile.func``   TT      core_clk  ``in_data_q[3]$_DFF_P_/CLK``                              97.89    97.89
 ``kse_tile.func``   FF      core_clk  ``g_lane[0].u_lane.u_phase.phase_sum_q[14]$_DFF_P_/CLK``  78.84    78.83
-``kse_tile.shift``  SS      core_clk  ``in_data_q[65]$_DFF_P_/CLK``                             130.03   128.46
-``kse_tile.shift``  TT      core_clk  ``in_data_q[44]$_DFF_P_/CLK``                             96.38    95.71
-``kse_tile.shift``  FF      core_clk  ``in_data_q[44]$_DFF_P_/CLK``                             77.99    77.92
+``kse_tile.shift``  SS      core_clk  ``g_lane[1].u_lane.u_sincos.cos_base_q[12]$_DFF_P_/CLK``  133.31   133.30
+``kse_tile.shift``  TT      core_clk  ``in_data_q[3]$_DFF_P_/CLK``                              97.89    97.89
+``kse_tile.shift``  FF      core_clk  ``g_lane[0].u_lane.u_phase.phase_sum_q[14]$_DFF_P_/CLK``  78.84    78.83
 ``kse_top.func``    SS      core_clk  ``u_force_out.g_entry[30].data_q[44]$_DFF_P_/CLK``        354.52   354.52
 ``kse_top.func``    SS      axi_clk   ``u_axi_slave.wr_data_q[10]$_DFFE_PP_/CLK``               400.36   400.36
 ``kse_top.func``    TT      core_clk  ``u_force_out.g_entry[10].data_q[61]$_DFF_P_/CLK``        266.00   266.00
 ``kse_top.func``    TT      axi_clk   ``u_axi_slave.wr_data_q[6]$_DFFE_PP_/CLK``                294.99   294.99
 ``kse_top.func``    FF      core_clk  ``u_force_out.g_entry[21].data_q[4]$_DFF_P_/CLK``         217.32   217.32
 ``kse_top.func``    FF      axi_clk   ``u_axi_slave.wr_addr_q[0]$_DFFE_PP_/CLK``                236.52   236.52
-``kse_top.shift``   SS      core_clk  ``u_spine_3.sum_z_q[29]$_DFF_P_/CLK``                     357.90   361.11
-``kse_top.shift``   TT      core_clk  ``u_spine_3.ret_im_q[25]$_DFF_P_/CLK``                    266.67   267.71
-``kse_top.shift``   FF      core_clk  ``u_spine_0.sum_y_q[11]$_DFF_P_/CLK``                     215.69   215.70
+``kse_top.shift``   SS      core_clk  ``u_spine_3.data_q[37]$_DFF_P_/CLK``                      354.69   354.69
+``kse_top.shift``   TT      core_clk  ``u_force_out.g_entry[5].data_q[44]$_DFF_P_/CLK``         266.13   266.12
+``kse_top.shift``   FF      core_clk  ``u_force_out.g_entry[11].data_q[6]$_DFF_P_/CLK``         217.40   217.40
 ==================  ======  ========  ========================================================  =======  ======
 
 A file of one corner does not serve another. In a run by hand in OpenSTA on
@@ -130,22 +131,25 @@ the release run its SPEF of each level differs from the handed-off one only
 in the date line. In functional mode its sessions named the same reference
 pins as the hand-off at every corner of both levels (``reference`` lines of
 ``sta.tsv`` in each ``timing/func`` folder of the release run's sign-off).
-In shift mode they named other pins at every corner of both levels, at SS
-``g_lane[1].u_lane.u_sincos.cos_base_q[12]`` in the tile (the functional
-mode's pin, 133.31 ps) and ``u_spine_3.data_q[37]`` at the top (354.69 ps).
-The cause is the clock gate, not the parasitics. Sign-off reads copies of the
-kit's sequential libraries in which the clock gate's falling arc from ``CLK``
-has no ``when`` condition, and with them every register behind a gate has a
-rising clock edge in shift and counts towards the mean. The hand-off session
-reads the kit's libraries as they are, and with ``scan_en`` held at 1 only
-131 of the tile's 1,817 registers then have a rising clock edge at SS (by hand
-in OpenSTA), so the mean is taken over those. Resolved again by hand at SS on
-the handed-off files with ``scripts/resolve_sdc.py``, the shift SDCs gave the
-hand-off's pins with the kit's libraries and sign-off's pins with sign-off's
-copies, at both levels. At SS the two references lie 3.3 ps apart in the tile
-and 3.2 ps at the top, against shift budgets of 4,000 ps. The hand-off's
-shift files name the references that a timer finds with the kit's libraries
-as they are.
+In shift mode the release run's hand-off named other pins than sign-off at
+every corner of both levels. The cause was the clock gate, not the
+parasitics. Sign-off reads copies of the kit's sequential libraries in which
+the clock gate's falling arc from ``CLK`` has no ``when`` condition, and with
+them every register behind a gate has a rising clock edge in shift and
+counts towards the mean. The resolving session read the kit's libraries as
+they are, and with ``scan_en`` held at 1 on the port only 131 of the tile's
+1,817 registers then have a rising clock edge at SS (by hand in OpenSTA), so
+its mean was taken over those; the two references lay 3.3 ps apart in the
+tile and 3.2 ps at the top, against shift budgets of 4,000 ps. Since the
+release, the resolving session and the check's project session put the
+constant on the scan flops' SE pins as the SDC sets it on the port
+(``move_scan_enable_from_port`` in ``flow/lib/scan_enable.tcl``), so the
+gates keep their rising arc while the helper measures. ``make handoff`` then
+names sign-off's pins at every corner of both levels in both modes (on a
+build whose final DEF and netlist equal the release run's, against the
+``reference`` lines of the release sign-off's ``sta.tsv`` files), and
+``check-handoff-sdc`` and its fault pass as before. The hand-off of the
+release run itself holds the earlier shift files.
 
 Timing models
 -------------

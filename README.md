@@ -65,7 +65,7 @@ on a build whose final DEF and netlist equal the release run's, and
 | Full scan | every register on a chain | tile 1,817 of 1,817, top 37,097 of 37,097 | release, scan-count | closed |
 | Particle and force ports low in reset | pass, both reset orders | pass (release_core_first, release_axi_first) | release, bench | closed |
 | Timing models against flat timing | within 5 ps | seven models pass (tile SS, TT, FF; top SS, FF in both modes), worst 2.4 ps (top SS, `scan_out[2]`), tile 0.5 ps; a model with an arc moved by 20 ps fails | release, check-model | closed |
-| Hand-off SDCs against the project's | every port equal | 12 SDCs (level × mode × corner), no file sourced; every port's setup and hold slack equal to the project's SDC to 0.0000 ps (238 tile and 398 top ports); a copy with one budget moved by 1 ps fails; shift files' references 3.2 ps from sign-off's | release, check-handoff-sdc | closed for func, open in shift |
+| Hand-off SDCs against the project's | every port equal | 12 SDCs (level × mode × corner), no file sourced; every port's setup and hold slack equal to the project's SDC to 0.0000 ps (238 tile and 398 top ports); a copy with one budget moved by 1 ps fails; the release's shift files name references 3.2 ps from sign-off's, fixed after the release | release, check-handoff-sdc | closed |
 
 Open and weak items (each in `doc/release.rst` with its reason):
 
@@ -82,12 +82,12 @@ Open and weak items (each in `doc/release.rst` with its reason):
   bits stand more than 30 µm from their output register.
 - Top core skew rose to 60.7 ps at SS (48.7 in 1.1), within the 100 ps
   limit; the tap balance pads in whole buffers.
-- The handed-off shift-mode SDCs count their budgets from reference
-  registers 3.2 to 3.3 ps of clock arrival away from those that sign-off
-  picks, against 4,000 ps shift budgets: the resolving session reads the
-  kit's clock gate as it is, where sign-off mends its Liberty, so the mean
-  counts only the ungated registers (`doc/views.rst`, "Constraints"). The
-  functional files name sign-off's registers.
+- The release run's handed-off shift-mode SDCs count their budgets from
+  reference registers 3.2 to 3.3 ps of clock arrival away from sign-off's
+  (against 4,000 ps shift budgets): the resolving session read the kit's
+  clock gate as it is. Since the release, `make handoff` resolves shift with
+  the constant on the scan flops and names sign-off's registers at every
+  corner (`doc/views.rst`, "Constraints"); the released files are unchanged.
 - Power and every SRAM timing figure rest on the SRAMs' typical-only models
   and are estimates. Sign-off's DRC runs on a sample of windows, and its RTL
   check rests some compare points on random cycles.
