@@ -391,3 +391,122 @@ correlation table.
      - ``make check-floorplan`` (bits within 2 µm, in order);
        ``make particle-hold``; the pictures.
      - closed in release 1.2: output register 0.96 µm from its pins on average (1.19 µm worst); particle port 420 hold buffers (587 in 1.1); captions name target and commit
+
+Run counters ECO
+----------------
+
+The change that adds RUN_CYCLES and FORCE_STALLS (interface document, "Run
+counters") and its ECO plan (integration notes, "Run counters ECO") were
+reviewed from those texts and the specification alone, before the patch was
+written, by a reviewer with no part in either. The cases below were worked
+edge by edge. The fixes went into both texts before the RTL patch and the
+ECO script were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - E1
+     - A read whose address transfers on the same edge as START's write is
+       taken one edge after START, not at A + 1, and the text gave three
+       values for it (the last run's count, −1 and 0).
+     - high
+     - Reads are defined by the edge T at which the register unit takes
+       them (A + 1, or A + 2 behind a write on the same edge) and return the
+       state after T − 1.
+     - Bench: every counter read in every run predicted from T, with a read
+       and a write on one edge in the ``axi`` run.
+     - open
+   * - E2
+     - S = W + 1 held only with nothing else in hand, and the text did not say
+       how long a window access keeps the register unit busy, so a START
+       behind a window read could be taken at W + 2 unseen by the bench.
+     - medium
+     - The text gives the unit's occupancy per request: a window read taken
+       at T lets it take the next request at T + 4, a window write at T + 5; a
+       register access or a response held on R or B keeps nothing busy.
+     - Bench: START right behind a window read and a window write.
+     - open
+   * - E3
+     - With no reset on the stall registers and no BUSY term, stalls in
+       flight at a core reset would be counted after it.
+     - medium
+     - The stall register at the force port and one per column pair take
+       the core reset at the units' depth, as the credit return does; the
+       AXI reset clears neither counter.
+     - Bench: a core reset with records waiting and ``force_ready`` low,
+       then both counters read 0; an AXI reset alone mid-run.
+     - open
+   * - E4
+     - "Nearest leaf, no new buffer" could put most of 64 counter flops on
+       one held leaf, against an 80 ps clock slew limit with 76.8 ps in use,
+       and did not keep the new flops off the SRAM, divider and mux nets.
+     - medium
+     - The stall register joins the leaf of ``out_valid_q``, each column
+       pair's stall register the leaf of its ``ret_credit_q``, and the
+       counter bits are spread over the register unit's ungated leaves with
+       a cap on new sinks per leaf; the special clock nets are excluded.
+     - ``make`` clock checks on the ECO layout (slew at every tree pin, every
+       mode and corner); sign-off of the ECO level.
+     - open
+   * - E5
+     - A new flop placed in a chain between flops of another clock leaf adds
+       leaf changes inside a group, and the ECO rounds repaired hold in the
+       functional mode only.
+     - medium
+     - Each new flop goes into the chain inside its own leaf's group, and
+       every round also repairs hold under the shift constraints at FF.
+     - Sign-off shift hold of the ECO level; scan shift and capture on the
+       ECO netlist.
+     - open
+   * - E6
+     - The mapping from the new synthesis to the database was unchecked: a
+       renamed register, a new clock gate or restructured logic outside the
+       patch would be rebuilt or lost silently.
+     - medium
+     - The ECO stops when a database register is missing from the new
+       netlist, when the new registers are not exactly the planned 69, or when
+       the new netlist has a clock gate that the database lacks. The rebuilt
+       endpoints are listed by unit.
+     - Sign-off equivalence of the ECO level; the ECO's guard seen to stop on
+       a renamed register.
+     - open
+   * - E7
+     - Saturation takes 2^32 − 1 cycles, which no port-level run reaches, and
+       the read formulas had no cap.
+     - medium
+     - The formulas are capped at 0xFFFFFFFF. A separate bench presets both
+       counters near all ones during a run and checks saturation, hold and
+       the clear at START.
+     - The saturation bench (``tb/kse_counters_tb.sv`` in the patch), run by
+       ``make`` and by sign-off's coverage and mutants.
+     - open
+   * - E8
+     - A START taken at P + 6, the edge at which BUSY falls, had no stated
+       outcome.
+     - low
+     - Stated: it gets SLVERR, since BUSY is high in the cycle of the take;
+       the first START that can be taken is at P + 7.
+     - Bench: START written so that it is taken at P + 6 and at P + 7.
+     - open
+   * - E9
+     - The row "``force_ready`` low for a whole run" described a run that never
+       ends.
+     - low
+     - Restated as low from the first record until a given edge, with a
+       separate row for a ready that never rises.
+     - Bench: the backpressure runs.
+     - open
+   * - E10
+     - STATUS said BUSY falls when the last record transfers; the counters
+       section said six edges later.
+     - low
+     - STATUS gives both edges and points to the counters section.
+     - Bench: STATUS and window reads around P + 6.
+     - open

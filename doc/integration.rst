@@ -655,6 +655,72 @@ router's database. ``except`` lists the names of added or removed cells as
 the check prints them. A metal-only ECO adds ``base_layers`` to ``keep``, and
 names the layers whose wires must stay under ``layers``.
 
+Run counters ECO
+~~~~~~~~~~~~~~~~
+
+Release 1.3 is release 1.2 with one functional ECO on the top, which adds the
+read-only registers RUN_CYCLES and FORCE_STALLS (``doc/interface.rst``,
+"Run counters"). The tile is not touched. The patch is
+``eco/run_counters/run_counters.patch``, and the ECO level is
+``kse_top_run_counters`` (``signoff/kse_top_run_counters.toml``).
+
+The change touches these cones, all on ``core_clk``:
+
+- ``kse_regs``: the decode (0x14 and 0x18 join the register block), the
+  write and read decisions (``wr_resp_q``, ``rd_resp_q``), the read data
+  (``rd_data_q``), and two new 32-bit counters, ``run_cycles_q`` and
+  ``force_stalls_q``, each with an incrementer, a saturation test and the clear
+  at START. The read path stays inside the core domain up to ``rd_data_q``,
+  and from there into ``axi_clk`` on the existing timed path, so the AXI
+  clock's phase adds no new crossing.
+- ``kse_force_out``: one new register, ``stall_q``, set in each cycle with
+  ``force_valid`` high and ``force_ready`` low. It is a port register of
+  ``force_ready`` and stands in the east cap beside ``out_valid_q``.
+- ``kse_spine_stage``, in each of the four column pairs: one new register,
+  ``ret_stall_q``, beside ``ret_credit_q``, so the stall bit goes west one
+  column pair a cycle, in step with the credit return. No wire crosses more
+  than one column pair in a cycle.
+- The stall registers take the core reset at the units' depth, as the credit
+  return does, so a core reset drops the stalls in flight. The AXI reset
+  clears neither counter.
+
+We plan about 70 new registers and up to a thousand new gates, a few hundred
+of which replace the gates of the old read-data and response cones, most of
+them in the west cap near the register file. The sign-off configuration's
+targets on the frozen figures follow from that: at most 1,500 cells added
+(with the repair buffers), 600 removed, 3,000 nets routed again, and no cell
+moved. The ECO script works on a copy of the
+signed-off top database:
+
+#. The patched RTL is synthesized with the release's script and constraints.
+   The ECO stops unless every register of the database is in the new
+   netlist by name, the new registers are exactly the planned 69 (two
+   counters of 32, ``stall_q`` and four ``ret_stall_q``), and the new netlist
+   has no clock gate that the database lacks. Every endpoint (register,
+   clock-gate enable, macro input, output port) whose fan-in cone in the new
+   netlist differs from the release's synthesis is rebuilt from the new
+   netlist, with its leaves joined to the same registers, ports and macro
+   pins of the database. The gates of the old cones that then drive nothing
+   are removed. The rebuilt endpoints are listed by unit.
+#. New cells go into free sites next to the cells that they connect to, with
+   every existing cell locked, so no existing cell moves.
+#. Each new register's clock pin joins a leaf net of the ungated
+   ``core_clk`` tree (no new clock buffer): ``stall_q`` the leaf of
+   ``out_valid_q``, each ``ret_stall_q`` the leaf of its pair's
+   ``ret_credit_q``, and the counter bits the leaves of the register unit's
+   ungated registers, spread with a cap on new sinks per leaf. The SRAMs'
+   clock nets, the divider's, the clock mux's and the shift delay chain are
+   never used. Its scan input joins the chain of the nearest scan flop on
+   the same leaf, just ahead of that flop's successor, and its scan enable
+   the same ``scan_en`` net as that flop. No port is added, and the chains
+   that gain registers get longer by that many.
+#. The stage then repairs setup at SS and hold at FF on extracted wires, in
+   the functional mode and, for hold, under the shift constraints too, with
+   the flow's gates: hold buffers in LVT, tiles locked, the clock network
+   held. Only the nets of new, resized or reconnected cells are routed again.
+   Its port budgets count from the reference registers that sign-off uses, as
+   resolved from the layout by the hand-off's constraint script.
+
 Known weak items
 ----------------
 

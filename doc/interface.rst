@@ -123,6 +123,8 @@ Offset         Name              Type  Contents
 0x0008         STATUS            RO    [0] BUSY, [1] DONE, [10:8] BATCH
 0x000C         NUM_PARTICLES     RW    [12:0] N, 1 to 4,096; reset value 1
 0x0010         NUM_WAVEVECTORS   RW    [8:0] K, 1 to 256; reset value 1
+0x0014         RUN_CYCLES        RO    [31:0] core cycles of the current or last run (ECO)
+0x0018         FORCE_STALLS      RO    [31:0] stalled force cycles of that run (ECO)
 0x0800-0x0FFF  COEF window       RW    entry e at 0x0800 + 8e (see below)
 0x1000-0x17FF  SF window         RO    entry e at 0x1000 + 8e (see below)
 =============  ================  ====  ===========================================
@@ -143,7 +145,9 @@ CONTROL
 
 STATUS
   BUSY is high from the accepted START until the last force record of the run
-  has transferred at the force port. DONE is set when BUSY falls at the end of
+  has transferred at the force port and its credit has come back: it rises at
+  the edge that takes the START and falls six edges after the record's
+  transfer (see "Run counters"). DONE is set when BUSY falls at the end of
   a run and cleared by the next START or by a core reset. BATCH is the index of
   the batch in progress, and holds the last batch's index after the run.
 
@@ -151,6 +155,15 @@ NUM_PARTICLES, NUM_WAVEVECTORS
   Writes of 0, or of N above 4,096 or K above 256, get SLVERR and change
   nothing. Writes are accepted at any time, also during a run, and take effect
   at the next START: the running run keeps the values that it started with.
+
+RUN_CYCLES, FORCE_STALLS
+  Added by the run-counters ECO on release 1.2 (see "Run counters" below).
+  Before it both offsets gave DECERR. RUN_CYCLES counts the ``clk`` cycles in
+  which BUSY is high. FORCE_STALLS counts the ``clk`` cycles of the run in
+  which ``force_valid`` is high and ``force_ready`` is low. Both are cleared
+  by the accepted START and by a core reset, count only during a run,
+  saturate at 0xFFFFFFFF and hold their value after the run until the next
+  START. Writes get SLVERR and change nothing.
 
 COEF window
   Entry e (0 to 255) of the coefficient memory is two words. Word 0 (offset
@@ -190,6 +203,64 @@ Where requests meet
   and force ports are not affected.
 - A core reset also resets the AXI front end, with the same effect on AXI
   transfers in flight.
+
+Run counters
+------------
+
+RUN_CYCLES and FORCE_STALLS were added by a functional ECO on release 1.2.
+Their values are exact to the ``clk`` edge. The edges are named as follows.
+
+- W is the ``clk`` edge that transfers the START write on the AXI port (an
+  ``axi_clk`` edge with AW and W valid and ready), and A the edge that
+  transfers a read address (AR valid and ready).
+- The core-domain register unit takes a request on the first edge after its
+  transfer at which it is free. It takes one request an edge, a write before
+  a read that waits with it. A window access keeps it busy: a window read
+  taken at edge T lets it take the next request at T + 4 at the earliest,
+  and a window write taken at T at T + 5. A register access, and a response
+  that the master has not yet taken on R or B, keep nothing busy. So with no
+  window access running, S = W + 1 for the START and T = A + 1 for a read,
+  or T = A + 2 when a write transferred on the same edge as the read.
+- START takes effect at S: both counters are 0 after S, and BUSY is high from
+  S on. P is the edge at which the run's last force record transfers. BUSY
+  falls at edge P + 6, when that record's credit has come back to the
+  particle port.
+- A read taken at T returns the registers as they stand after edge T − 1.
+
+RUN_CYCLES gains one at each edge from S + 1 to P + 6. A read taken at
+T > S returns min(T − 1, P + 6) − S, capped at 0xFFFFFFFF, and the value after
+the run is P + 6 − S. This equals the number of cycles in which a STATUS read
+returns BUSY = 1.
+
+A stall edge is an edge at which ``force_valid`` is high and ``force_ready`` is
+low. The block registers each stall at the force port and carries it west
+beside the credit return, so a stall at edge c is counted at edge c + 5. A
+read taken at T > S returns the number of stall edges c with S < c ≤ T − 6,
+capped at 0xFFFFFFFF. Every stall of a run is at an edge before P, so it is
+counted before BUSY falls, and the value after the run is the number of stall
+edges of the run. The stall registers take the core reset with the units
+behind the force port, so a core reset drops the stalls in flight.
+
+================================  ============================================
+Case                              Outcome
+================================  ============================================
+START taken at P + 6 or earlier   SLVERR (BUSY is still high in the cycle of
+                                  the take); neither counter changes
+START taken at P + 7              accepted; both counters clear at S = P + 7
+read taken right after START      T = S + 1, reads 0 and 0
+counter at 0xFFFFFFFF             stays at 0xFFFFFFFF until START or a core
+                                  reset
+core reset during a run           the run ends; both read 0 until the next
+                                  START
+AXI reset alone during a run      no effect on either counter; reads after it
+                                  follow the rules above
+N or K written during a run       no effect on either counter
+``force_ready`` low from the      FORCE_STALLS counts each edge with a record
+first record until edge X         waiting; the run then ends and RUN_CYCLES
+                                  still ends at P + 6
+``force_ready`` never high        the run never ends; both counters count on
+                                  and saturate
+================================  ============================================
 
 Resets
 ------
