@@ -5,6 +5,10 @@ HANDOFF_OUT ?= build/handoff
 HANDOFF_WORK ?= $(HANDOFF_OUT)_work
 HANDOFF_TILE ?= $(TILE_OUT)
 HANDOFF_TOP ?= $(TOP_OUT)
+# The make targets that the manifest names for the top's layout and GDS. A hand-off from an
+# ECO's folder in HANDOFF_TOP names the ECO's targets.
+HANDOFF_TOP_TARGET ?= final-top
+HANDOFF_TOP_GDS_TARGET ?= gds-top
 HANDOFF_THREADS := 3
 HANDOFF_PYTHON ?= python3
 
@@ -34,12 +38,12 @@ $(eval $(call handoff_copy,kse_tile_ss.spef,$(HANDOFF_TILE)/6_final_slow.spef,fi
 $(eval $(call handoff_copy,kse_tile_tt.spef,$(HANDOFF_TILE)/6_final_typ.spef,final-tile))
 $(eval $(call handoff_copy,kse_tile_ff.spef,$(HANDOFF_TILE)/6_final_fast.spef,final-tile))
 $(eval $(call handoff_copy,kse_tile.gds,$(HANDOFF_TILE)/6_final.gds,gds-tile))
-$(eval $(call handoff_copy,kse_top.odb,$(HANDOFF_TOP)/6_final.odb,final-top))
-$(eval $(call handoff_copy,kse_top.def,$(HANDOFF_TOP)/6_final.def,final-top))
-$(eval $(call handoff_copy,kse_top.v,$(HANDOFF_TOP)/6_final.v,final-top))
-$(eval $(call handoff_copy,kse_top_ss.spef,$(HANDOFF_TOP)/6_final.spef,final-top))
-$(eval $(call handoff_copy,kse_top_ff.spef,$(HANDOFF_TOP)/6_final.spef,final-top))
-$(eval $(call handoff_copy,kse_top.gds,$(HANDOFF_TOP)/6_final.gds,gds-top))
+$(eval $(call handoff_copy,kse_top.odb,$(HANDOFF_TOP)/6_final.odb,$(HANDOFF_TOP_TARGET)))
+$(eval $(call handoff_copy,kse_top.def,$(HANDOFF_TOP)/6_final.def,$(HANDOFF_TOP_TARGET)))
+$(eval $(call handoff_copy,kse_top.v,$(HANDOFF_TOP)/6_final.v,$(HANDOFF_TOP_TARGET)))
+$(eval $(call handoff_copy,kse_top_ss.spef,$(HANDOFF_TOP)/6_final.spef,$(HANDOFF_TOP_TARGET)))
+$(eval $(call handoff_copy,kse_top_ff.spef,$(HANDOFF_TOP)/6_final.spef,$(HANDOFF_TOP_TARGET)))
+$(eval $(call handoff_copy,kse_top.gds,$(HANDOFF_TOP)/6_final.gds,$(HANDOFF_TOP_GDS_TARGET)))
 
 # TILE VIEWS
 $(eval $(call handoff_copy,kse_tile.lef,$(HANDOFF_TILE)/kse_tile.lef,views-tile))
@@ -166,6 +170,15 @@ $(HANDOFF_OUT)/MANIFEST.tsv: $(HANDOFF_FILES) $(HANDOFF_SHIFT)/kse_tile_ss.txt $
 
 .PHONY: handoff
 handoff: $(HANDOFF_OUT)/MANIFEST.tsv
+
+# CLEAN CHECKOUT
+# Every target of a release writes into build/ alone, so the checkout must end the release
+# as clean as it began. New files count, ignored ones do not.
+.PHONY: check-checkout
+check-checkout:
+	@changed=$$(git status --porcelain --untracked-files=all); \
+	if [ -n "$$changed" ]; then echo "$$changed"; echo "check-checkout: FAIL (local changes)"; exit 1; fi
+	@echo "check-checkout: PASS (commit $$(git rev-parse --short HEAD), clean)"
 
 # MODEL CHECKS
 # Each model against the flat timing of its own layout, as handed off. The tolerance is a

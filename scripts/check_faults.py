@@ -215,9 +215,16 @@ class Faults:
         x1 = int(round((tile_box.x + 10) * dbu))
         net = next(name for name, entry in layout.nets.items()
                    if entry["use"] == "SIGNAL" and re.fullmatch(r"_\d+_", name))
+        wire = f"M4 ( {x1} {y} ) ( {x1 + 30000} * )"
         routed = re.sub(r"^(\s*- " + re.escape(net) + r" .*?)(\+ USE SIGNAL ;)",
-                        lambda found: f"{found.group(1)}+ ROUTED M4 ( {x1} {y} ) ( {x1 + 30000} * ) {found.group(2)}",
+                        lambda found: f"{found.group(1)}+ ROUTED {wire} {found.group(2)}",
                         top, count=1, flags=re.M)
+        # A routed DEF, such as a final one, gets the piece ahead of the net's own wires.
+        if routed == top:
+            routed = re.sub(r"^(\s*- " + re.escape(net) + r" [^;]*?\+ USE SIGNAL\s*\+ ROUTED )",
+                            lambda found: f"{found.group(1)}{wire}\n      NEW ", top, count=1, flags=re.M)
+        if routed == top:
+            raise RuntimeError(f"no wire could be added to net {net}")
         planted = write(self.path("top_wire_over_tile.def"), routed)
         self.expect("top_wire_over_tile", "check-floorplan", dict(top_level, DEF=planted), r"over the tiles")
 

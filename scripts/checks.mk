@@ -99,9 +99,11 @@ check-clocks:
 
 # FLAT TIMING
 # The final netlists with their extracted parasitics; before those exist, the placed
-# netlists with parasitics estimated from their DEF.
+# netlists with parasitics estimated from their DEF. FLAT_TOP_OUT can name another folder of
+# the top's layout, such as an ECO's.
+FLAT_TOP_OUT ?= $(TOP_OUT)
 FLAT_TILE_STAGE ?= $(basename $(notdir $(call newest,$(TILE_OUT),6_final 3_place,v)))
-FLAT_TOP_STAGE ?= $(basename $(notdir $(call newest,$(TOP_OUT),6_final 3_place,v)))
+FLAT_TOP_STAGE ?= $(basename $(notdir $(call newest,$(FLAT_TOP_OUT),6_final 3_place,v)))
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 FLAT_SDC_func ?= constraints/kse_top.func.sdc
@@ -114,7 +116,7 @@ check-flat:
 	@$(CHECK_PYTHON) scripts/check_flat.py --out $(CHECK_OUT)/flat --rc $(CHECK_RC) \
 	  --threads $(CHECK_THREADS) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
 	  $(call flat_level,tile,$(TILE_OUT),$(or $(FLAT_TILE_STAGE),6_final)) \
-	  $(call flat_level,top,$(TOP_OUT),$(or $(FLAT_TOP_STAGE),6_final)) \
+	  $(call flat_level,top,$(FLAT_TOP_OUT),$(or $(FLAT_TOP_STAGE),6_final)) \
 	  --tile-lef $(CHECK_TILE_LEF_FILES) --top-lef $(CHECK_TOP_LEF_FILES) \
 	  --tile-sdc constraints/kse_tile.func.sdc --top-sdc constraints/kse_top.func.sdc \
 	  --libs-slow $(call check_libs,SS) $(CHECK_SRAM_LIBS) \
@@ -124,12 +126,13 @@ check-flat:
 # PLANTED FAULTS
 # Each check is run on a copy of its input with one fault planted, and must fail on it.
 FAULT_GROUPS ?= floorplan slices vt clocks flat
+FAULT_TOP_DEF ?= $(TOP_OUT)/3_place.def
 
 check-faults:
 	@$(CHECK_PYTHON) scripts/check_faults.py --out $(CHECK_OUT)/faults --make "$(MAKE) --no-print-directory" \
 	  --only $(FAULT_GROUPS) \
 	  --tile-def $(or $(call newest,$(TILE_OUT),3_place 3_gpl,def),$(TILE_OUT)/3_place.def) \
-	  --top-def $(TOP_OUT)/3_place.def --tile-sites $(SLICE_SITES) \
+	  --top-def $(FAULT_TOP_DEF) --tile-sites $(SLICE_SITES) \
 	  --slice-def $(or $(call newest,$(TILE_OUT),6_final 3_place,def),$(TILE_OUT)/6_final.def) \
 	  --tile-netlist $(or $(call newest,$(TILE_OUT),6_final 3_place,v),$(TILE_OUT)/6_final.v) \
 	  --clock-tile-def $(or $(CLOCK_TILE_DEF),$(TILE_OUT)/4_cts.def)
@@ -138,9 +141,14 @@ check-faults:
 # The layout sessions stop on any register without a rising clock edge. The check is
 # seen to fail on the top's final layout under the shift constraints as read, with
 # scan_en held at the port, and to pass once the constant is on the scan flops.
+# $(call check_unclocked,database,log)
+define check_unclocked
+mkdir -p $(dir $(2))
+CHECK_ODB=$(1) CHECK_SDC=constraints/kse_top.shift.sdc CHECK_LEF_FILES="$(CHECK_TOP_LEF_FILES)" \
+  CHECK_LIB_FILES="$(call check_libs,SS) $(CHECK_SRAM_LIBS) $(CHECK_TILE_VIEW_slow)" \
+  $(call pnr_threads,scripts/check_unclocked.tcl,$(2),$(CHECK_THREADS)) > /dev/null
+grep -q "unclocked fault: PASS" $(2)
+endef
+
 check-unclocked-fault: $(TOP_OUT)/6_final.odb
-	mkdir -p $(CHECK_OUT)
-	CHECK_ODB=$< CHECK_SDC=constraints/kse_top.shift.sdc CHECK_LEF_FILES="$(CHECK_TOP_LEF_FILES)" \
-	  CHECK_LIB_FILES="$(call check_libs,SS) $(CHECK_SRAM_LIBS) $(CHECK_TILE_VIEW_slow)" \
-	  $(call pnr_threads,scripts/check_unclocked.tcl,$(CHECK_OUT)/unclocked_fault.log,$(CHECK_THREADS)) > /dev/null
-	grep -q "unclocked fault: PASS" $(CHECK_OUT)/unclocked_fault.log
+	$(call check_unclocked,$<,$(CHECK_OUT)/unclocked_fault.log)

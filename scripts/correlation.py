@@ -163,6 +163,10 @@ def read_signoff(folder, level, definition, constraints):
         raise Unread(f"{path}: {error}")
     if report.get("name") != level:
         raise Unread(f"{path} is sign-off of {report.get('name')}, not {level}")
+    # An ECO level is signed off under a name of its own and keeps its design's constraints.
+    design = report.get("top")
+    if not design:
+        raise Unread(f"{path} names no top module")
 
     # The sign-off must have timed the same layout and constraints.
     inputs = report.get("inputs", {})
@@ -172,8 +176,8 @@ def read_signoff(folder, level, definition, constraints):
     if inputs[layouts[0]] != digest(definition):
         raise Unread(f"{definition} is not the layout that {folder} signed off ({layouts[0]})")
     for mode in MODES:
-        sdc = os.path.join(constraints, f"{level}.{mode}.sdc")
-        key = f"constraints/{level}.{mode}.sdc"
+        sdc = os.path.join(constraints, f"{design}.{mode}.sdc")
+        key = f"constraints/{design}.{mode}.sdc"
         if key not in inputs:
             raise Unread(f"{path} does not name {key}")
         if inputs[key] != digest(sdc):
@@ -313,12 +317,12 @@ def write(out, levels, verdicts, commit, run):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", nargs=5, action="append", required=True, metavar=("NAME", "REPORTS", "DEF", "SPEF", "SIGNOFF"),
-                        help="a level's name, the folder of its 6_timing_MODE_CORNER.tsv files, its final DEF and parasitics, "
-                             "and its sign-off folder")
+                        help="a level's name in sign-off, the folder of its 6_timing_MODE_CORNER.tsv files, its final DEF "
+                             "and parasitics, and its sign-off folder")
     parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--commit", required=True)
     parser.add_argument("--run", required=True)
-    parser.add_argument("--out", default="runs/correlation_table.rst")
+    parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     try:

@@ -17,14 +17,18 @@ def sha256(path):
 
 
 def checkout():
-    """The commit of the checkout, marked where files differ from it."""
+    """The commit of the checkout, and whether it is clean. New files count as changes, ignored ones do not."""
     try:
         commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
-        changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
-                                 text=True, check=True).stdout.strip()
+        changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=all"], capture_output=True,
+                                 text=True, check=True).stdout.splitlines()
     except (OSError, subprocess.CalledProcessError) as error:
         sys.exit(f"manifest: the checkout's commit could not be read ({error})")
-    return commit + (" with local changes" if changed else "")
+    if not changed:
+        return f"{commit}, clean checkout"
+    paths = [line[3:] for line in changed]
+    listed = ", ".join(paths[:6]) + (f" and {len(paths) - 6} more" if len(paths) > 6 else "")
+    return f"{commit} with local changes ({listed})"
 
 
 def main():

@@ -67,17 +67,34 @@ def hold(text, module, register, inverter):
     return declare(text, module, added)
 
 
-def bypass(path, text, module, port, position):
+def find_flop(modules, module, pattern):
+    """The chain's scan input and the position on it of the first of the module's own flops that matches."""
+    msb, lsb = modules[module].ranges["scan_in"]
+    for chain in range(min(msb, lsb), max(msb, lsb) + 1):
+        port = f"scan_in[{chain}]"
+        flops, _, _ = scan_chains.trace(modules[module], modules, port)
+        for position, name in enumerate(flops, 1):
+            if "/" not in name and re.search(pattern, name):
+                return port, position
+    raise SystemExit(f"no scan flop of {module} matches {pattern}")
+
+
+def bypass(paths, text, module, port, position, pattern=None):
     """Takes the flop at a position of a chain out of it, so the chain is one flop shorter."""
-    modules = scan_chains.read_netlists([path])
+    modules = scan_chains.read_netlists(paths)
     for each in modules.values():
         scan_chains.index_loads(each, modules)
+    if pattern:
+        port, position = find_flop(modules, module, pattern)
     flops, _, _ = scan_chains.trace(modules[module], modules, port)
     if not 0 < position < len(flops):
         raise SystemExit(f"the chain from {port} holds {len(flops)} flops")
     left_out = flops[position - 1]
     following = flops[position]
     found = {name: (match, pins) for name, match, pins in instances(text) if name in (left_out, following)}
+    for name in (left_out, following):
+        if name not in found:
+            raise SystemExit(f"{name}, at {position} or after it on the chain from {port}, is not a cell of {module}")
     scan_input = found[left_out][1]["SI"]
     print(f"{left_out} ({position} from {port}) left out: {following} now shifts from {scan_input}")
     return reconnect(text, found[following][0], "SI", scan_input)
@@ -116,6 +133,8 @@ def main():
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_L")
     parser.add_argument("--bypass", help="scan input port of the chain to cut, such as scan_in[0]")
     parser.add_argument("--position", type=int, default=100, help="flop of the chain to leave out, from 1")
+    parser.add_argument("--flop", help="leave out instead the first flop whose name matches, on whichever chain")
+    parser.add_argument("--through", nargs="+", default=[], help="netlists of the blocks that the chains run through")
     parser.add_argument("--tie", nargs=3, metavar=("INSTANCE", "PIN", "LEVEL"), help="pin tied to 0 or 1")
     parser.add_argument("--fanin", action="store_true", help="tie the first input of the cell driving that pin instead")
     options = parser.parse_args()
@@ -126,8 +145,8 @@ def main():
     if options.tie:
         instance, pin, level = options.tie
         text = tie(text, options.module, instance, pin, int(level), options.fanin)
-    if options.bypass:
-        text = bypass(options.netlist, text, options.module, options.bypass, options.position)
+    if options.bypass or options.flop:
+        text = bypass([options.netlist] + options.through, text, options.module, options.bypass, options.position, options.flop)
     open(options.output, "w").write(text)
     return 0
 

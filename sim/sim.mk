@@ -16,7 +16,9 @@ $(SIM_CELLS): $(SIM_KIT_MODELS)
 	for flavour in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $^; done > $@
 
 # The runs below take the netlists as they stand in the build folder and never rebuild them, so
-# that they can run beside the layout flow.
+# that they can run beside the layout flow. SIM_TB_DIR names another copy of the benches, such
+# as an ECO's patched one.
+SIM_TB_DIR ?= tb
 
 # FOUR-STATE RUN OF THE NETLISTS
 # From an all-unknown start, a core reset alone must bring every control output to a known
@@ -28,7 +30,7 @@ FOURSTATE_TILE ?= build/kse_tile/1_synth.v
 define fourstate_run
 ls $(FOURSTATE_TOP) $(FOURSTATE_TILE) > /dev/null
 mkdir -p $(2)
-printf '%s\n' $(1) $(FOURSTATE_TILE) $(SIM_SRAM_MODELS) $(SIM_CELLS) tb/kse_tb.sv > $(2)/files.f
+printf '%s\n' $(1) $(FOURSTATE_TILE) $(SIM_SRAM_MODELS) $(SIM_CELLS) $(SIM_TB_DIR)/kse_tb.sv > $(2)/files.f
 endef
 
 .PHONY: fourstate
@@ -65,7 +67,7 @@ mkdir -p $(4)
 python3 sim/scan_chains.py --top $(1) --table $(4)/chains.hex --report $(4)/chains.txt $(2) \
   > $(4)/trace.log || { cat $(4)/trace.log; exit 1; }
 head -n 1 $(4)/chains.txt
-printf '%s\n' $(2) $(SIM_SRAM_MODELS) $(SIM_CELLS) tb/kse_scan_check.sv tb/$(3).sv > $(4)/files.f
+printf '%s\n' $(2) $(SIM_SRAM_MODELS) $(SIM_CELLS) $(SIM_TB_DIR)/kse_scan_check.sv $(SIM_TB_DIR)/$(3).sv > $(4)/files.f
 $(call simulate,$(4)/files.f,$(3),+chains=$(4)/chains.hex,$(4)/run.log,SCAN PASS)
 endef
 
@@ -112,7 +114,7 @@ head -n 3 $(4)/tables.log
 endef
 
 # $(call capture_files,netlists,bench,file list)
-capture_files = printf '%s\n' $(1) $(SIM_SRAM_MODELS) $(SIM_CELLS) tb/kse_capture_check.sv tb/$(2).sv > $(3)
+capture_files = printf '%s\n' $(1) $(SIM_SRAM_MODELS) $(SIM_CELLS) $(SIM_TB_DIR)/kse_capture_check.sv $(SIM_TB_DIR)/$(2).sv > $(3)
 
 # $(call capture_fault,name,netlist fault options,module,netlists after the faulty one,bench,tables)
 define capture_fault
