@@ -60,13 +60,35 @@ include flow/kse_tile/tile.mk
 -include scripts/analysis2.mk
 -include flow/handoff.mk
 
+# FUNCTIONAL ECOS
+# Each is made on the signed-off database of its level, which make still rebuilds unchanged.
+-include flow/run_counters/run_counters.mk
+-include scripts/eco_checks.mk
+
+# SATURATION OF THE RUN COUNTERS
+# The counters saturate only after 2^32 - 1 cycles, so a bench of the patch's own presets
+# them near all ones during a run. It reaches inside the design, so it runs on the patched
+# RTL alone, from a random start of the top's registers, as the release runs do.
+COUNTERS_SIM_OUT := build/sim/counters
+COUNTERS_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/kse_top_run_counters.json'))['files']))")
+.PHONY: sim-counters
+sim-counters: eco-src $(SIM_CELLS)
+	mkdir -p $(COUNTERS_SIM_OUT)
+	printf '%s\n' $(COUNTERS_RTL) $(SIM_SRAM_MODELS) $(SIM_CELLS) $(ECO_SRC)/tb/kse_counters_tb.sv > $(COUNTERS_SIM_OUT)/files.f
+	for seed in 1 2; do \
+	  $(call simulate,$(COUNTERS_SIM_OUT)/files.f,kse_counters_tb,$(call sim_random_start,$$seed,kse_top) +seed=$$seed,$(COUNTERS_SIM_OUT)/seed_$$seed.log,BENCH PASS) || exit 1; \
+	done
+
 .PHONY: help
 help:
 	@echo "Targets:"
 	@echo "  ci                 the checks that CI runs"
-	@echo "  signoff            every level to GDS, the sign-off command and the own checks"
+	@echo "  signoff            every level to GDS, the ECO, the sign-off command and the own checks"
 	@echo "  release            signoff with the release bars, then the hand-off views and their checks"
 	@echo "  handoff check-model  the hand-off views in build/handoff and their model checks"
+	@echo "  handoff-eco        the hand-off with the run-counters ECO's top, and its checks"
+	@echo "  eco-src eco-synth eco-base eco-edit eco-final eco-gds  the run-counters ECO, stage by stage"
+	@echo "  eco-compare eco-shift checks-eco sim-counters  the ECO's own checks"
 	@echo "  check-handoff-sdc  the hand-off constraints against the project's, on the hand-off layout"
 	@echo "  synth-tile synth-tile-lanes1 gpl-tile place-tile cts-tile route-tile final-tile"
 	@echo "  gds-tile views-tile equiv-tile equiv-tile-gpl count image-tile"
@@ -81,8 +103,8 @@ help:
 CI_OUT := build/ci
 CI_JOBS := 12
 
-.PHONY: ci ci-function ci-flow ci-early ci-checks
-ci: ci-function ci-flow ci-early ci-checks
+.PHONY: ci ci-function ci-flow ci-early ci-checks ci-eco
+ci: ci-function ci-flow ci-early ci-checks ci-eco
 
 ci-function:
 	signoff run signoff/kse_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/top_function
@@ -98,6 +120,12 @@ ci-checks: gpl-tile place-top
 	$(MAKE) check-floorplan LEVEL=kse_tile DEF=$(TILE_OUT)/3_gpl.def
 	$(MAKE) check-floorplan LEVEL=kse_top DEF=$(TOP_OUT)/3_place.def
 
+# The run-counters ECO: its patched RTL and bench, the saturation bench, and the early
+# sign-off of its reference synthesis.
+ci-eco: eco-synth sim-counters
+	signoff run signoff/kse_top_run_counters.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/run_counters_function
+	signoff run signoff/kse_top_run_counters.toml --early $(ECO_OUT)/1_synth.v --out $(CI_OUT)/run_counters_early
+
 # SIGN-OFF
 # Every level from its committed files to GDS, the sign-off command on the
 # tile and then on the top, whose levels check reads the tile's run, and the
@@ -106,15 +134,25 @@ SIGNOFF_JOBS := 4
 # make signoff SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moved the figures.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-tile signoff-own
-signoff: signoff-tile signoff-top signoff-own
+.PHONY: signoff signoff-tile signoff-eco signoff-own
+signoff: signoff-tile signoff-top signoff-eco signoff-own
 
 signoff-tile: views-tile gds-tile
 	signoff run signoff/kse_tile.toml --out build/signoff_tile -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-tile
 
-signoff-own: signoff-top
+# The run-counters ECO on the signed-off top, once the top has passed: the release's
+# database checked against the hand-off manifest, the ECO's stages and GDS, and its own
+# sign-off run, whose levels check reads the tile's run as the top's does.
+signoff-eco: signoff-top
+	$(MAKE) eco-base eco-final eco-gds
+	signoff run signoff/kse_top_run_counters.toml --out build/signoff_run_counters -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# The own checks on both levels as signed off, then on the ECO's layout, with the ECO's
+# shift timing, its netlist against the reference, the planted faults of both, and the
+# counters' saturation bench.
+signoff-own: signoff-eco
 	$(MAKE) checks
 	$(MAKE) check-floorplan LEVEL=kse_tile DEF=$(TILE_OUT)/6_final.def
 	$(MAKE) check-floorplan LEVEL=kse_top DEF=$(TOP_OUT)/6_final.def
@@ -123,20 +161,22 @@ signoff-own: signoff-top
 	$(MAKE) scan-capture
 	$(MAKE) scan-count
 	$(MAKE) check-unclocked-fault
+	$(MAKE) checks-eco
+	$(MAKE) eco-shift eco-compare eco-compare-fault eco-guard-fault
+	$(MAKE) sim-counters
 
 # RELEASE
-# The sign-off of both levels with the release bars, under which nothing may stay open,
-# then the hand-off views, the model checks against flat timing, the hand-off constraints
-# against the project's, and each check's planted fault.
-# make release RELEASE_FLAGS="--release --record" renews runs/signoff.csv on the release run,
-# after a change that moved the figures.
+# The sign-off of every level with the release bars, under which nothing may stay open,
+# then the hand-off, whose top is the ECO's, with the model checks against flat timing,
+# the hand-off constraints against the project's, and each check's planted fault, and
+# the correlation table of all three levels. Every output goes into build/, and the
+# checkout must end as clean as it began.
+# The record (runs/signoff.csv) is renewed by a sign-off run of its own,
+# make signoff SIGNOFF_FLAGS=--record, since the release run must not write into the checkout.
 RELEASE_FLAGS ?= --release
 .PHONY: release
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS="$(RELEASE_FLAGS)"
-	$(MAKE) handoff
-	$(MAKE) check-model
-	$(MAKE) check-model-fault
-	$(MAKE) check-handoff-sdc
-	$(MAKE) check-handoff-sdc-fault
-	$(MAKE) correlation CORRELATION_COMMIT=$$(git rev-parse --short HEAD) CORRELATION_RUN="make release"
+	$(MAKE) handoff-eco
+	$(MAKE) correlation CORRELATION_ECO_OUT=$(ECO_OUT) CORRELATION_COMMIT=$$(git rev-parse --short HEAD) CORRELATION_RUN="make release"
+	$(MAKE) check-checkout

@@ -687,6 +687,74 @@ Target                     Run
 ``CAPTURE_TOP`` and ``CAPTURE_TILE`` name other netlists, and ``CAPTURE_SEED``
 other random patterns.
 
+Run counters
+------------
+
+The run-counters ECO patches the bench with the RTL (``eco/run_counters/``), so
+the frozen bench stays as it was. The patched bench checks RUN_CYCLES and
+FORCE_STALLS to the edge in all twelve runs, from the edges that it sees at
+the ports: the transfer edge W of each START that gets OKAY, the last force
+transfer P of each run, every stall edge, and the transfer edge A of each
+counter read. Counter reads are issued alone, so the register unit takes them
+at A + 1, and both counters are read at the end of every sum. The cases of
+review rows E1 to E10 sit inside the existing runs, since the bench already
+has the twelve runs that sign-off allows:
+
+==========================  =========================================================
+Run                         Counter cases
+==========================  =========================================================
+test=backpressure           a read right after START; reads at random moments and
+                            while the last records are held; a short sum with
+                            ``force_ready`` low from START until every record waits,
+                            with a FORCE_STALLS read on the START's own edge (reads
+                            0 although the last run left over a thousand stalls);
+                            its last record released at a chosen P and the next
+                            START taken at P + 7 (seed 1, accepted) or P + 6 (seed 2,
+                            SLVERR, neither counter changes)
+test=batches                reads at random moments; a RUN_CYCLES read on START's
+                            edge (0); a START while BUSY (SLVERR); pair_b again
+                            with its START taken at P + 7 and N and K written during
+                            the run before
+test=n4096                  reads during the run; RUN_CYCLES reaches bit 16
+test=axi                    0x14 and 0x18 read 0 with OKAY before any run; writes to
+                            both get SLVERR, with and without a bad strobe, before,
+                            during and after a run and with a read waiting beside
+                            them; the DECERR loop moved to 0x1C and 0x20
+test=reset_core             a read after each core reset during a run (0); a core
+                            reset of the minimum length in pass two with a stall at
+                            every edge, then 0 until the next START
+test=reset_axi              reads right after an AXI reset during a run and 20 to
+                            200 cycles later, the counts going on
+==========================  =========================================================
+
+Saturation takes 2^32 − 1 cycles, which no run reaches. A second bench
+(``tb/kse_counters_tb.sv``, in the patch) presets both counters by a
+hierarchical assignment during a run with a record held at the port: near
+0x7FFFFFF0 for the carry into bit 31, at a seeded random value, and near
+0xFFFFFFFF, where both must stop at all ones and hold while busy, after the
+run and while idle; the next START and a core reset must clear them. It
+reaches inside the design, which sign-off's mutant and netlist runs cannot
+follow, so it is not a sign-off bench: ``make sim-counters`` runs it on the
+patched RTL with seeds 1 and 2, in CI and in ``make signoff``.
+
+Mutants of the patch were first tried by hand in the simulator. The main bench
+caught a decode limit of 4 or 7, the two read entries swapped, no clear by
+START and a lost reset of each counter, counting on the sequencer's BUSY
+alone, the stall inverted or stuck at 0 in ``kse_force_out`` and in a spine
+stage, a stall path one stage short, a lost reset of the spine's stall
+registers (only once the reset case was cut to the minimum length with a stall
+at every edge), and bits 16 and 10 stuck at 0. The saturation bench caught the
+saturation term removed from either counter and bits 31, 20 and 11 stuck at 0.
+A lost reset of ``u_force_out.stall_q`` survives: every stage of the stall
+path is reset on the same edge, so the stray bit is cleared in the first spine
+stage, and it could only show with a reset shorter than the minimum.
+
+Not covered by the counter checks: a read behind a window access, where the
+register unit's occupancy (interface, "Run counters") sets the take edge; a
+START cut by an AXI reset after the unit has taken it; a core reset between W
+and S. Bits 17 to 31 of RUN_CYCLES and 11 to 31 of FORCE_STALLS reach 1 only in
+the saturation bench; stuck-at-1 on any bit is caught by the main bench.
+
 Assumptions
 -----------
 
