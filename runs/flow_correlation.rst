@@ -4,9 +4,14 @@ Flow against sign-off
 Up to release 1.1 every repair after routing timed the layout on the router's
 own extraction, and sign-off judged it on the open extractor's. The two were
 not the same. This record traces the difference, gives the change that
-removed it, and names what is left. The table of the release 1.2 run is the
-generated record "Final timing against sign-off" (``runs/correlation_table.rst``,
-written by ``make correlation``, which ``make release`` runs last).
+removed it, and names what is left. The table of the release 1.2 run was the
+generated record "Final timing against sign-off" (``runs/correlation_table.rst``
+as of commit 0ecad21); the committed table is now that of the development
+build with the run-counters ECO as a third level, whose tile and top rows
+equal the release run's. ``make correlation``, which ``make release`` runs
+last, writes the table into ``build/correlation/``, so that a release leaves
+its checkout clean, and ``make correlation-table`` copies it into ``runs/``
+for a commit (record "Run counters ECO").
 
 Cause
 -----

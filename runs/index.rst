@@ -34,6 +34,7 @@ No.  Level     Stage reached    WNS (ps)      TNS (ps)  Hold      Overfl  DRC  C
 21   kse_top   routed, signoff  +23.0         0         +8.2 FF   \-      0    31709  77,910      Release 1.1
 22   kse_tile  routed, signoff  +24.5         0         +9.9 FF   \-      0    18721  2,668       Release 1.2
 23   kse_top   routed, signoff  +23.4         0         +9.9 FF   \-      0    31166  77,861      Release 1.2
+24   kse_top   ECO, signoff     +22.4         0         +8.5 FF   \-      0    31831  77,940      Run counters ECO
 ===  ========  ===============  ============  ========  ========  ======  ===  =====  ==========  ====================================
 
 Synthesis slack is the synthesis tool's own estimate (est.) with ideal clocks
@@ -51,4 +52,6 @@ layouts", "Force FIFO in the east cap" and "Closure of both levels"; the
 release runs are in "Release 1.0", "Release 1.1" and "Release 1.2". Release
 1.2's flow against its sign-off is in "Flow against sign-off" with the
 generated table "Final timing against sign-off", and its particle port in
-"Particle port hold buffers".
+"Particle port hold buffers". Run 24 is the run-counters ECO on release 1.2's
+top, built and signed off on the development build (record "Run counters
+ECO"); release 1.3, the release with that ECO, has not been run.

@@ -39,3 +39,24 @@ kse_top,synth_cells,26961
 kse_top,throughput_ratio,1
 kse_top,timed_endpoints,35808
 kse_top,wire_length_um,529146
+kse_top_run_counters,bench_cycles,2086
+kse_top_run_counters,bench_lanes_per_tile,2
+kse_top_run_counters,bench_latency_cycles,20
+kse_top_run_counters,bench_terms_per_cycle,32
+kse_top_run_counters,bench_turnaround_after_pass_one_cycles,91
+kse_top_run_counters,bench_turnaround_after_pass_two_cycles,47
+kse_top_run_counters,bench_turnaround_per_batch_cycles,138
+kse_top_run_counters,cell_area_um2,5647.34
+kse_top_run_counters,core_area_um2,106787
+kse_top_run_counters,die_area_um2,106787
+kse_top_run_counters,excepted_endpoints,40
+kse_top_run_counters,exceptions,9
+kse_top_run_counters,hold_slack_ns,0.008481
+kse_top_run_counters,max_delays_ns,0.833
+kse_top_run_counters,period_ns,0.833
+kse_top_run_counters,power_mw,51.202
+kse_top_run_counters,setup_slack_ns,0.022352
+kse_top_run_counters,synth_cells,27323
+kse_top_run_counters,throughput_ratio,1
+kse_top_run_counters,timed_endpoints,36084
+kse_top_run_counters,wire_length_um,536393
