@@ -224,3 +224,17 @@ $(ECO_OUT)/reports/6_final_shift.figures.txt: $(ECO_OUT)/6_final_shift.stamp
 
 .PHONY: eco-shift
 eco-shift: $(ECO_OUT)/reports/6_final_shift.figures.txt
+
+# PICTURE
+# Drawn into the ECO's folder; image-eco then copies it into doc/images for a commit.
+ECO_IMAGE := $(ECO_OUT)/images/kse_top_run_counters.png
+
+$(ECO_IMAGE): $(ECO_OUT)/6_final.def $(TOP_FLOW)/image.tcl $(ECO_FLOW)/image_view.tcl flow/lib/caption.tcl
+	mkdir -p $(@D)
+	IMAGE_DEF=$< IMAGE_FILE=$@ LEF_FILES="$(TOP_LEF_FILES)" IMAGE_VIEW=../run_counters/image_view.tcl \
+	  IMAGE_CAPTION="$(call image_caption,image-eco)" IMAGE_CAPTION_ROWS=$(IMAGE_CAPTION_ROWS) \
+	  $(call view,$(TOP_FLOW)/image.tcl,$(ECO_OUT)/image.log) > /dev/null
+
+.PHONY: image-eco
+image-eco: $(ECO_IMAGE)
+	cp $(ECO_IMAGE) doc/images/kse_top_run_counters.png
