@@ -422,7 +422,7 @@ ECO script were written.
        state after T − 1.
      - Bench: every counter read in every run predicted from T, with a read
        and a write on one edge in the ``axi`` run.
-     - open
+     - closed on the development build: every counter read in all twelve runs predicted from its take edge, with START and a read on one edge reading 0 (record "Run counters ECO")
    * - E2
      - S = W + 1 held only with nothing else in hand, and the text did not say
        how long a window access keeps the register unit busy, so a START
@@ -432,7 +432,7 @@ ECO script were written.
        at T lets it take the next request at T + 4, a window write at T + 5; a
        register access or a response held on R or B keeps nothing busy.
      - Bench: START right behind a window read and a window write.
-     - open
+     - closed: the ``axi`` run predicts every take edge from the occupancy rule; a counter read behind a refused COEF write during a run (taken at A + 2), START one edge behind a window read (S = W + 3), a read beside a response held on B (A + 1); a refused window access was found to keep nothing busy and the text now says so. A one-edge error in the window-read hold fails the run; one in the window-write hold cannot show, since a window write is only taken while the counters stand still
    * - E3
      - With no reset on the stall registers and no BUSY term, stalls in
        flight at a core reset would be counted after it.
@@ -442,7 +442,7 @@ ECO script were written.
        AXI reset clears neither counter.
      - Bench: a core reset with records waiting and ``force_ready`` low,
        then both counters read 0; an AXI reset alone mid-run.
-     - open
+     - closed: stall registers reset with the units; a minimum-length core reset with a stall at every edge reads 0 after it; an AXI reset alone leaves the counts going on
    * - E4
      - "Nearest leaf, no new buffer" could put most of 64 counter flops on
        one held leaf, against an 80 ps clock slew limit with 76.8 ps in use,
@@ -454,7 +454,7 @@ ECO script were written.
        a cap on new sinks per leaf; the special clock nets are excluded.
      - ``make`` clock checks on the ECO layout (slew at every tree pin, every
        mode and corner); sign-off of the ECO level.
-     - open
+     - closed on the development build: leaves capped at 16 new flops and a 72 ps estimated edge; worst clock edge 77.3 ps at a new flop, sign-off's clocks and electrical checks and ``make checks-eco`` pass
    * - E5
      - A new flop placed in a chain between flops of another clock leaf adds
        leaf changes inside a group, and the ECO rounds repaired hold in the
@@ -464,7 +464,7 @@ ECO script were written.
        every round also repairs hold under the shift constraints at FF.
      - Sign-off shift hold of the ECO level; scan shift and capture on the
        ECO netlist.
-     - open
+     - closed on the development build: each group stitched beside a flop of its own leaf; shift hold repaired before the rounds (4 buffers); sign-off shift hold +8.5 ps at FF; scan shift and capture pass on the ECO netlist
    * - E6
      - The mapping from the new synthesis to the database was unchecked: a
        renamed register, a new clock gate or restructured logic outside the
@@ -476,7 +476,7 @@ ECO script were written.
        endpoints are listed by unit.
      - Sign-off equivalence of the ECO level; the ECO's guard seen to stop on
        a renamed register.
-     - open
+     - closed: the guards stop the ECO on a renamed register (``make eco-guard-fault``); 35 changed endpoints and 69 new registers, all in the patched units' cones; sign-off ``equiv`` and ``rtl`` pass, and ``make eco-compare`` proves every endpoint against the reference
    * - E7
      - Saturation takes 2^32 − 1 cycles, which no port-level run reaches, and
        the read formulas had no cap.
@@ -486,7 +486,7 @@ ECO script were written.
        the clear at START.
      - The saturation bench (``tb/kse_counters_tb.sv`` in the patch), run by
        ``make`` and by sign-off's coverage and mutants.
-     - open
+     - closed: ``make sim-counters`` passes with seeds 1 and 2, and it caught the saturation term removed and high bits stuck at 0 when tried by hand; it is not a sign-off bench, since it reaches inside the design
    * - E8
      - A START taken at P + 6, the edge at which BUSY falls, had no stated
        outcome.
@@ -494,7 +494,7 @@ ECO script were written.
      - Stated: it gets SLVERR, since BUSY is high in the cycle of the take;
        the first START that can be taken is at P + 7.
      - Bench: START written so that it is taken at P + 6 and at P + 7.
-     - open
+     - closed: seed 2 of the backpressure run takes START at P + 6 (SLVERR), seed 1 at P + 7 (accepted)
    * - E9
      - The row "``force_ready`` low for a whole run" described a run that never
        ends.
@@ -502,11 +502,11 @@ ECO script were written.
      - Restated as low from the first record until a given edge, with a
        separate row for a ready that never rises.
      - Bench: the backpressure runs.
-     - open
+     - closed: the backpressure runs hold ``force_ready`` low from START until every record waits, then release the last record at a chosen edge
    * - E10
      - STATUS said BUSY falls when the last record transfers; the counters
        section said six edges later.
      - low
      - STATUS gives both edges and points to the counters section.
      - Bench: STATUS and window reads around P + 6.
-     - open
+     - open in part: STATUS restated; the specification's credit-loop sentence ("usable six edges after", loop of 27) was not reworded in this change

@@ -217,8 +217,9 @@ Their values are exact to the ``clk`` edge. The edges are named as follows.
   transfer at which it is free. It takes one request an edge, a write before
   a read that waits with it. A window access keeps it busy: a window read
   taken at edge T lets it take the next request at T + 4 at the earliest,
-  and a window write taken at T at T + 5. A register access, and a response
-  that the master has not yet taken on R or B, keep nothing busy. So with no
+  and a window write taken at T at T + 5. A register access, a window access
+  that is refused (SLVERR), and a response that the master has not yet taken
+  on R or B keep nothing busy. So with no
   window access running, S = W + 1 for the START and T = A + 1 for a read,
   or T = A + 2 when a write transferred on the same edge as the read.
 - START takes effect at S: both counters are 0 after S, and BUSY is high from

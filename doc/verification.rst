@@ -749,10 +749,20 @@ A lost reset of ``u_force_out.stall_q`` survives: every stage of the stall
 path is reset on the same edge, so the stray bit is cleared in the first spine
 stage, and it could only show with a reset shorter than the minimum.
 
-Not covered by the counter checks: a read behind a window access, where the
-register unit's occupancy (interface, "Run counters") sets the take edge; a
-START cut by an AXI reset after the unit has taken it; a core reset between W
-and S. Bits 17 to 31 of RUN_CYCLES and 11 to 31 of FORCE_STALLS reach 1 only in
+The bench models the register unit's occupancy (interface, "Run counters")
+from the transfers that it sees, and predicts every take edge from it. The
+``axi`` run adds a counter read behind a refused COEF write during a run
+(taken at A + 2 on the same edge, A + 1 one ``axi_clk`` edge later), a read
+beside a write response held on B (A + 1), START one ``axi_clk`` edge behind a
+window read (S = W + 3, even seeds on the SF window, odd on COEF), and a
+COEF write with a counter read 0 to 3 ``axi_clk`` edges behind it while idle.
+While idle the counters stand still, so the last case checks only the bench's
+own model; a one-edge error in the window-write hold cannot show anywhere,
+since a window write is only taken while the counters stand still. A one-edge
+error in the window-read hold fails the run.
+
+Not covered by the counter checks: a START cut by an AXI reset after the
+unit has taken it; a core reset between W and S. Bits 17 to 31 of RUN_CYCLES and 11 to 31 of FORCE_STALLS reach 1 only in
 the saturation bench; stuck-at-1 on any bit is caught by the main bench.
 
 Assumptions

@@ -756,7 +756,7 @@ diff -ruN a/tb/kse_tb.sv b/tb/kse_tb.sv
      if (errors == 0)
        $display("BENCH PASS");
      else begin
-@@ -225,9 +229,52 @@
+@@ -225,9 +229,82 @@
      return monitor_on && e > core_fall + 6;
    endfunction
  
@@ -800,16 +800,46 @@ diff -ruN a/tb/kse_tb.sv b/tb/kse_tb.sv
 +    return 32'(count);
 +  endfunction
 +
++  // Take edges of the register unit, worked out from the transfers at the port. A window access
++  // that completes holds the unit for four edges (read) or five (write) from its take. A refused
++  // one changes nothing, so it holds the unit no longer than a register access does.
++  localparam int READ_HOLD = 4;
++  localparam int WRITE_HOLD = 5;
++  int unit_free = -1;
++  int write_take = -1;
++  int read_take = -1;
++  int start_take = -1;
++
++  function automatic bit busy_at(int take);
++    if (start_take >= 0 && take > start_take)
++      return 1;
++    return count_start >= 0 && take > count_start && (count_end < 0 || take <= count_end);
++  endfunction
++
++  function automatic int unit_take(int transfer, logic [12:0] address, bit write, logic [3:0] strobe, logic [31:0] data);
++    int take;
++    bit window;
++    take = transfer + 1 > unit_free ? transfer + 1 : unit_free;
++    window = address >= COEF_BASE && address < 13'h1800 && address[1:0] == 2'b00 && !busy_at(take)
++             && (!write || (strobe == 4'hF && address < SF_BASE));
++    if (write && address == CONTROL && data[0] && strobe == 4'hF && !busy_at(take))
++      start_take = take;
++    unit_free = take + (!window ? 1 : write ? WRITE_HOLD : READ_HOLD);
++    return take;
++  endfunction
++
    function automatic void note_fall(bit core, bit axi);
      reset_epoch++;
++    start_take = -1;
      if (core) begin
++      unit_free = -1;
 +      count_start = -1;
 +      count_end = -1;
 +      stall_edges.delete();
        if (core_rise >= core_fall)
          core_previous_end = core_rise + 4;
        core_fall = edges;
-@@ -339,6 +386,8 @@
+@@ -339,6 +416,8 @@
        end
        last_force_edge = e;
        sink_count++;
@@ -818,7 +848,7 @@ diff -ruN a/tb/kse_tb.sv b/tb/kse_tb.sv
      end else if (core_settled(e)) begin
        fail($sformatf("force record %h with none expected", force_data));
      end
-@@ -359,7 +408,7 @@
+@@ -359,7 +438,7 @@
        default: level = 1'b1;
      endcase
      if (hold_tail > 0 && sink_armed && sink_count >= sink_total - hold_tail)
@@ -827,7 +857,7 @@ diff -ruN a/tb/kse_tb.sv b/tb/kse_tb.sv
      return level;
    endfunction
  
-@@ -369,6 +418,8 @@
+@@ -369,6 +448,8 @@
        @(sample_ev);
        if (force_valid === 1'b1 && force_ready === 1'b1)
          take_force(edges + 1);
@@ -836,7 +866,30 @@ diff -ruN a/tb/kse_tb.sv b/tb/kse_tb.sv
  
        // a record on offer stays until taken
        if (held_valid && !held_ready && core_settled(edges + 1) && core_rst_n === 1'b1) begin
-@@ -558,6 +609,7 @@
+@@ -501,6 +582,14 @@
+       held_r = {s_axi_rdata, s_axi_rresp};
+       held_epoch = reset_epoch;
+     end
++
++    // take edges of the requests that transfer here, the write first
++    if (axi_phase === 1'b1) begin
++      if (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1 && s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1)
++        write_take = unit_take(e, s_axi_awaddr, 1, s_axi_wstrb, s_axi_wdata);
++      if (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1)
++        read_take = unit_take(e, s_axi_araddr, 0, 4'hF, 32'd0);
++    end
+   endfunction
+ 
+   // CLOCK
+@@ -531,6 +620,7 @@
+ 
+   // AXI MASTER
+   bit axi_slow_ready = 0;
++  bit write_response_held = 0;
+ 
+   function automatic logic response_ready();
+     return axi_slow_ready ? random_next() % 3 == 0 : 1'b1;
+@@ -558,12 +648,13 @@
      guard = 0;
      axi_edge();
      epoch = reset_epoch;
@@ -844,7 +897,22 @@ diff -ruN a/tb/kse_tb.sv b/tb/kse_tb.sv
      s_axi_awaddr = address;
      s_axi_awvalid = 1'b1;
      s_axi_wdata = data;
-@@ -583,8 +635,10 @@
+     s_axi_wstrb = strobe;
+     s_axi_wvalid = 1'b1;
+-    s_axi_bready = response_ready();
++    s_axi_bready = !write_response_held && response_ready();
+     forever begin
+       @(sample_ev);
+       guard++;
+@@ -574,6 +665,7 @@
+         s_axi_awvalid = 1'b0;
+         s_axi_wvalid = 1'b0;
+         s_axi_bready = 1'b0;
++        start_take = -1;
+         return;
+       end
+       if (axi_phase === 1'b1) begin
+@@ -583,8 +675,10 @@
            response = s_axi_bresp;
            complete = 1;
          end
@@ -856,16 +924,21 @@ diff -ruN a/tb/kse_tb.sv b/tb/kse_tb.sv
          if (s_axi_wvalid && s_axi_wready === 1'b1)
            data_taken = 1;
          @(drive_ev);
-@@ -599,6 +653,8 @@
+@@ -599,9 +693,12 @@
          end
          if (complete) begin
            s_axi_bready = 1'b0;
 +          if (address == CONTROL && data[0] && strobe == 4'hF && response === OKAY)
-+            note_start(write_edge + 1);
++            note_start(write_take);
++          start_take = -1;
            return;
          end
-         s_axi_bready = response_ready();
-@@ -642,8 +698,10 @@
+-        s_axi_bready = response_ready();
++        s_axi_bready = !write_response_held && response_ready();
+       end else begin
+         @(drive_ev);
+       end
+@@ -642,8 +739,10 @@
            response = s_axi_rresp;
            complete = 1;
          end
@@ -877,13 +950,12 @@ diff -ruN a/tb/kse_tb.sv b/tb/kse_tb.sv
          @(drive_ev);
          if (address_taken) begin
            s_axi_arvalid = 1'b0;
-@@ -686,6 +744,40 @@
+@@ -686,6 +785,39 @@
        fail($sformatf("read %h: response %b", address, response));
    endtask
  
 +  // RUN COUNTER READS
-+  // Each read goes alone, so that the unit takes it on the edge after its address transfers
-+  // and returns the counter as it stood after that transfer.
++  // A read taken at T returns the counter as it stood after edge T - 1.
 +  int probe_gap = 0;
 +
 +  task automatic check_counter(logic [12:0] address, string place);
@@ -895,13 +967,13 @@ diff -ruN a/tb/kse_tb.sv b/tb/kse_tb.sv
 +    if (!complete)
 +      return;
 +    counter_reads++;
-+    expected = address == RUN_CYCLES ? expected_cycles(read_edge) : expected_stalls(read_edge);
++    expected = address == RUN_CYCLES ? expected_cycles(read_take - 1) : expected_stalls(read_take - 1);
 +    if (address == FORCE_STALLS && expected > stalls_seen_max)
 +      stalls_seen_max = expected;
 +    if (response !== OKAY || data !== expected)
-+      fail($sformatf("%s: %s read at edge %0d gives %h %b, expected %h (START taken at %0d, run end at %0d)", place,
-+                     address == RUN_CYCLES ? "RUN_CYCLES" : "FORCE_STALLS", read_edge, data, response, expected,
-+                     count_start, count_end));
++      fail($sformatf("%s: %s read at edge %0d, taken at %0d, gives %h %b, expected %h (START taken at %0d, run end at %0d)",
++                     place, address == RUN_CYCLES ? "RUN_CYCLES" : "FORCE_STALLS", read_edge, read_take, data, response,
++                     expected, count_start, count_end));
 +  endtask
 +
 +  task automatic check_counters(string place);
@@ -918,7 +990,7 @@ diff -ruN a/tb/kse_tb.sv b/tb/kse_tb.sv
    // RUN CONTROL
    bit run_started = 0;
  
-@@ -769,6 +861,7 @@
+@@ -769,6 +901,7 @@
      int tries;
      guard = 0;
      while (sink_count < sink_total && guard < 8 * source_total + 1000 * case_batches + 30000) begin
@@ -926,7 +998,7 @@ diff -ruN a/tb/kse_tb.sv b/tb/kse_tb.sv
        @(drive_ev);
        guard++;
      end
-@@ -786,13 +879,103 @@
+@@ -786,13 +919,202 @@
        fail($sformatf("%s: BATCH %0d, expected %0d", case_name, status[10:8], case_batches - 1));
      if (source_count != source_total)
        fail($sformatf("%s: %0d of %0d particles taken", case_name, source_count, source_total));
@@ -1027,10 +1099,109 @@ diff -ruN a/tb/kse_tb.sv b/tb/kse_tb.sv
 +    end
 +  endtask
 +
++  // REGISTER UNIT OCCUPANCY
++  // A coefficient write and a counter read presented lag axi_clk edges apart. A write that the
++  // unit completes holds it until five edges after the write's take, and the read waits.
++  task automatic counter_behind_write(logic [12:0] address, int lag, logic [1:0] expected, string place);
++    logic [31:0] word;
++    logic [1:0] response;
++    bit complete;
++    int entry;
++    int take;
++    entry = random_range(128, 255);
++    word = random_next();
++    fork
++      axi_write(COEF_BASE + 13'(8 * entry), word, 4'hF, response, complete);
++      begin
++        repeat (lag) axi_edge();
++        check_counter(address, place);
++      end
++    join
++    if (response !== expected)
++      fail($sformatf("%s: coefficient write beside a counter read: response %b, expected %b", place, response, expected));
++    if (read_edge - write_edge != 2 * lag)
++      fail($sformatf("%s: write and read transferred at edges %0d and %0d, planned %0d apart", place, write_edge,
++                     read_edge, 2 * lag));
++    take = read_edge + 1 + (lag == 0 ? 1 : 0);
++    if (expected == OKAY && take < write_edge + 1 + WRITE_HOLD)
++      take = write_edge + 1 + WRITE_HOLD;
++    if (read_take != take)
++      fail($sformatf("%s: read taken at edge %0d, expected %0d", place, read_take, take));
++    if (expected == OKAY) begin
++      coef_expected[2 * entry] = {14'b0, word[17:0]};
++      coef_known[2 * entry] = 1;
++    end
++    $display("%0s: write at edge %0d (%0s), %0s at %0d taken at %0d (A + %0d), read %0d", place, write_edge,
++             expected == OKAY ? "OKAY" : "SLVERR", address == RUN_CYCLES ? "RUN_CYCLES" : "FORCE_STALLS", read_edge,
++             read_take, read_take - read_edge,
++             address == RUN_CYCLES ? expected_cycles(read_take - 1) : expected_stalls(read_take - 1));
++  endtask
++
++  // A write response held on B keeps nothing busy, so a counter read is taken at A + 1.
++  task automatic counter_beside_held_response(logic [12:0] address, string place);
++    logic [1:0] response;
++    bit complete;
++    int guard;
++    write_response_held = 1;
++    fork
++      axi_write(CONTROL, 32'h0, 4'hF, response, complete);
++      begin
++        guard = 0;
++        do begin
++          @(sample_ev);
++          guard++;
++        end while (s_axi_bvalid !== 1'b1 && guard < 100);
++        @(drive_ev);
++        check_counter(address, place);
++        if (s_axi_bvalid !== 1'b1 || complete)
++          fail($sformatf("%s: write response not held during the counter read", place));
++        if (read_take != read_edge + 1)
++          fail($sformatf("%s: read at edge %0d taken at %0d", place, read_edge, read_take));
++        $display("%0s: write at edge %0d, its response held, %0s at %0d taken at %0d, read %0d", place, write_edge,
++                 address == RUN_CYCLES ? "RUN_CYCLES" : "FORCE_STALLS", read_edge, read_take,
++                 address == RUN_CYCLES ? expected_cycles(read_take - 1) : expected_stalls(read_take - 1));
++        write_response_held = 0;
++      end
++    join
++    if (response !== OKAY)
++      fail($sformatf("%s: CONTROL write of 0: response %b", place, response));
++  endtask
++
++  // START presented one axi_clk edge after a window read, which the idle unit takes at once and
++  // which holds it for four edges. START waits for it, and the run's counters start from there.
++  task automatic start_behind_read(logic [12:0] address, logic [31:0] expected);
++    logic [31:0] data;
++    logic [1:0] response;
++    logic [1:0] read_response;
++    bit complete;
++    bit read_complete;
++    int take;
++    fork
++      axi_read(address, data, read_response, read_complete);
++      begin
++        axi_edge();
++        axi_write(CONTROL, 32'h1, 4'hF, response, complete);
++      end
++    join
++    run_started = 1;
++    if (read_response !== OKAY || data !== expected)
++      fail($sformatf("window read of %h before START: %h %b, expected %h", address, data, read_response, expected));
++    if (response !== OKAY)
++      fail($sformatf("START behind a window read: response %b", response));
++    if (write_edge - read_edge != 2)
++      fail($sformatf("window read and START transferred at edges %0d and %0d, planned 2 apart", read_edge, write_edge));
++    take = write_edge + 1 > read_edge + 1 + READ_HOLD ? write_edge + 1 : read_edge + 1 + READ_HOLD;
++    if (count_start != take)
++      fail($sformatf("START at edge %0d behind a window read at %0d taken at %0d, expected %0d", write_edge, read_edge,
++                     count_start, take));
++    $display("window read of %h at edge %0d, START at %0d taken at %0d (W + %0d)", address, read_edge, write_edge,
++             count_start, count_start - write_edge);
++  endtask
++
    task automatic forget_run();
      for (int e = 0; e < case_k; e++)
        sf_known[e] = 0;
-@@ -818,6 +1001,13 @@
+@@ -818,6 +1140,13 @@
  
    // Short sum after every reset; its entries come from the mid-run table.
    task automatic short_sum();
@@ -1044,7 +1215,7 @@ diff -ruN a/tb/kse_tb.sv b/tb/kse_tb.sv
      bit stale;
      load_case("short");
      stale = 0;
-@@ -827,9 +1017,6 @@
+@@ -827,9 +1156,6 @@
          stale = 1;
      if (stale)
        write_coefs(0, case_k);
@@ -1054,7 +1225,7 @@ diff -ruN a/tb/kse_tb.sv b/tb/kse_tb.sv
    endtask
  
    task automatic read_config();
-@@ -988,14 +1175,19 @@
+@@ -988,14 +1314,19 @@
      source_gaps = 1;
      ready_mode = seed % 2 == 1 ? READY_LONG : READY_TOGGLE;
      hold_tail = random_range(1, 6);
@@ -1075,7 +1246,7 @@ diff -ruN a/tb/kse_tb.sv b/tb/kse_tb.sv
        cycles(random_range(10, 100));
      end
      if (force_valid !== 1'b1)
-@@ -1004,9 +1196,26 @@
+@@ -1004,9 +1335,26 @@
      finish_run();
      check_sf(0, case_k);
  
@@ -1103,7 +1274,7 @@ diff -ruN a/tb/kse_tb.sv b/tb/kse_tb.sv
      source_gaps = 0;
      ready_mode = READY_ALWAYS;
      run_case("k1", 1);
-@@ -1015,12 +1224,22 @@
+@@ -1015,12 +1363,22 @@
    task automatic test_batches();
      power_up();
      read_config();
@@ -1127,7 +1298,7 @@ diff -ruN a/tb/kse_tb.sv b/tb/kse_tb.sv
  
      // Entries 40 to 255 now hold the K = 256 table, which must not leak into the next K = 40 sum.
      load_case("k40");
-@@ -1032,16 +1251,24 @@
+@@ -1032,16 +1390,24 @@
      run_case("k1", 1);
      check_sf(1, 40);
  
@@ -1154,7 +1325,7 @@ diff -ruN a/tb/kse_tb.sv b/tb/kse_tb.sv
    endtask
  
    task automatic test_axi();
-@@ -1070,12 +1297,22 @@
+@@ -1070,12 +1436,22 @@
      cycles(40);
      read_expect(STATUS, 0, OKAY);
  
@@ -1179,7 +1350,7 @@ diff -ruN a/tb/kse_tb.sv b/tb/kse_tb.sv
          2: address = 13'h0100;
          3: address = 13'h0400;
          4: address = 13'h07FC;
-@@ -1223,8 +1460,14 @@
+@@ -1223,8 +1599,14 @@
      load_case("axi_a");
      write_coefs(0, case_k);
      ready_mode = READY_TOGGLE;
@@ -1194,11 +1365,15 @@ diff -ruN a/tb/kse_tb.sv b/tb/kse_tb.sv
      read_expect(COEF_BASE, 0, SLVERR);
      read_expect(COEF_BASE + 13'd12, 0, SLVERR);
      write_expect(COEF_BASE + 13'd16, 32'h0003_FFFF, SLVERR);
-@@ -1235,12 +1478,30 @@
+@@ -1235,12 +1617,34 @@
      write_expect(NUM_WAVEVECTORS, 33, OKAY);
      read_expect(NUM_PARTICLES, 17, OKAY);
      read_expect(NUM_WAVEVECTORS, 33, OKAY);
 +    check_counters("after N and K written in a run");
++    counter_behind_write(RUN_CYCLES, 0, SLVERR, "refused coefficient write with RUN_CYCLES on the same edge");
++    counter_behind_write(FORCE_STALLS, 1, SLVERR, "refused coefficient write, FORCE_STALLS one axi_clk later");
++    counter_beside_held_response(RUN_CYCLES, "RUN_CYCLES with a write response held");
++    counter_beside_held_response(FORCE_STALLS, "FORCE_STALLS with a write response held");
      read_config();
      read_status(value);
      if (value[1:0] !== 2'b01)
@@ -1219,13 +1394,22 @@ diff -ruN a/tb/kse_tb.sv b/tb/kse_tb.sv
 +        axi_read(address, data, read_response, read_complete);
 +      join
 +      if (response !== SLVERR || read_response !== OKAY
-+          || data !== (i == 0 ? expected_cycles(read_edge) : expected_stalls(read_edge)))
++          || data !== (i == 0 ? expected_cycles(read_take - 1) : expected_stalls(read_take - 1)))
 +        fail($sformatf("write and read of %h together: %b, read %h %b", address, response, data, read_response));
 +    end
      read_expect(COEF_BASE + 13'd16, coef_expected[4], OKAY);
      read_expect(COEF_BASE + 13'd4, coef_expected[1], OKAY);
      write_expect(SF_BASE + 13'd8, 32'h1234_5678, SLVERR);
-@@ -1255,6 +1516,7 @@
+@@ -1250,14 +1654,22 @@
+     // the next START takes N and K written during the last run
+     load_case("axi_b");
+     arm_run();
+-    write_expect(CONTROL, 32'h1, OKAY);
+-    run_started = 1;
++    if (seed % 2 == 0)
++      start_behind_read(SF_BASE + 13'd12, sf_expected[1][63:32]);
++    else
++      start_behind_read(COEF_BASE + 13'd4, coef_expected[1]);
      read_status(value);
      if (value[1] !== 1'b0)
        fail($sformatf("DONE not cleared by START: STATUS %h", value));
@@ -1233,7 +1417,15 @@ diff -ruN a/tb/kse_tb.sv b/tb/kse_tb.sv
      finish_run();
      check_sf(0, case_k);
  
-@@ -1300,6 +1562,7 @@
++    // counter reads behind coefficient writes while idle
++    for (int lag = 0; lag < 4; lag++)
++      counter_behind_write(lag % 2 == 0 ? RUN_CYCLES : FORCE_STALLS, lag, OKAY,
++                           $sformatf("coefficient write, counter read %0d axi_clk edges later", lag));
++
+     // START and a window read waiting together: START goes first
+     load_case("short");
+     write_coefs(0, case_k);
+@@ -1300,6 +1712,7 @@
        cycles(random_range(1, 40));
      pulse_reset(1, 0, random_range(4, 12));
      access_after_core_reset();
@@ -1241,7 +1433,7 @@ diff -ruN a/tb/kse_tb.sv b/tb/kse_tb.sv
      short_sum();
    endtask
  
-@@ -1307,6 +1570,7 @@
+@@ -1307,6 +1720,7 @@
      logic [31:0] data;
      logic [1:0] response;
      bit complete;
@@ -1249,7 +1441,7 @@ diff -ruN a/tb/kse_tb.sv b/tb/kse_tb.sv
      power_up();
      read_config();
      load_case("mid");
-@@ -1316,6 +1580,28 @@
+@@ -1316,6 +1730,28 @@
        core_reset_in_run(point);
      core_reset_in_run(random_range(0, 3));
  
@@ -1262,7 +1454,7 @@ diff -ruN a/tb/kse_tb.sv b/tb/kse_tb.sv
 +    while (source_count < reset_at)
 +      @(drive_ev);
 +    check_counters("before a core reset");
-+    if (expected_stalls(read_edge) == 0)
++    if (expected_stalls(read_take - 1) == 0)
 +      fail("no stall counted before the core reset");
 +    hold_tail = sink_total;
 +    cycles(random_range(10, 20));
@@ -1278,7 +1470,7 @@ diff -ruN a/tb/kse_tb.sv b/tb/kse_tb.sv
      // a core reset right after each particle of a one-batch sum
      load_case("short");
      for (int target = 0; target <= 2 * case_n; target++) begin
-@@ -1418,6 +1704,9 @@
+@@ -1418,6 +1854,9 @@
            fail($sformatf("STATUS %h: an AXI reset ended the run", status));
        end
      join
