@@ -619,7 +619,8 @@ frozen design as it is:
    ``patch -p1``. ``make`` copies the tree it touches into the ECO's own build
    folder, applies the patch there and synthesizes the copy (the levels' RTL
    folder is a variable, ``TILE_RTL_DIR`` and ``TOP_RTL_DIR``). The new
-   netlist is the reference of the ECO, proved against the patched RTL.
+   netlist is the reference of the ECO. Sign-off's equivalence check compares
+   the ECO's final netlist with it, and its RTL check with the patched RTL.
 #. The ECO itself is a script on a copy of the signed-off ``6_final.odb``. It
    takes the fan-in cones of the changed registers from the new netlist,
    whose register names match the database's, sweeps the gates left dead,
@@ -720,6 +721,17 @@ signed-off top database:
    held. Only the nets of new, resized or reconnected cells are routed again.
    Its port budgets count from the reference registers that sign-off uses, as
    resolved from the layout by the hand-off's constraint script.
+
+On the development build (record "Run counters ECO") the candidates gave 35
+changed endpoints (``rd_data_q``, ``rd_resp_q``, ``wr_resp_q[0]``) and the 69
+new registers, with 564 cone gates. The resynthesis restructured some 2,300
+endpoints of untouched logic with the same function, so the ECO compares only
+the patch's candidates and leaves the rest to the equivalence proofs. The
+register unit's five ungated leaves could not take all 64 counter bits under
+the clock-path limit, so a leaf takes new flops while its estimated edge
+stays under 72 ps, and at most 16: 20 bits went to the nearest other
+west-cap leaves. The ECO level ends with 755 cells added, 90 removed, none
+moved, setup +22.4 ps at SS and hold +8.5 ps at FF, in sign-off.
 
 Known weak items
 ----------------

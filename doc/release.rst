@@ -1,3 +1,35 @@
+Release 1.3 (prepared, not released)
+====================================
+
+Release 1.3 is release 1.2 with one functional ECO on the top, which adds the
+read-only registers RUN_CYCLES (0x14) and FORCE_STALLS (0x18) (interface
+document, "Run counters"; integration notes, "Run counters ECO"). The tile,
+the outline, the pins and the limits are those of release 1.2, and ``make``
+still rebuilds release 1.2's databases unchanged; the ECO is a patch in
+``eco/run_counters/`` and a script on a copy of the signed-off top.
+
+On the development build the ECO level ends SIGNOFF PASS with its own
+record (record "Run counters ECO"): 755 cells added, 90 removed, none moved,
+1,240 nets routed again; setup +22.4 ps at SS and hold +8.5 ps at FF in the
+functional mode, +600.7 ps and +8.5 ps in shift; the project's own checks
+pass on the ECO layout. The release run, one ``make release`` from a clean
+checkout that signs off ``kse_tile``, ``kse_top`` and the ECO and builds the
+hand-off from the ECO's top, has not been made yet, so release 1.2 is the
+release in force.
+
+Changes for integration, once released:
+
+- Two more registers in the AXI4-Lite map; reads of 0x14 and 0x18 give OKAY
+  where they gave DECERR, and writes give SLVERR.
+- The top's hand-off views (database, DEF, netlist, SPEF, GDS, LEF, Liberty,
+  SDCs) come from the ECO's layout. The port list and the pins are unchanged.
+- The correlation table and every other output of ``make release`` go to
+  ``build/``; the release ends with a check that its checkout is unchanged.
+
+Open: the clock-path limit was met on the ECO after its timing round, not by
+a rule (record "Run counters ECO"); the specification's credit-loop sentence
+is not reworded (review row E10).
+
 Release 1.2
 ===========
 

@@ -12,7 +12,11 @@ constraints and the checks go to ``build/handoff_work/``.
 ``make release`` runs ``make signoff SIGNOFF_FLAGS=--release`` and then
 ``make handoff``, ``make check-model``, ``make check-model-fault``, ``make
 check-handoff-sdc`` and ``make check-handoff-sdc-fault``, each as a step of
-its own. The figures below are of release 1.2, one ``make release`` from a
+its own. Since the run-counters ECO (integration notes, "Run counters ECO")
+the release runs them as ``make handoff-eco``, which takes the top's
+database, netlist, parasitics, GDS and models from the ECO's folder
+(``build/kse_top_run_counters``) and the tile's as before, and the manifest
+names the ECO's files and make targets. The figures below are of release 1.2, one ``make release`` from a
 clean checkout of commit f55ff72 (record "Release 1.2"). They were read from
 the views, logs and reports that the release run left in ``build/handoff``
 and ``build/handoff_work`` and from its log, unless the text names a run by

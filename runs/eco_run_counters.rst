@@ -130,8 +130,11 @@ The first whole run passed 31 checks and failed ``record``, since
 ``runs/signoff.csv`` had no row for the new level. A second whole run with
 ``--record`` (``build/signoff_run_counters_record``, 49 minutes) wrote the 21
 rows and ended ``SIGNOFF PASS kse_top_run_counters: 31 passed; not
-applicable: antenna, faults, record``, with the same figures. Excerpt of the
-first run::
+applicable: antenna, faults, record``, with the same figures. The bench then
+gained the register unit's occupancy (review row E2, commit 09a11ce); the
+ECO's RTL and layout did not change, and its bench, coverage and mutant
+checks were run again on the new patch (``build/signoff_rc_function2``).
+Excerpt of the first run::
 
     PASS  frozen       7 of 7 items passed, 70 s
             note: clock_tree: frozen.except allows 69 changes

@@ -67,6 +67,30 @@ on a build whose final DEF and netlist equal the release run's, and
 | Timing models against flat timing | within 5 ps | seven models pass (tile SS, TT, FF; top SS, FF in both modes), worst 2.4 ps (top SS, `scan_out[2]`), tile 0.5 ps; a model with an arc moved by 20 ps fails | release, check-model | closed |
 | Hand-off SDCs against the project's | every port equal | 12 SDCs (level × mode × corner), no file sourced; every port's setup and hold slack equal to the project's SDC to 0.0000 ps (238 tile and 398 top ports); a copy with one budget moved by 1 ps fails; the release's shift files name references 3.2 ps from sign-off's, fixed after the release | release, check-handoff-sdc | closed |
 
+### Run-counters ECO (release 1.3, prepared)
+
+Release 1.3 is release 1.2 with one functional ECO on the top, which adds the
+read-only registers RUN_CYCLES and FORCE_STALLS (`doc/interface.rst`, "Run
+counters"). The ECO is a patch in `eco/run_counters/` and a script on a copy of
+the signed-off top (`flow/run_counters/`), with its own sign-off configuration
+`signoff/kse_top_run_counters.toml`. It is built and signed off on the
+development build of commit b23f82d (record "Run counters ECO" in `runs/`);
+**the release run of 1.3 has not been made**, so release 1.2 above is the
+release in force.
+
+![The ECO's cells: its gates in the west cap beside the register unit, and one new register in each spine stage and at the force output](doc/images/kse_top_run_counters.png)
+
+| Target | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| ECO sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, in the run with `--record` that wrote the level's rows of `runs/signoff.csv`; the run before it passed the same 31 and failed only `record`, for want of those rows | dev, sign-off | closed on the dev build, not yet under the release bars |
+| Frozen against release 1.2 | only the ECO's cells change | 755 cells added, 90 removed, 0 moved, 1,240 nets routed again; goals 1,500 / 600 / 0 / 3,000 | dev, sign-off | closed |
+| Setup, ECO, SS | ≥ 0 at 833 ps | +22.4 ps func, +600.7 ps shift | dev, sign-off | closed |
+| Hold, ECO, FF | ≥ 0 | +8.5 ps, both modes | dev, sign-off | closed |
+| Flow's final timing against sign-off, ECO | within 2 ps, 2% | setup at SS +21.7 ps in the flow against +22.4 ps (the base flow read 2.4 ps over); every slack, slew and load row within 2 ps and 2%; output ports lower in the flow, as at the other levels | dev, correlation | closed |
+| Clock edge at a register, ECO | ≤ 80 ps | 77.3 ps at a new counter flop (SS) | dev, sign-off and correlation | closed, 2.7 ps under the limit |
+| Own checks on the ECO layout | pass | flat timing +18.6 ps setup at SS, +8.5 ps hold at FF; insertion 419.4 ps core, 431.8 ps AXI; skew 60.8 / 1.9 ps; SLVT 5.7%; 37,166 of 37,166 top registers on chains; scan shift, capture, four-state run and the floorplan check pass, each planted fault fails | dev, checks-eco | closed |
+| Counters to the edge | every read predicted | all twelve runs, with the review's cases inside them, the register unit's occupancy behind window accesses included; saturation by its own bench (`make sim-counters`) | dev, sign-off bench | closed |
+
 Open and weak items (each in `doc/release.rst` with its reason):
 
 - The router's timer reads output-port slack 7 to 43 ps lower than
@@ -104,7 +128,8 @@ Open and weak items (each in `doc/release.rst` with its reason):
 | `constraints/` | one SDC per level and mode (func, shift) |
 | `flow/` | the layout scripts: a shared library and setup, floorplan, slice, power-grid, scan, placement, clock and ECO steps per level |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions and which tool runs each step |
-| `signoff/` | sign-off configuration per level, the locked limits, and `pending` |
+| `eco/` | the RTL and bench patch of each functional ECO, for `patch -p1` on a copy of the tree |
+| `signoff/` | sign-off configuration per level and ECO, the locked limits, and `pending` |
 | `designs/` | the design description of each level for sign-off |
 | `doc/` | the specification (`plan.rst`), the interface, the design review, verification notes, the hand-off views, the integration notes and the release notes |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -118,9 +143,11 @@ GNU make, and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`.
 
 The test command is `make ci`, which `.ci/run` calls. Other targets:
 
-    make signoff                   # every level to GDS, the sign-off command on both levels, the own checks
-    make release                   # signoff with the release bars, then handoff and the checks of the hand-off
+    make signoff                   # every level to GDS, the ECO, the sign-off command on all three, the own checks
+    make release                   # signoff with the release bars, then the hand-off from the ECO and its checks
     make handoff check-model       # the hand-off views in build/handoff and their model checks
+    make eco-final eco-gds         # the run-counters ECO on the signed-off top, into build/kse_top_run_counters
+    make checks-eco handoff-eco    # the own checks and the hand-off on the ECO's layout
     make check-handoff-sdc         # the hand-off SDCs against the project's, port by port
     make synth-tile place-tile     # tile through placement
     make place-top                 # top through placement (needs the tile's views)
@@ -130,5 +157,7 @@ The test command is `make ci`, which `.ci/run` calls. Other targets:
     python3 model/kse_model.py     # the model's own width checks
 
 Every result is rebuilt from committed files into `build/`, and a stage is
-redone only when the content of its inputs changes. `make signoff` takes
-about 80 minutes on 15 cores, most of it in the top's sign-off run.
+redone only when the content of its inputs changes. `make signoff` took
+about 80 minutes on 15 cores before the ECO, most of it in the top's sign-off
+run; the ECO's sign-off run and its own checks add about 80 minutes more (the
+development build's runs took 47 and 30 minutes).
