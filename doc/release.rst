@@ -8,8 +8,8 @@ the outline, the pins and the limits are those of release 1.2, and ``make``
 still rebuilds release 1.2's databases unchanged; the ECO is a patch in
 ``eco/run_counters/`` and a script on a copy of the signed-off top.
 
-On the development build the ECO level ends SIGNOFF PASS with its own
-record (record "Run counters ECO"): 755 cells added, 90 removed, none moved,
+On the development build of commit a45bcc7 the ECO level ends SIGNOFF PASS,
+32 checks with its own record (record "Run counters ECO"): 755 cells added, 90 removed, none moved,
 1,240 nets routed again; setup +22.4 ps at SS and hold +8.5 ps at FF in the
 functional mode, +600.7 ps and +8.5 ps in shift; the project's own checks
 pass on the ECO layout. The release run, one ``make release`` from a clean

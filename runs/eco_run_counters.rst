@@ -132,8 +132,10 @@ The first whole run passed 31 checks and failed ``record``, since
 rows and ended ``SIGNOFF PASS kse_top_run_counters: 31 passed; not
 applicable: antenna, faults, record``, with the same figures. The bench then
 gained the register unit's occupancy (review row E2, commit 09a11ce); the
-ECO's RTL and layout did not change, and its bench, coverage and mutant
-checks were run again on the new patch (``build/signoff_rc_function2``).
+ECO's RTL and layout did not change. A third whole run on commit a45bcc7,
+with the final patch, ended ``SIGNOFF PASS kse_top_run_counters: 32 passed;
+not applicable: antenna, faults``, its record check (23 items) within 2% of
+the rows (``build/signoff_run_counters``, 50 minutes).
 Excerpt of the first run::
 
     PASS  frozen       7 of 7 items passed, 70 s

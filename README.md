@@ -74,7 +74,7 @@ read-only registers RUN_CYCLES and FORCE_STALLS (`doc/interface.rst`, "Run
 counters"). The ECO is a patch in `eco/run_counters/` and a script on a copy of
 the signed-off top (`flow/run_counters/`), with its own sign-off configuration
 `signoff/kse_top_run_counters.toml`. It is built and signed off on the
-development build of commit b23f82d (record "Run counters ECO" in `runs/`);
+development build of commit a45bcc7 (record "Run counters ECO" in `runs/`);
 **the release run of 1.3 has not been made**, so release 1.2 above is the
 release in force.
 
@@ -82,7 +82,7 @@ release in force.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| ECO sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, in the run with `--record` that wrote the level's rows of `runs/signoff.csv`; the run before it passed the same 31 and failed only `record`, for want of those rows | dev, sign-off | closed on the dev build, not yet under the release bars |
+| ECO sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks with `record`, on commit a45bcc7 with the final bench (`build/signoff_run_counters`, 50 min); the level's rows of `runs/signoff.csv` come from an earlier whole run with `--record` | dev, sign-off | closed on the dev build, not yet under the release bars |
 | Frozen against release 1.2 | only the ECO's cells change | 755 cells added, 90 removed, 0 moved, 1,240 nets routed again; goals 1,500 / 600 / 0 / 3,000 | dev, sign-off | closed |
 | Setup, ECO, SS | ≥ 0 at 833 ps | +22.4 ps func, +600.7 ps shift | dev, sign-off | closed |
 | Hold, ECO, FF | ≥ 0 | +8.5 ps, both modes | dev, sign-off | closed |
