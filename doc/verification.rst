@@ -317,6 +317,34 @@ release, as an extra bench named in the tile's configuration::
     top = "kse_tile_tb"
     files = ["tb/kse_tile_tb.sv"]
 
+The clock runs at the period given in ``+period_ns`` (0.833 ns by default),
+with one rising edge per period. The period is rounded to whole picoseconds
+before it is split into the high and low phases and the quarter, so that the
+1 ps precision cannot stretch a cycle (416 ps high and 417 ps low at
+0.833 ns). An assertion measures the time between rising edges and fails the
+run when it is half a picosecond or more away from ``period_ns``, and the bench
+prints the first gap that it measures. The loop used to wait half a period
+before each rising edge and a whole period after it, which put the edges 1.5
+periods apart. The checks count cycles, so the bench passed all the same.
+
+The fixed bench passed at 0.833 ns and at 0.714 ns with the RTL of commit
+7779631, with 135 cycles checked, 34 results and no errors, in these runs:
+
+- the simulator, with the command line of the ``simulate`` macro in
+  ``tools/sim.mk``, on the five tile RTL files and the kit's cell models as
+  ``sim/sim.mk`` copies them, with ``+period_ns=0.833`` and ``+period_ns=0.714``
+- Verilator, built with ``verilator --binary --timing -Wno-fatal --timescale
+  1ns/1ps --top-module kse_tile_tb`` from the same RTL files and a latch model
+  of the clock gate cell, and run from the project's root with the same two
+  plusargs
+- sign-off's own build, in ``signoff run signoff/kse_tile.toml --only coverage
+  -j 4`` at 0.833 ns, and its command line repeated with ``+period_ns=0.714``
+
+Every run printed ``rising edges 0.833 ns apart`` or ``rising edges 0.714 ns
+apart``. A copy of the bench with the old loop passed both periods in both
+simulators without the assertion, and failed them with it (``rising edges
+1.2490 ns apart at cycle 1, period_ns is 0.8330``).
+
 Mutants and coverage
 --------------------
 
@@ -745,9 +773,11 @@ stage, a stall path one stage short, a lost reset of the spine's stall
 registers (only once the reset case was cut to the minimum length with a stall
 at every edge), and bits 16 and 10 stuck at 0. The saturation bench caught the
 saturation term removed from either counter and bits 31, 20 and 11 stuck at 0.
-A lost reset of ``u_force_out.stall_q`` survives: every stage of the stall
-path is reset on the same edge, so the stray bit is cleared in the first spine
-stage, and it could only show with a reset shorter than the minimum.
+A lost reset of ``u_force_out.stall_q`` survives because it is equivalent.
+Its input is already 0 at every edge at which its reset acts, since the port
+register is cleared by the unit's region register one edge earlier, so no
+stray bit arises at any reset length (design review, the paragraph below row
+E10).
 
 The bench models the register unit's occupancy (interface, "Run counters")
 from the transfers that it sees, and predicts every take edge from it. The
