@@ -507,6 +507,38 @@ ECO script were written.
      - STATUS said BUSY falls when the last record transfers; the counters
        section said six edges later.
      - low
-     - STATUS gives both edges and points to the counters section.
-     - Bench: STATUS and window reads around P + 6.
-     - open in part: STATUS restated; the specification's credit-loop sentence ("usable six edges after", loop of 27) was not reworded in this change
+     - STATUS gives both edges and points to the counters section. The
+       specification's credit text gives the edge of every register of the
+       credit return and the same fall of BUSY at P + 6.
+     - Bench: STATUS and window reads around P + 6; the backpressure runs
+       with the credit registers printed at every edge.
+     - closed: STATUS restated, and the specification's section "Credits and the force FIFO" reworded to the RTL's edges (credit counted and ``particle_ready`` up at P + 5, next particle and BUSY's fall at P + 6, a loop of 26 edges where it said 27, so six spare records where it said five). The backpressure runs (seeds 1 and 2) on the ECO's patched RTL at commit 7779631, with the credit registers printed at every edge, show all 610 credits at P to P + 4 and counted at P + 5; in the 21 cases where the particle port waited for that credit, ``particle_ready`` rose at P + 5 and 14 had a particle at P + 6, the rest waiting on the source; BUSY fell at P + 6 after all nine runs. The workload run keeps 32.000 terms per cycle with 26 credits and drops to 31.508 with 25
+
+We also checked whether a lost reset of ``u_force_out.stall_q`` (the
+register without its reset term) can change an output, and it cannot. The
+register feeds only the stall registers of the column pairs and, through
+them, FORCE_STALLS. Its input is ``out_valid_q & ~force_ready``, and
+``out_valid_q`` is cleared by the unit's region register, one edge ahead of
+``rst_q``. At every edge at which the reset term would act, ``force_valid`` is
+therefore already low and the input is 0, so the register loads the same
+value with or without the term. This holds for any reset length and whatever
+waits at the port when the reset begins. A stall at the edge that clears the
+port is loaded in both cases and is dropped at the next edge, when the column
+pairs and the register unit are in reset. A reset cannot end with
+``force_valid`` high, because the port stays low until a new pass-two particle
+has gone through the pipeline. The stall counter has no BUSY term, so a stray
+stall that reached it after a reset would read as FORCE_STALLS = 1 until the
+next START, but none reaches it. The equal reset depth of the stages would
+hide a stray bit only for a reset that holds the units for two edges or more.
+The early clear of the port register leaves no stray bit at any length.
+
+- A proof by induction on kse_force_out (SBY, smtbmc with z3, from any start
+  state) holds the register without its reset term equal to ``stall_q`` from
+  the second edge on. It fails when ``out_valid_q`` is cleared by ``rst_q``
+  alone.
+- In all twelve bench runs of the ECO's patched RTL at commit 7779631, a copy
+  of the register without reset matched ``stall_q`` at every edge. Four core
+  resets in those runs began with a record stalled at the port.
+
+The mutant is therefore equivalent and no weakness of the bench. It differs
+only before the first core reset, where the block's state is undefined.

@@ -194,14 +194,36 @@ Credits and the force FIFO
 
 The pipeline never stalls. kse_particle_in holds a credit counter that starts
 at FIFO_DEPTH, takes one credit for each pass-two particle and gets one back
-for each record that leaves at the force port. The return is registered in
-kse_force_out and passes west through one register in each spine stage, so a
-credit is usable six edges after its record leaves, and particle_ready, a
-register, rises one edge later. The loop from one transfer to the next
-transfer on the same credit is therefore 20 + 6 + 1 = 27 edges. FIFO_DEPTH
-must be at least 27 for full throughput with ``force_ready`` high. We keep 32
-records (31 FIFO entries and the output register), which leaves five cycles
-for a longer return path found in layout.
+for each record that leaves at the force port. The credit goes back west
+through one register in kse_force_out and one in each spine stage. For a
+record that transfers at edge P (``force_valid`` and ``force_ready`` high),
+its credit comes back as follows.
+
+==============  ========================================  ==================================
+Edge            Register                                  Effect
+==============  ========================================  ==================================
+P               ``credit_q``, kse_force_out               set by the transfer
+P + 1 to P + 4  ``ret_credit_q``, column pairs 3 to 0     one pair per edge
+P + 5           ``credit_q``, kse_particle_in             counts the credit
+P + 5           ``ready_q``, kse_particle_in              ``particle_ready`` can rise
+P + 6           input register, kse_particle_in           takes the first particle on the
+                                                          credit
+P + 6           ``busy_q``, kse_sequencer                 falls after a run's last record
+==============  ========================================  ==================================
+
+The input of ``ready_q`` takes the credit straight from column pair 0 as well
+as from the counter, so ``particle_ready`` rises on the edge that counts the
+credit and not one later. BUSY comes from ``busy_q`` in the sequencer, which
+samples the full count one edge after the counter fills. After a run's last
+record BUSY therefore falls at P + 6, the edge given in the interface
+document, "Run counters".
+
+A particle that transfers at edge E has its record at the force port at
+E + 20 (see "Pass-two pipeline"). The loop from one transfer to the next
+transfer on the same credit is therefore 20 + 6 = 26 edges, and FIFO_DEPTH
+must be at least 26 for full throughput with ``force_ready`` high. We keep 32
+records (31 FIFO entries and the output register), which leaves six edges for
+a longer return path found in layout.
 
 Clocks
 ------

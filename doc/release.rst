@@ -27,8 +27,9 @@ Changes for integration, once released:
   ``build/``; the release ends with a check that its checkout is unchanged.
 
 Open: the clock-path limit was met on the ECO after its timing round, not by
-a rule (record "Run counters ECO"); the specification's credit-loop sentence
-is not reworded (review row E10).
+a rule (record "Run counters ECO"). The specification's credit text now gives
+the credit return edge by edge. The loop is 26 edges, not 27, so the 32
+records leave six spare (review row E10, closed).
 
 Release 1.2
 ===========
