@@ -1,6 +1,6 @@
 # ARGUMENTS
 array set arg {
-  -top "" -rtl {} -blackbox {} -keep {} -parameter {} -sdc "" -sdc_dir {}
+  -top "" -rtl {} -blackbox {} -keep {} -parameter {} -define {} -sdc "" -sdc_dir {}
   -lib {} -dont_use {} -leak_price "" -threads 1 -effort medium
   -out "" -stages "" -reports ""
 }
@@ -32,6 +32,9 @@ foreach box $arg(-blackbox) {
 }
 foreach parameter $arg(-parameter) {
   lappend read_args -parameter $parameter
+}
+foreach define $arg(-define) {
+  lappend read_args -define $define
 }
 read_rtl {*}$read_args {*}$arg(-rtl)
 

@@ -24,11 +24,11 @@ SYNTH_LEAK_PRICE := 0.15
 # Signoff's port budget helper lies outside the project, where the SDC reader must be let in.
 SYNTH_SDC_DIRS := /opt/signoff
 
-# $(call synthesize,top,rtl files,black boxes,kept modules,sdc,parameters,netlist,stage folder,report folder)
+# $(call synthesize,top,rtl files,black boxes,kept modules,sdc,parameters,netlist,stage folder,report folder[,defines])
 synthesize = $(SYNTH_TOOL) $(TOOLS_DIR)/synth.tcl -top $(1) -rtl "$(2)" -blackbox "$(3)" -keep "$(4)" \
   -sdc $(5) -sdc_dir "$(SYNTH_SDC_DIRS)" -parameter "$(6)" \
   -lib "$(LIB_FILES)" -dont_use "$(DONT_USE)" -leak_price $(SYNTH_LEAK_PRICE) \
-  -threads $(SYNTH_THREADS) -out $(7) -stages $(8) -reports $(9)
+  -threads $(SYNTH_THREADS) -out $(7) -stages $(8) -reports $(9)$(if $(10), -define "$(10)")
 
 # LAYOUT
 # The router's own settings, which every layout step applies after reading its design.
