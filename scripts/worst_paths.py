@@ -87,7 +87,7 @@ def read_session(prefix):
         lines = handle.read().rstrip("\n").split("\n")
     if lines[-1] != "end":
         raise SessionError(f"{path} stops before its end line")
-    result = {"ends": [], "classes": {}, "slvt": []}
+    result = {"ends": [], "classes": {}, "slvt": [], "bins": {}}
     for number, line in enumerate(lines[:-1], 1):
         fields = line.split("\t")
         if fields[0] == "session" and len(fields) == 9:
@@ -99,6 +99,8 @@ def read_session(prefix):
                                    "role": fields[4], "start": fields[5], "end": fields[6]})
         elif fields[0] == "class" and len(fields) == 5:
             result["classes"][fields[1]] = (int(fields[2]), int(fields[3]), float(fields[4]))
+        elif fields[0] == "bins" and len(fields) == 2 + len(BINS):
+            result["bins"][fields[1]] = [int(field) for field in fields[2:]]
         elif fields[0] == "slvt" and len(fields) == 5 and re.match(r"^(none|-?\d+\.\d+)$", fields[3]):
             result["slvt"].append((fields[1], fields[2], None if fields[3] == "none" else float(fields[3]),
                                    fields[4]))
@@ -143,7 +145,12 @@ def path_shares(check):
         found = re.search(r"_ASAP7_75t_(SL|L|R)$", master)
         if found:
             flavours[found.group(1)] += 1
-    return {"cell": cell * 1e12, "net": net * 1e12, "hold": hold * 1e12, "flavours": flavours}
+    # Depth counts the cells between the start and end points, so registers, macros and ports are left out.
+    ends = {points[0]["instance"], points[-1]["instance"]}
+    logic = {point["instance"]: point["cell"] for point in points
+             if point["instance"] and point["instance"] not in ends}
+    return {"cell": cell * 1e12, "net": net * 1e12, "hold": hold * 1e12, "flavours": flavours,
+            "depth": len(logic), "depth_slvt": sum(1 for master in logic.values() if master.endswith("_ASAP7_75t_SL"))}
 
 
 def read_excerpts(path, worst):
@@ -217,6 +224,28 @@ def class_rows(level, result):
     return rows
 
 
+BINS = ("0-50", "50-100", "100-150", "over 150")
+
+
+def depth_rows(level, result):
+    rows = []
+    for key, text in CLASSES[level]:
+        ends = [entry for entry in result["ends"] if entry["class"] == key]
+        if not ends:
+            continue
+        count, failing, total = result["classes"][key]
+        worst = ends[0]
+        share = f"{100.0 * worst['depth_slvt'] / worst['depth']:.0f}%" if worst["depth"] else "-"
+        bins = result["bins"].get(key, [0] * len(BINS))
+        rows.append([text, f"{worst['slack']:.1f}", f"{failing:,}", f"{total:.1f}", f"{worst['cell'] + worst['net']:.0f}",
+                     f"{worst['depth']}", f"{worst['depth_slvt']}", share] + [f"{number:,}" for number in bins])
+    return rows
+
+
+DEPTH_HEADER = ["Class", "Worst (ps)", "Failing", "TNS (ps)", "Delay (ps)", "Depth", "SLVT", "SLVT share"] + [
+    f"{name} ps" for name in BINS]
+
+
 HEADER = ["Class", "Endpoints", "Worst (ps)", f"{KEEP}th (ps)", "Failing", "Delay (ps)", "Cell / wire %", "Hold bufs (ps)",
           "SLVT / LVT", f"SLVT, {KEEP} worst"]
 
@@ -230,27 +259,43 @@ def ten_worst(level, result):
     return rows
 
 
-def summary(results):
+def summary(results, depth):
     rows = []
     for level in CLASSES:
         labels = dict(CLASSES[level])
         for mode in MODES:
             for side, corner, check in CHECKS:
+                if session_name(level, mode, corner) not in results:
+                    continue
                 result = results[session_name(level, mode, corner)]
                 worst = min(result["ends"], key=lambda entry: entry["slack"])
                 failing = sum(count[1] for count in result["classes"].values())
                 rows.append([level, mode, check, f"{result['endpoints']:,}", f"{worst['slack']:.1f}",
                              labels[worst["class"]], f"{failing:,}"])
-    return table(["Level", "Mode", "Check", "Endpoints", "Worst (ps)", "Class of the worst", "Failing"], rows)
+                if depth:
+                    rows[-1].append(f"{sum(count[2] for count in result['classes'].values()):.1f}")
+    header = ["Level", "Mode", "Check", "Endpoints", "Worst (ps)", "Class of the worst", "Failing"]
+    return table(header + (["TNS (ps)"] if depth else []), rows)
 
 
 def write_tables(options, results):
     text = [f"Written by scripts/worst_paths.py (make worst-paths) from {options.tile_netlist} and "
-            f"{options.top_netlist} with their extractions.\n\n", "Summary\n-------\n\n", summary(results), "\n"]
+            f"{options.top_netlist} with their extractions"]
+    constraints = [getattr(options, f"{level.split('_')[1]}_sdc_{mode}") for level in CLASSES for mode in MODES]
+    if constraints != [f"constraints/{level}.{mode}.sdc" for level in CLASSES for mode in MODES]:
+        text.append(f", under {', '.join(constraints)}")
+    text.append(".")
+    missing = [session_name(level, mode, corner) for level in CLASSES for mode in MODES for _, corner, _ in CHECKS
+               if session_name(level, mode, corner) not in results]
+    if missing:
+        text.append(f" Sessions not run: {', '.join(missing)}.")
+    text += ["\n\n", "Summary\n-------\n\n", summary(results, options.depth), "\n"]
     for level in CLASSES:
         for mode in MODES:
             for side, corner, check in CHECKS:
                 name = session_name(level, mode, corner)
+                if name not in results:
+                    continue
                 result = results[name]
                 title = f"{level}, {mode}, {check}"
                 text.append(f"{title}\n{'-' * len(title)}\n\n")
@@ -260,6 +305,8 @@ def write_tables(options, results):
                 if mode == "shift":
                     text.append(f" and {result['freed']:,} once the gates' test enable is freed")
                 text.append(".\n\n" + table(HEADER, class_rows(level, result)) + "\n")
+                if options.depth:
+                    text.append(table(DEPTH_HEADER, depth_rows(level, result)) + "\n")
                 text.append(table(["Class", f"The {KEEP} worst (ps)", "Worst endpoint"], ten_worst(level, result)) + "\n")
                 for key, label in CLASSES[level]:
                     if key in result["excerpts"]:
@@ -287,6 +334,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=1, help="sessions at a time")
     parser.add_argument("--only", nargs="+", default=[], help="sessions to run, such as kse_top_func_slow")
     parser.add_argument("--tables-only", action="store_true", help="tables from the sessions of earlier calls")
+    parser.add_argument("--depth", action="store_true",
+                        help="also each class's TNS, worst path depth and SLVT share, and its failing ends by slack")
     for level in ("tile", "top"):
         parser.add_argument(f"--{level}-netlist", required=True)
         for mode in MODES:
@@ -324,10 +373,14 @@ def main():
         print("worst-paths: FAIL")
         sys.exit(1)
 
-    # Tables need every session, those of earlier calls included.
+    # Tables need every session, those of earlier calls included. With --only, sessions that were
+    # never run in this folder are left out of them.
+    names = [session_name(level, mode, corner) for level, mode, _, corner in sessions]
+    if options.only:
+        names = [name for name in names
+                 if name in options.only or os.path.exists(os.path.join(options.out, name + ".tsv"))]
     try:
-        results = {session_name(level, mode, corner): read_session(
-            os.path.join(options.out, session_name(level, mode, corner))) for level, mode, _, corner in sessions}
+        results = {name: read_session(os.path.join(options.out, name)) for name in names}
         text = write_tables(options, results)
         endpoints = write_endpoints(results)
     except SessionError as error:

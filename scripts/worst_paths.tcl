@@ -166,6 +166,17 @@ dict for {class count} $classes {
   puts $out [format "class\t%s\t%d\t%d\t%.2f" $class $count $fail_count $total]
 }
 
+# NEGATIVE SLACK BINS
+# Failing endpoints of each class by how far they fail, in 50 ps steps, the last bin open.
+dict for {class slacks} $negative {
+  set bins {0 0 0 0}
+  foreach slack $slacks {
+    set bin [expr {min(int(-$slack / 50.0), 3)}]
+    lset bins $bin [expr {[lindex $bins $bin] + 1}]
+  }
+  puts $out [join [list bins $class {*}$bins] "\t"]
+}
+
 # SLVT CELLS
 # Each SLVT cell gets the class of the worst endpoint path whose data part runs through
 # one of its outputs, or none, and the worst setup slack on its outputs. A path's pins run
