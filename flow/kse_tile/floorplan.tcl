@@ -30,6 +30,11 @@ set core_width [expr {sqrt($cell_um2 / $utilization / $aspect)}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 set rows [expr {int(ceil($core_width * $aspect / $row_height))}]
 
+# A grade that keeps another build's outline names its core in sites and rows.
+if {[info exists core_size]} {
+  lassign $core_size sites rows
+}
+
 # The core stands 1.08 um inside the die: four rows, and twenty sites.
 set margin [expr {4 * $row_height}]
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $margin

@@ -45,3 +45,9 @@ foreach flavour {L SL} {
 # between the tile timed alone and in the top.
 set setup_margin 5
 set hold_margin 10
+
+# LEVEL SETTINGS
+# A grade built from the same scripts names its own settings file, read last.
+if {[info exists ::env(TILE_SETTINGS)] && $::env(TILE_SETTINGS) ne ""} {
+  source $::env(TILE_SETTINGS)
+}

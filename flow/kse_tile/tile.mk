@@ -27,7 +27,11 @@ tile_layout_env = RESULTS_DIR=$(TILE_OUT) REPORTS_DIR=$(TILE_OUT)/reports \
   CORNERS="slow fast" SLOW_LIB_FILES="$(TILE_SLOW_LIB_FILES)" FAST_LIB_FILES="$(TILE_FAST_LIB_FILES)"
 tile_layout_settings = $(tile_layout_env) $(TILE_SLOW_LIB_FILES) $(TILE_FAST_LIB_FILES) \
   $(TILE_LEF_FILES) $(TILE_DONT_USE)
-TILE_COMMON := flow/lib/common.tcl flow/lib/scan_enable.tcl flow/lib/extract.tcl $(LAYOUT_HOOKS) $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/checks.tcl
+# A grade's settings file (TILE_SETTINGS), read at the end of setup.tcl, counts as an input
+# of every stage.
+TILE_SETTINGS ?=
+TILE_COMMON := flow/lib/common.tcl flow/lib/scan_enable.tcl flow/lib/extract.tcl $(LAYOUT_HOOKS) $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/checks.tcl \
+  $(TILE_SETTINGS)
 
 # $(call tile_stage,stage,script,inputs,outputs); tile_env_STAGE adds settings of one stage.
 # A stage is redone when the content of its inputs, scripts or settings changes. The thread

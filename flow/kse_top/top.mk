@@ -40,7 +40,9 @@ top_pnr = $(call pnr_threads,$(1),$(2),$(TOP_PNR_THREADS))
 # floorplan can fence each unit's cells.
 TOP_KEEP := kse_particle_in kse_sequencer kse_axi_slave kse_regs kse_turnaround \
   kse_spine_stage kse_force_out
-top_synth = $(call synthesize,kse_top,$(TOP_RTL),kse_tile,$(TOP_KEEP),$(TOP_SDC),,$(TOP_OUT)/1_synth.v,$(TOP_OUT)/1_synth_stages,$(TOP_OUT)/reports)
+# A grade names the macros of its RTL in TOP_DEFINES.
+TOP_DEFINES ?=
+top_synth = $(call synthesize,kse_top,$(TOP_RTL),kse_tile,$(TOP_KEEP),$(TOP_SDC),,$(TOP_OUT)/1_synth.v,$(TOP_OUT)/1_synth_stages,$(TOP_OUT)/reports,$(TOP_DEFINES))
 
 $(TOP_OUT)/1_synth.stamp: $(TOP_RTL) $(TOP_SDC) $(TOP_TILE_LIB) $(TOOLS_DIR)/synth.tcl FORCE
 	$(call content_stamp,$(top_synth))
