@@ -230,7 +230,13 @@ module kse_force_out #(
 
       kse_clock_gate u_gate (
         .clk         (clk),
+`ifdef KSE_GRADE_1400
+        // At 714 ps force_ready comes too late for the entries' gates, so the entry at the
+        // write pointer, which is free, also takes the records that bypass the FIFO.
+        .enable      (rec_valid_q & (wr_ptr_q == INDEX)),
+`else
         .enable      (fifo_write & (wr_ptr_q == INDEX)),
+`endif
         .test_enable (scan_en),
         .gclk        (entry_gclk)
       );
