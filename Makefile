@@ -65,6 +65,9 @@ include flow/kse_tile/tile.mk
 -include flow/run_counters/run_counters.mk
 -include scripts/eco_checks.mk
 
+# THE 1.4 GHZ GRADE
+-include flow/grade_1400.mk
+
 # SATURATION OF THE RUN COUNTERS
 # The counters saturate only after 2^32 - 1 cycles, so a bench of the patch's own presets
 # them near all ones during a run. It reaches inside the design, so it runs on the patched

@@ -1,0 +1,27 @@
+# 1.4 GHZ GRADE
+# The grade's tile is built by the tile's own rules, in a folder of its own, with the
+# grade's constraints and settings given to a make call of its own. The final rounds
+# repair setup to 20 ps, which the tile loses in part when it is timed flat in the top.
+GRADE_TILE_OUT := build/kse_tile_1400
+GRADE_TILE_VARS := TILE_OUT=$(GRADE_TILE_OUT) TILE_SDC=constraints/kse_tile_1400.func.sdc \
+  TILE_SETTINGS=flow/kse_tile_1400/settings.tcl TILE_ECO_SETUP_TARGET=20
+
+# make grade-tile-TARGET runs a tile target for the grade, such as grade-tile-place-tile.
+grade-tile-%:
+	$(MAKE) $(GRADE_TILE_VARS) $*
+
+# SIGN-OFF
+.PHONY: signoff-tile-1400
+signoff-tile-1400: eco-src
+	$(MAKE) grade-tile-views-tile grade-tile-gds-tile
+	signoff run signoff/kse_tile_1400.toml --out build/signoff_tile_1400 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# The grade's top is the run-counters ECO's RTL, as the patch writes it, built by the
+# top's rules over the grade's tile.
+GRADE_TOP_OUT := build/kse_top_1400
+GRADE_TOP_VARS := TOP_OUT=$(GRADE_TOP_OUT) TOP_RTL_DIR=$(ECO_SRC)/rtl TOP_DEFINES=KSE_GRADE_1400 \
+  TOP_SDC=constraints/kse_top_1400.func.sdc TOP_SDC_SHIFT=constraints/kse_top_1400.shift.sdc
+
+# make grade-top-TARGET runs a top target for the grade, such as grade-top-place-top.
+grade-top-%: eco-src
+	$(MAKE) $(GRADE_TILE_VARS) $(GRADE_TOP_VARS) $*
