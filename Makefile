@@ -67,6 +67,8 @@ include flow/kse_tile/tile.mk
 
 # THE 1.4 GHZ GRADE
 -include flow/grade_1400.mk
+-include scripts/grade_checks.mk
+-include flow/grade_handoff.mk
 
 # SATURATION OF THE RUN COUNTERS
 # The counters saturate only after 2^32 - 1 cycles, so a bench of the patch's own presets
@@ -106,8 +108,8 @@ help:
 CI_OUT := build/ci
 CI_JOBS := 12
 
-.PHONY: ci ci-function ci-flow ci-early ci-checks ci-eco
-ci: ci-function ci-flow ci-early ci-checks ci-eco
+.PHONY: ci ci-function ci-flow ci-early ci-checks ci-eco ci-grade
+ci: ci-function ci-flow ci-early ci-checks ci-eco ci-grade
 
 ci-function:
 	signoff run signoff/kse_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/top_function
@@ -128,6 +130,17 @@ ci-checks: gpl-tile place-top
 ci-eco: eco-synth sim-counters
 	signoff run signoff/kse_top_run_counters.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/run_counters_function
 	signoff run signoff/kse_top_run_counters.toml --early $(ECO_OUT)/1_synth.v --out $(CI_OUT)/run_counters_early
+
+# The 1.4 GHz grade: function at both levels with the grade's macro, the tile's flow through
+# global placement with its proof and its early sign-off, and the top's early sign-off on
+# its synthesis.
+ci-grade: eco-src
+	signoff run signoff/kse_tile_1400.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/tile_1400_function
+	signoff run signoff/kse_top_1400.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/top_1400_function
+	$(MAKE) grade-tile-gpl-tile grade-tile-equiv-tile-gpl
+	signoff run signoff/kse_tile_1400.toml --early $(GRADE_TILE_OUT)/3_gpl.def --out $(CI_OUT)/tile_1400_early
+	$(MAKE) grade-top-synth-top
+	signoff run signoff/kse_top_1400.toml --early $(GRADE_TOP_OUT)/1_synth.v --out $(CI_OUT)/top_1400_early
 
 # SIGN-OFF
 # Every level from its committed files to GDS, the sign-off command on the
