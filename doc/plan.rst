@@ -464,3 +464,104 @@ its pad footprint. The 2% static IR limit is shared: 0.5% inside a tile and
 
 LVT is the base flavour. SLVT is used only where a path needs it, at most 25%
 of the cells of each tile and of the top.
+
+1.4 GHz grade
+-------------
+
+The grade runs the same engine with the core clock at 714 ps (1.4 GHz), for
+systems whose memory runs DDR5-5600 and whose node fabric runs at half that
+clock. It keeps the 1.2 GHz part's outlines, pins, ports and cycle behaviour,
+so that it drops in where the 1.2 GHz part stands. It is built from the same
+RTL and scripts, with constraints and settings of its own, as the levels
+``kse_tile_1400`` and ``kse_top_1400``. The top's RTL is release 1.3's (the
+run-counters ECO's) with the macro ``KSE_GRADE_1400`` defined. Without that
+macro the RTL synthesizes to the 1.2 GHz netlists byte for byte.
+
+=================================  =====================  =====================
+Target                             1.2 GHz part           1.4 GHz grade
+=================================  =====================  =====================
+core clock                         833 ps                 714 ps
+AXI clock (core clock / 2)         1,667 ps               1,428 ps
+scan shift                         10 ns                  10 ns
+particle port, outside             333 ps                 286 ps
+force port, ``axi_phase``          417 ps                 357 ps
+AXI4-Lite, outside                 750 of 1,667 ps        643 of 1,428 ps
+tile inputs / outputs, outside     375 / 333 ps           321 / 286 ps
+reset pins, ``set_max_delay``      833 ps                 714 ps
+SRAM allowance for IR analysis     5 mW                   6 mW
+=================================  =====================  =====================
+
+Every other target is the 1.2 GHz part's: uncertainty, insertion delay and
+skew, pass-two latency of at most 23 edges with a one-cycle accumulate loop,
+two lanes a tile, SLVT at most 25% of each level's cells, static IR drop of
+0.5% in a tile and 1.5% at the top, full scan with each tile's own chains,
+the tile's outline (55.404 × 80.190 µm) and the top's (553.932 × 192.780 µm)
+with its pins at the same places, layers and order.
+
+Each port keeps the 1.2 GHz part's share of the cycle: 40% at the particle
+port (285.6 ps, rounded up to 286), 50% at the force port and ``axi_phase``
+(357 ps) and 45% of the AXI period (642.6, rounded up to 643). The tile keeps
+45% for its inputs (321.3, rounded down to 321) and 40% for its outputs (286).
+At the force port the block then keeps 714 − 357 − 25 = 332 ps from the
+reference arrival, against 391 ps at 1.2 GHz. The SRAM allowance is 5 mW
+scaled by the clock and rounded up.
+
+Timing of the released layouts at 714 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We timed the signed-off layouts under the grade's constraints before any
+change (record "1.4 GHz grade: the signed-off layouts at 714 ps"). Every
+path between registers loses 119 ps. The tile alone fails 758 of its 3,768
+endpoints by up to 94.5 ps, in the five classes of its datapath (phase,
+sine and cosine table, products, accumulate loop, pass two). The flat top
+fails 13,052 endpoints, 12,128 of them inside the tiles. Its own classes
+that fail are the group adder (91.6 ps), the registers, sequencer and
+turnaround (95.2 ps), the force FIFO (87.2 ps), the AXI front end (84.0 ps),
+the clock gate enables (85.8 ps) and the particle port (52.6 ps). Hold does
+not change.
+
+Fixes by class
+~~~~~~~~~~~~~~
+
+We took the fixes in order of cost: synthesis and threshold voltage first,
+then the floorplan and the clock, and a change of RTL only where those
+leave a class failing.
+
+- Tile datapath. Synthesis at 714 ps restructures the adders of every
+  failing class (3% more cell area, 10.7% SLVT out of synthesis). Layout
+  keeps the 1.2 GHz outline (986 sites by 289 rows, 61.4% to start),
+  repairs with LVT through routing, and lets only the final stage's rounds
+  swap cells to SLVT, with a setup target of 20 ps. No RTL changes, and the
+  accumulate loop stays one cycle. Freed from the clock tree stage on, the
+  repairs left 27% of the cells SLVT, over the limit.
+- Top classes of the group adder, registers, AXI, clock gate enables and
+  particle port. Synthesis at 714 ps over the grade tile's timing view, and
+  the top's own repairs (SLVT for setup after the tree, then each SLVT cell
+  back to LVT while 30 ps of setup stays at its output). The floorplan, pins
+  and clock tree are the 1.2 GHz part's.
+- Force FIFO entry gates. ``force_ready`` reaches the 31 entries' clock gate
+  enables through ``out_free``, ``bypass`` and ``fifo_write``, and a gate's
+  clock arrives about 170 ps before the port registers' clock, since the
+  tree below the gate follows it. After routing these enables were the only
+  class left failing, by up to 24 ps. Under ``KSE_GRADE_1400`` the entry at
+  the write pointer takes every record, the bypassed ones too. That entry is
+  free whenever a record arrives, since the credits hold at most 32 records
+  in the FIFO and the output register, and the FIFO's head is read only when
+  the FIFO is not empty, so the ports see no change. Each bypassed record
+  costs one write of an entry (112 flops).
+- No stage is added: pass-two latency stays at 20 edges and the credit
+  loop at 26 (see "Credits and the force FIFO").
+
+Expected figures, from the layout flow's own timing at SS (record
+"1.4 GHz grade: tile and top trials"):
+
+==========  ============  ==========  ===========  ======  =============
+Level       Setup (ps)    Hold (ps)   Cell area    SLVT    Utilization
+==========  ============  ==========  ===========  ======  =============
+kse_tile    +13.9         +12.3 FF    2,767 µm²    10.2%   67.2%
+kse_top     +5.1          +9.9 FF     see record   14.9%   73.1%
+==========  ============  ==========  ===========  ======  =============
+
+The SRAMs have typical-only views, so the grade's SRAM paths are estimates as
+the 1.2 GHz part's are. The tile loses a few ps of setup and hold when it is
+timed flat in the top, which the tile's 20 ps setup target allows for.

@@ -18,6 +18,25 @@ kse_tile,setup_slack_ns,0.027624
 kse_tile,synth_cells,17090
 kse_tile,timed_endpoints,7536
 kse_tile,wire_length_um,78079.7
+kse_tile_1400,bench_cycles,2086
+kse_tile_1400,bench_lanes_per_tile,2
+kse_tile_1400,bench_latency_cycles,20
+kse_tile_1400,bench_terms_per_cycle,32
+kse_tile_1400,bench_turnaround_after_pass_one_cycles,91
+kse_tile_1400,bench_turnaround_after_pass_two_cycles,47
+kse_tile_1400,bench_turnaround_per_batch_cycles,138
+kse_tile_1400,cell_area_um2,2767.12
+kse_tile_1400,core_area_um2,4154.63
+kse_tile_1400,die_area_um2,4442.85
+kse_tile_1400,excepted_endpoints,0
+kse_tile_1400,exceptions,2
+kse_tile_1400,hold_slack_ns,0.012321
+kse_tile_1400,period_ns,0.714
+kse_tile_1400,power_mw,1.53352
+kse_tile_1400,setup_slack_ns,0.013957
+kse_tile_1400,synth_cells,17669
+kse_tile_1400,timed_endpoints,7536
+kse_tile_1400,wire_length_um,79748.4
 kse_top,bench_cycles,2086
 kse_top,bench_lanes_per_tile,2
 kse_top,bench_latency_cycles,20
