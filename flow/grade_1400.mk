@@ -11,10 +11,25 @@ grade-tile-%:
 	$(MAKE) $(GRADE_TILE_VARS) $*
 
 # SIGN-OFF
-.PHONY: signoff-tile-1400
+# The grade signs off beside the 1.2 GHz part and needs nothing of it but the patched
+# sources. While a row of the grade stands in signoff/pending, the grade's runs leave out
+# the release bars, under which any pending row fails, and end OPEN; the 1.2 GHz levels
+# keep them.
+GRADE_PENDING = $(shell grep -s '^kse_t[a-z]*_1400' signoff/pending)
+GRADE_SIGNOFF_FLAGS = $(if $(GRADE_PENDING),$(filter-out --release,$(SIGNOFF_FLAGS)),$(SIGNOFF_FLAGS))
+
+.PHONY: signoff-1400 signoff-tile-1400 signoff-top-1400
+signoff-1400: signoff-top-1400
+	$(MAKE) checks-1400
+
 signoff-tile-1400: eco-src
 	$(MAKE) grade-tile-views-tile grade-tile-gds-tile
-	signoff run signoff/kse_tile_1400.toml --out build/signoff_tile_1400 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/kse_tile_1400.toml --out build/signoff_tile_1400 -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS)
+
+# The top's levels check reads the grade tile's run, which its configuration names.
+signoff-top-1400: signoff-tile-1400
+	$(MAKE) grade-top-final-top grade-top-gds-top
+	signoff run signoff/kse_top_1400.toml --out build/signoff_top_1400 -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS)
 
 # The grade's top is the run-counters ECO's RTL, as the patch writes it, built by the
 # top's rules over the grade's tile.

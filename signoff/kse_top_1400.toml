@@ -40,6 +40,8 @@ name = "kse_tile"
 lef = "build/kse_tile_1400/kse_tile.lef"
 gds = "build/kse_tile_1400/6_final.gds"
 lib = { slow = "build/kse_tile_1400/kse_tile_ss.lib", typical = "build/kse_tile_1400/kse_tile_tt.lib", fast = "build/kse_tile_1400/kse_tile_ff.lib" }
+# The grade tile signs off under its own level name, so its run is named here.
+report = "build/signoff_tile_1400/report.json"
 
 # The top's chains run on into the tiles' scan inputs, which the RTL joins straight to the
 # ports; the tiles ignore them while scan_en is 0.
