@@ -4,7 +4,7 @@ set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # CLOCK EDGES
-# Clock edges are held to 80 ps, about a tenth of the core period and inside
+# Clock edges are held to 80 ps, about a ninth of the core period and inside
 # the library's 5 to 320 ps slew range. At SS the scan flop's clock-to-output
 # grows by 6 ps from a 40 ps to an 80 ps edge and by 8 ps more at 160 ps, and
 # that growth differs from tap to tap, so a slower edge would spend the setup

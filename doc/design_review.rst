@@ -542,3 +542,223 @@ The early clear of the port register leaves no stray bit at any length.
 
 The mutant is therefore equivalent and no weakness of the bench. It differs
 only before the first core reset, where the block's state is undefined.
+
+1.4 GHz grade
+-------------
+
+The 1.4 GHz grade (specification, "1.4 GHz grade") was reviewed from the
+specification, the interface document, the record "1.4 GHz grade: the
+signed-off layouts at 714 ps", the grade's limits and constraints of both
+levels and modes, and its one RTL change (the force FIFO's entry gates under
+``KSE_GRADE_1400``) with kse_force_out and kse_particle_in, by a reviewer with
+no part in the plan. To check the cases we simulated kse_force_out alone with
+and without the macro, timed the released layouts flat under the grade's
+functional constraints at SS, and timed the released tile in shift mode at FF.
+Rows G1 to G6 are faults. Rows G7 to G16 are cases that were worked and hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - G1
+     - The record lists the force FIFO and force port class at −87.2 ps on
+       109 endpoints (``count_q[1]`` to ``out_q[11]``, 14 cells, no SLVT) and
+       ``force_ready`` to ``count_q[0]`` at −40.4 ps. "Fixes by class" has no
+       fix for this class. Its third item covers only the entries' clock gate
+       enables, which the record counts as clock gate enables.
+     - medium
+     - Name the class in the item for synthesis at 714 ps and the top's
+       repairs, and give its slack in the trials, together with
+       ``force_ready`` to ``count_q`` and ``wr_ptr_q``, which still pass
+       through ``out_free``, ``bypass`` and ``fifo_write``.
+     - Worst paths by class on the grade's routed top, flat, at SS.
+     - closed in the text: the item for synthesis and the top's repairs names the class; sign-off's slack check on the grade top of the record "1.4 GHz grade: tile and top trials" reads +4.9 ps at SS, so no path of the class fails there; flat timing by class on the grade top is still to run
+   * - G2
+     - The section keeps the top's 1.5% static IR limit but gives no
+       estimate. The released top reads 1.19% (8.31 mV) at the coefficient
+       SRAM. Scaled by the SRAM allowance (6 mW for 5 mW) that is 9.97 mV or
+       1.42%, and by the clock alone (833/714) 9.69 mV or 1.38%, against
+       10.5 mV. About 0.5 mV is left for the leakage of the added SLVT (top
+       5.7% to 14.9%, tile 2.3% to 10.2%) and the tile's 3% more area.
+     - medium
+     - Put the scaled estimate and the grid's margin in the section, and run
+       static IR on the grade's top with 6 mW per SRAM and the workload's
+       activity at 714 ps before its layout is taken as final.
+     - Sign-off of the grade's top, power grid and static IR.
+     - open
+   * - G3
+     - The section says that the tile keeps 45% for its inputs and 40% for
+       its outputs. The tile's constraints give 321 and 286 ps to the outside
+       (input and output delays), so the tile keeps 714 − 321 − 25 = 368 ps
+       and 714 − 286 − 25 = 403 ps.
+     - low
+     - Say that the outside gets 45% and 40%. The constraints are right.
+     - Text only.
+     - closed: the specification says that the outside gets 45% and 40%, and what the tile keeps
+   * - G4
+     - The expected figures give kse_top 73.1% utilization with no region.
+       It cannot be the level's. At 73.1% of the 35,702 µm² that the sixteen
+       tiles leave (106,787 − 71,085 µm²) the top's 31,831 cells would need
+       0.82 µm² each, more than twice a scan flop (0.365 µm²). Release 1.1
+       read 14.9%, 13.1% and 56.1% by region. If it is the east cap, it rose
+       17 points, which the section does not explain, since the FIFO change
+       adds no cell.
+     - low
+     - Name the region, give all three, and say what filled the east cap.
+     - Region utilization of the grade's placed and final top.
+     - closed in the text: the figure is of the top's core with the tiles and SRAMs counted as cells (72.9% so for the 1.2 GHz top); region figures are still to run
+   * - G5
+     - Both shift constraint files of the grade still call the 80 ps clock
+       edge about a tenth of the core period. At 714 ps it is 11.2%, about a
+       ninth, as the functional files say.
+     - low
+     - Write a ninth in both shift files.
+     - Text only.
+     - closed: both shift files say a ninth
+   * - G6
+     - The expected figures give hold in functional mode only. The released
+       tile's tightest shift hop at FF (``in_data_q[82]`` to the SI pin of
+       ``in_data_q[77]``) holds by +9.9 ps with an LVT launching flop whose
+       clock-to-output is 30.0 ps. The SLVT scan flop (SDFHx1) is 3.4 to
+       5.2 ps faster at FF over the library's first slews and loads, so a
+       setup swap of a launching flop in the final rounds leaves about +5 ps
+       on such a hop.
+     - low
+     - Add hold in shift mode at FF for both levels to the trials' figures.
+     - Sign-off hold in shift mode at FF on both grade levels.
+     - open
+   * - G7
+     - Force FIFO under the macro, edge by edge. An entry's gate now opens
+       for every record at ``wr_ptr_q``, not only on ``fifo_write``. The added
+       writes are the bypassed records, and a bypass needs ``count_q`` = 0,
+       where ``wr_ptr_q`` equals ``rd_ptr_q`` and no entry is live. With the
+       FIFO full (``count_q`` = 31, ``out_valid_q`` high) all 32 credits are
+       out, so ``rec_valid_q`` is low and no entry is written under either
+       rule. A pop and a push on one edge write through ``fifo_write`` as
+       before. A core reset clears ``rec_valid_q``, the count and both
+       pointers at ``rst_q`` and ``out_valid_q`` one edge earlier. In scan
+       shift ``scan_en`` opens every gate under both rules. The head is read
+       only when ``count_q`` > 0, and ``out_q``, ``out_valid_q``,
+       ``credit_q`` and ``stall_q`` keep their inputs.
+     - none
+     - None needed. The ports, the credits and FORCE_STALLS see no change
+       for any ``force_ready`` sequence. Note that this rests on the empty
+       FIFO at every bypass rather than on the credits.
+     - kse_force_out alone with and without the macro, 400,000 cycles with
+       random backpressure and 133 core resets. The force port and credit
+       traces were equal at every edge, with 157,388 edges at a count of 31,
+       4,510 edges with a push and a pop at a count of 30 and 72,909 bypassed
+       records written into a free entry. The bench's backpressure runs with
+       the macro.
+     - closed: the grade tile's sign-off bench, the twelve runs of the top bench with the macro at 714 ps, backpressure and resets included, passed (record "1.4 GHz grade: tile and top trials")
+   * - G8
+     - A stage that lengthens pass two or the credit loop. No stage is added
+       at either level and the change adds no register between ``rec_q`` and
+       ``out_q``, so a bypassed record still reaches the port at E + 20
+       (limit 23) and the loop stays 26 edges against 32 records.
+     - none
+     - None needed.
+     - Bench latency (at most 23 in the grade's limits) and 32 terms a cycle,
+       and equivalence of each netlist with its RTL, which catches a moved
+       register.
+     - closed: that bench reads a pass-two latency of 20 edges and 32.000 terms a cycle
+   * - G9
+     - SRAM paths at 714 ps. The record gives +108.4 ps into the SRAMs and
+       +373.9 ps out of them. The macros' typical clock-to-output is 218 ps
+       (240 ps with the 10% derate) and their setup and hold are 50 ps, which
+       the derate, set on cell delays, leaves as they are. Were SS 1.5 times
+       typical (327 and 75 ps), the classes would keep about +287 and
+       +83 ps. The macros' minimum period is 157 ps.
+     - none
+     - None needed. The figures stay estimates, as the section says.
+     - Worst paths by class on the grade's top at SS.
+     - open
+   * - G10
+     - Reference register of the port budgets. In the flat session of the
+       released layouts the ``core_clk`` reference is
+       ``u_force_out.g_entry[26].data_q[52]`` in the east cap, at the mean of
+       37,066 registers (358.3 ps), and the particle port at the other end
+       of the die counts from it. The reference is the register nearest the
+       mean, so one in a far tile would move the budgets by less than 1 ps.
+       The input delay starts at its late arrival (385.3 ps) with no
+       common-path credit (0.0 on ``force_ready`` to ``count_q[0]``, which
+       shares 221.3 ps of tree with it), wherever it sits. The flat mean is
+       3.6 ps later than the mean over the top's own 7,994 registers
+       (354.7 ps), so input ports read 3.6 ps worse flat.
+     - none
+     - None needed for the rule. The top's +5.1 ps in the trials is the
+       flow's own figure and keeps 1.5 ps if its worst path is an input port
+       timed flat.
+     - Flat timing of the grade's top at SS, port paths included.
+     - open
+   * - G11
+     - Hold at FF after the SLVT swaps, tile timed flat. The trials give
+       +12.3 ps (tile) and +9.9 ps (top). On the released layouts the flat
+       top read +8.5 ps against +9.9 ps for the tile alone, a loss of 1.4 ps.
+       The tile's +13.9 ps of setup (its target was 20 ps) still covers the
+       few ps that flat timing takes.
+     - none
+     - None needed.
+     - Flat timing of the grade's layouts at FF, and sign-off hold at FF.
+     - open
+   * - G12
+     - Clock slew, skew and insertion with the same top tree. None of the
+       three limits depends on the period. In the flat session every
+       ``core_clk`` register but the divider's flop arrives between 325 and
+       392 ps at SS (67 ps of spread against 100 ps, 392 ps against 595 ps)
+       and every ``axi_clk`` register between 403 and 405 ps (against
+       714 ps). The 80 ps edge drives the same loads through the same tree.
+     - none
+     - None needed. The grade's tile tree is new and is measured again.
+     - Clock-pin slew at every corner and mode on the grade's layouts, and
+       sign-off skew at the port registers.
+     - open
+   * - G13
+     - Budgets and rounding. Every figure of the targets table equals the
+       grade's limits and constraints (286, 357, 643 and 714 ps and 6 mW at
+       the top, 321 and 286 ps in the tile's constraints). Each share is
+       rounded to the nearest ps (285.6, 642.6 and 321.3), which moves a
+       budget by 0.4 ps at most, and 5 mW × 833/714 = 5.83 mW rounds up to
+       6 mW.
+     - none
+     - None needed.
+     - Sign-off of both grade levels against their limits.
+     - closed for the tile, whose sign-off passed against its limits; the top at its whole sign-off
+   * - G14
+     - SLVT at most 25% per level. The trials give 10.2% (tile) and 14.9%
+       (top). The run at 27% swapped from the clock tree stage on, and the
+       plan keeps tile swaps to the final rounds.
+     - none
+     - None needed.
+     - The Vt share check on the grade's final layouts.
+     - closed on the trials' layouts (DEF counts 10.2% and 14.9%); the project's Vt check on the final layouts is still to run
+   * - G15
+     - Constraints left at 1.2 GHz values, reset bound and exceptions. Both
+       modes of both levels carry the grade's numbers. The reset bound is
+       714 ps in both top files, one period as at 1.2 GHz, so a reset edge
+       still reaches the synchronizer within one ``clk`` cycle and the
+       reset lengths and release edges stay as specified. No multicycle path
+       is set, and the only false paths (the reset pins' hold, the scan
+       outputs in functional mode) carry their reasons.
+     - none
+     - None needed.
+     - The bench's minimum-length reset runs and sign-off's check of the
+       longest maximum delay (714 ps).
+     - open
+   * - G16
+     - The output register's clock gate still takes ``force_ready`` (through
+       ``out_free`` into ``out_load``), with its clock about 90 ps ahead of
+       ``count_q``'s. On the released top at 714 ps this path holds by
+       +29.9 ps after the gate's 47.9 ps setup. It is two gates deep besides
+       buffers, where the entries' path also passed ``bypass``, ``fifo_write`` and the
+       pointer decode to 31 gates.
+     - none
+     - None needed.
+     - Worst paths on the grade's top at SS.
+     - open

@@ -500,8 +500,10 @@ with its pins at the same places, layers and order.
 
 Each port keeps the 1.2 GHz part's share of the cycle: 40% at the particle
 port (285.6 ps, rounded up to 286), 50% at the force port and ``axi_phase``
-(357 ps) and 45% of the AXI period (642.6, rounded up to 643). The tile keeps
-45% for its inputs (321.3, rounded down to 321) and 40% for its outputs (286).
+(357 ps) and 45% of the AXI period (642.6, rounded up to 643). The tile's
+constraints give the outside 45% at its inputs (321.3, rounded down to 321)
+and 40% at its outputs (286), so the tile keeps 368 and 403 ps after the
+uncertainty.
 At the force port the block then keeps 714 − 357 − 25 = 332 ps from the
 reference arrival, against 391 ps at 1.2 GHz. The SRAM allowance is 5 mW
 scaled by the clock and rounded up.
@@ -534,8 +536,10 @@ leave a class failing.
   swap cells to SLVT, with a setup target of 20 ps. No RTL changes, and the
   accumulate loop stays one cycle. Freed from the clock tree stage on, the
   repairs left 27% of the cells SLVT, over the limit.
-- Top classes of the group adder, registers, AXI, clock gate enables and
-  particle port. Synthesis at 714 ps over the grade tile's timing view, and
+- Top classes of the group adder, registers, AXI, clock gate enables,
+  particle port, and the force FIFO's count, pointers and output register
+  (``force_ready`` into ``count_q`` and ``wr_ptr_q`` included). Synthesis at
+  714 ps over the grade tile's timing view, and
   the top's own repairs (SLVT for setup after the tree, then each SLVT cell
   back to LVT while 30 ps of setup stays at its output). The floorplan, pins
   and clock tree are the 1.2 GHz part's.
@@ -559,8 +563,11 @@ Expected figures, from the layout flow's own timing at SS (record
 Level       Setup (ps)    Hold (ps)   Cell area    SLVT    Utilization
 ==========  ============  ==========  ===========  ======  =============
 kse_tile    +13.9         +12.3 FF    2,767 µm²    10.2%   67.2%
-kse_top     +5.1          +9.9 FF     see record   14.9%   73.1%
+kse_top     +5.1          +9.9 FF     see record   14.9%   73.1% (1)
 ==========  ============  ==========  ===========  ======  =============
+
+(1) Of the top's core with the sixteen tiles and both SRAMs counted as cells,
+as the top's stage reports give it (the 1.2 GHz top reads 72.9% so).
 
 The SRAMs have typical-only views, so the grade's SRAM paths are estimates as
 the 1.2 GHz part's are. The tile loses a few ps of setup and hold when it is
