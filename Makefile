@@ -139,7 +139,7 @@ ci-grade: eco-src
 	signoff run signoff/kse_top_1400.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/top_1400_function
 	$(MAKE) grade-tile-gpl-tile grade-tile-equiv-tile-gpl
 	signoff run signoff/kse_tile_1400.toml --early $(GRADE_TILE_OUT)/3_gpl.def --out $(CI_OUT)/tile_1400_early
-	$(MAKE) grade-top-synth-top
+	$(MAKE) grade-tile-views-tile grade-top-synth-top
 	signoff run signoff/kse_top_1400.toml --early $(GRADE_TOP_OUT)/1_synth.v --out $(CI_OUT)/top_1400_early
 
 # SIGN-OFF

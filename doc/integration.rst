@@ -733,6 +733,32 @@ stays under 72 ps, and at most 16: 20 bits went to the nearest other
 west-cap leaves. The ECO level ends with 755 cells added, 90 removed, none
 moved, setup +22.4 ps at SS and hold +8.5 ps at FF, in sign-off.
 
+1.4 GHz grade
+-------------
+
+The 1.4 GHz grade is the same engine closed at 714 ps, for a node fabric
+clocked at 1.4 GHz. It is meant to replace the 1.2 GHz part in place, and an
+integrator sees these differences only:
+
+- ``clk`` runs at 714 ps and the AXI clock, still divided by two inside, at
+  1,428 ps (700 MHz). ``axi_phase`` works as before.
+- The port budgets keep the same share of the cycle: 286 ps outside at the
+  particle port, 357 ps at the force port and ``axi_phase``, 643 of 1,428 ps
+  on AXI4-Lite. The chip's neighbors must meet these.
+- The outlines, the pins (names, layers, places and order), the clock root,
+  the bump model and the modes are the 1.2 GHz part's. The cell names
+  ``kse_tile`` and ``kse_top`` do not change, so the grade's views stand in a
+  folder of their own (see "Hand-off views").
+- Function and cycle behaviour at every port are release 1.3's, run
+  counters included. Inside the top the force FIFO writes its free entry
+  for every record, so its power is somewhat higher.
+- A tile draws 1.53 mW in sign-off's estimate at the typical corner, against
+  1.26 mW at 1.2 GHz, with SLVT at 10.2% of its cells.
+
+The grade is not signed off yet. Its tile ends SIGNOFF PASS at 714 ps and
+its top meets setup and hold in sign-off's timing checks (record "1.4 GHz
+grade: tile and top trials"). The open items are listed in the README.
+
 Known weak items
 ----------------
 
