@@ -457,3 +457,79 @@ resolve, the check 131 s and the planted fault 23 s. By hand, OpenSTA's own
 ``sta`` read the tile's and the top's functional and shift SS files of the
 release run, each in a session of its own, without a warning. No other
 reader was tried.
+
+1.4 GHz grade
+-------------
+
+The 1.4 GHz grade replaces both levels one for one, so its views keep the
+level names ``kse_tile`` and ``kse_top`` and the file names above. They are
+collected in ``build/handoff_1400/``, and the logs, stamps and checks go to
+``build/handoff_1400_work/``. ``make handoff-1400`` builds them with the
+rules above from the grade's layouts in ``build/kse_tile_1400`` and
+``build/kse_top_1400``, and resolves the SDCs from the grade's committed
+constraints (``constraints/kse_tile_1400.*.sdc`` and
+``constraints/kse_top_1400.*.sdc``). It then runs ``check-model``,
+``check-model-fault``, ``check-handoff-sdc`` and ``check-handoff-sdc-fault``
+on the grade's views, as ``make handoff-eco`` does for the 1.2 GHz part.
+Every timing view is written in a session of its own corner.
+
+The hand-off reads the grade's layouts as they stand and never starts the
+flow on them. The manifest names the targets that rebuild each file:
+``grade-tile-final-tile``, ``grade-tile-views-tile`` and
+``grade-tile-gds-tile`` for the tile's files, ``grade-top-final-top`` and
+``grade-top-gds-top`` for the top's, and ``handoff-1400`` for the top's
+models and abstract and for the SDCs.
+
+The grade's constraints differ from the 1.2 GHz ones only in the period and
+the port budgets below. Uncertainty, derates, loads and the clock edge limit
+are the same. In shift mode the tile's SDC is unchanged, and the top's
+differs only in the resets' maximum delay.
+
+=======================================================  =======  =======
+Constraint (ps)                                          1.2 GHz  1.4 GHz
+=======================================================  =======  =======
+``core_clk`` period                                      833      714
+tile input delay (``bcast_*``, ``rst_n``, ``scan_in``)   375      321
+tile output delay (``result_*``, ``scan_out``)           333      286
+top particle port                                        333      286
+top force port, ``axi_phase`` and functional scan ports  417      357
+top AXI4-Lite ports                                      750      643
+top resets, maximum delay                                833      714
+=======================================================  =======  =======
+
+The figures below come from ``make handoff-1400 HANDOFF_SDC_THREADS=1
+CHECK_SDC_SESSIONS=4``, run in a checkout of commit 58810f3 that held the
+grade's hand-off rules as uncommitted changes (``build/handoff_1400_work``
+and the run's log). The two settings hold the run to four threads at a time.
+Every check passed. The largest differences of the model check, model slack
+minus layout slack in ps, are:
+
+================  ===========================  ===========================  ===========================  ===========================
+Model             Setup                        Hold                         Late out                     Early out
+================  ===========================  ===========================  ===========================  ===========================
+kse_tile SS       +0.07 ``bcast_data[83]``     -0.06 ``bcast_data[87]``     -0.48 ``result_z[33]``       -0.23 ``result_x[14]``
+kse_tile FF       -0.06 ``bcast_data[79]``     +0.05 ``bcast_data[85]``     -0.29 ``result_y[32]``       -0.12 ``result_x[14]``
+kse_tile TT       -0.08 ``bcast_data[76]``     +0.09 ``bcast_data[81]``     -0.30 ``result_x[14]``       -0.18 ``result_x[13]``
+kse_top SS        +0.29 ``scan_in[16]``        -0.23 ``scan_in[16]``        -2.87 ``scan_out[31]``       +1.12 ``scan_out[31]``
+kse_top FF        +0.14 ``scan_in[31]``        +0.17 ``s_axi_wvalid``       -2.04 ``scan_out[3]``        +1.03 ``scan_out[3]``
+kse_top SS shift  +0.34 ``s_axi_awvalid``      -0.23 ``scan_in[16]``        -2.87 ``scan_out[31]``       +1.12 ``scan_out[31]``
+kse_top FF shift  +0.14 ``scan_in[31]``        +0.15 ``scan_in[24]``        -2.05 ``scan_out[3]``        +1.03 ``scan_out[3]``
+================  ===========================  ===========================  ===========================  ===========================
+
+The clock tree paths agreed with the register clock arrivals within 0.86 ps
+(the top's SS shift model, 374.05 against 373.19 ps for the latest
+register). The tile's shift models differed from its functional ones by at
+most 0.32 ps at SS and 0.18 ps at FF over the 1,512 tables. The constraints
+check compared the same ports and edges as in the 1.2 GHz table above, at
+every corner of both levels and modes, with no difference above 0.0000 ps.
+Both planted faults failed on the moved arc or budget alone::
+
+    MISS bcast_valid rise: model 657.33, layout 677.34 ps (-20.01)
+    MISS bcast_valid fall: model 660.49, layout 680.45 ps (-19.96)
+    check-model: FAIL (1 misses)
+
+    MISS scan_in[1] rise: hand-off 222.5660, project 223.5661 ps (-1.0001)
+    MISS scan_in[0] fall: hand-off 218.4353, project 219.4354 ps (-1.0001)
+    MISS scan_in[0] rise: hand-off 225.6731, project 226.6731 ps (-1.0000)
+    MISS scan_in[1] fall: hand-off 214.0479, project 215.0479 ps (-1.0000)
+    check-handoff-sdc: FAIL (1 misses)

@@ -5,10 +5,19 @@ HANDOFF_OUT ?= build/handoff
 HANDOFF_WORK ?= $(HANDOFF_OUT)_work
 HANDOFF_TILE ?= $(TILE_OUT)
 HANDOFF_TOP ?= $(TOP_OUT)
-# The make targets that the manifest names for the top's layout and GDS. A hand-off from an
-# ECO's folder in HANDOFF_TOP names the ECO's targets.
+# The make targets that the manifest names for each file. A hand-off from an ECO's folder in
+# HANDOFF_TOP names the ECO's targets, and a grade names its own for every file.
+HANDOFF_TARGET ?= handoff
+HANDOFF_TILE_TARGET ?= final-tile
+HANDOFF_TILE_GDS_TARGET ?= gds-tile
+HANDOFF_TILE_VIEWS_TARGET ?= views-tile
 HANDOFF_TOP_TARGET ?= final-top
 HANDOFF_TOP_GDS_TARGET ?= gds-top
+# The committed constraints of each level, as PREFIX.MODE.sdc
+HANDOFF_CONSTRAINTS_kse_tile ?= constraints/kse_tile
+HANDOFF_CONSTRAINTS_kse_top ?= constraints/kse_top
+# $(call handoff_project_sdc,level,mode)
+handoff_project_sdc = $(HANDOFF_CONSTRAINTS_$(1)).$(2).sdc
 HANDOFF_THREADS := 3
 HANDOFF_PYTHON ?= python3
 
@@ -31,13 +40,13 @@ endef
 # The kit has one set of extraction rules, so every corner's SPEF of a level holds the same
 # extraction. The top writes one file, which is handed off under the name of each corner
 # that the top is timed at.
-$(eval $(call handoff_copy,kse_tile.odb,$(HANDOFF_TILE)/6_final.odb,final-tile))
-$(eval $(call handoff_copy,kse_tile.def,$(HANDOFF_TILE)/6_final.def,final-tile))
-$(eval $(call handoff_copy,kse_tile.v,$(HANDOFF_TILE)/6_final.v,final-tile))
-$(eval $(call handoff_copy,kse_tile_ss.spef,$(HANDOFF_TILE)/6_final_slow.spef,final-tile))
-$(eval $(call handoff_copy,kse_tile_tt.spef,$(HANDOFF_TILE)/6_final_typ.spef,final-tile))
-$(eval $(call handoff_copy,kse_tile_ff.spef,$(HANDOFF_TILE)/6_final_fast.spef,final-tile))
-$(eval $(call handoff_copy,kse_tile.gds,$(HANDOFF_TILE)/6_final.gds,gds-tile))
+$(eval $(call handoff_copy,kse_tile.odb,$(HANDOFF_TILE)/6_final.odb,$(HANDOFF_TILE_TARGET)))
+$(eval $(call handoff_copy,kse_tile.def,$(HANDOFF_TILE)/6_final.def,$(HANDOFF_TILE_TARGET)))
+$(eval $(call handoff_copy,kse_tile.v,$(HANDOFF_TILE)/6_final.v,$(HANDOFF_TILE_TARGET)))
+$(eval $(call handoff_copy,kse_tile_ss.spef,$(HANDOFF_TILE)/6_final_slow.spef,$(HANDOFF_TILE_TARGET)))
+$(eval $(call handoff_copy,kse_tile_tt.spef,$(HANDOFF_TILE)/6_final_typ.spef,$(HANDOFF_TILE_TARGET)))
+$(eval $(call handoff_copy,kse_tile_ff.spef,$(HANDOFF_TILE)/6_final_fast.spef,$(HANDOFF_TILE_TARGET)))
+$(eval $(call handoff_copy,kse_tile.gds,$(HANDOFF_TILE)/6_final.gds,$(HANDOFF_TILE_GDS_TARGET)))
 $(eval $(call handoff_copy,kse_top.odb,$(HANDOFF_TOP)/6_final.odb,$(HANDOFF_TOP_TARGET)))
 $(eval $(call handoff_copy,kse_top.def,$(HANDOFF_TOP)/6_final.def,$(HANDOFF_TOP_TARGET)))
 $(eval $(call handoff_copy,kse_top.v,$(HANDOFF_TOP)/6_final.v,$(HANDOFF_TOP_TARGET)))
@@ -46,17 +55,21 @@ $(eval $(call handoff_copy,kse_top_ff.spef,$(HANDOFF_TOP)/6_final.spef,$(HANDOFF
 $(eval $(call handoff_copy,kse_top.gds,$(HANDOFF_TOP)/6_final.gds,$(HANDOFF_TOP_GDS_TARGET)))
 
 # TILE VIEWS
-$(eval $(call handoff_copy,kse_tile.lef,$(HANDOFF_TILE)/kse_tile.lef,views-tile))
+$(eval $(call handoff_copy,kse_tile.lef,$(HANDOFF_TILE)/kse_tile.lef,$(HANDOFF_TILE_VIEWS_TARGET)))
 $(foreach corner,ss tt ff,\
-  $(eval $(call handoff_copy,kse_tile_$(corner).lib,$(HANDOFF_TILE)/kse_tile_$(corner).lib,views-tile)))
+  $(eval $(call handoff_copy,kse_tile_$(corner).lib,$(HANDOFF_TILE)/kse_tile_$(corner).lib,$(HANDOFF_TILE_VIEWS_TARGET))))
 
 # TOP VIEWS
 # Written like the tile's, from each mode's constraints without the boundary driver, over
 # the tile's views as handed off. The shift models differ from the functional ones, since
 # test_mode clocks the AXI front end from clk, so both modes are handed off at SS and FF.
-$(HANDOFF_WORK)/%.views.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+# $(call handoff_views_sdc,level,mode)
+define handoff_views_sdc
+$(HANDOFF_WORK)/$(1).$(2).views.sdc: $(call handoff_project_sdc,$(1),$(2))
+	mkdir -p $$(@D)
+	grep -v '^set_driving_cell' $$< > $$@
+endef
+$(foreach level,kse_tile kse_top,$(foreach mode,func shift,$(eval $(call handoff_views_sdc,$(level),$(mode)))))
 
 HANDOFF_SRAM_LIBS := $(foreach sram,$(TOP_SRAMS),$(ASAP7_LIB_DIR)/$(sram).lib)
 HANDOFF_VIEW_HOOKS := $(TOOLS_DIR)/view_hooks.tcl
@@ -65,8 +78,8 @@ handoff_top_libs = $(strip $(call tile_corner_libs,$(1)) $(HANDOFF_SRAM_LIBS) $(
 
 # $(call handoff_top_view,name,mode,kit corner,tile corner,abstract)
 define handoff_top_view
-HANDOFF_ENTRIES += $(1).lib|handoff|$(TOP_FLOW)/views.tcl:$(2):$(4)
-$(if $(5),HANDOFF_ENTRIES += $(notdir $(5))|handoff|$(TOP_FLOW)/views.tcl:$(2):$(4))
+HANDOFF_ENTRIES += $(1).lib|$(HANDOFF_TARGET)|$(TOP_FLOW)/views.tcl:$(2):$(4)
+$(if $(5),HANDOFF_ENTRIES += $(notdir $(5))|$(HANDOFF_TARGET)|$(TOP_FLOW)/views.tcl:$(2):$(4))
 
 $(HANDOFF_WORK)/$(1).stamp: $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP)/6_final.spef $(HANDOFF_WORK)/kse_top.$(2).views.sdc \
   $(call handoff_top_libs,$(3),$(4)) flow/lib/common.tcl $(LAYOUT_HOOKS) $(TOP_FLOW)/views.tcl $(HANDOFF_VIEW_HOOKS) flow/lib/scan_enable.tcl FORCE
@@ -113,16 +126,16 @@ handoff_sdc_inputs = $(HANDOFF_OUT)/$(1).v $(HANDOFF_SDC_LEFS_$(1)) \
 
 # $(call handoff_sdc,level,mode)
 define handoff_sdc
-HANDOFF_ENTRIES += $(foreach corner,$(HANDOFF_SDC_CORNERS),$(1).$(2).$(corner).sdc|handoff|scripts/resolve_sdc.py:$(2):$(corner))
+HANDOFF_ENTRIES += $(foreach corner,$(HANDOFF_SDC_CORNERS),$(1).$(2).$(corner).sdc|$(HANDOFF_TARGET)|scripts/resolve_sdc.py:$(2):$(corner))
 
-$(HANDOFF_SDC_WORK)/$(1).$(2).stamp: constraints/$(1).$(2).sdc $(call handoff_sdc_inputs,$(1),$(HANDOFF_SDC_CORNERS)) \
+$(HANDOFF_SDC_WORK)/$(1).$(2).stamp: $(call handoff_project_sdc,$(1),$(2)) $(call handoff_sdc_inputs,$(1),$(HANDOFF_SDC_CORNERS)) \
   $(HANDOFF_SDC_HELPER) scripts/resolve_sdc.py scripts/resolve_sdc.tcl scripts/handoff_sdc.py scripts/handoff_design.tcl \
   flow/lib/scan_enable.tcl FORCE
 	$$(call content_stamp,$(1) $(2) $(HANDOFF_SDC_CORNERS))
 
 $(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_OUT)/$(1).$(2).$(corner).sdc) &: $(HANDOFF_SDC_WORK)/$(1).$(2).stamp
 	mkdir -p $(HANDOFF_OUT)
-	$(HANDOFF_PYTHON) scripts/resolve_sdc.py --level $(1) --mode $(2) --sdc constraints/$(1).$(2).sdc \
+	$(HANDOFF_PYTHON) scripts/resolve_sdc.py --level $(1) --mode $(2) --sdc $(call handoff_project_sdc,$(1),$(2)) \
 	  --helper $(HANDOFF_SDC_HELPER) --netlist $(HANDOFF_OUT)/$(1).v --lefs $(HANDOFF_SDC_LEFS_$(1)) \
 	  $(call handoff_sdc_corners,$(1),$(HANDOFF_SDC_CORNERS)) --threads $(HANDOFF_SDC_THREADS) \
 	  --out $(HANDOFF_OUT) --work $(HANDOFF_SDC_WORK) | tee $(HANDOFF_SDC_WORK)/$(1).$(2).txt
@@ -162,11 +175,13 @@ $(eval $(call handoff_tile_shift,fast,ff,$(TILE_FAST_LIB_FILES)))
 
 # MANIFEST
 HANDOFF_FILES = $(foreach entry,$(HANDOFF_ENTRIES),$(HANDOFF_OUT)/$(firstword $(subst |, ,$(entry))))
+# The head of the manifest names the target that wrote it, where that is not make handoff.
+HANDOFF_MANIFEST_TARGET = $(if $(filter-out handoff,$(HANDOFF_TARGET)), --target $(HANDOFF_TARGET))
 
 $(HANDOFF_OUT)/MANIFEST.tsv: $(HANDOFF_FILES) $(HANDOFF_SHIFT)/kse_tile_ss.txt $(HANDOFF_SHIFT)/kse_tile_ff.txt \
   scripts/manifest.py FORCE
 	printf '%s\n' $(foreach entry,$(HANDOFF_ENTRIES),'$(entry)') | tr '|' '\t' > $(HANDOFF_WORK)/expected.tsv
-	$(HANDOFF_PYTHON) scripts/manifest.py --folder $(HANDOFF_OUT) --expected $(HANDOFF_WORK)/expected.tsv --out $@
+	$(HANDOFF_PYTHON) scripts/manifest.py --folder $(HANDOFF_OUT) --expected $(HANDOFF_WORK)/expected.tsv --out $@$(HANDOFF_MANIFEST_TARGET)
 
 .PHONY: handoff
 handoff: $(HANDOFF_OUT)/MANIFEST.tsv
@@ -241,19 +256,21 @@ check-model-fault: $(HANDOFF_OUT)/kse_tile_ss.lib $(HANDOFF_TILE)/views.sdc $(HA
 # the tolerance is set at that.
 CHECK_SDC_OUT := $(HANDOFF_WORK)/check_sdc
 CHECK_SDC_TOLERANCE_PS := 0.01
-# Threads of each session; the two sessions of every corner run side by side.
+# Threads of each session; the two sessions of every corner run side by side, unless
+# CHECK_SDC_SESSIONS caps the sessions that run at once.
 CHECK_SDC_THREADS := 1
+CHECK_SDC_SESSIONS ?=
 
 # $(call check_handoff_sdc,level,mode,corners,out,options)
 check_handoff_sdc = $(HANDOFF_PYTHON) scripts/check_handoff_sdc.py --level $(1) --mode $(2) \
-  --project-sdc constraints/$(1).$(2).sdc --handoff $(HANDOFF_OUT) --netlist $(HANDOFF_OUT)/$(1).v \
+  --project-sdc $(call handoff_project_sdc,$(1),$(2)) --handoff $(HANDOFF_OUT) --netlist $(HANDOFF_OUT)/$(1).v \
   --lefs $(HANDOFF_SDC_LEFS_$(1)) $(call handoff_sdc_corners,$(1),$(3)) --tolerance $(CHECK_SDC_TOLERANCE_PS) \
-  --threads $(CHECK_SDC_THREADS) --out $(4) $(5)
+  --threads $(CHECK_SDC_THREADS)$(if $(CHECK_SDC_SESSIONS), --sessions $(CHECK_SDC_SESSIONS)) --out $(4) $(5)
 
 # $(call check_handoff_sdc_case,target,level,mode)
 define check_handoff_sdc_case
 .PHONY: $(1)
-$(1): $(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_OUT)/$(2).$(3).$(corner).sdc) constraints/$(2).$(3).sdc \
+$(1): $(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_OUT)/$(2).$(3).$(corner).sdc) $(call handoff_project_sdc,$(2),$(3)) \
   $(call handoff_sdc_inputs,$(2),$(HANDOFF_SDC_CORNERS))
 	@mkdir -p $(CHECK_SDC_OUT)
 	@$$(call check_handoff_sdc,$(2),$(3),$(HANDOFF_SDC_CORNERS),$(CHECK_SDC_OUT)/$(2).$(3)) \
@@ -275,7 +292,7 @@ CHECK_SDC_FAULT_PORTS := scan_in
 CHECK_SDC_FAULT := '$(CHECK_SDC_FAULT_PORTS)*' max 1
 
 .PHONY: check-handoff-sdc-fault
-check-handoff-sdc-fault: $(HANDOFF_OUT)/kse_tile.func.SS.sdc constraints/kse_tile.func.sdc \
+check-handoff-sdc-fault: $(HANDOFF_OUT)/kse_tile.func.SS.sdc $(call handoff_project_sdc,kse_tile,func) \
   $(call handoff_sdc_inputs,kse_tile,SS)
 	@mkdir -p $(CHECK_SDC_OUT)
 	@if $(call check_handoff_sdc,kse_tile,func,SS,$(CHECK_SDC_OUT)/fault,--move-delay $(CHECK_SDC_FAULT)) \

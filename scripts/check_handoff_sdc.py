@@ -120,6 +120,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--move-delay", nargs=3, metavar=("PORTS", "SIDE", "PS"),
                         help="check copies in which the set_input_delay of these ports and side (max or min) is moved")
+    parser.add_argument("--sessions", type=int, default=0,
+                        help="sessions that run at once; by default every session starts together")
     options = parser.parse_args()
 
     try:
@@ -148,7 +150,8 @@ def main():
 
     # SESSIONS
     # Both sessions of every corner run side by side, one thread each unless told otherwise.
-    running = {}
+    # With --sessions, the oldest running session is waited for before the next one starts.
+    waiting = []
     for corner, (spef, libraries) in corner_files.items():
         for session, sdc in (("project", options.project_sdc), ("handoff", handoff[corner])):
             stem = os.path.join(options.out, f"{corner}.{session}")
@@ -156,11 +159,20 @@ def main():
                 os.remove(stem + ".tsv")
             variables = dict(design_variables(options, spef, libraries), HANDOFF_SESSION=session,
                              HANDOFF_CHECKED_SDC=sdc, HANDOFF_SLACKS=stem + ".tsv")
-            running[(corner, session)] = start_session("check_handoff_sdc.tcl", variables, stem + ".log",
-                                                       options.threads)
-    results, problems = {}, {}
+            waiting.append(((corner, session), variables, stem + ".log"))
+    limit = options.sessions if options.sessions > 0 else len(waiting)
+    running, codes = {}, {}
+    for key, variables, log in waiting:
+        unfinished = [started for started in running if started not in codes]
+        if len(unfinished) >= limit:
+            codes[unfinished[0]] = finish_session(*running[unfinished[0]])
+        running[key] = start_session("check_handoff_sdc.tcl", variables, log, options.threads)
     for key, session in running.items():
-        code = finish_session(*session)
+        if key not in codes:
+            codes[key] = finish_session(*session)
+    results, problems = {}, {}
+    for key in running:
+        code = codes[key]
         stem = os.path.join(options.out, f"{key[0]}.{key[1]}")
         results[key] = read_slacks(stem + ".tsv")
         errors = log_errors(stem + ".log")

@@ -36,6 +36,7 @@ def main():
     parser.add_argument("--folder", required=True)
     parser.add_argument("--expected", required=True, help="name, make target and source of each expected file")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--target", default="handoff", help="the make target that builds the folder")
     options = parser.parse_args()
 
     expected = {}
@@ -65,7 +66,7 @@ def main():
         path = os.path.join(options.folder, entry)
         rows.append((entry, str(os.path.getsize(path)), sha256(path), *expected[entry]))
     with open(options.out + ".new", "w") as handle:
-        handle.write(f"# make handoff into {options.folder} at {checkout()}, written by scripts/manifest.py\n")
+        handle.write(f"# make {options.target} into {options.folder} at {checkout()}, written by scripts/manifest.py\n")
         handle.write("\t".join(HEADER) + "\n")
         for row in rows:
             handle.write("\t".join(row) + "\n")
