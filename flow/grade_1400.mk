@@ -35,7 +35,14 @@ signoff-top-1400: signoff-tile-1400
 # top's rules over the grade's tile.
 GRADE_TOP_OUT := build/kse_top_1400
 GRADE_TOP_VARS := TOP_OUT=$(GRADE_TOP_OUT) TOP_RTL_DIR=$(ECO_SRC)/rtl TOP_DEFINES=KSE_GRADE_1400 \
-  TOP_SDC=constraints/kse_top_1400.func.sdc TOP_SDC_SHIFT=constraints/kse_top_1400.shift.sdc
+  TOP_SDC=constraints/kse_top_1400.func.sdc TOP_SDC_SHIFT=constraints/kse_top_1400.shift.sdc \
+  TOP_SETTINGS=flow/kse_top_1400/settings.tcl TOP_SETTINGS_FILES=flow/kse_top_1400/pins.tsv
+
+# The release 1.2 top's pins, as the grade's floorplan places them. The table is rebuilt
+# from the 1.2 GHz top's final DEF, whose SHA-256 the release 1.2 manifest gives.
+.PHONY: pins-table-1400
+pins-table-1400: $(TOP_OUT)/6_final.def
+	python3 scripts/pin_table.py --def $< --out flow/kse_top_1400/pins.tsv
 
 # make grade-top-TARGET runs a top target for the grade, such as grade-top-place-top.
 grade-top-%: eco-src

@@ -57,15 +57,20 @@ puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup $hold]
 # ECO ROUNDS
 # A round repairs setup and hold on the extracted wires; hold repair keeps to
 # LVT. Hold is repaired to 10 ps, and a round is run while less than the aim
-# of 5 ps is left.
+# of 5 ps is left. Setup is repaired to 5 ps while it is short of 0 ps, or to
+# a grade's own target (eco_setup_target) while it is short of that.
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 set rounds 0
-while {($setup < 0 || $hold < 5) && $rounds < 3} {
+if {![info exists eco_setup_target]} {
+  set eco_setup_target 0
+}
+set setup_margin [expr {max(5, $eco_setup_target)}]
+while {($setup < $eco_setup_target || $hold < 5) && $rounds < 3} {
   incr rounds
   remove_fillers
   set before [cell_snapshot]
   global_route -start_incremental
-  repair_timing -setup -skip_pin_swap -setup_margin 5
+  repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
   set_dont_use $slvt_cells
   repair_timing -hold -hold_margin 10 {*}[hold_repair_options]
   unset_dont_use $slvt_cells

@@ -139,5 +139,43 @@ place_east force_ready [expr {$band_middle + $control_pitch}]
 
 # OTHER PINS
 # North and south pins use M7 as well; the west pins use M4 and M6 inside the
-# spine band.
-place_pins -hor_layers {M4 M6} -ver_layers M7
+# spine band. The pin placer puts these by the netlist, so a grade that must keep
+# another build's pins names that build's pin table (pins_reference), and every
+# signal pin is then placed from it.
+proc place_pins_from_table {table} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set channel [open $table]
+  set placed 0
+  foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string match "#*" $line] || [string match "pin\t*" $line]} {
+      continue
+    }
+    lassign [split $line \t] name layer xmin ymin xmax ymax status
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pins: $name of $table is no port of the design"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    set box [lmap value [list $xmin $ymin $xmax $ymax] {ord::microns_to_dbu $value}]
+    odb::dbBox_create $bpin [$tech findLayer $layer] {*}$box
+    # DEF's FIXED is the database's FIRM.
+    $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
+    incr placed
+  }
+  close $channel
+  set signals [llength [lsearch -all -not -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
+  if {$placed != $signals} {
+    error "pins: $table places $placed pins of the design's $signals"
+  }
+  puts "pins: $placed pins placed from $table"
+}
+
+if {[info exists pins_reference]} {
+  place_pins_from_table $pins_reference
+} else {
+  place_pins -hor_layers {M4 M6} -ver_layers M7
+}

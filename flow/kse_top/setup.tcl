@@ -66,3 +66,9 @@ proc read_constraints_behind_tree {} {
   set_propagated_clock [all_clocks]
   apply_scan_enable
 }
+
+# LEVEL SETTINGS
+# A grade built from the same scripts names its own settings file, read last.
+if {[info exists ::env(TOP_SETTINGS)] && $::env(TOP_SETTINGS) ne ""} {
+  source $::env(TOP_SETTINGS)
+}

@@ -54,9 +54,17 @@ $(TOP_OUT)/1_synth.v: $(TOP_OUT)/1_synth.stamp
 .PHONY: synth-top
 synth-top: $(TOP_OUT)/1_synth.v
 
+# LEVEL SETTINGS
+# A grade's settings file (TOP_SETTINGS), read at the end of setup.tcl, and the files that it
+# names (TOP_SETTINGS_FILES) are inputs of every stage.
+TOP_SETTINGS ?=
+TOP_SETTINGS_FILES ?=
+TOP_SETTINGS_INPUTS := $(TOP_SETTINGS) $(TOP_SETTINGS_FILES)
+
 # FLOORPLAN
 $(TOP_OUT)/2_floorplan.stamp: $(TOP_OUT)/1_synth.v $(TOP_SDC) $(TOP_TILE_LEF) flow/lib/common.tcl flow/lib/scan_enable.tcl $(LAYOUT_HOOKS) \
-  $(TILE_FLOW)/scan.tcl $(addprefix $(TOP_FLOW)/,setup.tcl floorplan.tcl macros.tcl pdn.tcl bumps.tcl pins.tcl regions.tcl scan.tcl) FORCE
+  $(TILE_FLOW)/scan.tcl $(addprefix $(TOP_FLOW)/,setup.tcl floorplan.tcl macros.tcl pdn.tcl bumps.tcl pins.tcl regions.tcl scan.tcl) \
+  $(TOP_SETTINGS_INPUTS) FORCE
 	$(call content_stamp,$(top_layout_settings) $(call top_pnr,$(TOP_FLOW)/floorplan.tcl,))
 
 $(TOP_OUT)/2_floorplan.odb $(TOP_OUT)/2_floorplan.def $(TOP_OUT)/reports/power_sources.toml &: $(TOP_OUT)/2_floorplan.stamp
@@ -65,7 +73,8 @@ $(TOP_OUT)/2_floorplan.odb $(TOP_OUT)/2_floorplan.def $(TOP_OUT)/reports/power_s
 
 # PLACEMENT
 $(TOP_OUT)/3_place.stamp: $(TOP_OUT)/2_floorplan.odb $(TOP_SDC) flow/lib/common.tcl flow/lib/scan_enable.tcl $(LAYOUT_HOOKS) \
-  $(TILE_FLOW)/scan.tcl $(addprefix $(TOP_FLOW)/,setup.tcl place.tcl regions.tcl fifo_out.tcl scan.tcl) FORCE
+  $(TILE_FLOW)/scan.tcl $(addprefix $(TOP_FLOW)/,setup.tcl place.tcl regions.tcl fifo_out.tcl scan.tcl) \
+  $(TOP_SETTINGS_INPUTS) FORCE
 	$(call content_stamp,$(top_layout_settings) $(call top_pnr,$(TOP_FLOW)/place.tcl,))
 
 $(TOP_OUT)/3_place.odb $(TOP_OUT)/3_place.def $(TOP_OUT)/3_place.v $(TOP_OUT)/reports/3_place.regions.txt &: $(TOP_OUT)/3_place.stamp
@@ -90,7 +99,8 @@ early-top: $(TOP_OUT)/3_place.def
 	signoff run signoff/kse_top.toml --early $< --out build/signoff_early_top
 
 # LATER STAGES
-TOP_COMMON := flow/lib/common.tcl flow/lib/scan_enable.tcl flow/lib/extract.tcl $(LAYOUT_HOOKS) $(TOP_FLOW)/setup.tcl
+TOP_COMMON := flow/lib/common.tcl flow/lib/scan_enable.tcl flow/lib/extract.tcl $(LAYOUT_HOOKS) $(TOP_FLOW)/setup.tcl \
+  $(TOP_SETTINGS_INPUTS)
 
 # $(call top_stage,stage,script,inputs,outputs)
 # A stage is redone when the content of its inputs, scripts or settings changes.
