@@ -108,6 +108,9 @@ FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 FLAT_SDC_func ?= constraints/kse_top.func.sdc
 FLAT_SDC_shift ?= constraints/kse_top.shift.sdc
+# The levels' own constraints, which mark the clock nets where parasitics are estimated
+FLAT_TILE_SDC ?= constraints/kse_tile.func.sdc
+FLAT_TOP_SDC ?= constraints/kse_top.func.sdc
 # $(call flat_level,level,folder,stage)
 flat_level = --$(1)-netlist $(2)/$(3).v --$(1)-def $(2)/$(3).def \
   $(foreach corner,slow fast,--$(1)-spef-$(corner) "$(call final_spef,$(2)/$(3).def,$(corner))")
@@ -118,7 +121,7 @@ check-flat:
 	  $(call flat_level,tile,$(TILE_OUT),$(or $(FLAT_TILE_STAGE),6_final)) \
 	  $(call flat_level,top,$(FLAT_TOP_OUT),$(or $(FLAT_TOP_STAGE),6_final)) \
 	  --tile-lef $(CHECK_TILE_LEF_FILES) --top-lef $(CHECK_TOP_LEF_FILES) \
-	  --tile-sdc constraints/kse_tile.func.sdc --top-sdc constraints/kse_top.func.sdc \
+	  --tile-sdc $(FLAT_TILE_SDC) --top-sdc $(FLAT_TOP_SDC) \
 	  --libs-slow $(call check_libs,SS) $(CHECK_SRAM_LIBS) \
 	  --libs-fast $(call check_libs,FF) $(CHECK_SRAM_LIBS) \
 	  --sdc-func $(FLAT_SDC_func) --sdc-shift $(FLAT_SDC_shift)
@@ -141,10 +144,12 @@ check-faults:
 # The layout sessions stop on any register without a rising clock edge. The check is
 # seen to fail on the top's final layout under the shift constraints as read, with
 # scan_en held at the port, and to pass once the constant is on the scan flops.
+UNCLOCKED_SDC ?= constraints/kse_top.shift.sdc
+
 # $(call check_unclocked,database,log)
 define check_unclocked
 mkdir -p $(dir $(2))
-CHECK_ODB=$(1) CHECK_SDC=constraints/kse_top.shift.sdc CHECK_LEF_FILES="$(CHECK_TOP_LEF_FILES)" \
+CHECK_ODB=$(1) CHECK_SDC=$(UNCLOCKED_SDC) CHECK_LEF_FILES="$(CHECK_TOP_LEF_FILES)" \
   CHECK_LIB_FILES="$(call check_libs,SS) $(CHECK_SRAM_LIBS) $(CHECK_TILE_VIEW_slow)" \
   $(call pnr_threads,scripts/check_unclocked.tcl,$(2),$(CHECK_THREADS)) > /dev/null
 grep -q "unclocked fault: PASS" $(2)

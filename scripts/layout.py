@@ -160,7 +160,7 @@ class Layout:
     def parse_pins(self, body):
         for tokens in self.statements(body):
             pin = {"name": unescape(tokens[1]), "net": None, "direction": None, "use": "SIGNAL",
-                   "shapes": []}
+                   "shapes": [], "placements": []}
             ports = []
             shapes = []
             index = 2
@@ -205,6 +205,8 @@ class Layout:
                     ys = [y + corner[1] for corner in corners]
                     pin["shapes"].append((layer, (self.um(min(xs)), self.um(min(ys)),
                                                   self.um(max(xs)), self.um(max(ys)))))
+                    pin["placements"].append((layer, tuple(self.um(value) for value in (x1, y1, x2, y2)),
+                                              self.um(x), self.um(y), orient))
             self.pins[pin["name"]] = pin
 
     @staticmethod

@@ -25,6 +25,7 @@ SIM_TB_DIR ?= tb
 # level, and a short sum must then come out bit for bit.
 FOURSTATE_TOP ?= build/kse_top/1_synth.v
 FOURSTATE_TILE ?= build/kse_tile/1_synth.v
+FOURSTATE_PLUSARGS ?= +test=fourstate
 
 # $(call fourstate_run,top netlist,folder)
 define fourstate_run
@@ -36,7 +37,7 @@ endef
 .PHONY: fourstate
 fourstate: $(SIM_CELLS)
 	$(call fourstate_run,$(FOURSTATE_TOP),$(SIM_OUT)/fourstate)
-	$(call simulate,$(SIM_OUT)/fourstate/files.f,kse_tb,+test=fourstate,$(SIM_OUT)/fourstate/run.log,BENCH PASS)
+	$(call simulate,$(SIM_OUT)/fourstate/files.f,kse_tb,$(FOURSTATE_PLUSARGS),$(SIM_OUT)/fourstate/run.log,BENCH PASS)
 
 # the same run on the final netlists of both levels
 .PHONY: fourstate-final
