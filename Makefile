@@ -145,13 +145,14 @@ ci-grade: eco-src
 # SIGN-OFF
 # Every level from its committed files to GDS, the sign-off command on the
 # tile and then on the top, whose levels check reads the tile's run, and the
-# project's own checks and simulations on the final databases.
+# project's own checks and simulations on the final databases. The 1.4 GHz
+# grade's levels and checks follow (signoff-1400, in flow/grade_1400.mk).
 SIGNOFF_JOBS := 4
 # make signoff SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moved the figures.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-tile signoff-eco signoff-own
-signoff: signoff-tile signoff-top signoff-eco signoff-own
+signoff: signoff-tile signoff-top signoff-eco signoff-own signoff-1400
 
 signoff-tile: views-tile gds-tile
 	signoff run signoff/kse_tile.toml --out build/signoff_tile -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -184,8 +185,9 @@ signoff-own: signoff-eco
 # RELEASE
 # The sign-off of every level with the release bars, under which nothing may stay open,
 # then the hand-off, whose top is the ECO's, with the model checks against flat timing,
-# the hand-off constraints against the project's, and each check's planted fault, and
-# the correlation table of all three levels. Every output goes into build/, and the
+# the hand-off constraints against the project's, and each check's planted fault, the
+# 1.4 GHz grade's hand-off and its checks, and the correlation table of the three
+# 1.2 GHz levels. Every output goes into build/, and the
 # checkout must end as clean as it began.
 # The record (runs/signoff.csv) is renewed by a sign-off run of its own,
 # make signoff SIGNOFF_FLAGS=--record, since the release run must not write into the checkout.
@@ -194,5 +196,6 @@ RELEASE_FLAGS ?= --release
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS="$(RELEASE_FLAGS)"
 	$(MAKE) handoff-eco
+	$(MAKE) handoff-1400
 	$(MAKE) correlation CORRELATION_ECO_OUT=$(ECO_OUT) CORRELATION_COMMIT=$$(git rev-parse --short HEAD) CORRELATION_RUN="make release"
 	$(MAKE) check-checkout
