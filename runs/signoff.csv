@@ -58,6 +58,27 @@ kse_top,synth_cells,26961
 kse_top,throughput_ratio,1
 kse_top,timed_endpoints,35808
 kse_top,wire_length_um,529146
+kse_top_1400,bench_cycles,2086
+kse_top_1400,bench_lanes_per_tile,2
+kse_top_1400,bench_latency_cycles,20
+kse_top_1400,bench_terms_per_cycle,32
+kse_top_1400,bench_turnaround_after_pass_one_cycles,91
+kse_top_1400,bench_turnaround_after_pass_two_cycles,47
+kse_top_1400,bench_turnaround_per_batch_cycles,138
+kse_top_1400,cell_area_um2,5751.43
+kse_top_1400,core_area_um2,106787
+kse_top_1400,die_area_um2,106787
+kse_top_1400,excepted_endpoints,40
+kse_top_1400,exceptions,9
+kse_top_1400,hold_slack_ns,0.009902
+kse_top_1400,max_delays_ns,0.714
+kse_top_1400,period_ns,0.714
+kse_top_1400,power_mw,61.7072
+kse_top_1400,setup_slack_ns,0.00966
+kse_top_1400,synth_cells,28976
+kse_top_1400,throughput_ratio,1
+kse_top_1400,timed_endpoints,36084
+kse_top_1400,wire_length_um,539803
 kse_top_run_counters,bench_cycles,2086
 kse_top_run_counters,bench_lanes_per_tile,2
 kse_top_run_counters,bench_latency_cycles,20
