@@ -578,7 +578,7 @@ Rows G1 to G6 are faults. Rows G7 to G16 are cases that were worked and hold.
        ``force_ready`` to ``count_q`` and ``wr_ptr_q``, which still pass
        through ``out_free``, ``bypass`` and ``fifo_write``.
      - Worst paths by class on the grade's routed top, flat, at SS.
-     - closed in the text: the item for synthesis and the top's repairs names the class; sign-off's slack check on the grade top of the record "1.4 GHz grade: tile and top trials" reads +4.9 ps at SS, so no path of the class fails there; flat timing by class on the grade top is still to run
+     - closed: the item names the class; flat timing of the whole grade reads +9.66 ps of setup at SS and the grade top's sign-off +9.7 ps (record "1.4 GHz grade: tile and top trials")
    * - G2
      - The section keeps the top's 1.5% static IR limit but gives no
        estimate. The released top reads 1.19% (8.31 mV) at the coefficient
@@ -591,7 +591,7 @@ Rows G1 to G6 are faults. Rows G7 to G16 are cases that were worked and hold.
        static IR on the grade's top with 6 mW per SRAM and the workload's
        activity at 714 ps before its layout is taken as final.
      - Sign-off of the grade's top, power grid and static IR.
-     - open
+     - closed: the plan's figures give the drop, and the grade top's sign-off reads 1.41% (9.84 mV) against 1.5%, the tile 0.16% (record "1.4 GHz grade: tile and top trials")
    * - G3
      - The section says that the tile keeps 45% for its inputs and 40% for
        its outputs. The tile's constraints give 321 and 286 ps to the outside
@@ -632,7 +632,7 @@ Rows G1 to G6 are faults. Rows G7 to G16 are cases that were worked and hold.
      - low
      - Add hold in shift mode at FF for both levels to the trials' figures.
      - Sign-off hold in shift mode at FF on both grade levels.
-     - open
+     - closed: sign-off reads +12.3 ps of hold at FF in shift mode in the tile and +9.9 ps at the top (record "1.4 GHz grade: tile and top trials")
    * - G7
      - Force FIFO under the macro, edge by edge. An entry's gate now opens
        for every record at ``wr_ptr_q``, not only on ``fifo_write``. The added
@@ -678,7 +678,7 @@ Rows G1 to G6 are faults. Rows G7 to G16 are cases that were worked and hold.
      - none
      - None needed. The figures stay estimates, as the section says.
      - Worst paths by class on the grade's top at SS.
-     - open
+     - closed as an estimate: the grade top's sign-off passes every SRAM path at SS and FF on the typical-only views
    * - G10
      - Reference register of the port budgets. In the flat session of the
        released layouts the ``core_clk`` reference is
@@ -696,7 +696,7 @@ Rows G1 to G6 are faults. Rows G7 to G16 are cases that were worked and hold.
        flow's own figure and keeps 1.5 ps if its worst path is an input port
        timed flat.
      - Flat timing of the grade's top at SS, port paths included.
-     - open
+     - closed: with setup repaired to 10 ps at the top, flat timing reads +9.66 ps at SS, port paths included; at 0 ps it read −3.34 ps on three port paths, as this row predicted (record "1.4 GHz grade: tile and top trials")
    * - G11
      - Hold at FF after the SLVT swaps, tile timed flat. The trials give
        +12.3 ps (tile) and +9.9 ps (top). On the released layouts the flat
@@ -706,7 +706,7 @@ Rows G1 to G6 are faults. Rows G7 to G16 are cases that were worked and hold.
      - none
      - None needed.
      - Flat timing of the grade's layouts at FF, and sign-off hold at FF.
-     - open
+     - closed: flat hold at FF reads +9.90 ps in both modes, sign-off +12.3 ps (tile) and +9.9 ps (top)
    * - G12
      - Clock slew, skew and insertion with the same top tree. None of the
        three limits depends on the period. In the flat session every
@@ -718,7 +718,7 @@ Rows G1 to G6 are faults. Rows G7 to G16 are cases that were worked and hold.
      - None needed. The grade's tile tree is new and is measured again.
      - Clock-pin slew at every corner and mode on the grade's layouts, and
        sign-off skew at the port registers.
-     - open
+     - closed: core insertion 412.1 ps, AXI 451.5 ps, skew 46.0 and 3.7 ps, worst clock edge 73.0 ps (top) and 62.7 ps (tile) at SS, every tree pin read at every corner and mode, and sign-off's clocks check passes at both levels
    * - G13
      - Budgets and rounding. Every figure of the targets table equals the
        grade's limits and constraints (286, 357, 643 and 714 ps and 6 mW at
@@ -729,7 +729,7 @@ Rows G1 to G6 are faults. Rows G7 to G16 are cases that were worked and hold.
      - none
      - None needed.
      - Sign-off of both grade levels against their limits.
-     - closed for the tile, whose sign-off passed against its limits; the top at its whole sign-off
+     - closed: both grade levels pass sign-off against their limits
    * - G14
      - SLVT at most 25% per level. The trials give 10.2% (tile) and 14.9%
        (top). The run at 27% swapped from the clock tree stage on, and the
@@ -737,7 +737,7 @@ Rows G1 to G6 are faults. Rows G7 to G16 are cases that were worked and hold.
      - none
      - None needed.
      - The Vt share check on the grade's final layouts.
-     - closed on the trials' layouts (DEF counts 10.2% and 14.9%); the project's Vt check on the final layouts is still to run
+     - closed: the project's Vt check reads 10.2% (tile) and 14.9% (top) on the final layouts
    * - G15
      - Constraints left at 1.2 GHz values, reset bound and exceptions. Both
        modes of both levels carry the grade's numbers. The reset bound is
@@ -750,7 +750,7 @@ Rows G1 to G6 are faults. Rows G7 to G16 are cases that were worked and hold.
      - None needed.
      - The bench's minimum-length reset runs and sign-off's check of the
        longest maximum delay (714 ps).
-     - open
+     - closed: the bench's reset runs pass at 714 ps and sign-off's sdc check passes with a longest maximum delay of 714 ps at the top
    * - G16
      - The output register's clock gate still takes ``force_ready`` (through
        ``out_free`` into ``out_load``), with its clock about 90 ps ahead of
@@ -761,4 +761,4 @@ Rows G1 to G6 are faults. Rows G7 to G16 are cases that were worked and hold.
      - none
      - None needed.
      - Worst paths on the grade's top at SS.
-     - open
+     - closed: the grade top's sign-off passes, with +9.7 ps of setup at SS as its worst

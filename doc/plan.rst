@@ -556,14 +556,19 @@ leave a class failing.
 - No stage is added: pass-two latency stays at 20 edges and the credit
   loop at 26 (see "Credits and the force FIFO").
 
-Expected figures, from the layout flow's own timing at SS (record
-"1.4 GHz grade: tile and top trials"):
+- The top's pins are placed from a table of release 1.2's final DEF, since
+  the pin placer would place the particle and AXI pins by the grade's own
+  netlist, and the top repairs setup to 10 ps, since flat timing counts the
+  port budgets from a mean arrival about 4 ps later than the top alone.
+
+Figures of the first full pass, from sign-off at SS and FF (record "1.4 GHz
+grade: tile and top trials"):
 
 ==========  ============  ==========  ===========  ======  =============
 Level       Setup (ps)    Hold (ps)   Cell area    SLVT    Utilization
 ==========  ============  ==========  ===========  ======  =============
-kse_tile    +13.9         +12.3 FF    2,767 µm²    10.2%   67.2%
-kse_top     +5.1          +9.9 FF     see record   14.9%   73.1% (1)
+kse_tile    +14.0         +12.3 FF    2,767 µm²    10.2%   67.2%
+kse_top     +9.7          +9.9 FF     5,751 µm²    14.9%   73.1% (1)
 ==========  ============  ==========  ===========  ======  =============
 
 (1) Of the top's core with the sixteen tiles and both SRAMs counted as cells,

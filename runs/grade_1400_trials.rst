@@ -65,10 +65,11 @@ The top was synthesized at 714 ps over the grade tile's slow view and laid
 out by the 1.2 GHz top's scripts, floorplan and clock tree unchanged.
 
 =====  ========================================  =======  =======  ========  =================
-Trial  RTL                                       Route    Final    Hold FF   SLVT (recovered)
+Trial  RTL and settings                          Route    Final    Hold FF   SLVT (recovered)
 =====  ========================================  =======  =======  ========  =================
 1      release 1.3's                             −23.9    −12.2    +10.1     38.3% to 14.3%
 2      release 1.3's with ``KSE_GRADE_1400``     ..       +5.1     +9.9      32.5% to 14.9%
+3      as 2, pins of release 1.2, setup to 10    ..       +9.7     +9.9      31.6% to 14.9%
 =====  ========================================  =======  =======  ========  =================
 
 After trial 1's three rounds, every failing endpoint was the enable of a force
@@ -99,15 +100,80 @@ signoff/kse_top_1400.toml --only slack,electrical``, commit 697559b)::
     setup_slack_shift_SS_ns 0.3101    hold_slack_shift_FF_ns 0.009876
     setup_slack_func_TT_ns 0.099001   setup_slack_func_FF_ns 0.149091
 
-The SRAM paths in these figures rest on typical-only views and are
-estimates. A whole sign-off run of the grade's top had not been made when
-this record was written.
+The project's own checks then failed trial 2 twice. Flat timing of the
+whole chip (``make checks-1400``) read −3.34 ps of setup at SS on three
+port paths (``scan_in[16]`` into a FIFO entry's scan input, and
+``particle_valid`` into ``u_particle_in.credit_q[5]`` and ``[4]``), since
+flat timing counts the budgets from a mean arrival 3.6 ps later than the top
+alone (review row G10). And the pin check against release 1.2's top failed on
+214 of the 400 pins: the particle, AXI and ``axi_phase`` pins, which the pin
+placer puts by the netlist, stood at other places and layers. Trial 3 places
+every signal pin from a table of release 1.2's final DEF
+(``flow/kse_top_1400/pins.tsv``, written by ``scripts/pin_table.py``; the
+DEF's SHA-256 equals release 1.2's manifest) and repairs setup to 10 ps in
+the final rounds (``flow/kse_top_1400/settings.tcl``). The 1.2 GHz top,
+rebuilt by the changed scripts into a folder of its own, gave a final DEF and
+netlist with the SHA-256 of release 1.2's manifest.
+
+Whole sign-off runs
+-------------------
+
+Both levels of the grade on the layouts of trials 6 and 3, without the
+release bars, with ``--record`` (which writes the level's rows into
+``runs/signoff.csv`` and leaves the record check not applicable)::
+
+    SIGNOFF PASS kse_tile_1400: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kse_top_1400: 30 passed; not applicable: frozen, antenna, faults, record
+      ... cell_area_um2=5751.4 wire_length_um=5.398e+05 power_mw=61.707 period_ns=0.714
+      setup_slack_ns=0.00966 hold_slack_ns=0.009902 timed_endpoints=36084 exceptions=9
+
+The top's run (``signoff run signoff/kse_top_1400.toml --out
+build/signoff_top_1400 -j 4 --record``, commit acde387) took 50 minutes
+beside the release run of 1.3.
+
+=========  =====  =========  =========  =========  =========
+Level      Mode   Setup SS   Hold SS    Setup FF   Hold FF
+=========  =====  =========  =========  =========  =========
+tile       func   +14.0      +30.4      +283.0     +12.3
+tile       shift  +5,738.3   +30.4      +5,857.5   +12.3
+top        func   +9.7       +20.6      +142.6     +9.9
+top        shift  +380.2     +20.6      +496.2     +9.9
+=========  =====  =========  =========  =========  =========
+
+Static IR drop reads 0.16% (1.09 mV) in the tile and 1.41% (9.84 mV) at the
+top, against 0.5% and 1.5%, with 6 mW for each SRAM. Power at the typical
+corner is 1.53 mW a tile and 61.7 mW for the top with its tiles (51.2 mW at
+1.2 GHz). Both rest on the SRAMs' typical-only views and are estimates.
+
+Own checks
+----------
+
+``make -k checks-1400`` on the same layouts (30 minutes) passed every check:
+the floorplan of both levels with its 16 planted faults, SLVT at 10.2% of the
+tile's cells and 14.9% of the top's, all 600 slice registers at their sites,
+every scan flop on a chain (1,817 in the tile, 8,094 in the top), scan shift
+and capture through all 2 and 32 chains with the broken chain caught, the
+four-state run, no register without a rising clock edge, the tile bench at
+714 ps on RTL and final netlist, and the pins (all 398 signal pins equal to
+release 1.2's, a pin moved by three tracks caught).
+
+===============================================  =========  ===============
+Figure (SS unless named)                          Limit      Measured
+===============================================  =========  ===============
+flat setup, whole chip, func                      ≥ 0        +9.66 ps
+flat hold at FF, func and shift                   ≥ 0        +9.90 ps
+core insertion, ``clk`` to any register           ≤ 595 ps   412.1 ps
+AXI insertion, through the divider                ≤ 714 ps   451.5 ps
+core / AXI skew                                   ≤ 100 ps   46.0 / 3.7 ps
+worst clock edge, top / tile                      ≤ 80 ps    73.0 / 62.7 ps
+===============================================  =========  ===============
 
 What was not run
 ----------------
 
-The project's own checks (flat timing, clocks, scan, pins against release
-1.2) had not run on these layouts when this record was written. No trial
-changed the floorplan, the pins, the clock tree or any setting of the 1.2 GHz
-levels, and the 1.2 GHz tile's DEF and both levels' synthesized netlists were
-rebuilt byte for byte after the scripts gained the grade's settings.
+No release run of the grade was made, so neither level has been judged under
+the release bars. The flow's final timing has not yet been set beside
+sign-off's at the grade's levels. No trial changed the floorplan, the pins,
+the clock tree or any setting of the 1.2 GHz levels, and the 1.2 GHz tile's
+DEF and both levels' synthesized netlists were rebuilt byte for byte after
+the scripts gained the grade's settings.

@@ -38,6 +38,7 @@ No.  Level     Stage reached    WNS (ps)      TNS (ps)  Hold      Overfl  DRC  C
 25   kse_top   analysis         \-95.2 (714)  \-604616  +8.5 FF   n/a     n/a  31831  n/a         1.4 GHz grade: the signed-off layouts at 714 ps
 26   kse_tile  routed, signoff  +14.0 (714)   0         +12.3 FF  \-      0    19764  2,767       1.4 GHz grade: tile and top trials
 27   kse_top   routed, slack    +4.9 (714)    0         +9.9 FF   \-      0    33766  78,039      1.4 GHz grade: tile and top trials
+28   kse_top   routed, signoff  +9.7 (714)    0         +9.9 FF   \-      0    33703  78,044      1.4 GHz grade: tile and top trials
 ===  ========  ===============  ============  ========  ========  ======  ===  =====  ==========  ====================================
 
 Synthesis slack is the synthesis tool's own estimate (est.) with ideal clocks
