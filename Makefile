@@ -69,6 +69,7 @@ include flow/kse_tile/tile.mk
 -include flow/grade_1400.mk
 -include scripts/grade_checks.mk
 -include flow/grade_handoff.mk
+-include scripts/grade_correlation.mk
 
 # SATURATION OF THE RUN COUNTERS
 # The counters saturate only after 2^32 - 1 cycles, so a bench of the patch's own presets

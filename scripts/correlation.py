@@ -154,7 +154,7 @@ def same_parasitics(folder, spef):
     return all(digest(os.path.join(folder, "parasitics", f"{corner}.spef"), b"*DATE") == ours for corner in CORNERS)
 
 
-def read_signoff(folder, level, definition, constraints):
+def read_signoff(folder, level, definition, constraints, constraint_name=None):
     path = need(os.path.join(folder, "report.json"))
     try:
         with open(path) as handle:
@@ -164,9 +164,11 @@ def read_signoff(folder, level, definition, constraints):
     if report.get("name") != level:
         raise Unread(f"{path} is sign-off of {report.get('name')}, not {level}")
     # An ECO level is signed off under a name of its own and keeps its design's constraints.
+    # A grade has constraints of its own, whose name is given.
     design = report.get("top")
     if not design:
         raise Unread(f"{path} names no top module")
+    design = constraint_name or design
 
     # The sign-off must have timed the same layout and constraints.
     inputs = report.get("inputs", {})
@@ -320,6 +322,8 @@ def main():
                         help="a level's name in sign-off, the folder of its 6_timing_MODE_CORNER.tsv files, its final DEF "
                              "and parasitics, and its sign-off folder")
     parser.add_argument("--constraints", default="constraints")
+    parser.add_argument("--constraint-name", nargs=2, action="append", default=[], metavar=("LEVEL", "NAME"),
+                        help="a level whose constraint files are NAME.MODE.sdc rather than those of its top module")
     parser.add_argument("--commit", required=True)
     parser.add_argument("--run", required=True)
     parser.add_argument("--out", required=True)
@@ -328,11 +332,16 @@ def main():
     try:
         if not arguments.commit.strip() or not arguments.run.strip():
             raise Unread("name the commit and the run that the figures come from")
+        constraint_names = dict(arguments.constraint_name)
+        unknown = set(constraint_names) - {level[0] for level in arguments.level}
+        if unknown:
+            raise Unread(f"constraint names given for no level: {', '.join(sorted(unknown))}")
         levels, verdicts = [], []
         for level, reports, definition, spef, folder in arguments.level:
             flows = {(mode, corner): read_flow(flow_table_path(reports, mode, corner), level, mode, corner)
                      for mode in MODES for corner in CORNERS}
-            verdict, sessions = read_signoff(folder, level, definition, arguments.constraints)
+            verdict, sessions = read_signoff(folder, level, definition, arguments.constraints,
+                                             constraint_names.get(level))
             levels.append((level, flows, sessions))
             verdicts.append((level, folder, verdict, same_parasitics(folder, spef)))
         flagged, rows = write(arguments.out, levels, verdicts, arguments.commit.strip(), arguments.run.strip())
