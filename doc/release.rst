@@ -1,30 +1,62 @@
-Release 1.3 (prepared, not released)
-====================================
+Release 1.4 (in preparation)
+============================
+
+Release 1.4 is to be release 1.3 with the 1.4 GHz grade (specification,
+"1.4 GHz grade"): the same engine closed at 714 ps in the same outlines, with
+the same pins and cycle behaviour, as the levels ``kse_tile_1400`` and
+``kse_top_1400``. Its hand-off is built by ``make handoff-1400`` into a
+folder of its own, under the level names ``kse_tile`` and ``kse_top``.
+
+On a development build of commit 28b7895 both levels end SIGNOFF PASS at
+714 ps without the release bars (record "1.4 GHz grade: tile and top
+trials"): the tile with 27 checks, +14.0 ps of setup at SS and +12.3 ps of
+hold at FF, and the top with 30 checks, +9.7 ps and +9.9 ps. Every own check
+of the grade passes, flat timing of the whole chip reads +9.66 ps of setup
+and +9.90 ps of hold, the top's pins equal release 1.2's, and the grade's
+hand-off passes its model and constraint checks. No release run of the
+grade has been made, so it is not signed off and release 1.3 is the release
+in force.
+
+Changes for integration, once released: ``clk`` at 714 ps and the AXI clock
+at 1,428 ps, port budgets of 286 ps (particle), 357 ps (force and
+``axi_phase``) and 643 of 1,428 ps (AXI4-Lite), power of about 61.7 mW at the
+typical corner against 51.2 mW, and nothing else (integration notes, "1.4 GHz
+grade").
+
+Open: the release run itself. ``make release`` now signs off and checks all
+five levels and builds both hand-offs, but its stages still run one after
+another, which we estimate at about four and a half hours from the stage
+times of release 1.3 and of the grade's development runs.
+
+Release 1.3
+===========
 
 Release 1.3 is release 1.2 with one functional ECO on the top, which adds the
 read-only registers RUN_CYCLES (0x14) and FORCE_STALLS (0x18) (interface
 document, "Run counters"; integration notes, "Run counters ECO"). The tile,
 the outline, the pins and the limits are those of release 1.2, and ``make``
-still rebuilds release 1.2's databases unchanged; the ECO is a patch in
+still rebuilds release 1.2's databases unchanged. The ECO is a patch in
 ``eco/run_counters/`` and a script on a copy of the signed-off top.
 
-On the development build of commit a45bcc7 the ECO level ends SIGNOFF PASS,
-32 checks with its own record (record "Run counters ECO"): 755 cells added, 90 removed, none moved,
-1,240 nets routed again; setup +22.4 ps at SS and hold +8.5 ps at FF in the
-functional mode, +600.7 ps and +8.5 ps in shift; the project's own checks
-pass on the ECO layout. The release run, one ``make release`` from a clean
-checkout that signs off ``kse_tile``, ``kse_top`` and the ECO and builds the
-hand-off from the ECO's top, has not been made yet, so release 1.2 is the
-release in force.
+It was built and signed off by one ``make release`` from a clean checkout of
+commit 9867771 in 191 minutes (record "Release 1.3"). All three levels end
+SIGNOFF PASS under the release bars: ``kse_tile`` with 28 checks,
+``kse_top`` with 31 and ``kse_top_run_counters``, the released top, with 32.
+The ECO level has 755 cells added, 90 removed, none moved and 1,240 nets
+routed again, +22.4 ps of setup at SS and +8.5 ps of hold at FF in the
+functional mode, and +600.7 ps and +8.5 ps in shift. Every own check passes
+on the final layouts, and the hand-off is built from the ECO's top and
+checked. The release's figures equal those of the ECO's development build.
 
-Changes for integration, once released:
+Changes for integration:
 
-- Two more registers in the AXI4-Lite map; reads of 0x14 and 0x18 give OKAY
+- Two more registers in the AXI4-Lite map. Reads of 0x14 and 0x18 give OKAY
   where they gave DECERR, and writes give SLVERR.
 - The top's hand-off views (database, DEF, netlist, SPEF, GDS, LEF, Liberty,
   SDCs) come from the ECO's layout. The port list and the pins are unchanged.
 - The correlation table and every other output of ``make release`` go to
-  ``build/``; the release ends with a check that its checkout is unchanged.
+  ``build/``, and the release ends with a check that its checkout is
+  unchanged.
 
 Open: the clock-path limit was met on the ECO after its timing round, not by
 a rule (record "Run counters ECO"). The specification's credit text now gives

@@ -39,6 +39,9 @@ No.  Level     Stage reached    WNS (ps)      TNS (ps)  Hold      Overfl  DRC  C
 26   kse_tile  routed, signoff  +14.0 (714)   0         +12.3 FF  \-      0    19764  2,767       1.4 GHz grade: tile and top trials
 27   kse_top   routed, slack    +4.9 (714)    0         +9.9 FF   \-      0    33766  78,039      1.4 GHz grade: tile and top trials
 28   kse_top   routed, signoff  +9.7 (714)    0         +9.9 FF   \-      0    33703  78,044      1.4 GHz grade: tile and top trials
+29   kse_tile  routed, signoff  +24.5         0         +9.9 FF   \-      0    18721  2,668       Release 1.3
+30   kse_top   routed, signoff  +23.4         0         +9.9 FF   \-      0    31166  77,861      Release 1.3
+31   kse_top   ECO, signoff     +22.4         0         +8.5 FF   \-      0    31831  77,940      Release 1.3
 ===  ========  ===============  ============  ========  ========  ======  ===  =====  ==========  ====================================
 
 Synthesis slack is the synthesis tool's own estimate (est.) with ideal clocks

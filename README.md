@@ -6,112 +6,106 @@ at a time in a first pass, scales it by each wavevector's Green's-function
 coefficient, and returns one force record per particle in a second pass. It
 runs at 1.2 GHz on ASAP7 as sixteen copies of a hardened two-lane tile
 (`kse_tile`) under a top level (`kse_top`) with two SRAMs, and is controlled
-over AXI4-Lite.
+over AXI4-Lite. A 1.4 GHz grade of the same engine is in progress.
 
 ![Routed top level: sixteen tiles on either side of the spine, SRAMs in the west cap, force FIFO in the east cap](doc/images/kse_top.png)
 
 ## Status
 
-**Release 1.2**, made by one `make release` from a clean checkout of commit
-f55ff72 (record "Release 1.2" in `runs/`). Both levels end **SIGNOFF PASS**
-under the release bars (`kse_tile` 28 checks, `kse_top` 31 checks), the
-project's own checks pass on the final databases, and the hand-off is built
-into `build/handoff/` and checked: each timing model against flat timing of
-its layout, and each handed-off SDC against the project's SDC. The block is
-signed off. The RTL, the outline and the pins are those of release 1.1;
-release 1.2 changes the layout flow and the hand-off (review rows D1 to D5).
-The release notes are in `doc/release.rst`, the integration notes in
+**Release 1.3**, made by one `make release` from a clean checkout of commit
+9867771 (record "Release 1.3" in `runs/`). Release 1.3 is release 1.2 with
+the run-counters ECO on the top, which adds the read-only registers
+RUN_CYCLES and FORCE_STALLS (`doc/interface.rst`, "Run counters"). All three
+levels end **SIGNOFF PASS** under the release bars: `kse_tile` (28 checks),
+`kse_top`, the release 1.2 database that the ECO starts from (31), and
+`kse_top_run_counters`, the released top (32). The project's own checks pass
+on every final database, and the hand-off is built from the ECO's top into
+`build/handoff/` and checked. The block is signed off at 1.2 GHz. The release
+notes are in `doc/release.rst`, the integration notes in
 `doc/integration.rst`.
 
-Figures come from the release run of commit f55ff72 unless the run column
-names another; "analysis" rows come from `make worst-paths repair-counts`
-on a build whose final DEF and netlist equal the release run's, and
-"particle-hold" from `make particle-hold` on the release run's build.
+Figures come from the release run of commit 9867771. The tile's and the base
+top's layouts are byte for byte those of release 1.2, and so are their
+figures.
 
-| Target | Limit | Measured | Run | State |
-|---|---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, release bars | release, sign-off | closed |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, release bars | release, sign-off | closed |
-| Setup, tile, SS | ≥ 0 at 833 ps | +24.5 ps func, +5,811.8 ps shift | release, sign-off | closed |
-| Hold, tile, FF | ≥ 0 | +9.9 ps, both modes | release, sign-off | closed |
-| Setup, top, SS | ≥ 0 at 833 ps | +23.4 ps func, +597.9 ps shift | release, sign-off | closed |
-| Hold, top, FF | ≥ 0 | +9.9 ps, both modes | release, sign-off | closed |
-| Flow's final timing against sign-off | within 2 ps, 2% | hold equal at every level, mode and corner; setup within 1 ps but for the tile's shift rows (an output port, 10 to 20 ps lower in the flow) and the top's func SS row (+2.4 ps in the flow, from the budgets' reference register); slew and capacitance within 0.4%; output ports 7 to 43 ps lower in the flow | release, correlation | closed, one row 0.4 ps over, with its cause |
-| Registers without a rising clock edge | 0 in every layout session | 0 in every session of both levels, both modes | release, layout logs | closed |
-| Flat timing, whole chip | ≥ 0 | func: setup +19.4 ps at SS (particle port), hold +9.9 ps at FF; shift: hold +9.9 ps | release, check-flat | closed |
-| Insertion delay, clk to any register | ≤ 595 ps (714 via divider) | 419.3 ps core, 428.4 ps AXI (SS, func) | release, check-clocks | closed |
-| Skew within a domain | ≤ 100 ps | 60.7 ps core, 1.4 ps AXI (SS) | release, check-clocks | closed |
-| Clock edge, every clock pin | ≤ 80 ps (the SDCs' limit) | 76.8 ps top (east trunk buffer), 54.1 ps tile, at SS; 9,304 and 2,060 pins read | release, check-clocks | closed |
-| Static IR drop, tile | ≤ 0.5% | 0.13% VDD, 0.14% VSS (0.945 mV) | release, sign-off | closed |
-| Static IR drop, top | ≤ 1.5% | 1.19% VDD (8.31 mV, at the coefficient SRAM), 0.92% VSS | release, sign-off | closed |
-| Power, top workload | estimate | 51.0 mW (one tile 1.26 mW), typical corner | release, sign-off | estimate, SRAMs at 5 mW each |
-| Pass-two latency | ≤ 23 cycles | 20 | release, bench | closed |
-| Throughput | ≥ 16 × lanes terms/cycle | 32.000 at 2 lanes | release, bench | closed |
-| Turnaround per batch | about 150 cycles (plan) | 138 (91 + 47) | release, bench | measured |
-| Lanes per tile | 1 to 2, nearest 24,000 cells | 2 (17,090 cells) | First synthesis and sizing | chosen |
-| Cells, whole block | about 401,000 planned | 300,312 (16 × 17,085 + 26,952, buffers and ties aside) | release, sign-off | corrected in the plan |
-| SLVT share | ≤ 25% per level | tile 2.3%, top 4.9%; top 5.1% without hold buffers, 5.6% without any inserted buffer | release, check-vt; analysis | closed |
-| Inserted cells, top | as few as serve | 1,297 hold (2,088 in 1.1), 515 electrical, 2,617 setup, 384 port buffers; 3,933 cells back to LVT | analysis | closed |
-| Particle port hold buffers | what the budget costs | 420 (587 in 1.1), hold +28.5 ps mean, +22.9 ps worst at FF | particle-hold | closed, about one buffer a port over the budget |
-| Tile utilization | start at 60% | 63.3% placed, 64.8% final | release, layout reports | closed |
-| Channels between tiles | ≤ 12 µm | 6.372 µm | release, check-floorplan | closed |
-| Outline | about 3:1 | 553.932 × 192.780 µm (2.87:1) | release, sign-off goals | frozen |
-| Slice registers | within 2 µm, bit order | all 600 at 0.000 µm, final | release, check-slices | closed |
-| Force FIFO output register | beside its pins, bit order | 112 bits 0.96 µm from their pins on average, 1.19 µm at worst (20.3 and 80.6 µm in 1.1) | release, check-floorplan | closed |
-| Bench, coverage, mutants, both levels | pass | pass; lines 99.8% / 100%, mutants 93% / 100% | release, sign-off | closed |
-| Four-state run, no control output unknown | pass | control outputs known 6 edges after the core reset pin rises | release, fourstate-final | closed |
-| Scan shift through every chain | pass | 2 tile and 32 top chains | release, scan-shift | closed |
-| Scan capture on the final netlists | pass | 2 tile and 32 top chains, 8 patterns each | release, scan-capture | closed |
-| Full scan | every register on a chain | tile 1,817 of 1,817, top 37,097 of 37,097 | release, scan-count | closed |
-| Particle and force ports low in reset | pass, both reset orders | pass (release_core_first, release_axi_first) | release, bench | closed |
-| Timing models against flat timing | within 5 ps | seven models pass (tile SS, TT, FF; top SS, FF in both modes), worst 2.4 ps (top SS, `scan_out[2]`), tile 0.5 ps; a model with an arc moved by 20 ps fails | release, check-model | closed |
-| Hand-off SDCs against the project's | every port equal | 12 SDCs (level × mode × corner), no file sourced; every port's setup and hold slack equal to the project's SDC to 0.0000 ps (238 tile and 398 top ports); a copy with one budget moved by 1 ps fails; the release's shift files name references 3.2 ps from sign-off's, fixed after the release | release, check-handoff-sdc | closed |
+| Target | Limit | Measured | State |
+|---|---|---|---|
+| Sign-off, every level | SIGNOFF PASS | tile 28 checks, top 31, ECO 32, release bars | closed |
+| Setup at SS, 833 ps | ≥ 0 | tile +24.5 ps func, +5,745.3 ps shift; released top +22.4 ps func, +600.7 ps shift | closed |
+| Hold at FF | ≥ 0 | tile +9.9 ps, released top +8.5 ps, both modes | closed |
+| Frozen against release 1.2 | only the ECO's cells | 755 cells added, 90 removed, 0 moved, 1,240 nets routed again | closed |
+| Flat timing, whole chip | ≥ 0 | released top flat with its tiles: setup +18.6 ps at SS, hold +8.5 ps at FF, both modes | closed |
+| Insertion delay, clk to any register | ≤ 595 ps (714 via divider) | 419.4 ps core, 431.8 ps AXI (SS, func) | closed |
+| Skew within a domain | ≤ 100 ps | 60.8 ps core, 1.9 ps AXI (SS) | closed |
+| Clock edge, every clock pin | ≤ 80 ps (the SDCs' limit) | 77.3 ps at a run counter flop (top), 54.1 ps (tile), at SS; every tree pin read at every corner and mode | closed |
+| Static IR drop | tile ≤ 0.5%, top ≤ 1.5% | tile 0.14% (0.945 mV), top 1.19% (8.33 mV, at the coefficient SRAM) | closed |
+| Power, top workload | estimate | 51.2 mW (one tile 1.26 mW), typical corner, SRAMs at 5 mW each | estimate |
+| Pass-two latency | ≤ 23 cycles | 20 | closed |
+| Throughput | ≥ 16 × lanes terms/cycle | 32.000 at 2 lanes | closed |
+| Turnaround per batch | about 150 cycles (plan) | 138 (91 + 47) | measured |
+| Cells, whole block | about 401,000 planned | 300,659 (16 × 17,085 + 27,299, buffers and ties aside) | corrected in the plan |
+| SLVT share | ≤ 25% per level | tile 2.3%, released top 5.7% | closed |
+| Tile utilization | start at 60% | 63.3% placed, 64.8% final | closed |
+| Channels between tiles | ≤ 12 µm | 6.372 µm | closed |
+| Outline | about 3:1 | 553.932 × 192.780 µm (2.87:1) | frozen |
+| Slice registers | within 2 µm, bit order | all 600 at 0.000 µm, final | closed |
+| Bench, coverage, mutants | pass | pass at every level; both counters predicted to the edge in all twelve runs, saturation by `make sim-counters` | closed |
+| Four-state run, no control output unknown | pass | control outputs known 6 edges after the core reset pin rises | closed |
+| Scan shift, capture, full scan | every chain, every register | 2 tile and 32 top chains shift and capture over 8 patterns, a broken chain caught; 1,817 of 1,817 and 37,166 of 37,166 registers on chains | closed |
+| Timing models against flat timing | within 5 ps | seven models pass (tile SS, TT, FF; top SS and FF in both modes), worst 2.36 ps (top SS, `scan_out[2]`); a model with an arc moved by 20 ps fails | closed |
+| Hand-off SDCs against the project's | every port equal | 12 SDCs (level × mode × corner), every port's setup and hold slack equal to the project's SDC to 0.0000 ps; a copy with one budget moved by 1 ps fails | closed |
 
-### Run-counters ECO (release 1.3, prepared)
+### 1.4 GHz grade (in progress, not signed off)
 
-Release 1.3 is release 1.2 with one functional ECO on the top, which adds the
-read-only registers RUN_CYCLES and FORCE_STALLS (`doc/interface.rst`, "Run
-counters"). The ECO is a patch in `eco/run_counters/` and a script on a copy of
-the signed-off top (`flow/run_counters/`), with its own sign-off configuration
-`signoff/kse_top_run_counters.toml`. It is built and signed off on the
-development build of commit a45bcc7 (record "Run counters ECO" in `runs/`);
-**the release run of 1.3 has not been made**, so release 1.2 above is the
-release in force.
+The 1.4 GHz grade closes the same engine at 714 ps, for a node fabric at
+half the DDR5-5600 clock, in the same outlines and with the same pins and
+cycle behaviour (`doc/plan.rst`, "1.4 GHz grade"). It is built from the same
+RTL, with the macro `KSE_GRADE_1400` at the top, and the same scripts, with
+its own constraints and settings, as the levels `kse_tile_1400` and
+`kse_top_1400`. Its figures come from a development build of commit 28b7895
+(records "1.4 GHz grade: the signed-off layouts at 714 ps" and "1.4 GHz
+grade: tile and top trials"). The grade has not had a release run, so it is
+not signed off.
 
-![The ECO's cells: its gates in the west cap beside the register unit, and one new register in each spine stage and at the force output](doc/images/kse_top_run_counters.png)
+| Target | Limit | Measured | State |
+|---|---|---|---|
+| Released layouts at 714 ps | (baseline) | tile −94.5 ps (758 endpoints), flat top −95.2 ps (13,052) | measured |
+| Sign-off, `kse_tile_1400` | SIGNOFF PASS | SIGNOFF PASS, 27 checks, without the release bars | closed on the dev build |
+| Sign-off, `kse_top_1400` | SIGNOFF PASS | SIGNOFF PASS, 30 checks, without the release bars | closed on the dev build |
+| Setup at SS, 714 ps | ≥ 0 | tile +14.0 ps func, +5,738.3 ps shift; top +9.7 ps func, +380.2 ps shift | closed on the dev build |
+| Hold at FF | ≥ 0 | tile +12.3 ps, top +9.9 ps, both modes | closed on the dev build |
+| Flat timing, whole chip | ≥ 0 | setup +9.66 ps at SS, hold +9.90 ps at FF, both modes | closed on the dev build |
+| Insertion, skew, clock edge | 595 / 100 / 80 ps | core 412.1 ps, AXI 451.5 ps; 46.0 / 3.7 ps; 73.0 ps top, 62.7 ps tile, every tree pin at every corner and mode | closed on the dev build |
+| SLVT share | ≤ 25% per level | tile 10.2%, top 14.9% | closed |
+| Outlines and top pins | release 1.2's | tile 55.404 × 80.190 µm; all 398 signal pins of the top equal to release 1.2's in layer, place, size and order | closed |
+| Static IR drop | tile ≤ 0.5%, top ≤ 1.5% | tile 0.16% (1.09 mV), top 1.41% (9.84 mV), SRAMs at 6 mW each | closed on the dev build |
+| Power | estimate | one tile 1.53 mW at the typical corner (1.26 mW at 1.2 GHz); top 61.7 mW with its tiles (51.2 mW at 1.2 GHz) | estimate |
+| Pass-two latency, throughput | ≤ 23, 32 terms/cycle | 20, 32.000 | closed |
+| Own checks | pass | floorplan with 16 planted faults, slices, Vt, clocks, flat timing, unclocked registers, four-state, scan shift with a broken chain, capture, full scan (1,817 and 8,094 flops), the tile bench at 714 ps on RTL and netlist | closed on the dev build |
+| Hand-off views and their checks | pass | seven models within 2.33 ps of flat timing, every port's slack under the handed-off SDCs equal to the project's, both planted faults fail | closed on the dev build |
 
-| Target | Limit | Measured | Run | State |
-|---|---|---|---|---|
-| ECO sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks with `record`, on commit a45bcc7 with the final bench (`build/signoff_run_counters`, 50 min); the level's rows of `runs/signoff.csv` come from an earlier whole run with `--record` | dev, sign-off | closed on the dev build, not yet under the release bars |
-| Frozen against release 1.2 | only the ECO's cells change | 755 cells added, 90 removed, 0 moved, 1,240 nets routed again; goals 1,500 / 600 / 0 / 3,000 | dev, sign-off | closed |
-| Setup, ECO, SS | ≥ 0 at 833 ps | +22.4 ps func, +600.7 ps shift | dev, sign-off | closed |
-| Hold, ECO, FF | ≥ 0 | +8.5 ps, both modes | dev, sign-off | closed |
-| Flow's final timing against sign-off, ECO | within 2 ps, 2% | setup at SS +21.7 ps in the flow against +22.4 ps (the base flow read 2.4 ps over); every slack, slew and load row within 2 ps and 2%; output ports lower in the flow, as at the other levels | dev, correlation | closed |
-| Clock edge at a register, ECO | ≤ 80 ps | 77.3 ps at a new counter flop (SS) | dev, sign-off and correlation | closed, 2.7 ps under the limit |
-| Own checks on the ECO layout | pass | flat timing +18.6 ps setup at SS, +8.5 ps hold at FF; insertion 419.4 ps core, 431.8 ps AXI; skew 60.8 / 1.9 ps; SLVT 5.7%; 37,166 of 37,166 top registers on chains; scan shift, capture, four-state run and the floorplan check pass, each planted fault fails | dev, checks-eco | closed |
-| Counters to the edge | every read predicted | all twelve runs, with the review's cases inside them, the register unit's occupancy behind window accesses included; saturation by its own bench (`make sim-counters`) | dev, sign-off bench | closed |
+Open items of the grade: the release run (`make release` now signs off and
+checks all five levels), the correlation of the flow's final timing with
+sign-off at the grade's levels, and running the grade's stages side by side
+so that a release fits in about three hours.
 
-Open and weak items (each in `doc/release.rst` with its reason):
+Open and weak items of release 1.3 (each in `doc/release.rst` with its reason):
 
 - The router's timer reads output-port slack 7 to 43 ps lower than
-  sign-off's, at both levels, because it takes the other clock edge of the
-  reference register and the reconvergence credit (record "Flow against
-  sign-off"). The flow is the pessimistic side there.
+  sign-off's, because it takes the other clock edge of the reference
+  register and the reconvergence credit (record "Flow against sign-off").
+  The flow is the pessimistic side there.
 - The port budgets count from the register nearest the mean clock arrival,
   and the register picked can differ between the flow's two-corner repair
-  sessions and sign-off's one-corner sessions by some picoseconds of late
-  arrival; the ECO stage read +29.6 ps of setup where sign-off read +23.4 ps.
-- The particle port's hold buffers still hold about 13 ps more than the ECO's
-  aim (record "Particle port hold buffers"). The entries of ten force FIFO
-  bits stand more than 30 µm from their output register.
-- Top core skew rose to 60.7 ps at SS (48.7 in 1.1), within the 100 ps
-  limit; the tap balance pads in whole buffers.
-- The release run's handed-off shift-mode SDCs count their budgets from
-  reference registers 3.2 to 3.3 ps of clock arrival away from sign-off's
-  (against 4,000 ps shift budgets): the resolving session read the kit's
-  clock gate as it is. Since the release, `make handoff` resolves shift with
-  the constant on the scan flops and names sign-off's registers at every
-  corner (`doc/views.rst`, "Constraints"); the released files are unchanged.
+  sessions and sign-off's one-corner sessions by some picoseconds.
+- The particle port's hold buffers still hold about 13 ps more than the aim
+  (record "Particle port hold buffers"). The entries of ten force FIFO bits
+  stand more than 30 µm from their output register.
+- After the ECO's edit one clock gate input read 87.1 ps; the ECO's timing
+  round brought every clock pin under 80 ps, but the stage fails only on a
+  new flop's edge, and the check of every pin is `make checks-eco`.
+- The ECO rebuilds only the patch's candidate cones; a candidate that the
+  list misses would show only in sign-off's equivalence and RTL checks.
 - Power and every SRAM timing figure rest on the SRAMs' typical-only models
   and are estimates. Sign-off's DRC runs on a sample of windows, and its RTL
   check rests some compare points on random cycles.
@@ -126,10 +120,10 @@ Open and weak items (each in `doc/release.rst` with its reason):
 | `tb/`, `tests/cases/`, `model/` | the testbench, its vectors, and the bit-exact reference model with the vector generator |
 | `sim/models/` | the project's simulation models of both SRAMs and the clock gate |
 | `constraints/` | one SDC per level and mode (func, shift) |
-| `flow/` | the layout scripts: a shared library and setup, floorplan, slice, power-grid, scan, placement, clock and ECO steps per level |
+| `flow/` | the layout scripts: a shared library and setup, floorplan, slice, power-grid, scan, placement, clock and ECO steps per level, and the 1.4 GHz grade's settings |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions and which tool runs each step |
 | `eco/` | the RTL and bench patch of each functional ECO, for `patch -p1` on a copy of the tree |
-| `signoff/` | sign-off configuration per level and ECO, the locked limits, and `pending` |
+| `signoff/` | sign-off configuration per level, ECO and grade, the locked limits, and `pending` |
 | `designs/` | the design description of each level for sign-off |
 | `doc/` | the specification (`plan.rst`), the interface, the design review, verification notes, the hand-off views, the integration notes and the release notes |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -141,10 +135,21 @@ layout, simulation and equivalence tools listed in `tools/README.rst`,
 OpenROAD (the routed stages' parasitics, pictures and the project's own checks), Verilator, Python 3 and
 GNU make, and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`.
 
-The test command is `make ci`, which `.ci/run` calls. Other targets:
+The test command is `make ci`, which `.ci/run` calls. CI runs sign-off's
+lock, design, bench, coverage and mutant checks at `kse_tile`, `kse_top` and
+the ECO's level, and its lock, design and bench checks at both grade levels;
+the tile's flow through global placement with the equivalence proof of its
+netlist, at both grades; the early sign-off of all five levels; the
+floorplan check of the placed tile and top; and the ECO's patch, reference
+synthesis and saturation bench. On a clean clone of commit 002a2f1, with a
+release run beside it on the same 15 cores, it took 26 minutes; the grade's
+part took 3.6 minutes alone.
 
-    make signoff                   # every level to GDS, the ECO, the sign-off command on all three, the own checks
-    make release                   # signoff with the release bars, then the hand-off from the ECO and its checks
+    make signoff                   # every level to GDS, the ECO, the grade, the sign-off command on all five, the own checks
+    make release                   # signoff with the release bars, then both hand-offs and their checks
+    make signoff-1400 checks-1400  # the 1.4 GHz grade's sign-off and its own checks
+    make handoff-1400              # the grade's hand-off views in build/handoff_1400 and their checks
+    make grade-tile-final-tile grade-top-final-top   # any tile or top target, for the grade
     make handoff check-model       # the hand-off views in build/handoff and their model checks
     make eco-final eco-gds         # the run-counters ECO on the signed-off top, into build/kse_top_run_counters
     make checks-eco handoff-eco    # the own checks and the hand-off on the ECO's layout
@@ -157,7 +162,8 @@ The test command is `make ci`, which `.ci/run` calls. Other targets:
     python3 model/kse_model.py     # the model's own width checks
 
 Every result is rebuilt from committed files into `build/`, and a stage is
-redone only when the content of its inputs changes. `make signoff` took
-about 80 minutes on 15 cores before the ECO, most of it in the top's sign-off
-run; the ECO's sign-off run and its own checks add about 80 minutes more (the
-development build's runs took 47 and 30 minutes).
+redone only when the content of its inputs changes. The release run of 1.3
+took 191 minutes on 15 cores (tile sign-off 16, top 46, ECO 47, own checks 57,
+hand-off 16), with other work beside it. The grade adds its tile's sign-off
+(18 minutes), its top's (50), its own checks (30) and its hand-off (19), as
+measured on the development build; these still run after the 1.2 GHz chain.
