@@ -847,3 +847,26 @@ Not covered
 - Mutants that change only the reset value of a register that is written
   before it is read, or a memory enable that is active more often than needed,
   are not visible at the ports and survive.
+
+1.4 GHz grade
+-------------
+
+The grade is checked by the same benches as the 1.2 GHz part, so any change
+of its behaviour at a port that they see fails it. Both grade levels run the
+top bench with the run-counters patch applied (the ECO's sources), with the
+macro ``KSE_GRADE_1400`` defined and the clock at 714 ps. At
+``kse_tile_1400`` the bench tests the tile in place, as at ``kse_tile``, and
+the tile's own bench is its extra bench. Since a release run of sign-off
+leaves extra benches out, ``make checks-1400`` also runs the tile bench at
+714 ps on the grade tile's RTL and on its final netlist, and fails unless the
+bench reports its rising edges 0.714 ns apart.
+
+On the development build of commit 28b7895 both grade levels passed
+sign-off's bench, coverage, mutant and gate-level checks (record "1.4 GHz
+grade: tile and top trials"). The bench read a pass-two latency of 20 edges
+and 32.000 terms a cycle at 714 ps, the same as at 833 ps. The grade's one
+RTL change, the force FIFO's entry gates, writes the free entry at the write
+pointer for a bypassed record. No bench run can tell the two FIFOs apart at
+the ports, and the review's simulation of the unit alone with and without
+the macro found their port and credit traces equal at every edge (design
+review, row G7).
