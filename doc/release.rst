@@ -9,7 +9,7 @@ folder of its own, under the level names ``kse_tile`` and ``kse_top``.
 
 On a development build of commit 28b7895 both levels end SIGNOFF PASS at
 714 ps without the release bars (record "1.4 GHz grade: tile and top
-trials"): the tile with 27 checks, +14.0 ps of setup at SS and +12.3 ps of
+trials"): the tile with 28 checks, +14.0 ps of setup at SS and +12.3 ps of
 hold at FF, and the top with 30 checks, +9.7 ps and +9.9 ps. Every own check
 of the grade passes, flat timing of the whole chip reads +9.66 ps of setup
 and +9.90 ps of hold, the top's pins equal release 1.2's, and the grade's

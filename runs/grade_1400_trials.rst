@@ -129,7 +129,18 @@ release bars, with ``--record`` (which writes the level's rows into
 
 The top's run (``signoff run signoff/kse_top_1400.toml --out
 build/signoff_top_1400 -j 4 --record``, commit acde387) took 50 minutes
-beside the release run of 1.3.
+beside the release run of 1.3. The tile's shift constraints gained a comment
+after its run, so the tile was signed off again on the same layout (``make
+signoff-tile-1400``, commit 2768448), which gave the same figures and
+``SIGNOFF PASS kse_tile_1400: 28 passed``, its record check within 2%.
+
+The flow's own final timing of both levels against these runs (``make
+correlation-1400``, table in ``runs/correlation_table_1400.rst``) agrees
+within 0.1 ps on hold in every mode and corner and within 1.1 ps on setup,
+but for the rows whose worst endpoint is an output port, which read 10 to
+42 ps lower in the flow. That is the cause found at 1.2 GHz (record "Flow
+against sign-off"): the router takes the reference register's early clock
+and the reconvergence credit, so the flow is the pessimistic side.
 
 =========  =====  =========  =========  =========  =========
 Level      Mode   Setup SS   Hold SS    Setup FF   Hold FF
@@ -172,8 +183,7 @@ What was not run
 ----------------
 
 No release run of the grade was made, so neither level has been judged under
-the release bars. The flow's final timing has not yet been set beside
-sign-off's at the grade's levels. No trial changed the floorplan, the pins,
+the release bars. No trial changed the floorplan, the pins,
 the clock tree or any setting of the 1.2 GHz levels, and the 1.2 GHz tile's
 DEF and both levels' synthesized netlists were rebuilt byte for byte after
 the scripts gained the grade's settings.

@@ -70,7 +70,7 @@ not signed off.
 | Target | Limit | Measured | State |
 |---|---|---|---|
 | Released layouts at 714 ps | (baseline) | tile −94.5 ps (758 endpoints), flat top −95.2 ps (13,052) | measured |
-| Sign-off, `kse_tile_1400` | SIGNOFF PASS | SIGNOFF PASS, 27 checks, without the release bars | closed on the dev build |
+| Sign-off, `kse_tile_1400` | SIGNOFF PASS | SIGNOFF PASS, 28 checks with its record, without the release bars | closed on the dev build |
 | Sign-off, `kse_top_1400` | SIGNOFF PASS | SIGNOFF PASS, 30 checks, without the release bars | closed on the dev build |
 | Setup at SS, 714 ps | ≥ 0 | tile +14.0 ps func, +5,738.3 ps shift; top +9.7 ps func, +380.2 ps shift | closed on the dev build |
 | Hold at FF | ≥ 0 | tile +12.3 ps, top +9.9 ps, both modes | closed on the dev build |
@@ -82,12 +82,12 @@ not signed off.
 | Power | estimate | one tile 1.53 mW at the typical corner (1.26 mW at 1.2 GHz); top 61.7 mW with its tiles (51.2 mW at 1.2 GHz) | estimate |
 | Pass-two latency, throughput | ≤ 23, 32 terms/cycle | 20, 32.000 | closed |
 | Own checks | pass | floorplan with 16 planted faults, slices, Vt, clocks, flat timing, unclocked registers, four-state, scan shift with a broken chain, capture, full scan (1,817 and 8,094 flops), the tile bench at 714 ps on RTL and netlist | closed on the dev build |
+| Flow's final timing against sign-off | within 2 ps | hold within 0.1 ps at every level, mode and corner; setup within 1.1 ps but where an output port is worst (10 to 42 ps lower in the flow, as at 1.2 GHz) | closed, with its cause |
 | Hand-off views and their checks | pass | seven models within 2.33 ps of flat timing, every port's slack under the handed-off SDCs equal to the project's, both planted faults fail | closed on the dev build |
 
 Open items of the grade: the release run (`make release` now signs off and
-checks all five levels), the correlation of the flow's final timing with
-sign-off at the grade's levels, and running the grade's stages side by side
-so that a release fits in about three hours.
+checks all five levels and builds both hand-offs), and running the grade's
+stages beside the 1.2 GHz chain so that a release fits in about three hours.
 
 Open and weak items of release 1.3 (each in `doc/release.rst` with its reason):
 
