@@ -34,6 +34,8 @@ figures.
 | Setup at SS, 833 ps | ≥ 0 | tile +24.5 ps func, +5,745.3 ps shift; released top +22.4 ps func, +600.7 ps shift | closed |
 | Hold at FF | ≥ 0 | tile +9.9 ps, released top +8.5 ps, both modes | closed |
 | Frozen against release 1.2 | only the ECO's cells | 755 cells added, 90 removed, 0 moved, 1,240 nets routed again | closed |
+| Flow's final timing against sign-off | within 2 ps, 2% | released top: every slack, slew and load row within 2 ps and 2% (setup at SS +21.7 ps in the flow, +22.4 ps in sign-off); the base top's func SS row 2.4 ps optimistic, and output ports 10 to 43 ps lower in the flow, both with their causes (record "Flow against sign-off"); `runs/correlation_table.rst` | closed, one base row 0.4 ps over |
+| Registers without a rising clock edge | 0 in every layout session | 0 in every session of every level, both modes | closed |
 | Flat timing, whole chip | ≥ 0 | released top flat with its tiles: setup +18.6 ps at SS, hold +8.5 ps at FF, both modes | closed |
 | Insertion delay, clk to any register | ≤ 595 ps (714 via divider) | 419.4 ps core, 431.8 ps AXI (SS, func) | closed |
 | Skew within a domain | ≤ 100 ps | 60.8 ps core, 1.9 ps AXI (SS) | closed |
@@ -141,9 +143,10 @@ the ECO's level, and its lock, design and bench checks at both grade levels;
 the tile's flow through global placement with the equivalence proof of its
 netlist, at both grades; the early sign-off of all five levels; the
 floorplan check of the placed tile and top; and the ECO's patch, reference
-synthesis and saturation bench. On a clean clone of commit 002a2f1, with a
-release run beside it on the same 15 cores, it took 26 minutes; the grade's
-part took 3.6 minutes alone.
+synthesis and saturation bench. On a clean clone of commit 2768448 with an
+empty `HOME`, `.ci/run` ended with exit 0 after 24 minutes, with a sign-off
+run of the grade tile beside it on the same 15 cores; the grade's part took
+3.6 minutes of that on an earlier rehearsal.
 
     make signoff                   # every level to GDS, the ECO, the grade, the sign-off command on all five, the own checks
     make release                   # signoff with the release bars, then both hand-offs and their checks
