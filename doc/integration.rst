@@ -755,9 +755,11 @@ integrator sees these differences only:
 - A tile draws 1.53 mW in sign-off's estimate at the typical corner, against
   1.26 mW at 1.2 GHz, with SLVT at 10.2% of its cells.
 
-The grade is not signed off yet. Its tile ends SIGNOFF PASS at 714 ps and
-its top meets setup and hold in sign-off's timing checks (record "1.4 GHz
-grade: tile and top trials"). The open items are listed in the README.
+The grade is not signed off yet. On a development build both of its levels
+end SIGNOFF PASS at 714 ps without the release bars, with +14.0 ps (tile)
+and +9.7 ps (top) of setup at SS and +12.3 and +9.9 ps of hold at FF, and
+every own check passes (record "1.4 GHz grade: tile and top trials"). Its
+release run has not been made.
 
 Known weak items
 ----------------
