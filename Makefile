@@ -38,11 +38,14 @@ export PLATFORM_DIR LIB_FILES LEF_FILES DONT_USE
 # CONTENT STAMPS
 # A stage's stamp holds the hashes of its inputs and of its settings. The stamp is rewritten,
 # and the stage redone, only when that content changes, never for a newer date alone.
+# Each evaluation writes a temporary file of its own, so that make calls that run side by
+# side can read the same stamp: while the content stands, none of them rewrites it.
 # $(call content_stamp,settings)
 define content_stamp
 @mkdir -p $(@D)
-@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))' | sha256sum; } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+@new=$$(mktemp $@.new.XXXXXX); \
+{ sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))' | sha256sum; } > $$new; \
+if cmp -s $$new $@; then rm $$new; else chmod 644 $$new; mv $$new $@; echo "$@: inputs changed"; fi
 endef
 
 .PHONY: FORCE
@@ -89,8 +92,10 @@ sim-counters: eco-src $(SIM_CELLS)
 help:
 	@echo "Targets:"
 	@echo "  ci                 the checks that CI runs"
-	@echo "  signoff            every level to GDS, the ECO, the sign-off command and the own checks"
-	@echo "  release            signoff with the release bars, then the hand-off views and their checks"
+	@echo "  signoff            all five levels to GDS, the sign-off command on each, the own checks and both"
+	@echo "                     hand-offs, as a graph of stages side by side (logs in build/stages)"
+	@echo "  release            signoff with the release bars, the correlation tables and the checkout check"
+	@echo "  signoff-1400       the 1.4 GHz grade's part of the graph: layouts, sign-off, own checks, hand-off"
 	@echo "  handoff check-model  the hand-off views in build/handoff and their model checks"
 	@echo "  handoff-eco        the hand-off with the run-counters ECO's top, and its checks"
 	@echo "  eco-src eco-synth eco-base eco-edit eco-final eco-gds  the run-counters ECO, stage by stage"
@@ -144,33 +149,36 @@ ci-grade: eco-src
 	signoff run signoff/kse_top_1400.toml --early $(GRADE_TOP_OUT)/1_synth.v --out $(CI_OUT)/top_1400_early
 
 # SIGN-OFF
-# Every level from its committed files to GDS, the sign-off command on the
-# tile and then on the top, whose levels check reads the tile's run, and the
-# project's own checks and simulations on the final databases. The 1.4 GHz
-# grade's levels and checks follow (signoff-1400, in flow/grade_1400.mk).
+# Every level from its committed files to GDS, the sign-off command on each of the five
+# levels, whose levels check reads the run of the tile under it, the project's own checks
+# and simulations on the final databases, and both hand-offs with their checks. The work is
+# a graph of stages (STAGE GRAPH, below), of which make runs up to STAGE_JOBS side by side.
 SIGNOFF_JOBS := 4
-# make signoff SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moved the figures.
+# make signoff SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moved the
+# figures. Each run with --record rewrites that file, so such runs go one stage at a time.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-tile signoff-eco signoff-own
-signoff: signoff-tile signoff-top signoff-eco signoff-own signoff-1400
+signoff:
+	rm -rf $(STAGE_OUT)
+	$(MAKE) -j $(STAGE_JOBS) --no-print-directory signoff-graph
+	@$(call stage_summary)
 
+# The bodies of the stages, each a serial make call of its own.
 signoff-tile: views-tile gds-tile
 	signoff run signoff/kse_tile.toml --out build/signoff_tile -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-top: signoff-tile
-
-# The run-counters ECO on the signed-off top, once the top has passed: the release's
-# database checked against the hand-off manifest, the ECO's stages and GDS, and its own
-# sign-off run, whose levels check reads the tile's run as the top's does.
-signoff-eco: signoff-top
+# The run-counters ECO on the release's top: the database checked against the hand-off
+# manifest, the ECO's stages and GDS, and its own sign-off run, whose levels check reads
+# the tile's run as the top's does. A release needs both the top's run and this one to pass.
+signoff-eco:
 	$(MAKE) eco-base eco-final eco-gds
 	signoff run signoff/kse_top_run_counters.toml --out build/signoff_run_counters -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The own checks on both levels as signed off, then on the ECO's layout, with the ECO's
 # shift timing, its netlist against the reference, the planted faults of both, and the
 # counters' saturation bench.
-signoff-own: signoff-eco
+signoff-own:
 	$(MAKE) checks
 	$(MAKE) check-floorplan LEVEL=kse_tile DEF=$(TILE_OUT)/6_final.def
 	$(MAKE) check-floorplan LEVEL=kse_top DEF=$(TOP_OUT)/6_final.def
@@ -184,19 +192,79 @@ signoff-own: signoff-eco
 	$(MAKE) sim-counters
 
 # RELEASE
-# The sign-off of every level with the release bars, under which nothing may stay open,
-# then the hand-off, whose top is the ECO's, with the model checks against flat timing,
-# the hand-off constraints against the project's, and each check's planted fault, the
-# 1.4 GHz grade's hand-off and its checks, and the correlation table of the three
-# 1.2 GHz levels. Every output goes into build/, and the
-# checkout must end as clean as it began.
-# The record (runs/signoff.csv) is renewed by a sign-off run of its own,
+# The graph of make signoff with the release bars, under which nothing may stay open, and
+# the correlation tables of the three 1.2 GHz levels and of the grade's two. The hand-offs
+# are the ECO's top with the 1.2 GHz tile and the grade's, each with the model checks
+# against flat timing, the hand-off constraints against the project's, and each check's
+# planted fault. Every output goes into build/, and the checkout must end as clean as it
+# began. The record (runs/signoff.csv) is renewed by a sign-off run of its own,
 # make signoff SIGNOFF_FLAGS=--record, since the release run must not write into the checkout.
 RELEASE_FLAGS ?= --release
 .PHONY: release
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="$(RELEASE_FLAGS)"
-	$(MAKE) handoff-eco
-	$(MAKE) handoff-1400
-	$(MAKE) correlation CORRELATION_ECO_OUT=$(ECO_OUT) CORRELATION_COMMIT=$$(git rev-parse --short HEAD) CORRELATION_RUN="make release"
+	rm -rf $(STAGE_OUT)
+	$(MAKE) -j $(STAGE_JOBS) --no-print-directory release-graph SIGNOFF_FLAGS="$(RELEASE_FLAGS)"
+	@$(call stage_summary)
 	$(MAKE) check-checkout
+
+# STAGE GRAPH
+# A stage is one serial make call (make -j1, as each ran before the graph), with its output
+# in STAGE_OUT/NAME.log and a row of STAGE_OUT/stages.tsv for its start, end and verdict.
+# Stages that don't depend on each other run side by side, each on the thread counts that
+# its tools are given, so that a run repeats exactly. Two stages never build the same file:
+# the layouts are made before any stage that reads them, and a stage only reads them.
+#
+#   sources ─┬─ layout ──────┬─ signoff-tile ──┬─ signoff-top ─┬─ correlation
+#            │               │                 └─ signoff-eco ─┘
+#            │               ├─ own
+#            │               ├─ handoff
+#            │               └──────────────┐
+#            └─ layout-1400 ─┬──────────────┴─ checks-1400
+#                            ├─ handoff-1400
+#                            └─ signoff-tile-1400 ── signoff-top-1400 ── correlation-1400
+#
+# The nodes are listed longest chain first, since make starts them in that order.
+STAGE_JOBS = $(if $(filter --record,$(SIGNOFF_FLAGS)),1,4)
+STAGE_OUT := build/stages
+STAGE_MAKE = $(MAKE) -j1 --no-print-directory
+# $(call stage,name,make goals and variables)
+stage = @scripts/stage.sh $(STAGE_OUT) $(1) $(STAGE_MAKE) $(2)
+stage_summary = echo "Stages (name, start, end, minutes, verdict):"; cat $(STAGE_OUT)/stages.tsv; \
+  grep -h '^SIGNOFF ' $(STAGE_OUT)/*.log || true
+
+STAGES := sources layout layout-1400 signoff-tile signoff-top signoff-eco own handoff \
+  signoff-tile-1400 signoff-top-1400 checks-1400 handoff-1400 correlation correlation-1400
+.PHONY: signoff-graph release-graph $(addprefix stage-,$(STAGES))
+signoff-graph: stage-signoff-top-1400 stage-signoff-top stage-signoff-eco stage-own stage-checks-1400 \
+  stage-handoff stage-handoff-1400
+release-graph: signoff-graph stage-correlation-1400 stage-correlation
+
+stage-sources:
+	$(call stage,sources,eco-src)
+stage-layout: stage-sources
+	$(call stage,layout,views-tile gds-tile final-top gds-top eco-base eco-final eco-gds)
+stage-layout-1400: stage-sources
+	$(call stage,layout-1400,grade-tile-views-tile grade-tile-gds-tile grade-top-final-top grade-top-gds-top)
+stage-signoff-tile: stage-layout
+	$(call stage,signoff-tile,signoff-tile)
+stage-signoff-top: stage-signoff-tile
+	$(call stage,signoff-top,signoff-top)
+stage-signoff-eco: stage-signoff-tile
+	$(call stage,signoff-eco,signoff-eco)
+stage-own: stage-layout
+	$(call stage,own,signoff-own)
+stage-handoff: stage-layout
+	$(call stage,handoff,handoff-eco)
+stage-signoff-tile-1400: stage-layout-1400
+	$(call stage,signoff-tile-1400,signoff-tile-1400)
+stage-signoff-top-1400: stage-signoff-tile-1400
+	$(call stage,signoff-top-1400,signoff-top-1400)
+# The pin check reads the 1.2 GHz top's DEF.
+stage-checks-1400: stage-layout-1400 stage-layout
+	$(call stage,checks-1400,checks-1400)
+stage-handoff-1400: stage-layout-1400
+	$(call stage,handoff-1400,handoff-1400)
+stage-correlation: stage-signoff-top stage-signoff-eco
+	$(call stage,correlation,correlation CORRELATION_ECO_OUT=$(ECO_OUT) CORRELATION_COMMIT=$$(git rev-parse --short HEAD) CORRELATION_RUN="make release")
+stage-correlation-1400: stage-signoff-top-1400
+	$(call stage,correlation-1400,correlation-1400 CORRELATION_COMMIT=$$(git rev-parse --short HEAD) CORRELATION_RUN="make release")

@@ -19,15 +19,21 @@ GRADE_PENDING = $(shell grep -s '^kse_t[a-z]*_1400' signoff/pending)
 GRADE_SIGNOFF_FLAGS = $(if $(GRADE_PENDING),$(filter-out --release,$(SIGNOFF_FLAGS)),$(SIGNOFF_FLAGS))
 
 .PHONY: signoff-1400 signoff-tile-1400 signoff-top-1400
-signoff-1400: signoff-top-1400
-	$(MAKE) checks-1400
+# The grade's part of the stage graph (in the Makefile): its layouts, both sign-off runs,
+# its own checks and its hand-off. The pin check reads the 1.2 GHz top's layout as well.
+signoff-1400:
+	rm -rf $(STAGE_OUT)
+	$(MAKE) -j $(STAGE_JOBS) --no-print-directory stage-signoff-top-1400 stage-checks-1400 stage-handoff-1400
+	@$(call stage_summary)
 
+# The bodies of the grade's sign-off stages.
 signoff-tile-1400: eco-src
 	$(MAKE) grade-tile-views-tile grade-tile-gds-tile
 	signoff run signoff/kse_tile_1400.toml --out build/signoff_tile_1400 -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS)
 
-# The top's levels check reads the grade tile's run, which its configuration names.
-signoff-top-1400: signoff-tile-1400
+# The top's levels check reads the grade tile's run, which its configuration names, so the
+# graph starts this stage once the tile's has ended.
+signoff-top-1400: eco-src
 	$(MAKE) grade-top-final-top grade-top-gds-top
 	signoff run signoff/kse_top_1400.toml --out build/signoff_top_1400 -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS)
 
