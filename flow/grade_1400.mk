@@ -53,3 +53,23 @@ pins-table-1400: $(TOP_OUT)/6_final.def
 # make grade-top-TARGET runs a top target for the grade, such as grade-top-place-top.
 grade-top-%: eco-src
 	$(MAKE) $(GRADE_TILE_VARS) $(GRADE_TOP_VARS) $*
+
+# LAYOUT PICTURES
+# The grade's routed tile and top, drawn as the 1.2 GHz part's are, from the final DEFs as
+# they stand; the top reads the grade tile's abstract.
+GRADE_TOP_LEF_FILES = $(patsubst $(TILE_OUT)/%,$(GRADE_TILE_OUT)/%,$(TOP_LEF_FILES))
+
+doc/images/kse_tile_1400.png: $(GRADE_TILE_OUT)/6_final.def $(TILE_FLOW)/image.tcl flow/lib/caption.tcl
+	mkdir -p $(@D)
+	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIRES=1 IMAGE_CAPTION="$(call image_caption,image-1400)" \
+	  IMAGE_CAPTION_ROWS=$(IMAGE_CAPTION_ROWS) $(call view,$(TILE_FLOW)/image.tcl,$(GRADE_TILE_OUT)/image.log) > /dev/null
+
+doc/images/kse_top_1400.png: $(GRADE_TOP_OUT)/6_final.def $(GRADE_TILE_OUT)/kse_tile.lef $(TOP_FLOW)/image.tcl \
+  $(TOP_FLOW)/image_routed.tcl flow/lib/caption.tcl
+	mkdir -p $(@D)
+	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_VIEW=image_routed.tcl LEF_FILES="$(GRADE_TOP_LEF_FILES)" \
+	  IMAGE_CAPTION="$(call image_caption,image-1400)" IMAGE_CAPTION_ROWS=$(IMAGE_CAPTION_ROWS) \
+	  $(call view,$(TOP_FLOW)/image.tcl,$(GRADE_TOP_OUT)/image_routed.log) > /dev/null
+
+.PHONY: image-1400
+image-1400: doc/images/kse_tile_1400.png doc/images/kse_top_1400.png
