@@ -223,7 +223,10 @@ release:
 #                            ├─ handoff-1400
 #                            └─ signoff-tile-1400 ── signoff-top-1400 ── correlation-1400
 #
-# The nodes are listed longest chain first, since make starts them in that order.
+# make starts a stage once its inputs are done and a slot is free, but among the stages that
+# are ready it does not keep the order of the list: a stage that has waited for a slot can go
+# before one whose inputs have just ended. In release 1.4's run the checks took slots while
+# two sign-off runs waited for them (record "Release 1.4").
 STAGE_JOBS = $(if $(filter --record,$(SIGNOFF_FLAGS)),1,4)
 STAGE_OUT := build/stages
 STAGE_MAKE = $(MAKE) -j1 --no-print-directory
