@@ -42,6 +42,11 @@ No.  Level     Stage reached    WNS (ps)      TNS (ps)  Hold      Overfl  DRC  C
 29   kse_tile  routed, signoff  +24.5         0         +9.9 FF   \-      0    18721  2,668       Release 1.3
 30   kse_top   routed, signoff  +23.4         0         +9.9 FF   \-      0    31166  77,861      Release 1.3
 31   kse_top   ECO, signoff     +22.4         0         +8.5 FF   \-      0    31831  77,940      Release 1.3
+32   kse_tile  routed, signoff  +24.5         0         +9.9 FF   \-      0    18721  2,668       Release 1.4
+33   kse_top   routed, signoff  +23.4         0         +9.9 FF   \-      0    31166  77,861      Release 1.4
+34   kse_top   ECO, signoff     +22.4         0         +8.5 FF   \-      0    31831  77,940      Release 1.4
+35   kse_tile  routed, signoff  +14.0 (714)   0         +12.3 FF  \-      0    19764  2,767       Release 1.4
+36   kse_top   routed, signoff  +9.7 (714)    0         +9.9 FF   \-      0    33703  78,044      Release 1.4
 ===  ========  ===============  ============  ========  ========  ======  ===  =====  ==========  ====================================
 
 Synthesis slack is the synthesis tool's own estimate (est.) with ideal clocks
@@ -56,9 +61,12 @@ router printed a congestion warning without an
 overflow count, and detailed routing ended with no violation. Records of the analyses behind the closure: "Worst
 paths by class", "Inserted cells and SLVT share", "Analyses of the final
 layouts", "Force FIFO in the east cap" and "Closure of both levels"; the
-release runs are in "Release 1.0", "Release 1.1" and "Release 1.2". Release
+release runs are in "Release 1.0" to "Release 1.4". Release
 1.2's flow against its sign-off is in "Flow against sign-off" with the
 generated table "Final timing against sign-off", and its particle port in
 "Particle port hold buffers". Run 24 is the run-counters ECO on release 1.2's
 top, built and signed off on the development build (record "Run counters
-ECO"); release 1.3, the release with that ECO, has not been run.
+ECO"), and runs 29 to 31 are release 1.3, the release with that ECO. Runs 25
+to 28 are the 1.4 GHz grade on the development build, at 714 ps where the
+slack says so; runs 32 to 36 are release 1.4, one run that signed off the
+three 1.2 GHz levels and the grade's two side by side (record "Release 1.4").
