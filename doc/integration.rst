@@ -12,8 +12,10 @@ clock inside. What the ports and registers do is in the interface document
 "Hand-off views".
 
 Figures in these notes are of release 1.2, one ``make release`` from a clean
-checkout of commit f55ff72 (record "Release 1.2"). Figures of sign-off and
-of the hand-off are those of the release run. The others were read from the
+checkout of commit f55ff72 (record "Release 1.2"), but where a section names
+a later release: the run-counters ECO is release 1.3's and the 1.4 GHz grade
+release 1.4's. Release 1.4 rebuilt the 1.2 GHz part's final DEFs byte for
+byte. Figures of sign-off and of the hand-off are those of the release run. The others were read from the
 outputs of ``make`` targets on a development build of the same commit, whose
 final DEF and netlist of each level have the same SHA-256 as the release
 run's. Paths such as ``build/kse_top/...`` are in that build's folder, and
@@ -755,11 +757,22 @@ integrator sees these differences only:
 - A tile draws 1.53 mW in sign-off's estimate at the typical corner, against
   1.26 mW at 1.2 GHz, with SLVT at 10.2% of its cells.
 
-The grade is not signed off yet. On a development build both of its levels
-end SIGNOFF PASS at 714 ps without the release bars, with +14.0 ps (tile)
-and +9.7 ps (top) of setup at SS and +12.3 and +9.9 ps of hold at FF, and
-every own check passes (record "1.4 GHz grade: tile and top trials"). Its
-release run has not been made.
+The grade is signed off in release 1.4, one ``make release`` from a clean
+checkout of commit 17cf625 (record "Release 1.4"): both of its levels end
+SIGNOFF PASS at 714 ps under the release bars, with +14.0 ps (tile) and
++9.7 ps (top) of setup at SS and +12.3 and +9.9 ps of hold at FF, in both
+modes, and every own check passes. Flat timing of the whole chip reads
++9.66 ps of setup at SS and +9.90 ps of hold at FF. The clock reaches the
+core registers at most 412.1 ps after ``clk`` at SS (595 allowed) and the
+AXI registers 451.5 ps after it (714 allowed through the divider), with
+46.0 ps and 3.7 ps of skew. The grade's hand-off is in
+``build/handoff_1400/``, and its manifest is kept in
+``runs/handoff_manifest_1_4_1400.tsv``; the 1.2 GHz part's of the same run
+is in ``runs/handoff_manifest_1_4.tsv``.
+
+The grade's top has the least setup margin of any level, +9.7 ps at SS in
+sign-off, so a neighbor that takes more than its budget at a port is more
+likely to fail there than at the 1.2 GHz part.
 
 Known weak items
 ----------------

@@ -574,6 +574,10 @@ kse_top     +9.7          +9.9 FF     5,751 µm²    14.9%   73.1% (1)
 (1) Of the top's core with the sixteen tiles and both SRAMs counted as cells,
 as the top's stage reports give it (the 1.2 GHz top reads 72.9% so).
 
+Release 1.4's run of commit 17cf625 rebuilt the same final DEFs and
+signed both levels off under the release bars with the same figures (record
+"Release 1.4").
+
 The SRAMs have typical-only views, so the grade's SRAM paths are estimates as
 the 1.2 GHz part's are. The tile loses a few ps of setup and hold when it is
 timed flat in the top, which the tile's 20 ps setup target allows for.

@@ -1,32 +1,45 @@
-Release 1.4 (in preparation)
-============================
+Release 1.4
+===========
 
-Release 1.4 is to be release 1.3 with the 1.4 GHz grade (specification,
-"1.4 GHz grade"): the same engine closed at 714 ps in the same outlines, with
-the same pins and cycle behaviour, as the levels ``kse_tile_1400`` and
-``kse_top_1400``. Its hand-off is built by ``make handoff-1400`` into a
-folder of its own, under the level names ``kse_tile`` and ``kse_top``.
+Release 1.4 is release 1.3 with the 1.4 GHz grade (specification, "1.4 GHz
+grade"): the same engine closed at 714 ps in the same outlines, with the same
+pins and cycle behaviour, as the levels ``kse_tile_1400`` and
+``kse_top_1400``. The 1.2 GHz part is release 1.3's, unchanged: ``make``
+rebuilds its three levels byte for byte. The grade's hand-off is built by
+``make handoff-1400`` into a folder of its own, under the level names
+``kse_tile`` and ``kse_top``.
 
-On a development build of commit 28b7895 both levels end SIGNOFF PASS at
-714 ps without the release bars (record "1.4 GHz grade: tile and top
-trials"): the tile with 28 checks, +14.0 ps of setup at SS and +12.3 ps of
-hold at FF, and the top with 30 checks, +9.7 ps and +9.9 ps. Every own check
-of the grade passes, flat timing of the whole chip reads +9.66 ps of setup
-and +9.90 ps of hold, the top's pins equal release 1.2's, and the grade's
-hand-off passes its model and constraint checks. No release run of the
-grade has been made, so it is not signed off and release 1.3 is the release
-in force.
+It was built and signed off by one ``make release`` from a clean checkout of
+commit 17cf625 in 101 minutes (record "Release 1.4"). All five levels end
+SIGNOFF PASS under the release bars: ``kse_tile`` with 28 checks, ``kse_top``
+with 31, ``kse_top_run_counters`` with 32, ``kse_tile_1400`` with 28 and
+``kse_top_1400`` with 31. Every own check passes on the final layouts of both
+parts, and both hand-offs are built and pass their model and constraint
+checks.
 
-Changes for integration, once released: ``clk`` at 714 ps and the AXI clock
-at 1,428 ps, port budgets of 286 ps (particle), 357 ps (force and
-``axi_phase``) and 643 of 1,428 ps (AXI4-Lite), power of about 61.7 mW at the
-typical corner against 51.2 mW, and nothing else (integration notes, "1.4 GHz
-grade").
+The grade at 714 ps, in sign-off: setup +14.0 ps (tile) and +9.7 ps (top) at
+SS, hold +12.3 ps and +9.9 ps at FF, in both modes; flat timing of the whole
+chip +9.66 ps of setup at SS and +9.90 ps of hold at FF; core insertion
+412.1 ps and AXI 451.5 ps at SS, skew 46.0 and 3.7 ps; SLVT 10.2% of the
+tile's cells and 14.9% of the top's; static IR drop 0.16% and 1.41%.
 
-Open: the release run itself. ``make release`` now signs off and checks all
-five levels and builds both hand-offs, but its stages still run one after
-another, which we estimate at about four and a half hours from the stage
-times of release 1.3 and of the grade's development runs.
+Changes for integration, for a system that takes the grade: ``clk`` at
+714 ps and the AXI clock at 1,428 ps, port budgets of 286 ps (particle),
+357 ps (force and ``axi_phase``) and 643 of 1,428 ps (AXI4-Lite), power of
+about 61.7 mW at the typical corner against 51.2 mW, and nothing else
+(integration notes, "1.4 GHz grade"). A system that keeps the 1.2 GHz part
+sees no change from release 1.3.
+
+Changes in the build: ``make signoff`` and ``make release`` run a graph of
+fourteen stages, up to four side by side, each a serial make call on pinned
+thread counts, with its log and times in ``build/stages/``. make does not
+keep the graph's order among stages that are ready at once, so in the
+release run two sign-off runs waited 17 and 30 minutes for a slot behind the
+own checks (record "Release 1.4").
+
+Open: nothing of the grade stands in ``signoff/pending``. Its top has the
+smallest setup margin of any level (+9.7 ps at SS), and its weak items are
+otherwise those of the 1.2 GHz part (integration notes, "Known weak items").
 
 Release 1.3
 ===========

@@ -863,7 +863,9 @@ bench reports its rising edges 0.714 ns apart.
 
 On the development build of commit 28b7895 both grade levels passed
 sign-off's bench, coverage, mutant and gate-level checks (record "1.4 GHz
-grade: tile and top trials"). The bench read a pass-two latency of 20 edges
+grade: tile and top trials"), and so they did in release 1.4's run of commit
+17cf625, where the tile bench passed on the grade tile's RTL and final
+netlist with its rising edges 0.714 ns apart (record "Release 1.4"). The bench read a pass-two latency of 20 edges
 and 32.000 terms a cycle at 714 ps, the same as at 833 ps. The grade's one
 RTL change, the force FIFO's entry gates, writes the free entry at the write
 pointer for a bypassed record. No bench run can tell the two FIFOs apart at

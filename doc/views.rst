@@ -497,31 +497,32 @@ top AXI4-Lite ports                                      750      643
 top resets, maximum delay                                833      714
 =======================================================  =======  =======
 
-The figures below come from ``make handoff-1400 HANDOFF_SDC_THREADS=1
-CHECK_SDC_SESSIONS=4``, run in a checkout of commit 58810f3 that held the
-grade's hand-off rules as uncommitted changes (``build/handoff_1400_work``
-and the run's log). The two settings hold the run to four threads at a time.
-Every check passed. The largest differences of the model check, model slack
-minus layout slack in ps, are:
+The figures below come from release 1.4's run of commit 17cf625 (record
+"Release 1.4", stage handoff-1400, ``build/stages/handoff-1400.log``). Every
+check passed. The largest differences of the model check, model slack minus
+layout slack in ps, are:
 
 ================  ===========================  ===========================  ===========================  ===========================
 Model             Setup                        Hold                         Late out                     Early out
 ================  ===========================  ===========================  ===========================  ===========================
 kse_tile SS       +0.07 ``bcast_data[83]``     -0.06 ``bcast_data[87]``     -0.48 ``result_z[33]``       -0.23 ``result_x[14]``
-kse_tile FF       -0.06 ``bcast_data[79]``     +0.05 ``bcast_data[85]``     -0.29 ``result_y[32]``       -0.12 ``result_x[14]``
 kse_tile TT       -0.08 ``bcast_data[76]``     +0.09 ``bcast_data[81]``     -0.30 ``result_x[14]``       -0.18 ``result_x[13]``
-kse_top SS        +0.29 ``scan_in[16]``        -0.23 ``scan_in[16]``        -2.87 ``scan_out[31]``       +1.12 ``scan_out[31]``
-kse_top FF        +0.14 ``scan_in[31]``        +0.17 ``s_axi_wvalid``       -2.04 ``scan_out[3]``        +1.03 ``scan_out[3]``
-kse_top SS shift  +0.34 ``s_axi_awvalid``      -0.23 ``scan_in[16]``        -2.87 ``scan_out[31]``       +1.12 ``scan_out[31]``
-kse_top FF shift  +0.14 ``scan_in[31]``        +0.15 ``scan_in[24]``        -2.05 ``scan_out[3]``        +1.03 ``scan_out[3]``
+kse_tile FF       -0.06 ``bcast_data[79]``     +0.05 ``bcast_data[85]``     -0.29 ``result_y[32]``       -0.12 ``result_x[14]``
+kse_top SS        +0.25 ``scan_in[22]``        -0.20 ``scan_in[22]``        -2.32 ``scan_out[2]``        +1.19 ``scan_out[2]``
+kse_top FF        +0.12 ``scan_in[24]``        +0.17 ``s_axi_awvalid``      -1.73 ``scan_out[2]``        +0.99 ``scan_out[2]``
+kse_top SS shift  +0.37 ``s_axi_awvalid``      -0.20 ``scan_in[22]``        -2.33 ``scan_out[2]``        +1.19 ``scan_out[2]``
+kse_top FF shift  +0.14 ``s_axi_awaddr[4]``    -0.12 ``scan_in[24]``        -1.73 ``scan_out[2]``        +0.99 ``scan_out[2]``
 ================  ===========================  ===========================  ===========================  ===========================
 
-The clock tree paths agreed with the register clock arrivals within 0.86 ps
-(the top's SS shift model, 374.05 against 373.19 ps for the latest
+The clock tree paths agreed with the register clock arrivals within 0.44 ps
+(the top's SS shift model, 355.77 against 355.33 ps for the latest
 register). The tile's shift models differed from its functional ones by at
 most 0.32 ps at SS and 0.18 ps at FF over the 1,512 tables. The constraints
 check compared the same ports and edges as in the 1.2 GHz table above, at
 every corner of both levels and modes, with no difference above 0.0000 ps.
+An earlier run on a development build of commit 58810f3, with an earlier
+layout of the grade's top, read its worst difference at ``scan_out[31]``
+(-2.87 ps).
 Both planted faults failed on the moved arc or budget alone::
 
     MISS bcast_valid rise: model 657.33, layout 677.34 ps (-20.01)

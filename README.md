@@ -6,27 +6,34 @@ at a time in a first pass, scales it by each wavevector's Green's-function
 coefficient, and returns one force record per particle in a second pass. It
 runs at 1.2 GHz on ASAP7 as sixteen copies of a hardened two-lane tile
 (`kse_tile`) under a top level (`kse_top`) with two SRAMs, and is controlled
-over AXI4-Lite. A 1.4 GHz grade of the same engine is in progress.
+over AXI4-Lite. A 1.4 GHz grade of the same engine, in the same outlines and
+with the same pins, is signed off beside it (`kse_tile_1400`, `kse_top_1400`).
 
 ![Routed top level: sixteen tiles on either side of the spine, SRAMs in the west cap, force FIFO in the east cap](doc/images/kse_top.png)
 
 ## Status
 
-**Release 1.3**, made by one `make release` from a clean checkout of commit
-9867771 (record "Release 1.3" in `runs/`). Release 1.3 is release 1.2 with
-the run-counters ECO on the top, which adds the read-only registers
-RUN_CYCLES and FORCE_STALLS (`doc/interface.rst`, "Run counters"). All three
-levels end **SIGNOFF PASS** under the release bars: `kse_tile` (28 checks),
-`kse_top`, the release 1.2 database that the ECO starts from (31), and
-`kse_top_run_counters`, the released top (32). The project's own checks pass
-on every final database, and the hand-off is built from the ECO's top into
-`build/handoff/` and checked. The block is signed off at 1.2 GHz. The release
-notes are in `doc/release.rst`, the integration notes in
-`doc/integration.rst`.
+**Release 1.4**, made by one `make release` from a clean checkout of commit
+17cf625 in 101 minutes (record "Release 1.4" in `runs/`). Release 1.4 is
+release 1.3 with the 1.4 GHz grade. All five levels end **SIGNOFF PASS**
+under the release bars: `kse_tile` (28 checks), `kse_top`, the release 1.2
+database that the run-counters ECO starts from (31), `kse_top_run_counters`,
+the released 1.2 GHz top (32), and the grade's `kse_tile_1400` (28) and
+`kse_top_1400` (31). The project's own checks pass on every final database,
+and both hand-offs are built and checked: the 1.2 GHz part's from the ECO's
+top into `build/handoff/`, the grade's into `build/handoff_1400/`. The block
+is signed off at 1.2 GHz and, as the grade, at 1.4 GHz. The release notes are
+in `doc/release.rst`, the integration notes in `doc/integration.rst`.
 
-Figures come from the release run of commit 9867771. The tile's and the base
-top's layouts are byte for byte those of release 1.2, and so are their
-figures.
+Release 1.3 is release 1.2 with the run-counters ECO on the top, which adds
+the read-only registers RUN_CYCLES and FORCE_STALLS (`doc/interface.rst`,
+"Run counters").
+
+### 1.2 GHz part
+
+Figures come from the release run of commit 17cf625 and equal release 1.3's.
+The tile's and the base top's layouts are byte for byte those of release 1.2,
+and so are their figures.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
@@ -57,41 +64,45 @@ figures.
 | Timing models against flat timing | within 5 ps | seven models pass (tile SS, TT, FF; top SS and FF in both modes), worst 2.36 ps (top SS, `scan_out[2]`); a model with an arc moved by 20 ps fails | closed |
 | Hand-off SDCs against the project's | every port equal | 12 SDCs (level × mode × corner), every port's setup and hold slack equal to the project's SDC to 0.0000 ps; a copy with one budget moved by 1 ps fails | closed |
 
-### 1.4 GHz grade (in progress, not signed off)
+### 1.4 GHz grade
 
 The 1.4 GHz grade closes the same engine at 714 ps, for a node fabric at
 half the DDR5-5600 clock, in the same outlines and with the same pins and
 cycle behaviour (`doc/plan.rst`, "1.4 GHz grade"). It is built from the same
 RTL, with the macro `KSE_GRADE_1400` at the top, and the same scripts, with
 its own constraints and settings, as the levels `kse_tile_1400` and
-`kse_top_1400`. Its figures come from a development build of commit 28b7895
-(records "1.4 GHz grade: the signed-off layouts at 714 ps" and "1.4 GHz
-grade: tile and top trials"). The grade has not had a release run, so it is
-not signed off.
+`kse_top_1400`. Its figures come from the release run of commit 17cf625
+(record "Release 1.4"), whose layouts are those of the development build in
+the record "1.4 GHz grade: tile and top trials"; the baseline row is from the
+record "1.4 GHz grade: the signed-off layouts at 714 ps". The grade is signed
+off.
+
+![Routed grade top: the same floorplan and pins as the 1.2 GHz top](doc/images/kse_top_1400.png)
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
 | Released layouts at 714 ps | (baseline) | tile −94.5 ps (758 endpoints), flat top −95.2 ps (13,052) | measured |
-| Sign-off, `kse_tile_1400` | SIGNOFF PASS | SIGNOFF PASS, 28 checks with its record, without the release bars | closed on the dev build |
-| Sign-off, `kse_top_1400` | SIGNOFF PASS | SIGNOFF PASS, 30 checks, without the release bars | closed on the dev build |
-| Setup at SS, 714 ps | ≥ 0 | tile +14.0 ps func, +5,738.3 ps shift; top +9.7 ps func, +380.2 ps shift | closed on the dev build |
-| Hold at FF | ≥ 0 | tile +12.3 ps, top +9.9 ps, both modes | closed on the dev build |
-| Flat timing, whole chip | ≥ 0 | setup +9.66 ps at SS, hold +9.90 ps at FF, both modes | closed on the dev build |
-| Insertion, skew, clock edge | 595 / 100 / 80 ps | core 412.1 ps, AXI 451.5 ps; 46.0 / 3.7 ps; 73.0 ps top, 62.7 ps tile, every tree pin at every corner and mode | closed on the dev build |
+| Sign-off, `kse_tile_1400` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, release bars | closed |
+| Sign-off, `kse_top_1400` | SIGNOFF PASS | SIGNOFF PASS, 31 checks, release bars | closed |
+| Setup, 714 ps, SS / TT / FF | ≥ 0 | tile +14.0 / +205.3 / +283.0 ps func, +5,738.3 ps shift at SS; top +9.7 / +101.6 / +142.6 ps func, +380.2 / +453.5 / +496.2 ps shift | closed |
+| Hold, SS / TT / FF | ≥ 0 | tile +30.4 / +18.0 / +12.3 ps, top +20.6 / +14.8 / +9.9 ps, both modes | closed |
+| Flat timing, whole chip | ≥ 0 | setup +9.66 ps at SS, hold +9.90 ps at FF, both modes | closed |
+| Insertion, skew, clock edge | 595 (714 via divider) / 100 / 80 ps | core 412.1 ps, AXI 451.5 ps (SS); 46.0 / 3.7 ps; 73.0 ps top, 62.7 ps tile, every tree pin at every corner and mode | closed |
 | SLVT share | ≤ 25% per level | tile 10.2%, top 14.9% | closed |
 | Outlines and top pins | release 1.2's | tile 55.404 × 80.190 µm; all 398 signal pins of the top equal to release 1.2's in layer, place, size and order | closed |
-| Static IR drop | tile ≤ 0.5%, top ≤ 1.5% | tile 0.16% (1.09 mV), top 1.41% (9.84 mV), SRAMs at 6 mW each | closed on the dev build |
+| Static IR drop | tile ≤ 0.5%, top ≤ 1.5% | tile 0.16% (1.09 mV), top 1.41% (9.84 mV), SRAMs at 6 mW each | closed |
 | Power | estimate | one tile 1.53 mW at the typical corner (1.26 mW at 1.2 GHz); top 61.7 mW with its tiles (51.2 mW at 1.2 GHz) | estimate |
 | Pass-two latency, throughput | ≤ 23, 32 terms/cycle | 20, 32.000 | closed |
-| Own checks | pass | floorplan with 16 planted faults, slices, Vt, clocks, flat timing, unclocked registers, four-state, scan shift with a broken chain, capture, full scan (1,817 and 8,094 flops), the tile bench at 714 ps on RTL and netlist | closed on the dev build |
+| Area, cells | (estimate) | tile 2,767.1 µm², 19,764 cells (67.2% utilization); top 5,751.4 µm² of cells, 33,703 cells, with 72,162.8 µm² of tiles and SRAMs | measured |
+| Own checks | pass | floorplan with 16 planted faults, slices, Vt, clocks, flat timing, unclocked registers, four-state, scan shift with a broken chain, capture, full scan (1,817 and 37,166 registers on chains), the tile bench at 714 ps on RTL and netlist | closed |
 | Flow's final timing against sign-off | within 2 ps | hold within 0.1 ps at every level, mode and corner; setup within 1.1 ps but where an output port is worst (10 to 42 ps lower in the flow, as at 1.2 GHz) | closed, with its cause |
-| Hand-off views and their checks | pass | seven models within 2.33 ps of flat timing, every port's slack under the handed-off SDCs equal to the project's, both planted faults fail | closed on the dev build |
+| Hand-off views and their checks | pass | seven models within 2.33 ps of flat timing, every port's slack under the handed-off SDCs equal to the project's, both planted faults fail | closed |
 
-Open items of the grade: the release run (`make release` now signs off and
-checks all five levels and builds both hand-offs), and running the grade's
-stages beside the 1.2 GHz chain so that a release fits in about three hours.
+Nothing of the grade stands in `signoff/pending`. Its weak items are the
+1.2 GHz part's below; in addition, its top has the smallest setup margin of
+any level (+9.7 ps at SS).
 
-Open and weak items of release 1.3 (each in `doc/release.rst` with its reason):
+Open and weak items of release 1.4 (each in `doc/release.rst` with its reason):
 
 - The router's timer reads output-port slack 7 to 43 ps lower than
   sign-off's, because it takes the other clock edge of the reference
@@ -148,9 +159,10 @@ empty `HOME`, `.ci/run` ended with exit 0 after 24 minutes, with a sign-off
 run of the grade tile beside it on the same 15 cores; the grade's part took
 3.6 minutes of that on an earlier rehearsal.
 
-    make signoff                   # every level to GDS, the ECO, the grade, the sign-off command on all five, the own checks
-    make release                   # signoff with the release bars, then both hand-offs and their checks
-    make signoff-1400 checks-1400  # the 1.4 GHz grade's sign-off and its own checks
+    make signoff                   # all five levels to GDS, sign-off on each, the own checks, both hand-offs
+    make release                   # signoff with the release bars, both correlation tables, the checkout check
+    make signoff-1400 checks-1400  # the 1.4 GHz grade's part of the graph, and its own checks alone
+    make image-1400                # the grade's layout pictures
     make handoff-1400              # the grade's hand-off views in build/handoff_1400 and their checks
     make grade-tile-final-tile grade-top-final-top   # any tile or top target, for the grade
     make handoff check-model       # the hand-off views in build/handoff and their model checks
@@ -165,8 +177,10 @@ run of the grade tile beside it on the same 15 cores; the grade's part took
     python3 model/kse_model.py     # the model's own width checks
 
 Every result is rebuilt from committed files into `build/`, and a stage is
-redone only when the content of its inputs changes. The release run of 1.3
-took 191 minutes on 15 cores (tile sign-off 16, top 46, ECO 47, own checks 57,
-hand-off 16), with other work beside it. The grade adds its tile's sign-off
-(18 minutes), its top's (50), its own checks (30) and its hand-off (19), as
-measured on the development build; these still run after the 1.2 GHz chain.
+redone only when the content of its inputs changes. `make signoff` and
+`make release` run their work as a graph of fourteen stages, up to four side
+by side, each a serial make call on its tools' pinned thread counts, with its
+log in `build/stages/` and its times in `build/stages/stages.tsv` (Makefile,
+"STAGE GRAPH"). The release run of 1.4 took 101 minutes on 15 cores (the
+five sign-off runs 16 to 48 minutes each, the own checks 59 and 31, the
+hand-offs 17 each; record "Release 1.4").
