@@ -14,8 +14,8 @@ leaves out.
 
 A first run, of commit 7779631, was stopped by hand 22 minutes in, after the
 tile's sign-off had ended SIGNOFF PASS with 27 checks. Its clone stood where
-sign-off finds no lock to compare (``N/A lock there is no ../shared/lock, so
-nothing was compared``), so the lock check had not judged it. The second run
+sign-off finds no lock to compare, and its lock check read N/A, so it had not
+judged the run. The second run
 was started from a clone beside the project's checkout, where the lock is
 compared.
 
