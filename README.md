@@ -154,10 +154,10 @@ the ECO's level, and its lock, design and bench checks at both grade levels;
 the tile's flow through global placement with the equivalence proof of its
 netlist, at both grades; the early sign-off of all five levels; the
 floorplan check of the placed tile and top; and the ECO's patch, reference
-synthesis and saturation bench. On a clean clone of commit 2768448 with an
-empty `HOME`, `.ci/run` ended with exit 0 after 24 minutes, with a sign-off
-run of the grade tile beside it on the same 15 cores; the grade's part took
-3.6 minutes of that on an earlier rehearsal.
+synthesis and saturation bench. On a clean clone of commit d86769d with an
+empty `HOME` and nothing else running on the 15 cores, `.ci/run` ended with
+exit 0 after 23 minutes (1,392 s). That clone stood where sign-off finds no
+lock to compare, so its lock checks read N/A there.
 
     make signoff                   # all five levels to GDS, sign-off on each, the own checks, both hand-offs
     make release                   # signoff with the release bars, both correlation tables, the checkout check
