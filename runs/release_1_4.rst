@@ -64,7 +64,10 @@ when the grade's hand-off ended, so the ECO's sign-off waited 17 minutes for
 a slot (ready at 13:34:12, started at 13:51:13) and the grade top's 30 minutes
 (ready at 13:34:14, started at 14:03:55). The grade top's sign-off ended the
 run. An order that gives the sign-off runs their slots first is not written,
-and what it would save has not been measured. The Makefile's comment on the
+and what it would save has not been measured. By this run's stage times, four
+slots cannot end the work in less than 78 minutes (313 stage-minutes over four
+slots), so it could save at most 23; a fifth slot would put about 18 threads
+on the 15 cores. The Makefile's comment on the
 graph says how make picks.
 
 ::
