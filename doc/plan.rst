@@ -581,3 +581,86 @@ signed both levels off under the release bars with the same figures (record
 The SRAMs have typical-only views, so the grade's SRAM paths are estimates as
 the 1.2 GHz part's are. The tile loses a few ps of setup and hold when it is
 timed flat in the top, which the tile's 20 ps setup target allows for.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade's tile and top carry spare cells, so that a change found after
+tape-out can be made in the metal and via layers alone. The 1.2 GHz part has
+none, and a late change to it remains an all-layer ECO. Spares are placed in
+clusters by the layout flow after the first global placement, on free sites
+that its script finds by query, and are fixed there. Every standard cell of a
+level but taps, decaps and fillers must lie within 30 µm of a spare of every
+kind of that level, centre to centre. The project's spare check measures this
+on the final layouts.
+
+A cluster holds the kinds that a late change of logic or timing needs, at the
+sizes that the level's repairs use:
+
+==========  ==================  ======  =====  ================
+Kind        Cell                Tile    Top    Top, ``regs``
+==========  ==================  ======  =====  ================
+INV         INVx2               8       2      8
+BUF         BUFx2               6       2      6
+BUF4        BUFx4               2       1      4
+HB          HB1xp67             0       0      4
+NAND2       NAND2x1             6       2      10
+NOR2        NOR2x1              6       2      10
+AOI21       AOI21x1             4       1      4
+OAI21       OAI21x1             4       1      4
+XOR2        XOR2x1              2       1      2
+SDFH        SDFHx1              2       1      1
+ICG         ICGx1               1       1      1
+TIEHI       TIEHIx1             1       1      1
+TIELO       TIELOx1             1       1      1
+tie cells   TIELOx1             10      4      12
+cells                           53      20     68
+==========  ==================  ======  =====  ================
+
+All cells are LVT. HB1xp67 is the hold buffer of the top's repairs and is
+held only beside the register unit. The spare TIEHI and TIELO cells give
+constants to a change. The tie cells hold the spares' inputs.
+
+Cluster sites come from a cover of each region's row area. A cluster is at
+most 3 µm across, so its centre must reach every cell within 25 µm. A region
+of W × H µm gets ceil(H / 47.5) rows of centres (half-height h, with 5% in
+hand) and ceil(W / (2 √(25² − h²))) columns, and a centre that falls on a
+block, a keep-out or a placement blockage moves to the nearest free point.
+A sample of the row area every 2 µm is then checked, and a point left beyond
+25 µm would get a cluster of its own (none was needed).
+
+=============================  ==============  ========  ========
+Region                         W × H (µm)      Grid      Clusters
+=============================  ==============  ========  ========
+tile core                      53.2 × 78.0     2 × 2     4
+top west cap, south of band    40.2 × 80.2     2 × 2     4
+top particle port's area       40.2 × 32.4     2 × 1     2
+top west cap, north of band    40.2 × 80.2     2 × 2     4
+top spine band                 487.8 × 32.4    13 × 1    13
+top east cap                   25.9 × 192.8    1 × 5     5
+top, beside ``u_regs``                                   1
+=============================  ==============  ========  ========
+
+In the tile no cluster stands on the slice columns (the box of the slice
+registers with 2 µm around it) or in the 4 µm strip along the north edge,
+where the pins are reached. At the top no cluster stands on a tile, an SRAM
+or an SRAM's pin band, where its inputs' hold buffers are placed. The
+``regs`` cluster stands at the mean place of the run counters and the write
+response registers after the first placement, and is sized for a change
+there of about 20 gates with buffers for drive and hold.
+
+The tile has 212 spare and tie cells (1.07% of its 19,764 cells before
+spares) in every one of its sixteen copies, and the top has 628 (1.86% of
+33,703). Cell counts, areas and utilization in this document count the
+spares apart from the function's cells where they give both.
+
+Spare gates and clock gates have every input on a tie cell, at most eight
+inputs to a tie cell and all in the cluster, and their outputs open. Both
+are dont_touch, so no repair sizes, buffers or removes them. Spare flops
+cannot be: a dont_touch flop stops the clock tree builder, and a flop whose
+clock pin is tied stops every layout session's check for registers without
+a clock edge. They are scan flops with the data input tied, clocked by the
+ungated core clock as sinks of the tree and enabled by ``scan_en``. They are
+created before the chains are stitched, so each joins a chain by place and
+is counted by the full-scan check as a register of its level. The spare
+clock gate has its clock, enable and test enable tied low.

@@ -7,6 +7,13 @@ source [file join [file dirname [info script]] scan.tcl]
 set density 0.68
 global_placement -density $density -skip_io
 
+# SPARE CELLS
+# A level whose settings ask for spares gets them here, before the chains are
+# stitched, so that the spare flops join the chains by place.
+if {[info exists spare_cluster]} {
+  source [file join [file dirname [info script]] spares.tcl]
+}
+
 # SCAN CHAINS
 stitch_scan_chains {scan_in[0] scan_in[1]} {scan_out[0] scan_out[1]} 10 BUFx2_ASAP7_75t_L
 

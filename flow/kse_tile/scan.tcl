@@ -184,7 +184,7 @@ proc next_scan_pin {net end_iterm} {
         lappend found [list $iterm $inverters]
       } elseif {[regexp {^(BUF|HB)} $master]} {
         lappend pending [[$inst findITerm Y] getNet] $inverters
-      } elseif {[string match INV* $master]} {
+      } elseif {[regexp {^(INV|CKINV)} $master]} {
         lappend pending [[$inst findITerm Y] getNet] [expr {$inverters + 1}]
       }
     }
@@ -220,7 +220,7 @@ proc remove_unloaded_buffers {} {
   while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
         continue
       }
       set net [[$inst findITerm Y] getNet]

@@ -73,8 +73,8 @@ synth-tile-lanes1: $(TILE_OUT)/lanes1/1_synth.v
 $(eval $(call tile_stage,2_floorplan,floorplan.tcl,$(TILE_OUT)/1_synth.v \
   $(addprefix $(TILE_FLOW)/,pdn.tcl scan.tcl slices.tcl),\
   $(addprefix $(TILE_OUT)/,2_floorplan.odb 2_floorplan.def slices.tsv)))
-$(eval $(call tile_stage,3_gpl,gpl.tcl,$(TILE_OUT)/2_floorplan.odb $(TILE_FLOW)/scan.tcl,\
-  $(addprefix $(TILE_OUT)/,3_gpl.odb 3_gpl.def 3_gpl.v)))
+$(eval $(call tile_stage,3_gpl,gpl.tcl,$(TILE_OUT)/2_floorplan.odb $(TILE_FLOW)/scan.tcl $(TILE_FLOW)/spares.tcl \
+  flow/lib/spares.tcl,$(addprefix $(TILE_OUT)/,3_gpl.odb 3_gpl.def 3_gpl.v)))
 $(eval $(call tile_stage,3_place,place.tcl,$(TILE_OUT)/3_gpl.odb $(TILE_OUT)/slices.tsv,\
   $(addprefix $(TILE_OUT)/,3_place.odb 3_place.def 3_place.v)))
 

@@ -233,8 +233,13 @@ detailed_placement
 # balance against them.
 set gated_nets {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  # Spare clock gates drive nothing.
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net ne "NULL"} {
+    lappend gated_nets [$gated_net getName]
   }
 }
 set axi_net [get_nets -of_objects [get_pins u_clock_mux.u_buf/Y]]

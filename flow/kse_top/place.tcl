@@ -131,6 +131,13 @@ for {set pair 0} {$pair < 4} {incr pair} {
 # driven on the stitched netlist.
 set density 0.65
 global_placement -density $density -skip_io
+
+# SPARE CELLS
+# A level whose settings ask for spares gets them before the chains are
+# stitched, so that the spare flops join the chains by place.
+if {[info exists spare_cluster]} {
+  source [file join [file dirname [info script]] spares.tcl]
+}
 stitch_top_chains
 global_placement -density $density -timing_driven -routability_driven -incremental
 

@@ -73,8 +73,8 @@ $(TOP_OUT)/2_floorplan.odb $(TOP_OUT)/2_floorplan.def $(TOP_OUT)/reports/power_s
 
 # PLACEMENT
 $(TOP_OUT)/3_place.stamp: $(TOP_OUT)/2_floorplan.odb $(TOP_SDC) flow/lib/common.tcl flow/lib/scan_enable.tcl $(LAYOUT_HOOKS) \
-  $(TILE_FLOW)/scan.tcl $(addprefix $(TOP_FLOW)/,setup.tcl place.tcl regions.tcl fifo_out.tcl scan.tcl) \
-  $(TOP_SETTINGS_INPUTS) FORCE
+  $(TILE_FLOW)/scan.tcl $(addprefix $(TOP_FLOW)/,setup.tcl place.tcl regions.tcl fifo_out.tcl scan.tcl spares.tcl) \
+  flow/lib/spares.tcl $(TOP_SETTINGS_INPUTS) FORCE
 	$(call content_stamp,$(top_layout_settings) $(call top_pnr,$(TOP_FLOW)/place.tcl,))
 
 $(TOP_OUT)/3_place.odb $(TOP_OUT)/3_place.def $(TOP_OUT)/3_place.v $(TOP_OUT)/reports/3_place.regions.txt &: $(TOP_OUT)/3_place.stamp
