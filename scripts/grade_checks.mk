@@ -20,7 +20,8 @@ grade_need = status=0; for input in $(1); do \
   done; exit $$status
 
 .PHONY: checks-1400 checks-1400-layout checks-1400-sim
-checks-1400: checks-1400-layout checks-1400-sim check-pins-1400 check-pins-1400-fault sim-tile-1400
+checks-1400: checks-1400-layout checks-1400-sim check-pins-1400 check-pins-1400-fault sim-tile-1400 \
+  check-spares-1400 check-spares-fault-1400 check-regions-1400
 
 # One check at a time, since the timing sessions and simulations take two or three threads each.
 .NOTPARALLEL: checks-1400 checks-1400-layout checks-1400-sim

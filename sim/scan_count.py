@@ -112,6 +112,12 @@ def main():
     for (level, kind), count in sorted(counts.items()):
         if level == options.top:
             print(f"  {kind}: {count}")
+    # Spare flops are registers of their level and stand on its chains.
+    spares = [name for name, _ in registers if re.search(r"(^|/)spare_", name)]
+    if spares:
+        spares_on = sum(1 for name in spares if name in on_chain)
+        spares_own = sum(1 for name in spares if "/" not in name)
+        print(f"  spare flops: {spares_on} of {len(spares)} on chains, {spares_own} of them the level's own")
     for kind, (plural, reason) in NOT_REGISTER_REASON.items():
         total = sum(1 for _, other in others if other == kind)
         if total:
