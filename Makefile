@@ -73,6 +73,12 @@ include flow/kse_tile/tile.mk
 -include scripts/grade_checks.mk
 -include flow/grade_handoff.mk
 -include scripts/grade_correlation.mk
+-include scripts/spare_checks.mk
+
+# THE COUNTER CLEAR ON THE GRADE'S TOP
+# A metal-only ECO on the grade top's spare cells. Its sources are the run-counters copy
+# with a patch of its own, so neither the 1.2 GHz part nor the grade's base reads them.
+-include flow/counter_clear/sources.mk
 
 # SATURATION OF THE RUN COUNTERS
 # The counters saturate only after 2^32 - 1 cycles, so a bench of the patch's own presets
@@ -114,8 +120,8 @@ help:
 CI_OUT := build/ci
 CI_JOBS := 12
 
-.PHONY: ci ci-function ci-flow ci-early ci-checks ci-eco ci-grade
-ci: ci-function ci-flow ci-early ci-checks ci-eco ci-grade
+.PHONY: ci ci-function ci-flow ci-early ci-checks ci-eco ci-grade ci-clear
+ci: ci-function ci-flow ci-early ci-checks ci-eco ci-grade ci-clear
 
 ci-function:
 	signoff run signoff/kse_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/top_function
@@ -147,6 +153,13 @@ ci-grade: eco-src
 	signoff run signoff/kse_tile_1400.toml --early $(GRADE_TILE_OUT)/3_gpl.def --out $(CI_OUT)/tile_1400_early
 	$(MAKE) grade-tile-views-tile grade-top-synth-top
 	signoff run signoff/kse_top_1400.toml --early $(GRADE_TOP_OUT)/1_synth.v --out $(CI_OUT)/top_1400_early
+
+# The counter clear: both patches in order, its RTL and bench, its edge bench, and the early
+# sign-off of its reference synthesis over the grade tile's timing view.
+ci-clear: eco-src
+	$(MAKE) grade-tile-views-tile clear-synth sim-clear
+	signoff run signoff/kse_top_1400_counter_clear.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/clear_function
+	signoff run signoff/kse_top_1400_counter_clear.toml --early $(CLEAR_OUT)/1_synth.v --out $(CI_OUT)/clear_early
 
 # SIGN-OFF
 # Every level from its committed files to GDS, the sign-off command on each of the five

@@ -123,8 +123,10 @@ Offset         Name              Type  Contents
 0x0008         STATUS            RO    [0] BUSY, [1] DONE, [10:8] BATCH
 0x000C         NUM_PARTICLES     RW    [12:0] N, 1 to 4,096; reset value 1
 0x0010         NUM_WAVEVECTORS   RW    [8:0] K, 1 to 256; reset value 1
-0x0014         RUN_CYCLES        RO    [31:0] core cycles of the current or last run (ECO)
-0x0018         FORCE_STALLS      RO    [31:0] stalled force cycles of that run (ECO)
+0x0014         RUN_CYCLES        RO    [31:0] core cycles of the current or last run (ECO);
+                                       a write clears it on the counter-clear level ("Counter clear")
+0x0018         FORCE_STALLS      RO    [31:0] stalled force cycles of that run (ECO);
+                                       a write clears it on the counter-clear level ("Counter clear")
 0x0800-0x0FFF  COEF window       RW    entry e at 0x0800 + 8e (see below)
 0x1000-0x17FF  SF window         RO    entry e at 0x1000 + 8e (see below)
 =============  ================  ====  ===========================================
@@ -163,7 +165,9 @@ RUN_CYCLES, FORCE_STALLS
   which ``force_valid`` is high and ``force_ready`` is low. Both are cleared
   by the accepted START and by a core reset, count only during a run,
   saturate at 0xFFFFFFFF and hold their value after the run until the next
-  START. Writes get SLVERR and change nothing.
+  START. Writes get SLVERR and change nothing, except on the level
+  ``kse_top_1400_counter_clear``, where a write clears the counter (see
+  "Counter clear" below).
 
 COEF window
   Entry e (0 to 255) of the coefficient memory is two words. Word 0 (offset
@@ -262,6 +266,94 @@ first record until edge X         waiting; the run then ends and RUN_CYCLES
 ``force_ready`` never high        the run never ends; both counters count on
                                   and saturate
 ================================  ============================================
+
+Counter clear
+-------------
+
+On the 1.4 GHz grade's top the counters can also be cleared by firmware
+without starting a run. This is a functional change on the grade's top, made
+as the level ``kse_top_1400_counter_clear``. A write to RUN_CYCLES or
+FORCE_STALLS with ``s_axi_wstrb`` 4'b1111 clears that counter alone and gets
+OKAY, whatever the written data. A write with any other strobe, or to an
+address inside either register that is not a multiple of four, gets SLVERR
+and changes nothing, as for every other register. The clear of both counters
+by the accepted START and by a core reset is unchanged, and so is everything
+else in "Run counters".
+
+==============================  ==========  ==================================
+Level                           Core clock  Write to 0x0014 or 0x0018
+==============================  ==========  ==================================
+``kse_top`` (release 1.2)       1.2 GHz     DECERR, outside its map
+``kse_top_run_counters``        1.2 GHz     SLVERR, no change
+``kse_top_1400``                1.4 GHz     SLVERR, no change
+``kse_top_1400_counter_clear``  1.4 GHz     OKAY, clears that counter
+==============================  ==========  ==================================
+
+The edges are named as in "Run counters". C is the edge at which the
+register unit takes the clear. With no window access running, C = W + 1,
+where W is the edge that transfers the clear on the AXI port. C is also the
+edge at which the write's response is decided, so the clear takes effect on
+the edge that takes the write, and the counter is 0 after C. It wins over an
+increment due at C, so the increment of edge C is lost. The counter counts on
+from C + 1 by the rules of "Run counters":
+
+- A read of RUN_CYCLES taken at T > C returns min(T − 1, P + 6) − C, or 0
+  where that is negative. In a run it is 1 after C + 1, 2 after C + 2, and so
+  on, and the value after the run is P + 6 − C. A clear taken while BUSY is
+  low holds the counter at 0 until the next START.
+- A read of FORCE_STALLS taken at T > C returns the number of stall edges c
+  with C − 5 < c ≤ T − 6, and c > S as before. A stall at C − 5, counted at
+  C, is lost, and a stall at C − 4 is counted at C + 1.
+
+The unit takes one request an edge, so a read is never taken at C. A counter
+read and a clear transferred on the same edge are taken at C + 1 and C, write
+first, and the read returns 0. A read transferred one ``axi_clk`` edge before
+the clear is taken at C − 2 and returns the value before the clear.
+
+A clear is allowed at any time, also during a run, and does not change BUSY,
+DONE, the run or the other counter. A counter at 0xFFFFFFFF is cleared like
+any other value and counts on from 0. A clear is never taken in the edge
+after START. The unit takes one write at a time, and the AXI slave takes the
+next write only once START's response has been taken, so a clear presented
+as soon as START has transferred is taken at S + 8, the earliest edge.
+
+====================================  ==========================================
+Case                                  Outcome
+====================================  ==========================================
+clear in a run                        0 after C, 1 after C + 1, and on; the
+                                      other counter and the run go on
+clear while BUSY is low               0 from C until the next START, which
+                                      counts from S as before
+clear and read on the same edge       read taken at C + 1, returns 0
+read one ``axi_clk`` edge earlier     read taken at C − 2, returns the value
+                                      before the clear
+clear at or into 0xFFFFFFFF           0 after C and 1 after C + 1 while
+                                      counting, also where the increment of C
+                                      would have reached 0xFFFFFFFF
+clear right behind START              taken at S + 8 at the earliest;
+                                      RUN_CYCLES is 7 after S + 7 and 0 after
+                                      S + 8
+RUN_CYCLES cleared at P + 5 to 7      1, 0 and 0 after the run for P + 5,
+                                      P + 6 and P + 7
+FORCE_STALLS cleared at P + 3 to 5    1, 0 and 0 after the run for P + 3,
+                                      P + 4 and P + 5, with a stall at every
+                                      edge from C − 5 to P − 1
+partial strobes, unaligned address    SLVERR (0x0015 to 0x0017, 0x0019 to
+                                      0x001B); both counters go on as if the
+                                      write had not been made
+core reset around a clear             alone or with the AXI reset: both
+                                      counters 0 until the next START; a clear
+                                      cut by it may get no response
+AXI reset alone around a clear        a clear that the unit took before the
+                                      reset reached it has cleared its counter
+                                      at C, also when its response is lost; one
+                                      that it had not taken is dropped and the
+                                      counter counts on
+clear just after a reset ends         presented in the first ``axi_clk`` edge
+                                      after either pin rises, it waits until
+                                      the port is released, gets OKAY and
+                                      leaves 0 after its C
+====================================  ==========================================
 
 Resets
 ------
