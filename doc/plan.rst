@@ -603,7 +603,7 @@ Kind        Cell                Tile    Top    Top, ``regs``
 INV         INVx2               8       2      8
 BUF         BUFx2               6       2      6
 BUF4        BUFx4               2       1      4
-HB          HB1xp67             0       0      4
+HB          HB1xp67             0       1      4
 NAND2       NAND2x1             6       2      10
 NOR2        NOR2x1              6       2      10
 AOI21       AOI21x1             4       1      4
@@ -614,11 +614,11 @@ ICG         ICGx1               1       1      1
 TIEHI       TIEHIx1             1       1      1
 TIELO       TIELOx1             1       1      1
 tie cells   TIELOx1             10      4      12
-cells                           53      20     68
+cells                           53      21     68
 ==========  ==================  ======  =====  ================
 
-All cells are LVT. HB1xp67 is the hold buffer of the top's repairs and is
-held only beside the register unit. The spare TIEHI and TIELO cells give
+All cells are LVT. HB1xp67 is the hold buffer of the top's repairs; the
+tile's repairs use none. The spare TIEHI and TIELO cells give
 constants to a change. The tie cells hold the spares' inputs.
 
 Cluster sites come from a cover of each region's row area. A cluster is at

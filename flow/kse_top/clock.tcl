@@ -111,20 +111,28 @@ foreach {tap x} $tap_places {
 }
 
 # DIVIDER AT THE ROOT
-# Placement repair buffered the divider output for its data loads, so the
-# inverter into the mux is moved to the flop's own output. The cells of the
-# branch are sized up and placed beside the root buffer.
+# Placement repair buffered the divider output for its data loads, with
+# buffers or pairs of inverters, so the inverter into the mux is moved to the
+# flop's own output. The cells of the branch are sized up and placed beside
+# the root buffer.
 set divider_output [get_nets -of_objects [get_pins [get_full_name $divider_flop]/QN]]
 set mux_input [get_nets -of_objects [get_pins u_clock_mux.u_mux/B1]]
 set inverter [get_cells -of_objects [get_pins -of_objects $mux_input -filter "direction == output"]]
 set inverter_input [get_pins [get_full_name $inverter]/A]
 set feeder [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $inverter_input] -filter "direction == output"]]
+set inversions 0
 while {[get_full_name $feeder] ne [get_full_name $divider_flop]} {
-  if {![string match BUF* [get_property $feeder ref_name]]} {
-    error "the clock mux is not fed from the divider through buffers"
+  set feeder_cell [get_property $feeder ref_name]
+  if {[string match INV* $feeder_cell]} {
+    incr inversions
+  } elseif {![string match BUF* $feeder_cell]} {
+    error "the clock mux is not fed from the divider through buffers and inverters"
   }
   set feeder [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $feeder]/A]] \
     -filter "direction == output"]]
+}
+if {$inversions % 2} {
+  error "the clock mux is fed from the divider through an odd number of inverters"
 }
 if {[get_full_name [get_nets -of_objects $inverter_input]] ne [get_full_name $divider_output]} {
   disconnect_pin [get_nets -of_objects $inverter_input] $inverter_input

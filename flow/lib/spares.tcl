@@ -332,7 +332,15 @@ proc insert_spare_cells {regions keepouts contents tie_loads radius_um clock_net
   set radius [ord::microns_to_dbu $radius_um]
   set blocks [spare_blocks [ord::microns_to_dbu 1.0]]
   set keepouts [concat $keepouts $blocks]
-  set centres [spare_cover $regions $keepouts $blocks $radius]
+
+  # A centre keeps 3 um from every keep-out, so that its cluster can spread
+  # round it rather than to one side.
+  set room [ord::microns_to_dbu 3.0]
+  set centre_keepouts [lmap box $keepouts {
+    lassign $box x1 y1 x2 y2
+    list [expr {$x1 - $room}] [expr {$y1 - $room}] [expr {$x2 + $room}] [expr {$y2 + $room}]
+  }]
+  set centres [spare_cover $regions $centre_keepouts $blocks $radius]
 
   set clusters {}
   set placements {}
@@ -342,7 +350,15 @@ proc insert_spare_cells {regions keepouts contents tie_loads radius_um clock_net
     lappend placements [format c%02d $index] $region $x $y $contents
     incr index
   }
-  lappend placements {*}$extra
+  set die [[ord::get_db_block] getDieArea]
+  set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  foreach {cluster region x y cluster_contents} $extra {
+    set point [spare_nearest_free $x $y $die_box $centre_keepouts [ord::microns_to_dbu 0.5]]
+    if {$point eq ""} {
+      error "spares: no room for cluster $cluster near [spare_um $x] [spare_um $y]"
+    }
+    lappend placements $cluster $region {*}$point $cluster_contents
+  }
 
   set cells {}
   foreach {cluster region x y cluster_contents} $placements {
