@@ -32,7 +32,7 @@ kse_tile_1400,excepted_endpoints,0
 kse_tile_1400,exceptions,2
 kse_tile_1400,hold_slack_ns,0.012321
 kse_tile_1400,period_ns,0.714
-kse_tile_1400,power_mw,1.53352
+kse_tile_1400,power_mw,1.58806
 kse_tile_1400,setup_slack_ns,0.013957
 kse_tile_1400,synth_cells,17669
 kse_tile_1400,timed_endpoints,7536
