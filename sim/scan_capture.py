@@ -231,6 +231,9 @@ class Capture:
                 self.flops[instance] = pins
                 self.drive(pins["QN"], ("flop", instance))
             elif CLOCK_GATE.match(master):
+                # A spare clock gate drives nothing.
+                if "GCLK" not in pins:
+                    continue
                 self.gates[instance] = pins
                 self.drive(pins["GCLK"], ("gate", instance))
             elif MACRO.match(master):
