@@ -310,12 +310,22 @@ read and a clear transferred on the same edge are taken at C + 1 and C, write
 first, and the read returns 0. A read transferred one ``axi_clk`` edge before
 the clear is taken at C − 2 and returns the value before the clear.
 
-A clear is allowed at any time, also during a run, and does not change BUSY,
-DONE, the run or the other counter. A counter at 0xFFFFFFFF is cleared like
+A clear is allowed at any time, also during a run, and does not change
+STATUS, the run or the other counter. A counter at 0xFFFFFFFF is cleared like
 any other value and counts on from 0. A clear is never taken in the edge
 after START. The unit takes one write at a time, and the AXI slave takes the
 next write only once START's response has been taken, so a clear presented
 as soon as START has transferred is taken at S + 8, the earliest edge.
+
+Only a window read can hold a clear in the unit. A window read taken at T
+keeps the unit busy until T + 4, so a clear transferred one ``axi_clk`` edge
+after the read (W = T + 1) is taken at C = W + 3, and one transferred a
+further ``axi_clk`` edge later is taken at W + 1. A window write and a clear
+never meet in the unit, because the slave takes the clear only once the
+window write's response has been taken. A clear presented as soon as a window
+write taken at T has transferred is taken at T + 12, seven edges after the
+unit is free. Windows are served only while BUSY is low, so in both cases the
+counter is cleared while idle.
 
 ====================================  ==========================================
 Case                                  Outcome
@@ -333,6 +343,10 @@ clear at or into 0xFFFFFFFF           0 after C and 1 after C + 1 while
 clear right behind START              taken at S + 8 at the earliest;
                                       RUN_CYCLES is 7 after S + 7 and 0 after
                                       S + 8
+clear behind a window read            taken at T + 4 at the earliest for a
+                                      read taken at T; OKAY, 0 from C
+clear behind a window write           taken at T + 12 at the earliest for a
+                                      write taken at T; OKAY, 0 from C
 RUN_CYCLES cleared at P + 5 to 7      1, 0 and 0 after the run for P + 5,
                                       P + 6 and P + 7
 FORCE_STALLS cleared at P + 3 to 5    1, 0 and 0 after the run for P + 3,
