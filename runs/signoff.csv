@@ -70,11 +70,11 @@ kse_top_1400,core_area_um2,106787
 kse_top_1400,die_area_um2,106787
 kse_top_1400,excepted_endpoints,40
 kse_top_1400,exceptions,9
-kse_top_1400,hold_slack_ns,0.009902
+kse_top_1400,hold_slack_ns,0.010001
 kse_top_1400,max_delays_ns,0.714
 kse_top_1400,period_ns,0.714
 kse_top_1400,power_mw,61.7072
-kse_top_1400,setup_slack_ns,0.00966
+kse_top_1400,setup_slack_ns,0.029574
 kse_top_1400,synth_cells,28976
 kse_top_1400,throughput_ratio,1
 kse_top_1400,timed_endpoints,36084
