@@ -79,6 +79,8 @@ include flow/kse_tile/tile.mk
 # A metal-only ECO on the grade top's spare cells. Its sources are the run-counters copy
 # with a patch of its own, so neither the 1.2 GHz part nor the grade's base reads them.
 -include flow/counter_clear/sources.mk
+-include flow/counter_clear/eco.mk
+-include scripts/clear_checks.mk
 
 # SATURATION OF THE RUN COUNTERS
 # The counters saturate only after 2^32 - 1 cycles, so a bench of the patch's own presets
@@ -233,8 +235,11 @@ release:
 #            │               ├─ handoff
 #            │               └──────────────┐
 #            └─ layout-1400 ─┬──────────────┴─ checks-1400
-#                            ├─ handoff-1400
-#                            └─ signoff-tile-1400 ── signoff-top-1400 ── correlation-1400
+#                            ├─ signoff-tile-1400 ─┬─ signoff-top-1400 ── correlation-1400
+#                            │                     └────────────────┐
+#                            └─ layout-clear ─┬─────────────────── signoff-clear
+#                                             ├─ checks-clear
+#                                             └─ handoff-1400
 #
 # make starts a stage once its inputs are done and a slot is free, but among the stages that
 # are ready it does not keep the order of the list: a stage that has waited for a slot can go
@@ -249,10 +254,11 @@ stage_summary = echo "Stages (name, start, end, minutes, verdict):"; cat $(STAGE
   grep -h '^SIGNOFF ' $(STAGE_OUT)/*.log || true
 
 STAGES := sources layout layout-1400 signoff-tile signoff-top signoff-eco own handoff \
-  signoff-tile-1400 signoff-top-1400 checks-1400 handoff-1400 correlation correlation-1400
+  signoff-tile-1400 signoff-top-1400 checks-1400 layout-clear signoff-clear checks-clear handoff-1400 \
+  correlation correlation-1400
 .PHONY: signoff-graph release-graph $(addprefix stage-,$(STAGES))
-signoff-graph: stage-signoff-top-1400 stage-signoff-top stage-signoff-eco stage-own stage-checks-1400 \
-  stage-handoff stage-handoff-1400
+signoff-graph: stage-signoff-top-1400 stage-signoff-clear stage-signoff-top stage-signoff-eco stage-own \
+  stage-checks-1400 stage-checks-clear stage-handoff stage-handoff-1400
 release-graph: signoff-graph stage-correlation-1400 stage-correlation
 
 stage-sources:
@@ -278,8 +284,17 @@ stage-signoff-top-1400: stage-signoff-tile-1400
 # The pin check reads the 1.2 GHz top's DEF.
 stage-checks-1400: stage-layout-1400 stage-layout
 	$(call stage,checks-1400,checks-1400)
-stage-handoff-1400: stage-layout-1400
+# The grade's hand-off is built from the counter-clear ECO's top.
+stage-handoff-1400: stage-layout-clear
 	$(call stage,handoff-1400,handoff-1400)
+stage-layout-clear: stage-layout-1400
+	$(call stage,layout-clear,clear-final clear-gds)
+# The ECO's levels check reads the grade tile's run, as the grade top's does.
+stage-signoff-clear: stage-layout-clear stage-signoff-tile-1400
+	$(call stage,signoff-clear,signoff-clear)
+# The pin check reads the 1.2 GHz top's DEF.
+stage-checks-clear: stage-layout-clear stage-layout
+	$(call stage,checks-clear,checks-clear)
 stage-correlation: stage-signoff-top stage-signoff-eco
 	$(call stage,correlation,correlation CORRELATION_ECO_OUT=$(ECO_OUT) CORRELATION_COMMIT=$$(git rev-parse --short HEAD) CORRELATION_RUN="make release")
 stage-correlation-1400: stage-signoff-top-1400

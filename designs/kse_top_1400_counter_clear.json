@@ -51,7 +51,7 @@
   "model": "model/kse_model.py",
   "macros": ["fakeram_256x64", "fakeram7_256x34", "kse_tile"],
   "platform": "asap7",
-  "flow": {"config": "flow/counter_clear/sources.mk", "sdc": ["constraints/kse_top_1400.func.sdc"]},
+  "flow": {"config": "flow/counter_clear/eco.mk", "sdc": ["constraints/kse_top_1400.func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

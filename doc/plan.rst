@@ -621,8 +621,9 @@ All cells are LVT. HB1xp67 is the hold buffer of the top's repairs; the
 tile's repairs use none. The spare TIEHI and TIELO cells give
 constants to a change. The tie cells hold the spares' inputs.
 
-Cluster sites come from a cover of each region's row area. A cluster is at
-most 3 µm across, so its centre must reach every cell within 25 µm. A region
+Cluster sites come from a cover of each region's row area. A cluster of 53
+cells or fewer is at most 3 µm across and the ``regs`` cluster about 6 µm, so
+a centre must reach every cell within 25 µm. A region
 of W × H µm gets ceil(H / 47.5) rows of centres (half-height h, with 5% in
 hand) and ceil(W / (2 √(25² − h²))) columns, and a centre that falls on a
 block, a keep-out or a placement blockage moves to the nearest free point.
@@ -649,10 +650,12 @@ or an SRAM's pin band, where its inputs' hold buffers are placed. The
 response registers after the first placement, and is sized for a change
 there of about 20 gates with buffers for drive and hold.
 
-The tile has 212 spare and tie cells (1.07% of its 19,764 cells before
-spares) in every one of its sixteen copies, and the top has 628 (1.86% of
-33,703). Cell counts, areas and utilization in this document count the
-spares apart from the function's cells where they give both.
+The tile has 212 spare and tie cells in every one of its sixteen copies,
+1.08% beside the 19,692 other standard cells of its final layout, and the top
+has 656, 1.98% beside 33,159 (development build of commit aac34f5, taps,
+decaps and fill left out). Cell counts, areas and utilization in this
+document count the spares apart from the function's cells where they give
+both.
 
 Spare gates and clock gates have every input on a tie cell, at most eight
 inputs to a tie cell and all in the cluster, and their outputs open. Both
@@ -664,3 +667,39 @@ ungated core clock as sinks of the tree and enabled by ``scan_en``. They are
 created before the chains are stitched, so each joins a chain by place and
 is counted by the full-scan check as a register of its level. The spare
 clock gate has its clock, enable and test enable tied low.
+
+Counter clear, a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The counter clear ("Counter clear" in the interface notes) is made on the
+grade's top as the level ``kse_top_1400_counter_clear``, the way a change
+after tape-out would be: on a copy of the grade top's final database, in the
+metal and via layers alone, with spare cells only. Its RTL and bench change
+is a patch that make applies at ``--fuzz=0`` to a source copy of its own,
+taken from the run-counters copy after that copy's patch. Nothing of the
+1.2 GHz part or of the grade's base reads the clear's copy. The patched RTL's
+reference synthesis is what sign-off's equivalence proves the changed netlist
+against.
+
+- Before any edit, the rebuilt grade top's final DEF, netlist and GDS are
+  held by hash to a committed manifest of its development build.
+- The edit finds its nets by query: the counters and the response register
+  by name, the shared clear as the net that feeds ``start_q`` (the accepted
+  START), and the decode terms by their function, simulated on random
+  patterns of the register unit's and the AXI front end's registers. It adds
+  the decode of the two offsets, gives each counter a clear of its own where
+  a net of the shared clear reaches both, and gates the response's SLVERR
+  bit. It uses spares of the ``regs`` cluster first, takes each off its tie
+  cell and clears its dont_touch. No cell is added, removed, moved or
+  resized.
+- Only the changed nets are routed. A scratch session reads the edited DEF
+  with every other net made special, its shapes held as they are, and
+  routes the changed nets on M1 to M4. Their new wiring is spliced into the
+  edited DEF, so every other net keeps its wiring, fill stays as it is, and
+  the masks of M5 to M9 and V4 to V8 cannot change. A net with shapes on M5
+  or above is never a patch point. The kit's technology LEF has no antenna
+  rules, so the new wires need no diode, which would be a new cell.
+- Sign-off's frozen check holds the base layers, pins, pin order, outline
+  and clock tree to the grade top's final DEF, and wires and vias on M5 to
+  M9 and V4 to V8. The level's goals allow no added, removed, moved or
+  resized cell.

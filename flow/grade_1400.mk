@@ -37,6 +37,13 @@ signoff-top-1400: eco-src
 	$(MAKE) grade-top-final-top grade-top-gds-top
 	signoff run signoff/kse_top_1400.toml --out build/signoff_top_1400 -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS)
 
+# The counter-clear ECO on the grade's top, whose levels check also reads the grade tile's
+# run.
+.PHONY: signoff-clear
+signoff-clear: eco-src
+	$(MAKE) clear-final clear-gds
+	signoff run signoff/kse_top_1400_counter_clear.toml --out build/signoff_clear -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS)
+
 # The grade's top is the run-counters ECO's RTL, as the patch writes it, built by the
 # top's rules over the grade's tile.
 GRADE_TOP_OUT := build/kse_top_1400

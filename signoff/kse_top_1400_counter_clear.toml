@@ -10,6 +10,36 @@ synth = "build/kse_top_1400_counter_clear/1_synth.v"
 def = "build/kse_top_1400_counter_clear/6_final.def"
 gds = "build/kse_top_1400_counter_clear/6_final.gds"
 
+# FROZEN
+# The start is the grade top's final DEF with its spares, which make rebuilds from the
+# committed files and the ECO's base check holds to its manifest. The change is made in
+# metal: the same cells at the same places, fill included, the same pins, order and
+# outline, the same clock tree, and every wire and via on M5 and above as it was. The
+# spares that the change uses keep their places and change only their connections.
+[frozen]
+start = "build/kse_top_1400/6_final.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+reason = "metal-only ECO on the grade top's spare cells: the counter clear"
+
+# ECO TARGETS
+# A metal-only change adds, removes, moves and resizes no cell.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kse_top_1400.func.sdc"]
