@@ -762,3 +762,104 @@ Rows G1 to G6 are faults. Rows G7 to G16 are cases that were worked and hold.
      - None needed.
      - Worst paths on the grade's top at SS.
      - closed: the grade top's sign-off passes, with +9.7 ps of setup at SS as its worst
+
+Spare cells and the counter clear
+---------------------------------
+
+The spare cells of the grade (specification, "Spare cells") and the counter
+clear made in metal on them ("Counter clear, a metal-only change", and the
+interface notes' "Counter clear") were reviewed from the requirements, those
+sections, the level's sign-off configuration, the scripts and the grade's
+layouts with spares, by a reviewer with no part in the plan. The reviewer
+read the timing of the grade top's sign-off run, applied both patches in
+order to a scratch copy, and ran no flow. Rows S1 to S8 are faults. The
+cases that were worked and held are listed after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - S1
+     - At SS every counter's D pin has 31 to 48 ps of setup, and the START
+       path reaches them through the shared clear with 35 ps. A spare NAND2x1
+       put in series for 13 loads costs about 75 ps, so a split on that path
+       misses by about 40 ps, and the plan ranked its sites by gates and
+       moved pins alone.
+     - high
+     - Weigh each site by the start's slack at the pins it touches, with the
+       spare's own delay, and keep nets behind hold buffers out of the pool.
+     - The ECO's timing before and after, and sign-off slack at the ECO
+       level.
+     - closed: the plan weighs each pin's slack; the ECO's own timing reads +6.8 ps of setup at SS (from +28.1) and sign-off's slack check passes
+   * - S2
+     - The plan said the ``regs`` cluster holds buffers for drive and hold,
+       but the patch builder emitted only logic gates, so a group of 34 loads
+       would hang on a single x1 gate.
+     - medium
+     - Let the builder put a spare buffer behind a site gate when the moved
+       load is large.
+     - The ECO's patch report and sign-off's electrical check.
+     - closed: the patch drives the moved loads through two BUFx4 and two BUFx2 spares; the electrical check passes
+   * - S3
+     - A tie cell whose eight loads are all taken by the patch keeps only its
+       driver, and a one-pin net gets no wire, which would stop the route.
+     - medium
+     - Leave a net of fewer than two pins unrouted.
+     - The ECO's route.
+     - closed: ``spare_regs_tie4_net`` is left with its driver alone and no wiring, and the route and its checks pass
+   * - S4
+     - The grade's hand-off settings were expanded before the ECO's folder
+       was defined, so the hand-off read its top from an empty folder.
+     - high
+     - Expand them when used, and name the hand-off's top in the notes.
+     - ``make handoff-1400``.
+     - closed: the settings are expanded when used; the grade's hand-off is built from the ECO's top and its checks pass
+   * - S5
+     - The comparison of every endpoint with the reference ran only at the
+       edit, so a wrong patch could reach the GDS and the hand-off.
+     - low
+     - Make the final stage need the comparison.
+     - ``make clear-final``.
+     - closed: the final stage needs the comparison of its own netlist
+   * - S6
+     - No bench read STATUS after a clear while idle, and none presented a
+       clear while a window access kept the register unit busy.
+     - low
+     - Read STATUS after every clear, and clear behind a window read and a
+       window write.
+     - ``make sim-clear`` and the bench's ``counter_clear`` test.
+     - closed: both benches read STATUS after every clear; a clear behind a window read is taken at W + 3 and one behind a window write at T + 12, each checked, and two planted faults fail the new checks
+   * - S7
+     - The spare check does not read the keep-outs (slice columns, the
+       tile's pin strip, the SRAM pin bands), so a spare moved into one
+       would pass it.
+     - low
+     - Add a keep-out test with a planted fault.
+     - The spare check.
+     - open: the layouts are clear of every keep-out (tile clusters at y 19.6 to 21.5 and 58.7 to 60.6 µm against slices at 33.75 to 45.9 µm; the ``regs`` cluster from x 14.58 µm, the pin band to 14.546 µm), but the check does not judge it
+   * - S8
+     - The plan's spare shares, the width of the ``regs`` cluster and the
+       routing layers and antenna step did not match the layouts and the
+       scripts.
+     - low
+     - Correct the text and name the run.
+     - None needed.
+     - closed: the shares are of the final layouts (1.08% and 1.98%), the ``regs`` cluster is given as about 6 µm across, the route uses M2 to M4, and the kit has no antenna rules
+
+Worked and held: the spare flops arrive within each level's own spread of
+clock arrivals (tile 129.6 to 132.8 ps inside 125.0 to 144.6 ps, top 346.9 to
+378.8 ps inside 341.2 to 380.5 ps at SS); chain lengths and the full-scan
+count include them; equivalence leaves spares out; every tie has at most 8
+loads within 10 µm; the worst distance to a kind is 25.1 µm; the tile's pins
+are clear of every cluster; the ``regs`` cluster is 5 to 12 µm from the
+clear logic; hold on the new nets is at least 37.3 ps at FF before the patch
+and only gains delay; every kind that the patch uses is in ``regs``; the
+frozen set holds cells and fill; both patches apply in order at
+``--fuzz=0`` into a copy that nothing of the 1.2 GHz part or the grade's base
+reads; and the route holds every other net as special wiring.

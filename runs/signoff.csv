@@ -79,6 +79,27 @@ kse_top_1400,synth_cells,28976
 kse_top_1400,throughput_ratio,1
 kse_top_1400,timed_endpoints,36084
 kse_top_1400,wire_length_um,539803
+kse_top_1400_counter_clear,bench_cycles,2086
+kse_top_1400_counter_clear,bench_lanes_per_tile,2
+kse_top_1400_counter_clear,bench_latency_cycles,20
+kse_top_1400_counter_clear,bench_terms_per_cycle,32
+kse_top_1400_counter_clear,bench_turnaround_after_pass_one_cycles,91
+kse_top_1400_counter_clear,bench_turnaround_after_pass_two_cycles,47
+kse_top_1400_counter_clear,bench_turnaround_per_batch_cycles,138
+kse_top_1400_counter_clear,cell_area_um2,5820.55
+kse_top_1400_counter_clear,core_area_um2,106787
+kse_top_1400_counter_clear,die_area_um2,106787
+kse_top_1400_counter_clear,excepted_endpoints,40
+kse_top_1400_counter_clear,exceptions,9
+kse_top_1400_counter_clear,hold_slack_ns,0.008462
+kse_top_1400_counter_clear,max_delays_ns,0.714
+kse_top_1400_counter_clear,period_ns,0.714
+kse_top_1400_counter_clear,power_mw,62.7235
+kse_top_1400_counter_clear,setup_slack_ns,0.013798
+kse_top_1400_counter_clear,synth_cells,28705
+kse_top_1400_counter_clear,throughput_ratio,1
+kse_top_1400_counter_clear,timed_endpoints,36142
+kse_top_1400_counter_clear,wire_length_um,540179
 kse_top_run_counters,bench_cycles,2086
 kse_top_run_counters,bench_lanes_per_tile,2
 kse_top_run_counters,bench_latency_cycles,20
