@@ -735,6 +735,34 @@ stays under 72 ps, and at most 16: 20 bits went to the nearest other
 west-cap leaves. The ECO level ends with 755 cells added, 90 removed, none
 moved, setup +22.4 ps at SS and hold +8.5 ps at FF, in sign-off.
 
+Counter clear in metal
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5's change on the grade's top is made the way a change after
+tape-out would be (specification, "Counter clear, a metal-only change"). The
+patch is ``eco/counter_clear/counter_clear.patch``, applied at ``--fuzz=0``
+to a source copy of its own after the locked run-counters patch, and the
+level is ``kse_top_1400_counter_clear``
+(``signoff/kse_top_1400_counter_clear.toml``). ``make clear-final
+clear-gds`` runs it on the rebuilt grade top once the top matches the
+committed manifest ``runs/grade_top_1400_manifest.tsv``.
+
+- Only spare cells of the ``regs`` cluster beside the register unit are
+  used (24 of its 56 spares), each taken off its tie cell. No cell is added,
+  removed, moved or resized, so the base layers and the fill are those of
+  the grade top.
+- The changed nets are routed on M2 to M4 while every other net is held, so
+  the masks of M5 to M9 and V4 to V8 are the grade top's. The masks of V1,
+  M2, V2, M3, V3 and M4 change.
+- Sign-off's frozen check holds the base layers, pins, pin order, outline,
+  clock tree, and wires and vias on M5 to M9 and V4 to V8, to the grade top,
+  and the level's goals allow no added, removed, moved or resized cell.
+  Its equivalence check proves the patched netlist against the patched
+  RTL's reference synthesis.
+
+The record "Counter clear in metal on the grade top" has the patch by kind,
+the nets and masks, and the slack before and after.
+
 1.4 GHz grade
 -------------
 
@@ -773,6 +801,25 @@ is in ``runs/handoff_manifest_1_4.tsv``.
 The grade's top has the least setup margin of any level, +9.7 ps at SS in
 sign-off, so a neighbor that takes more than its budget at a port is more
 likely to fail there than at the 1.2 GHz part.
+
+Since release 1.5 both grade levels carry spare cells (specification, "Spare
+cells"), and the grade's hand-off is the top of the counter-clear ECO,
+``kse_top_1400_counter_clear``, over the grade tile with its spares. To an
+integrator the grade then differs from release 1.4's in these ways only:
+
+- A write to RUN_CYCLES (0x14) or FORCE_STALLS (0x18) with full strobes
+  clears that counter and gets OKAY (interface notes, "Counter clear"). The
+  1.2 GHz part, and the grade's base top ``kse_top_1400``, keep SLVERR.
+- Each tile holds 212 spare and tie cells and the top 656. The spare flops
+  are on the scan chains: 8 in each tile (chains of 913 and 912 flops) and
+  29 in the top, so the full-scan count and the chain lengths grow by that.
+  Their clock pins add about 0.05 mW a tile.
+- Outlines, pins, port budgets and cycle behaviour elsewhere are unchanged.
+
+A change to the grade found after its tape-out can be made in the metal and
+via layers on these spares, as the counter clear was (below). A late change
+to the 1.2 GHz part remains an all-layer ECO, as the run counters were, since
+it has no spares.
 
 Known weak items
 ----------------

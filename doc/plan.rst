@@ -668,6 +668,20 @@ created before the chains are stitched, so each joins a chain by place and
 is counted by the full-scan check as a register of its level. The spare
 clock gate has its clock, enable and test enable tied low.
 
+What the spare flops do, measured on the development build of commit
+aac34f5 (record "1.4 GHz grade: spare cells"):
+
+- Skew. They are sinks of the ungated tree and arrive within each level's
+  own spread at SS (tile 129.6 to 132.8 ps in 125.0 to 144.6 ps, top 346.9
+  to 378.8 ps in 341.2 to 380.5 ps). Sign-off's tile skew rose from 13.7 to
+  19.6 ps, the top's stayed at 306 to 309 ps, and the project's core skew of
+  the whole grade reads 43.4 ps against 100 ps.
+- Chains. Each tile chain gains four flops (913 and 912), and the top's 32
+  chains, each through a tile's chain, hold 1,165 to 1,167 flops. The full-scan count grows by
+  8 a tile and 29 at the top.
+- Power. The tile's clock power rises by 0.041 mW and its sequential power
+  by 0.015 mW, 3.6% of the tile's 1.59 mW at the typical corner.
+
 Counter clear, a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1,3 +1,29 @@
+Release 1.5
+===========
+
+Release 1.5 is release 1.4 with spare cells in both levels of the 1.4 GHz
+grade and one late change made in metal on them (specification, "Spare
+cells" and "Counter clear, a metal-only change"). A write to RUN_CYCLES or
+FORCE_STALLS with full strobes now clears that counter and gets OKAY on the
+grade, where it got SLVERR (interface notes, "Counter clear"). The change is
+the level ``kse_top_1400_counter_clear``, and the grade's hand-off is built
+from its top. The 1.2 GHz part is release 1.4's, unchanged: ``make``
+rebuilds its three levels byte for byte, it has no spares, and a late change
+to it remains an all-layer ECO. The grade's release 1.4 layouts stay
+buildable from commit 17cf625.
+
+RELEASE_RUN_PARAGRAPH
+
+Spares per level, of the final layouts: 212 cells in each tile (172 spares in
+4 clusters and 40 tie cells, 1.08% beside its other cells) and 656 at the
+top (532 spares in 29 clusters and 124 tie cells, 1.98%). Every standard
+cell lies within 25.1 µm of a spare of each kind, against 30 µm.
+
+The counter clear uses 24 spares of the cluster beside the register unit
+(9 NAND2, 4 NOR2, 3 AOI21, 3 INV, 2 BUF, 2 BUF4, 1 XOR2) and adds, removes,
+moves and resizes no cell. It reroutes 54 nets on M2 to M4 and holds every
+other wire; the masks of V1, M2, V2, M3, V3 and M4 change, and no other.
+
 Release 1.4
 ===========
 

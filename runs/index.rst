@@ -47,6 +47,9 @@ No.  Level     Stage reached    WNS (ps)      TNS (ps)  Hold      Overfl  DRC  C
 34   kse_top   ECO, signoff     +22.4         0         +8.5 FF   \-      0    31831  77,940      Release 1.4
 35   kse_tile  routed, signoff  +14.0 (714)   0         +12.3 FF  \-      0    19764  2,767       Release 1.4
 36   kse_top   routed, signoff  +9.7 (714)    0         +9.9 FF   \-      0    33703  78,044      Release 1.4
+37   kse_tile  routed, signoff  +20.2 (714)   0         +12.5 FF  \-      0    19904  2,800       1.4 GHz grade: spare cells
+38   kse_top   routed, signoff  +29.6 (714)   0         +10.0 FF  \-      0    33815  77,983      1.4 GHz grade: spare cells
+39   kse_top   ECO, signoff     +13.7 (714)   0         +8.5 SS   \-      0    33815  77,983      Counter clear in metal on the grade top
 ===  ========  ===============  ============  ========  ========  ======  ===  =====  ==========  ====================================
 
 Synthesis slack is the synthesis tool's own estimate (est.) with ideal clocks
@@ -70,3 +73,8 @@ ECO"), and runs 29 to 31 are release 1.3, the release with that ECO. Runs 25
 to 28 are the 1.4 GHz grade on the development build, at 714 ps where the
 slack says so; runs 32 to 36 are release 1.4, one run that signed off the
 three 1.2 GHz levels and the grade's two side by side (record "Release 1.4").
+Runs 37 and 38 are the grade with its spare cells and run 39 the counter
+clear made in metal on them, on the development build (records "1.4 GHz
+grade: spare cells" and "Counter clear in metal on the grade top"); run 37's
+figures are of its second run, after the record renewal, and runs 38 and 39
+failed only their record or levels checks, which later runs renewed.

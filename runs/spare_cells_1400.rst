@@ -70,7 +70,8 @@ insertion at SS (limit 595) and 43.4 ps of core skew (limit 100), 415.1 ps
 and 2.1 ps for the AXI clock, and no clock pin over 80 ps of slew. Flat
 timing of the whole grade passed in both modes at SS and FF
 (``make checks-1400``). The tile's chains hold 913 and 912 flops (909 and
-908 before); the top's 32 chains hold 1,165 to 1,167 of its own. The
+908 before); the top's 32 chains, each through a tile's chain, hold 1,165 to
+1,167. The
 full-scan count names 8 spare flops in each tile and 29 in the top, all on
 chains.
 
