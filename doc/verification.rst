@@ -872,3 +872,36 @@ pointer for a bypassed record. No bench run can tell the two FIFOs apart at
 the ports, and the review's simulation of the unit alone with and without
 the macro found their port and credit traces equal at every edge (design
 review, row G7).
+
+Counter clear
+-------------
+
+The counter clear's patch changes the run-counters bench and adds a bench of
+its own (``eco/counter_clear/counter_clear.patch``). The top bench now
+expects OKAY and a clear for full-strobe writes to RUN_CYCLES and
+FORCE_STALLS in ``+test=axi``, and its new ``+test=counter_clear`` checks
+every case of the interface's "Counter clear" at the ports: clears in a run,
+while idle, right behind START, at the last increments of a run, behind a
+window read and a window write, with partial strobes and at every unaligned
+offset, and cut by each reset alone and both together at minimum length, with
+STATUS read after every clear. Sign-off takes twelve bench runs at most, so
+the level's design description runs ``counter_clear +seed=7`` in place of
+the second ``reset_min`` seed of the grade's list. The new test starts from
+a random state and applies both resets at minimum length too, and
+``reset_min +seed=6`` stays.
+
+``make sim-clear`` runs the patch's own bench on the patched RTL from a
+random start of the top's registers, at 714 ps, with two seeds. It presets
+and traces the counters inside the design, so it checks each clear to the
+edge (C, and the edges on either side), at and into saturation, and the
+register unit's response, and it runs on RTL alone. The patched netlist is
+held to that RTL by sign-off's equivalence check against the reference
+synthesis, and by its gate-level runs of the top bench.
+
+Planted faults, each seen to fail a new check and to pass the old bench: the
+clear one edge late, the increment winning over the clear, strobes ignored,
+one write clearing both counters, a saturated counter that cannot be cleared,
+a clear that hides DONE, and a clear taken while a window read keeps the
+unit busy. ``make ci`` runs both patches in order, the level's lock, design
+and bench checks, the edge bench and the early sign-off of its reference
+synthesis.

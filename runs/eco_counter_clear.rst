@@ -116,6 +116,9 @@ Open
   stubs that reached the 13 RUN_CYCLES loads moved off it. M5 and up must
   stay, so they cannot be removed. Routing, LVS and DRC pass with them.
 - The functional setup margin at SS fell to +13.7 ps in sign-off, on the
-  FORCE_STALLS clear (``force_stalls_q[30]``).
+  FORCE_STALLS clear (``force_stalls_q[30]``). The ECO's files were
+  rewritten once more while that run went on (the splice's last mend, which
+  kept the plan), so its figures mix the two; release 1.5's run of the same
+  files read +13.8 ps (record "Release 1.5").
 - The spare check is not run on this level, since the used spares are off
   their ties by design.

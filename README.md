@@ -8,26 +8,22 @@ runs at 1.2 GHz on ASAP7 as sixteen copies of a hardened two-lane tile
 (`kse_tile`) under a top level (`kse_top`) with two SRAMs, and is controlled
 over AXI4-Lite. A 1.4 GHz grade of the same engine, in the same outlines and
 with the same pins, is signed off beside it (`kse_tile_1400`, `kse_top_1400`).
+The grade carries spare cells, and its top has one late change made in metal
+on them (`kse_top_1400_counter_clear`).
 
 ![Routed top level: sixteen tiles on either side of the spine, SRAMs in the west cap, force FIFO in the east cap](doc/images/kse_top.png)
 
 ## Status
 
-**Release 1.4**, made by one `make release` from a clean checkout of commit
-17cf625 in 101 minutes (record "Release 1.4" in `runs/`). Release 1.4 is
-release 1.3 with the 1.4 GHz grade. All five levels end **SIGNOFF PASS**
-under the release bars: `kse_tile` (28 checks), `kse_top`, the release 1.2
-database that the run-counters ECO starts from (31), `kse_top_run_counters`,
-the released 1.2 GHz top (32), and the grade's `kse_tile_1400` (28) and
-`kse_top_1400` (31). The project's own checks pass on every final database,
-and both hand-offs are built and checked: the 1.2 GHz part's from the ECO's
-top into `build/handoff/`, the grade's into `build/handoff_1400/`. The block
-is signed off at 1.2 GHz and, as the grade, at 1.4 GHz. The release notes are
-in `doc/release.rst`, the integration notes in `doc/integration.rst`.
+STATUS_PARAGRAPH
 
-Release 1.3 is release 1.2 with the run-counters ECO on the top, which adds
-the read-only registers RUN_CYCLES and FORCE_STALLS (`doc/interface.rst`,
-"Run counters").
+Release 1.5 is release 1.4 with spare cells in both grade levels and the
+counter clear made in metal on the grade's top: a write with full strobes
+to RUN_CYCLES or FORCE_STALLS clears that counter (`doc/interface.rst`,
+"Counter clear"). The 1.2 GHz part is release 1.4's, byte for byte. Release
+1.3 is release 1.2 with the run-counters ECO on the top, which adds the
+read-only registers RUN_CYCLES and FORCE_STALLS (`doc/interface.rst`, "Run
+counters").
 
 ### 1.2 GHz part
 
@@ -71,38 +67,52 @@ half the DDR5-5600 clock, in the same outlines and with the same pins and
 cycle behaviour (`doc/plan.rst`, "1.4 GHz grade"). It is built from the same
 RTL, with the macro `KSE_GRADE_1400` at the top, and the same scripts, with
 its own constraints and settings, as the levels `kse_tile_1400` and
-`kse_top_1400`. Its figures come from the release run of commit 17cf625
-(record "Release 1.4"), whose layouts are those of the development build in
-the record "1.4 GHz grade: tile and top trials"; the baseline row is from the
-record "1.4 GHz grade: the signed-off layouts at 714 ps". The grade is signed
-off.
+`kse_top_1400`. Since release 1.5 both levels carry spare cells ("Spare
+cells"), and the counter clear is made on the top's spares in metal alone as
+the level `kse_top_1400_counter_clear` ("Counter clear, a metal-only
+change"), whose top is the grade's hand-off. Its figures come from the release run of commit f3909e2 (record "Release
+1.5"), whose final layouts are those of the development build in the records
+"1.4 GHz grade: spare cells" and "Counter clear in metal on the grade top",
+byte for byte. The baseline row is
+from the record "1.4 GHz grade: the signed-off layouts at 714 ps". The grade
+is signed off.
 
-![Routed grade top: the same floorplan and pins as the 1.2 GHz top](doc/images/kse_top_1400.png)
+![Routed grade top with its spare clusters: the same floorplan and pins as the 1.2 GHz top](doc/images/kse_top_1400.png)
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
 | Released layouts at 714 ps | (baseline) | tile −94.5 ps (758 endpoints), flat top −95.2 ps (13,052) | measured |
 | Sign-off, `kse_tile_1400` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, release bars | closed |
 | Sign-off, `kse_top_1400` | SIGNOFF PASS | SIGNOFF PASS, 31 checks, release bars | closed |
-| Setup, 714 ps, SS / TT / FF | ≥ 0 | tile +14.0 / +205.3 / +283.0 ps func, +5,738.3 ps shift at SS; top +9.7 / +101.6 / +142.6 ps func, +380.2 / +453.5 / +496.2 ps shift | closed |
-| Hold, SS / TT / FF | ≥ 0 | tile +30.4 / +18.0 / +12.3 ps, top +20.6 / +14.8 / +9.9 ps, both modes | closed |
-| Flat timing, whole chip | ≥ 0 | setup +9.66 ps at SS, hold +9.90 ps at FF, both modes | closed |
-| Insertion, skew, clock edge | 595 (714 via divider) / 100 / 80 ps | core 412.1 ps, AXI 451.5 ps (SS); 46.0 / 3.7 ps; 73.0 ps top, 62.7 ps tile, every tree pin at every corner and mode | closed |
-| SLVT share | ≤ 25% per level | tile 10.2%, top 14.9% | closed |
-| Outlines and top pins | release 1.2's | tile 55.404 × 80.190 µm; all 398 signal pins of the top equal to release 1.2's in layer, place, size and order | closed |
-| Static IR drop | tile ≤ 0.5%, top ≤ 1.5% | tile 0.16% (1.09 mV), top 1.41% (9.84 mV), SRAMs at 6 mW each | closed |
-| Power | estimate | one tile 1.53 mW at the typical corner (1.26 mW at 1.2 GHz); top 61.7 mW with its tiles (51.2 mW at 1.2 GHz) | estimate |
+| Sign-off, `kse_top_1400_counter_clear` | SIGNOFF PASS | SIGNOFF PASS, 32 checks, release bars | closed |
+| Setup, 714 ps, SS / TT / FF | ≥ 0 | tile +20.2 / +205.5 / +277.5 ps func, +5,750.7 ps shift at SS; top +29.6 / +114.1 / +161.4 ps func, +353.9 / +441.7 / +491.9 ps shift; counter clear +13.8 / +115.6 / +161.4 ps func, +353.9 / +441.6 / +491.8 ps shift | closed |
+| Hold, SS / TT / FF | ≥ 0 | tile +31.4 / +18.7 / +12.5 ps, top +10.1 / +12.8 / +10.0 ps, counter clear +8.5 / +14.2 / +10.1 ps, both modes | closed |
+| Flat timing, whole chip (counter clear) | ≥ 0 | setup +13.80 ps at SS, hold +5.30 ps at SS and +10.08 ps at FF (func); +353.88 ps and +9.46 ps (shift) | closed |
+| Insertion, skew, clock edge | 595 (714 via divider) / 100 / 80 ps | core 408.2 ps, AXI 415.1 ps (SS); 43.4 / 2.1 ps; 77.0 ps top, 58.6 ps tile, every tree pin at every corner and mode | closed |
+| Spare cells | about 1 to 2%, every cell within 30 µm of each kind | tile 212 (172 spares, 40 ties, 1.08%) in each copy, top 656 (532 spares, 124 ties, 1.98%); worst distance 24.1 µm (tile), 25.1 µm (top); a removed spare and a floating input fail the check | closed |
+| Counter clear in metal | no cell added, removed, moved or resized; M5 to M9 and V4 to V8 unchanged | 24 spares (9 NAND2, 4 NOR2, 3 AOI21, 3 INV, 2 BUF, 2 BUF4, 1 XOR2), 54 nets rerouted on M2 to M4, masks V1 M2 V2 M3 V3 M4 changed; sign-off's frozen check passes | closed |
+| SLVT share | ≤ 25% per level | tile 7.6%, top 8.8% | closed |
+| Outlines and top pins | release 1.2's | tile 55.404 × 80.190 µm; all 398 signal pins of the top and of the counter clear's top equal to release 1.2's in layer, place, size and order | closed |
+| Static IR drop | tile ≤ 0.5%, top ≤ 1.5% | tile 0.23% (1.64 mV), top 1.41% (9.85 mV), SRAMs at 6 mW each | closed |
+| Power | estimate | one tile 1.59 mW at the typical corner; top 62.7 mW with its tiles | estimate |
 | Pass-two latency, throughput | ≤ 23, 32 terms/cycle | 20, 32.000 | closed |
-| Area, cells | (estimate) | tile 2,767.1 µm², 19,764 cells (67.2% utilization); top 5,751.4 µm² of cells, 33,703 cells, with 72,162.8 µm² of tiles and SRAMs | measured |
-| Own checks | pass | floorplan with 16 planted faults, slices, Vt, clocks, flat timing, unclocked registers, four-state, scan shift with a broken chain, capture, full scan (1,817 and 37,166 registers on chains), the tile bench at 714 ps on RTL and netlist | closed |
-| Flow's final timing against sign-off | within 2 ps | hold within 0.1 ps at every level, mode and corner; setup within 1.1 ps but where an output port is worst (10 to 42 ps lower in the flow, as at 1.2 GHz) | closed, with its cause |
-| Hand-off views and their checks | pass | seven models within 2.33 ps of flat timing, every port's slack under the handed-off SDCs equal to the project's, both planted faults fail | closed |
+| Area, cells | (estimate) | tile 2,800.1 µm², 19,904 cells (68.0% utilization); top 5,820.6 µm² of cells, 33,815 cells, with 72,162.8 µm² of tiles and SRAMs | measured |
+| Own checks | pass | on the grade and on the counter clear's layout: floorplan with 16 planted faults, slices, Vt, clocks, flat timing, unclocked registers, four-state, scan shift with a broken chain, capture, full scan (1,825 and 37,323 registers on chains, 157 of them spare flops), spares with their faults, regions, the tile bench at 714 ps, and the ECO's base, comparison, wiring and mask checks with their faults | closed |
+| Hand-off views and their checks | pass | from the counter clear's top: seven models within 2.12 ps of flat timing, every port's slack under the handed-off SDCs equal to the project's, both planted faults fail | closed |
 
 Nothing of the grade stands in `signoff/pending`. Its weak items are the
-1.2 GHz part's below; in addition, its top has the smallest setup margin of
-any level (+9.7 ps at SS).
+1.2 GHz part's below, and in addition:
 
-Open and weak items of release 1.4 (each in `doc/release.rst` with its reason):
+- The counter clear's top has the smallest setup margin of any level,
+  +13.8 ps at SS in the release run, on the FORCE_STALLS clear.
+- 25 dead-end wires stay on one net of the counter clear (`net10062`),
+  where its moved loads were reached on M5 and M6, which must not change.
+- The spare check does not judge the keep-outs (design review row S7); the
+  layouts are clear of them.
+- The clear's own edge bench reaches inside the design and runs on RTL
+  alone; the netlist is held to it by equivalence.
+
+Open and weak items of the release (each in `doc/release.rst` with its reason):
 
 - The router's timer reads output-port slack 7 to 43 ps lower than
   sign-off's, because it takes the other clock edge of the reference
@@ -150,20 +160,25 @@ GNU make, and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`.
 
 The test command is `make ci`, which `.ci/run` calls. CI runs sign-off's
 lock, design, bench, coverage and mutant checks at `kse_tile`, `kse_top` and
-the ECO's level, and its lock, design and bench checks at both grade levels;
-the tile's flow through global placement with the equivalence proof of its
-netlist, at both grades; the early sign-off of all five levels; the
-floorplan check of the placed tile and top; and the ECO's patch, reference
-synthesis and saturation bench. On a clean clone of commit d86769d with an
+the ECO's level, and its lock, design and bench checks at both grade levels
+and at the counter clear's; the tile's flow through global placement with
+the equivalence proof of its netlist, at both grades; the early sign-off of
+all six levels; the floorplan check of the placed tile and top; the
+run-counters patch, reference synthesis and saturation bench; and both
+patches in order with the counter clear's reference synthesis and edge
+bench. On a clean clone of commit d86769d with an
 empty `HOME` and nothing else running on the 15 cores, `.ci/run` ended with
 exit 0 after 23 minutes (1,392 s). That clone stood where sign-off finds no
 lock to compare, so its lock checks read N/A there.
 
-    make signoff                   # all five levels to GDS, sign-off on each, the own checks, both hand-offs
+    make signoff                   # all six levels to GDS, sign-off on each, the own checks, both hand-offs
     make release                   # signoff with the release bars, both correlation tables, the checkout check
     make signoff-1400 checks-1400  # the 1.4 GHz grade's part of the graph, and its own checks alone
     make image-1400                # the grade's layout pictures
     make handoff-1400              # the grade's hand-off views in build/handoff_1400 and their checks
+    make check-spares-1400         # the spare clusters of both grade levels against the 30 um target
+    make clear-final clear-gds     # the counter clear in metal on the grade top, into build/kse_top_1400_counter_clear
+    make checks-clear sim-clear    # the own checks on its layout, and its edge bench on RTL
     make grade-tile-final-tile grade-top-final-top   # any tile or top target, for the grade
     make handoff check-model       # the hand-off views in build/handoff and their model checks
     make eco-final eco-gds         # the run-counters ECO on the signed-off top, into build/kse_top_run_counters
