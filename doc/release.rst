@@ -12,7 +12,17 @@ rebuilds its three levels byte for byte, it has no spares, and a late change
 to it remains an all-layer ECO. The grade's release 1.4 layouts stay
 buildable from commit 17cf625.
 
-RELEASE_RUN_PARAGRAPH
+It was built and signed off by one ``make release`` from a clean checkout of
+commit f3909e2 in 118 minutes (record "Release 1.5"). All six levels end
+SIGNOFF PASS under the release bars: ``kse_tile`` with 28 checks,
+``kse_top`` with 31, ``kse_top_run_counters`` with 32, ``kse_tile_1400`` with
+28, ``kse_top_1400`` with 31 and ``kse_top_1400_counter_clear`` with 32.
+Every own check passes on the final layouts, and both hand-offs are built
+and pass their model and constraint checks. The grade at 714 ps, in
+sign-off: setup +20.2 ps (tile), +29.6 ps (top) and +13.8 ps (counter clear)
+at SS, hold +12.5, +10.0 and +8.5 ps at their worst corners, in both modes;
+flat timing of the counter clear's chip +13.80 ps of setup at SS and
++5.30 ps of hold.
 
 Spares per level, of the final layouts: 212 cells in each tile (172 spares in
 4 clusters and 40 tie cells, 1.08% beside its other cells) and 656 at the

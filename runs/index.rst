@@ -50,6 +50,12 @@ No.  Level     Stage reached    WNS (ps)      TNS (ps)  Hold      Overfl  DRC  C
 37   kse_tile  routed, signoff  +20.2 (714)   0         +12.5 FF  \-      0    19904  2,800       1.4 GHz grade: spare cells
 38   kse_top   routed, signoff  +29.6 (714)   0         +10.0 FF  \-      0    33815  77,983      1.4 GHz grade: spare cells
 39   kse_top   ECO, signoff     +13.7 (714)   0         +8.5 SS   \-      0    33815  77,983      Counter clear in metal on the grade top
+40   kse_tile  routed, signoff  +24.5         0         +9.9 FF   \-      0    18721  2,668       Release 1.5
+41   kse_top   routed, signoff  +23.4         0         +9.9 FF   \-      0    31166  77,861      Release 1.5
+42   kse_top   ECO, signoff     +22.4         0         +8.5 FF   \-      0    31831  77,940      Release 1.5
+43   kse_tile  routed, signoff  +20.2 (714)   0         +12.5 FF  \-      0    19904  2,800       Release 1.5
+44   kse_top   routed, signoff  +29.6 (714)   0         +10.0 FF  \-      0    33815  77,983      Release 1.5
+45   kse_top   ECO, signoff     +13.8 (714)   0         +8.5 SS   \-      0    33815  77,983      Release 1.5
 ===  ========  ===============  ============  ========  ========  ======  ===  =====  ==========  ====================================
 
 Synthesis slack is the synthesis tool's own estimate (est.) with ideal clocks
@@ -64,7 +70,7 @@ router printed a congestion warning without an
 overflow count, and detailed routing ended with no violation. Records of the analyses behind the closure: "Worst
 paths by class", "Inserted cells and SLVT share", "Analyses of the final
 layouts", "Force FIFO in the east cap" and "Closure of both levels"; the
-release runs are in "Release 1.0" to "Release 1.4". Release
+release runs are in "Release 1.0" to "Release 1.5". Release
 1.2's flow against its sign-off is in "Flow against sign-off" with the
 generated table "Final timing against sign-off", and its particle port in
 "Particle port hold buffers". Run 24 is the run-counters ECO on release 1.2's
@@ -77,4 +83,7 @@ Runs 37 and 38 are the grade with its spare cells and run 39 the counter
 clear made in metal on them, on the development build (records "1.4 GHz
 grade: spare cells" and "Counter clear in metal on the grade top"); run 37's
 figures are of its second run, after the record renewal, and runs 38 and 39
-failed only their record or levels checks, which later runs renewed.
+failed only their record or levels checks, which later runs renewed. Runs
+40 to 45 are release 1.5, one run that signed off the three 1.2 GHz levels,
+the grade's two with their spares and the counter clear side by side (record
+"Release 1.5").

@@ -15,7 +15,19 @@ on them (`kse_top_1400_counter_clear`).
 
 ## Status
 
-STATUS_PARAGRAPH
+**Release 1.5**, made by one `make release` from a clean checkout of commit
+f3909e2 in 118 minutes (record "Release 1.5" in `runs/`). All six levels end
+**SIGNOFF PASS** under the release bars: `kse_tile` (28 checks), `kse_top`,
+the release 1.2 database that the run-counters ECO starts from (31),
+`kse_top_run_counters`, the released 1.2 GHz top (32), the grade's
+`kse_tile_1400` (28) and `kse_top_1400` (31), and
+`kse_top_1400_counter_clear`, the counter clear made in metal on the grade
+top's spares (32). The project's own checks pass on every final database,
+and both hand-offs are built and checked: the 1.2 GHz part's from the
+run-counters ECO's top into `build/handoff/`, the grade's from the counter
+clear's top into `build/handoff_1400/`. The block is signed off at 1.2 GHz
+and, as the grade, at 1.4 GHz. The release notes are in `doc/release.rst`,
+the integration notes in `doc/integration.rst`.
 
 Release 1.5 is release 1.4 with spare cells in both grade levels and the
 counter clear made in metal on the grade's top: a write with full strobes
@@ -27,7 +39,8 @@ counters").
 
 ### 1.2 GHz part
 
-Figures come from the release run of commit 17cf625 and equal release 1.3's.
+Figures come from the release run of commit f3909e2 and equal releases 1.3's
+and 1.4's.
 The tile's and the base top's layouts are byte for byte those of release 1.2,
 and so are their figures.
 
@@ -193,9 +206,9 @@ lock to compare, so its lock checks read N/A there.
 
 Every result is rebuilt from committed files into `build/`, and a stage is
 redone only when the content of its inputs changes. `make signoff` and
-`make release` run their work as a graph of fourteen stages, up to four side
-by side, each a serial make call on its tools' pinned thread counts, with its
-log in `build/stages/` and its times in `build/stages/stages.tsv` (Makefile,
-"STAGE GRAPH"). The release run of 1.4 took 101 minutes on 15 cores (the
-five sign-off runs 16 to 48 minutes each, the own checks 59 and 31, the
-hand-offs 17 each; record "Release 1.4").
+`make release` run their work as a graph of seventeen stages, up to four
+side by side, each a serial make call on its tools' pinned thread counts,
+with its log in `build/stages/` and its times in `build/stages/stages.tsv`
+(Makefile, "STAGE GRAPH"). The release run of 1.5 took 118 minutes on 15
+cores (the six sign-off runs 17 to 53 minutes each, the own checks 58, 30
+and 40, the hand-offs 17 and 18; record "Release 1.5").
