@@ -804,7 +804,10 @@ likely to fail there than at the 1.2 GHz part.
 
 Since release 1.5 both grade levels carry spare cells (specification, "Spare
 cells"), and the grade's hand-off is the top of the counter-clear ECO,
-``kse_top_1400_counter_clear``, over the grade tile with its spares. To an
+``kse_top_1400_counter_clear``, over the grade tile with its spares. Release
+1.5's run of commit f3909e2 signed all three grade levels off (record
+"Release 1.5"); its hand-off manifests are ``runs/handoff_manifest_1_5.tsv``
+and ``runs/handoff_manifest_1_5_1400.tsv``. To an
 integrator the grade then differs from release 1.4's in these ways only:
 
 - A write to RUN_CYCLES (0x14) or FORCE_STALLS (0x18) with full strobes
