@@ -179,10 +179,12 @@ the equivalence proof of its netlist, at both grades; the early sign-off of
 all six levels; the floorplan check of the placed tile and top; the
 run-counters patch, reference synthesis and saturation bench; and both
 patches in order with the counter clear's reference synthesis and edge
-bench. On a clean clone of commit d86769d with an
-empty `HOME` and nothing else running on the 15 cores, `.ci/run` ended with
-exit 0 after 23 minutes (1,392 s). That clone stood where sign-off finds no
-lock to compare, so its lock checks read N/A there.
+bench. On a clean clone of commit 7e2ef55 (the code of release 1.5; later
+commits change only documents and records) with an empty `HOME` and nothing
+else running on the 15 cores, `.ci/run` ended with exit 0 after 25.5 minutes
+(1,532 s), 2.5 minutes more than release 1.4's for the counter clear's checks.
+That clone stood where sign-off finds no lock to compare, so its lock checks
+read N/A there.
 
     make signoff                   # all six levels to GDS, sign-off on each, the own checks, both hand-offs
     make release                   # signoff with the release bars, both correlation tables, the checkout check
