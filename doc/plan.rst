@@ -243,11 +243,20 @@ buffer after the mux. The divider runs through both resets, so the AXI domain
 always has a clock, and is cleared once, in the first cycle after the core
 reset's root register falls. That cycle is known even for a reset held from
 power-up, so the divider, ``axi_phase`` and the AXI domain leave every core
-reset in a known state. The AXI front end keeps its reset three edges longer
-than the root so that the first ``axi_clk`` edge after the clear samples it
-while it is still held.
+reset in a known state.
 ``axi_phase`` is registered on ``core_clk`` and is high in each core cycle that
 ends with a rising ``axi_clk`` edge.
+
+Between the domains, every core register that the AXI front end reads loads
+only on core edges at which ``axi_clk`` does not rise: the two reset roots of
+the AXI side (see "Resets") and the front end's own core-side copies of the
+register unit's acknowledges, responses and read data. A value that an
+``axi_clk`` register samples has therefore settled at least one core edge
+before, so a zero-delay simulation gives the same cycles as the layout, in any
+simulator. In the other direction the core registers sample the front end's
+requests on every edge, and on an ``axi_clk`` edge they take the values from
+before it, as a zero-delay simulation does too. An enable register beside the
+divider, ``load_q``, marks those edges.
 
 Targets: insertion delay from ``clk`` to any register at most 595 ps, or
 714 ps through the divider; skew within a domain at most 100 ps;
@@ -285,12 +294,41 @@ sees the reset at the same depth: the synchronizer, a root register, a region
 register per unit or column pair, and the unit's own input register (for a
 tile, the register on its ``rst_n`` pin). The registers that drive
 ``particle_ready``, ``force_valid`` and the AXI ready and valid outputs are
-cleared by the region register, one cycle ahead of the units behind them, and
-held clear until the units' own reset has ended.
+cleared one cycle ahead of the units behind them, and held clear until the
+units' own reset has ended.
 
-The AXI front end is reset by either reset, taken into the AXI domain by a
-register on ``axi_clk``. The core-domain register unit and the sequencer also
-see the AXI reset and drop any AXI request that they have not yet taken.
+The AXI side, the front end and the core-domain register unit behind it, takes
+both resets from root registers of its own, ``rst_front_q`` for the core reset
+and ``rst_axi_root_q`` for the AXI reset. They take the synchronizer's output
+as the core root does, but only on edges at which ``axi_clk`` does not rise, so
+each is set one edge after the core root or on the same edge. ``rst_front_q``
+also loads on every edge while the core root is set, so that it is known from
+power-up. Its input is then high, so it too changes only on edges at which
+``axi_clk`` does not rise. It is held one edge past the core root's fall, and
+so falls three edges after the core root: the divider's clear makes the edge
+after the core root's fall one without an ``axi_clk`` edge, the next is the
+first ``axi_clk`` edge after the clear, which still finds it set, and it falls
+on the one after that. Counted from the edge m at which an AXI-side root is
+set:
+
+=======  ==============================================  ==================
+Edge     AXI front end (``axi_clk``)                     Register unit
+=======  ==============================================  ==================
+m + 1    ready and valid outputs cleared; a transfer     region register
+         on this edge is still held; ``rst_q`` set
+m + 2    (no ``axi_clk`` edge)                           own register set;
+                                                         last edge that takes
+                                                         a request
+m + 3    request registers and responses cleared         nothing taken
+=======  ==============================================  ==================
+
+The port therefore closes on the ``axi_clk`` edge m + 1, and a write
+transferred on that edge or before is passed on while the register unit can
+still take it. At the release the roots fall on an edge n at which ``axi_clk``
+does not rise. ``rst_q`` falls at n + 1, and the ready outputs can rise at
+n + 3, so the first transfer after a reset is at n + 5. The register unit's
+own register falls at n + 2, so it takes requests from n + 3. The sequencer also sees the AXI reset through the register unit
+and drops any AXI request that the unit has not yet taken.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -305,9 +343,14 @@ most 12 edges after either pin rises, since its reset ends on an ``axi_clk``
 edge after the divider's clear.
 
 Counted from the pins: the synchronizer takes two or three edges, and the
-root, region and unit registers one each. The port registers are therefore low
-from at most 6 edges after a reset pin falls until at least 4 edges after it
-rises, and no port completes a transfer in that window. A request presented in
+root, region and unit registers one each, with one edge more on the AXI side
+where its root waits for an edge at which ``axi_clk`` does not rise. With r the
+first ``clk`` edge after a pin falls and a two-edge synchronizer, the AXI-side
+root is set at r + 2 or r + 3, the AXI port closes on the ``axi_clk`` edge
+r + 3 or r + 4, and the register unit takes requests until r + 4 or r + 5.
+Each port register is low from at most 6 edges after a reset pin falls until
+at least 4 edges after it rises, and no port completes a transfer after its
+closing edge in that window. A request presented in
 the first cycle after the pin rises waits until the port is released and is
 then served normally.
 
@@ -473,9 +516,9 @@ systems whose memory runs DDR5-5600 and whose node fabric runs at half that
 clock. It keeps the 1.2 GHz part's outlines, pins, ports and cycle behaviour,
 so that it drops in where the 1.2 GHz part stands. It is built from the same
 RTL and scripts, with constraints and settings of its own, as the levels
-``kse_tile_1400`` and ``kse_top_1400``. The top's RTL is release 1.3's (the
-run-counters ECO's) with the macro ``KSE_GRADE_1400`` defined. Without that
-macro the RTL synthesizes to the 1.2 GHz netlists byte for byte.
+``kse_tile_1400`` and ``kse_top_1400``. The top's RTL is the 1.2 GHz top's,
+with the counter clear added by its own patch ("Counter clear" below) and the
+macro ``KSE_GRADE_1400`` defined.
 
 =================================  =====================  =====================
 Target                             1.2 GHz part           1.4 GHz grade
@@ -682,38 +725,19 @@ aac34f5 (record "1.4 GHz grade: spare cells"):
 - Power. The tile's clock power rises by 0.041 mW and its sequential power
   by 0.015 mW, 3.6% of the tile's 1.59 mW at the typical corner.
 
-Counter clear, a metal-only change
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Counter clear
+~~~~~~~~~~~~~
 
-The counter clear ("Counter clear" in the interface notes) is made on the
-grade's top as the level ``kse_top_1400_counter_clear``, the way a change
-after tape-out would be: on a copy of the grade top's final database, in the
-metal and via layers alone, with spare cells only. Its RTL and bench change
-is a patch that make applies at ``--fuzz=0`` to a source copy of its own,
-taken from the run-counters copy after that copy's patch. Nothing of the
-1.2 GHz part or of the grade's base reads the clear's copy. The patched RTL's
-reference synthesis is what sign-off's equivalence proves the changed netlist
-against.
+The counter clear ("Counter clear" in the interface notes) is part of the
+grade top's RTL. Make copies the 1.2 GHz top's sources, with the run-counters
+patch, and applies the clear's own patch to that copy at ``--fuzz=0``, so
+nothing of the 1.2 GHz part reads it. The grade top is laid out from that
+copy with its spare cells, which stay free for a later change.
 
-- Before any edit, the rebuilt grade top's final DEF, netlist and GDS are
-  held by hash to a committed manifest of its development build.
-- The edit finds its nets by query: the counters and the response register
-  by name, the shared clear as the net that feeds ``start_q`` (the accepted
-  START), and the decode terms by their function, simulated on random
-  patterns of the register unit's and the AXI front end's registers. It adds
-  the decode of the two offsets, gives each counter a clear of its own where
-  a net of the shared clear reaches both, and gates the response's SLVERR
-  bit. It uses spares of the ``regs`` cluster first, takes each off its tie
-  cell and clears its dont_touch. No cell is added, removed, moved or
-  resized.
-- Only the changed nets are routed. A scratch session reads the edited DEF
-  with every other net made special, its shapes held as they are, and
-  routes the changed nets on M1 to M4. Their new wiring is spliced into the
-  edited DEF, so every other net keeps its wiring, fill stays as it is, and
-  the masks of M5 to M9 and V4 to V8 cannot change. A net with shapes on M5
-  or above is never a patch point. The kit's technology LEF has no antenna
-  rules, so the new wires need no diode, which would be a new cell.
-- Sign-off's frozen check holds the base layers, pins, pin order, outline
-  and clock tree to the grade top's final DEF, and wires and vias on M5 to
-  M9 and V4 to V8. The level's goals allow no added, removed, moved or
-  resized cell.
+A metal-only form of the clear, on the spares of release 1.5's grade top, is
+the level ``kse_top_1400_counter_clear`` (records "Counter clear in metal on
+the grade top" and "Release 1.5"). Its scripts (``flow/counter_clear/``, its
+sign-off configuration and its checks) stay in the tree outside the build and
+CI, and run at commit 42a8b96, as do those of the run-counters ECO on release
+1.2's top (``flow/run_counters/``, level ``kse_top_run_counters``). The tops
+of this tree are laid out from RTL.

@@ -1,7 +1,9 @@
 // AXI4-Lite front end on axi_clk, passing one write and one read at a time to the register unit.
 module kse_axi_slave (
+  input  wire        clk,
   input  wire        axi_clk,
-  input  wire        rst_root,      // core reset root, core_clk
+  input  wire        front_load,    // the next core edge is not a rising edge of axi_clk
+  input  wire        rst_root,      // core reset, front end's root, core_clk
   input  wire        axi_rst_root,  // AXI reset root, core_clk
 
   // AXI4-Lite
@@ -39,6 +41,12 @@ module kse_axi_slave (
 
   reg         rst_q;
 
+  reg         core_wr_ack_q;
+  reg  [1:0]  core_wr_resp_q;
+  reg         core_rd_ack_q;
+  reg  [1:0]  core_rd_resp_q;
+  reg  [31:0] core_rd_data_q;
+
   reg         wr_ready_q;
   reg         wr_req_q;
   reg  [12:0] wr_addr_q;
@@ -60,10 +68,23 @@ module kse_axi_slave (
   wire        rd_idle;
   wire        rd_transfer;
 
+  // CORE-SIDE RESPONSE REGISTERS
+  // The register unit's responses are taken in on core edges at which axi_clk does not rise,
+  // as the reset roots are, so every AXI register samples a value that settled an edge before.
+  always @(posedge clk) begin
+    if (front_load) begin
+      core_wr_ack_q  <= wr_ack;
+      core_wr_resp_q <= wr_resp;
+      core_rd_ack_q  <= rd_ack;
+      core_rd_resp_q <= rd_resp;
+      core_rd_data_q <= rd_data;
+    end
+  end
+
   // RESET
-  // Either reset clears the front end, taken into axi_clk by one register. The
-  // port registers are cleared straight from the roots, because a further
-  // register on the slower clock would clear them too late.
+  // The port registers are cleared straight from the roots, and the rest of the front end one
+  // axi_clk edge later. A transfer on the edge that closes the port is still held, and the
+  // register unit, whose own reset comes an edge after that, takes it.
   always @(posedge axi_clk) begin
     rst_q <= rst_root | axi_rst_root;
   end
@@ -73,7 +94,7 @@ module kse_axi_slave (
   // WRITE CHANNEL
   // The slave waits for the acknowledge of the last request to fall before it
   // takes the next one.
-  assign wr_idle     = ~wr_ready_q & ~wr_req_q & ~bvalid_q & ~wr_ack;
+  assign wr_idle     = ~wr_ready_q & ~wr_req_q & ~bvalid_q & ~core_wr_ack_q;
   assign wr_transfer = wr_ready_q & s_axi_awvalid & s_axi_wvalid;
 
   always @(posedge axi_clk) begin
@@ -94,14 +115,12 @@ module kse_axi_slave (
     end
   end
 
-  // The request is cleared with the ports, so it is known by the time the
-  // register unit leaves its own reset.
   always @(posedge axi_clk) begin
-    if (port_rst) begin
+    if (rst_q) begin
       wr_req_q <= 1'b0;
     end else if (wr_transfer) begin
       wr_req_q <= 1'b1;
-    end else if (wr_ack) begin
+    end else if (core_wr_ack_q) begin
       wr_req_q <= 1'b0;
     end
   end
@@ -109,7 +128,7 @@ module kse_axi_slave (
   always @(posedge axi_clk) begin
     if (port_rst) begin
       bvalid_q <= 1'b0;
-    end else if (wr_req_q & wr_ack) begin
+    end else if (wr_req_q & core_wr_ack_q) begin
       bvalid_q <= 1'b1;
     end else if (s_axi_bready) begin
       bvalid_q <= 1'b0;
@@ -119,13 +138,13 @@ module kse_axi_slave (
   always @(posedge axi_clk) begin
     if (rst_q) begin
       bresp_q <= 2'b00;
-    end else if (wr_req_q & wr_ack) begin
-      bresp_q <= wr_resp;
+    end else if (wr_req_q & core_wr_ack_q) begin
+      bresp_q <= core_wr_resp_q;
     end
   end
 
   // READ CHANNEL
-  assign rd_idle     = ~ar_ready_q & ~rd_req_q & ~rvalid_q & ~rd_ack;
+  assign rd_idle     = ~ar_ready_q & ~rd_req_q & ~rvalid_q & ~core_rd_ack_q;
   assign rd_transfer = ar_ready_q & s_axi_arvalid;
 
   always @(posedge axi_clk) begin
@@ -144,14 +163,12 @@ module kse_axi_slave (
     end
   end
 
-  // The request is cleared with the ports, so it is known by the time the
-  // register unit leaves its own reset.
   always @(posedge axi_clk) begin
-    if (port_rst) begin
+    if (rst_q) begin
       rd_req_q <= 1'b0;
     end else if (rd_transfer) begin
       rd_req_q <= 1'b1;
-    end else if (rd_ack) begin
+    end else if (core_rd_ack_q) begin
       rd_req_q <= 1'b0;
     end
   end
@@ -159,7 +176,7 @@ module kse_axi_slave (
   always @(posedge axi_clk) begin
     if (port_rst) begin
       rvalid_q <= 1'b0;
-    end else if (rd_req_q & rd_ack) begin
+    end else if (rd_req_q & core_rd_ack_q) begin
       rvalid_q <= 1'b1;
     end else if (s_axi_rready) begin
       rvalid_q <= 1'b0;
@@ -169,14 +186,14 @@ module kse_axi_slave (
   always @(posedge axi_clk) begin
     if (rst_q) begin
       rresp_q <= 2'b00;
-    end else if (rd_req_q & rd_ack) begin
-      rresp_q <= rd_resp;
+    end else if (rd_req_q & core_rd_ack_q) begin
+      rresp_q <= core_rd_resp_q;
     end
   end
 
   always @(posedge axi_clk) begin
-    if (rd_req_q & rd_ack) begin
-      rdata_q <= rd_data;
+    if (rd_req_q & core_rd_ack_q) begin
+      rdata_q <= core_rd_data_q;
     end
   end
 

@@ -4,12 +4,14 @@ module kse_clock_div (
   input  wire rst_next,   // synchronized core reset, one edge ahead of rst
   input  wire rst,        // core reset root register
   output wire div_clk,
-  output wire axi_phase
+  output wire axi_phase,
+  output wire front_load  // the edge that ends this cycle is not a rising edge of axi_clk
 );
 
   reg div_q;
   reg phase_q;
   reg rst_seen_q;
+  reg load_q;
 
   // The divider runs through the reset, so the AXI domain always has a clock,
   // and is cleared once in the first cycle after the reset root falls. That
@@ -33,7 +35,13 @@ module kse_clock_div (
     phase_q <= ~div_next & ~clear_next;
   end
 
+  // Its own register, so that the divider's data net gains no load.
+  always @(posedge clk) begin
+    load_q <= div_next | clear_next;
+  end
+
   assign div_clk = div_q;
   assign axi_phase = phase_q;
+  assign front_load = load_q;
 
 endmodule

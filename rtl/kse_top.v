@@ -51,7 +51,10 @@ module kse_top (
   wire         axi_clk;
   wire         core_rst_n_sync;
   wire         axi_rst_n_sync;
+  wire         front_load;
   reg          rst_core_root_q;
+  reg          rst_core_seen_q;
+  reg          rst_front_q;
   reg          rst_axi_root_q;
 
   // particle input and sequencer
@@ -217,11 +220,12 @@ module kse_top (
 
   // CLOCKS
   kse_clock_div u_clock_div (
-    .clk       (clk),
-    .rst_next  (~core_rst_n_sync),
-    .rst       (rst_core_root_q),
-    .div_clk   (div_clk),
-    .axi_phase (axi_phase)
+    .clk        (clk),
+    .rst_next   (~core_rst_n_sync),
+    .rst        (rst_core_root_q),
+    .div_clk    (div_clk),
+    .axi_phase  (axi_phase),
+    .front_load (front_load)
   );
 
   kse_clock_mux u_clock_mux (
@@ -246,25 +250,33 @@ module kse_top (
 
   always @(posedge clk) begin
     rst_core_root_q <= ~core_rst_n_sync;
-    rst_axi_root_q  <= ~axi_rst_n_sync;
+    rst_core_seen_q <= rst_core_root_q;
   end
 
-  // The divider is cleared as the core reset root falls, so the AXI front end
-  // keeps its reset three edges longer. The first axi_clk edge after the clear
-  // then samples the reset while it is still held, not on the edge where it
-  // ends.
-  reg [2:0] rst_core_tail_q;
+  // The register unit and the AXI front end take both resets from roots of their own, which
+  // load only on edges at which axi_clk does not rise, so no AXI register samples a reset on
+  // the edge where it changes. The core one also loads on every edge while the core root is
+  // set, when its input is high, so that it is known from power-up. The divider is cleared on
+  // the edge after the core root falls, so that root holds one edge longer, and the first
+  // axi_clk edge after the clear still finds it set.
+  always @(posedge clk) begin
+    if (front_load | rst_core_root_q) begin
+      rst_front_q <= ~core_rst_n_sync | rst_core_seen_q;
+    end
+  end
 
   always @(posedge clk) begin
-    rst_core_tail_q <= {rst_core_tail_q[1:0], rst_core_root_q};
+    if (front_load) begin
+      rst_axi_root_q <= ~axi_rst_n_sync;
+    end
   end
-
-  wire rst_front = rst_core_root_q | rst_core_tail_q[2];
 
   // AXI FRONT END AND REGISTERS
   kse_axi_slave u_axi_slave (
+    .clk           (clk),
     .axi_clk       (axi_clk),
-    .rst_root      (rst_front),
+    .front_load    (front_load),
+    .rst_root      (rst_front_q),
     .axi_rst_root  (rst_axi_root_q),
     .s_axi_awaddr  (s_axi_awaddr),
     .s_axi_awvalid (s_axi_awvalid),
@@ -301,7 +313,7 @@ module kse_top (
     .FIFO_DEPTH (FIFO_DEPTH)
   ) u_regs (
     .clk             (clk),
-    .rst_root        (rst_core_root_q),
+    .rst_root        (rst_front_q),
     .axi_rst_root    (rst_axi_root_q),
     .scan_en         (scan_en),
     .wr_req          (wr_req),
