@@ -53,19 +53,22 @@ FORCE:
 
 # LEVELS
 include flow/kse_tile/tile.mk
+include flow/sources.mk
 -include flow/kse_top/top.mk
 -include scripts/correlation.mk
 
 # CHECKS AND SIMULATIONS OF THE PROJECT'S OWN
 -include scripts/checks.mk
 -include sim/sim.mk
+-include sim/benches.mk
+-include sim/reset_edge.mk
 -include scripts/analysis.mk
 -include scripts/analysis2.mk
 -include flow/handoff.mk
 
-# FUNCTIONAL ECOS
-# Each is made on the signed-off database of its level, which make still rebuilds unchanged.
--include flow/run_counters/run_counters.mk
+# CHECKS OF A TOP WITH THE RUN COUNTERS
+# The broken-chain fault at a run counter bit, which the grade's checks plant, and the hand-off
+# from a top's folder.
 -include scripts/eco_checks.mk
 
 # THE 1.4 GHZ GRADE
@@ -75,40 +78,19 @@ include flow/kse_tile/tile.mk
 -include scripts/grade_correlation.mk
 -include scripts/spare_checks.mk
 
-# THE COUNTER CLEAR ON THE GRADE'S TOP
-# A metal-only ECO on the grade top's spare cells. Its sources are the run-counters copy
-# with a patch of its own, so neither the 1.2 GHz part nor the grade's base reads them.
--include flow/counter_clear/sources.mk
--include flow/counter_clear/eco.mk
--include scripts/clear_checks.mk
-
-# SATURATION OF THE RUN COUNTERS
-# The counters saturate only after 2^32 - 1 cycles, so a bench of the patch's own presets
-# them near all ones during a run. It reaches inside the design, so it runs on the patched
-# RTL alone, from a random start of the top's registers, as the release runs do.
-COUNTERS_SIM_OUT := build/sim/counters
-COUNTERS_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/kse_top_run_counters.json'))['files']))")
-.PHONY: sim-counters
-sim-counters: eco-src $(SIM_CELLS)
-	mkdir -p $(COUNTERS_SIM_OUT)
-	printf '%s\n' $(COUNTERS_RTL) $(SIM_SRAM_MODELS) $(SIM_CELLS) $(ECO_SRC)/tb/kse_counters_tb.sv > $(COUNTERS_SIM_OUT)/files.f
-	for seed in 1 2; do \
-	  $(call simulate,$(COUNTERS_SIM_OUT)/files.f,kse_counters_tb,$(call sim_random_start,$$seed,kse_top) +seed=$$seed,$(COUNTERS_SIM_OUT)/seed_$$seed.log,BENCH PASS) || exit 1; \
-	done
-
 .PHONY: help
 help:
 	@echo "Targets:"
 	@echo "  ci                 the checks that CI runs"
-	@echo "  signoff            all five levels to GDS, the sign-off command on each, the own checks and both"
+	@echo "  signoff            all four levels to GDS, the sign-off command on each, the own checks and both"
 	@echo "                     hand-offs, as a graph of stages side by side (logs in build/stages)"
 	@echo "  release            signoff with the release bars, the correlation tables and the checkout check"
 	@echo "  signoff-1400       the 1.4 GHz grade's part of the graph: layouts, sign-off, own checks, hand-off"
+	@echo "  eco-src clear-src  the patched source copies of the 1.2 GHz top and of the grade's top"
 	@echo "  handoff check-model  the hand-off views in build/handoff and their model checks"
-	@echo "  handoff-eco        the hand-off with the run-counters ECO's top, and its checks"
-	@echo "  eco-src eco-synth eco-base eco-edit eco-final eco-gds  the run-counters ECO, stage by stage"
-	@echo "  eco-compare eco-shift checks-eco sim-counters  the ECO's own checks"
+	@echo "  handoff-checked    the 1.2 GHz hand-off with the model and constraint checks and their faults"
 	@echo "  check-handoff-sdc  the hand-off constraints against the project's, on the hand-off layout"
+	@echo "  sim-counters sim-clear sim-reset-edge  the benches of the counters, the clear and the reset edges"
 	@echo "  synth-tile synth-tile-lanes1 gpl-tile place-tile cts-tile route-tile final-tile"
 	@echo "  gds-tile views-tile equiv-tile equiv-tile-gpl count image-tile"
 	@echo "  synth-top place-top cts-top route-top final-top gds-top image-top"
@@ -116,18 +98,20 @@ help:
 	@echo "  fourstate fourstate-final scan-shift"
 
 # CONTINUOUS INTEGRATION
-# Function at both levels, the tile's flow through global placement with its
-# proof against the RTL, the early sign-off of both levels, and the project's
-# floorplan check. Each sign-off run has a folder of its own.
+# Function at both levels of both parts, the benches of the patches and of the reset edges,
+# the tile's flow through global placement with its proof against the RTL, the early sign-off
+# of every level, and the project's floorplan check. Each sign-off run has a folder of its own.
 CI_OUT := build/ci
 CI_JOBS := 12
 
-.PHONY: ci ci-function ci-flow ci-early ci-checks ci-eco ci-grade ci-clear
-ci: ci-function ci-flow ci-early ci-checks ci-eco ci-grade ci-clear
+.PHONY: ci ci-function ci-benches ci-flow ci-early ci-checks ci-grade
+ci: ci-function ci-benches ci-flow ci-early ci-checks ci-grade
 
-ci-function:
+ci-function: eco-src
 	signoff run signoff/kse_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/top_function
 	signoff run signoff/kse_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/tile_function
+
+ci-benches: sim-counters sim-clear sim-reset-edge
 
 ci-flow: gpl-tile equiv-tile-gpl
 
@@ -139,16 +123,10 @@ ci-checks: gpl-tile place-top
 	$(MAKE) check-floorplan LEVEL=kse_tile DEF=$(TILE_OUT)/3_gpl.def
 	$(MAKE) check-floorplan LEVEL=kse_top DEF=$(TOP_OUT)/3_place.def
 
-# The run-counters ECO: its patched RTL and bench, the saturation bench, and the early
-# sign-off of its reference synthesis.
-ci-eco: eco-synth sim-counters
-	signoff run signoff/kse_top_run_counters.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/run_counters_function
-	signoff run signoff/kse_top_run_counters.toml --early $(ECO_OUT)/1_synth.v --out $(CI_OUT)/run_counters_early
-
 # The 1.4 GHz grade: function at both levels with the grade's macro, the tile's flow through
 # global placement with its proof and its early sign-off, and the top's early sign-off on
 # its synthesis.
-ci-grade: eco-src
+ci-grade: clear-src
 	signoff run signoff/kse_tile_1400.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/tile_1400_function
 	signoff run signoff/kse_top_1400.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/top_1400_function
 	$(MAKE) grade-tile-gpl-tile grade-tile-equiv-tile-gpl
@@ -156,15 +134,8 @@ ci-grade: eco-src
 	$(MAKE) grade-tile-views-tile grade-top-synth-top
 	signoff run signoff/kse_top_1400.toml --early $(GRADE_TOP_OUT)/1_synth.v --out $(CI_OUT)/top_1400_early
 
-# The counter clear: both patches in order, its RTL and bench, its edge bench, and the early
-# sign-off of its reference synthesis over the grade tile's timing view.
-ci-clear: eco-src
-	$(MAKE) grade-tile-views-tile clear-synth sim-clear
-	signoff run signoff/kse_top_1400_counter_clear.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/clear_function
-	signoff run signoff/kse_top_1400_counter_clear.toml --early $(CLEAR_OUT)/1_synth.v --out $(CI_OUT)/clear_early
-
 # SIGN-OFF
-# Every level from its committed files to GDS, the sign-off command on each of the five
+# Every level from its committed files to GDS, the sign-off command on each of the four
 # levels, whose levels check reads the run of the tile under it, the project's own checks
 # and simulations on the final databases, and both hand-offs with their checks. The work is
 # a graph of stages (STAGE GRAPH, below), of which make runs up to STAGE_JOBS side by side.
@@ -173,7 +144,7 @@ SIGNOFF_JOBS := 4
 # figures. Each run with --record rewrites that file, so such runs go one stage at a time.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-tile signoff-eco signoff-own
+.PHONY: signoff signoff-tile signoff-own
 signoff:
 	rm -rf $(STAGE_OUT)
 	$(MAKE) -j $(STAGE_JOBS) --no-print-directory signoff-graph
@@ -183,16 +154,8 @@ signoff:
 signoff-tile: views-tile gds-tile
 	signoff run signoff/kse_tile.toml --out build/signoff_tile -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-# The run-counters ECO on the release's top: the database checked against the hand-off
-# manifest, the ECO's stages and GDS, and its own sign-off run, whose levels check reads
-# the tile's run as the top's does. A release needs both the top's run and this one to pass.
-signoff-eco:
-	$(MAKE) eco-base eco-final eco-gds
-	signoff run signoff/kse_top_run_counters.toml --out build/signoff_run_counters -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
-# The own checks on both levels as signed off, then on the ECO's layout, with the ECO's
-# shift timing, its netlist against the reference, the planted faults of both, and the
-# counters' saturation bench.
+# The own checks on both levels as signed off, the planted faults, and the benches of the
+# patches and of the reset edges on the RTL.
 signoff-own:
 	$(MAKE) checks
 	$(MAKE) check-floorplan LEVEL=kse_tile DEF=$(TILE_OUT)/6_final.def
@@ -202,18 +165,16 @@ signoff-own:
 	$(MAKE) scan-capture
 	$(MAKE) scan-count
 	$(MAKE) check-unclocked-fault
-	$(MAKE) checks-eco
-	$(MAKE) eco-shift eco-compare eco-compare-fault eco-guard-fault
-	$(MAKE) sim-counters
+	$(MAKE) sim-counters sim-clear sim-reset-edge
 
 # RELEASE
 # The graph of make signoff with the release bars, under which nothing may stay open, and
-# the correlation tables of the three 1.2 GHz levels and of the grade's two. The hand-offs
-# are the ECO's top with the 1.2 GHz tile and the grade's, each with the model checks
-# against flat timing, the hand-off constraints against the project's, and each check's
-# planted fault. Every output goes into build/, and the checkout must end as clean as it
-# began. The record (runs/signoff.csv) is renewed by a sign-off run of its own,
-# make signoff SIGNOFF_FLAGS=--record, since the release run must not write into the checkout.
+# the correlation tables of both parts. The hand-offs are the 1.2 GHz top with its tile and
+# the grade's, each with the model checks against flat timing, the hand-off constraints
+# against the project's, and each check's planted fault. Every output goes into build/, and
+# the checkout must end as clean as it began. The record (runs/signoff.csv) is renewed by a
+# sign-off run of its own, make signoff SIGNOFF_FLAGS=--record, since the release run must
+# not write into the checkout.
 RELEASE_FLAGS ?= --release
 .PHONY: release
 release:
@@ -229,22 +190,17 @@ release:
 # its tools are given, so that a run repeats exactly. Two stages never build the same file:
 # the layouts are made before any stage that reads them, and a stage only reads them.
 #
-#   sources ─┬─ layout ──────┬─ signoff-tile ──┬─ signoff-top ─┬─ correlation
-#            │               │                 └─ signoff-eco ─┘
+#   sources ─┬─ layout ──────┬─ signoff-tile ──── signoff-top ──── correlation
 #            │               ├─ own
 #            │               ├─ handoff
 #            │               └──────────────┐
 #            └─ layout-1400 ─┬──────────────┴─ checks-1400
-#                            ├─ signoff-tile-1400 ─┬─ signoff-top-1400 ── correlation-1400
-#                            │                     └────────────────┐
-#                            └─ layout-clear ─┬─────────────────── signoff-clear
-#                                             ├─ checks-clear
-#                                             └─ handoff-1400
+#                            ├─ signoff-tile-1400 ── signoff-top-1400 ── correlation-1400
+#                            └─ handoff-1400
 #
 # make starts a stage once its inputs are done and a slot is free, but among the stages that
 # are ready it does not keep the order of the list: a stage that has waited for a slot can go
-# before one whose inputs have just ended. In release 1.4's run the checks took slots while
-# two sign-off runs waited for them (record "Release 1.4").
+# before one whose inputs have just ended.
 STAGE_JOBS = $(if $(filter --record,$(SIGNOFF_FLAGS)),1,4)
 STAGE_OUT := build/stages
 STAGE_MAKE = $(MAKE) -j1 --no-print-directory
@@ -253,30 +209,27 @@ stage = @scripts/stage.sh $(STAGE_OUT) $(1) $(STAGE_MAKE) $(2)
 stage_summary = echo "Stages (name, start, end, minutes, verdict):"; cat $(STAGE_OUT)/stages.tsv; \
   grep -h '^SIGNOFF ' $(STAGE_OUT)/*.log || true
 
-STAGES := sources layout layout-1400 signoff-tile signoff-top signoff-eco own handoff \
-  signoff-tile-1400 signoff-top-1400 checks-1400 layout-clear signoff-clear checks-clear handoff-1400 \
-  correlation correlation-1400
+STAGES := sources layout layout-1400 signoff-tile signoff-top own handoff \
+  signoff-tile-1400 signoff-top-1400 checks-1400 handoff-1400 correlation correlation-1400
 .PHONY: signoff-graph release-graph $(addprefix stage-,$(STAGES))
-signoff-graph: stage-signoff-top-1400 stage-signoff-clear stage-signoff-top stage-signoff-eco stage-own \
-  stage-checks-1400 stage-checks-clear stage-handoff stage-handoff-1400
+signoff-graph: stage-signoff-top-1400 stage-signoff-top stage-own stage-checks-1400 stage-handoff \
+  stage-handoff-1400
 release-graph: signoff-graph stage-correlation-1400 stage-correlation
 
 stage-sources:
-	$(call stage,sources,eco-src)
+	$(call stage,sources,eco-src clear-src)
 stage-layout: stage-sources
-	$(call stage,layout,views-tile gds-tile final-top gds-top eco-base eco-final eco-gds)
+	$(call stage,layout,views-tile gds-tile final-top gds-top)
 stage-layout-1400: stage-sources
 	$(call stage,layout-1400,grade-tile-views-tile grade-tile-gds-tile grade-top-final-top grade-top-gds-top)
 stage-signoff-tile: stage-layout
 	$(call stage,signoff-tile,signoff-tile)
 stage-signoff-top: stage-signoff-tile
 	$(call stage,signoff-top,signoff-top)
-stage-signoff-eco: stage-signoff-tile
-	$(call stage,signoff-eco,signoff-eco)
 stage-own: stage-layout
 	$(call stage,own,signoff-own)
 stage-handoff: stage-layout
-	$(call stage,handoff,handoff-eco)
+	$(call stage,handoff,handoff-checked)
 stage-signoff-tile-1400: stage-layout-1400
 	$(call stage,signoff-tile-1400,signoff-tile-1400)
 stage-signoff-top-1400: stage-signoff-tile-1400
@@ -284,18 +237,9 @@ stage-signoff-top-1400: stage-signoff-tile-1400
 # The pin check reads the 1.2 GHz top's DEF.
 stage-checks-1400: stage-layout-1400 stage-layout
 	$(call stage,checks-1400,checks-1400)
-# The grade's hand-off is built from the counter-clear ECO's top.
-stage-handoff-1400: stage-layout-clear
+stage-handoff-1400: stage-layout-1400
 	$(call stage,handoff-1400,handoff-1400)
-stage-layout-clear: stage-layout-1400
-	$(call stage,layout-clear,clear-final clear-gds)
-# The ECO's levels check reads the grade tile's run, as the grade top's does.
-stage-signoff-clear: stage-layout-clear stage-signoff-tile-1400
-	$(call stage,signoff-clear,signoff-clear)
-# The pin check reads the 1.2 GHz top's DEF.
-stage-checks-clear: stage-layout-clear stage-layout
-	$(call stage,checks-clear,checks-clear)
-stage-correlation: stage-signoff-top stage-signoff-eco
-	$(call stage,correlation,correlation CORRELATION_ECO_OUT=$(ECO_OUT) CORRELATION_COMMIT=$$(git rev-parse --short HEAD) CORRELATION_RUN="make release")
+stage-correlation: stage-signoff-top
+	$(call stage,correlation,correlation CORRELATION_COMMIT=$$(git rev-parse --short HEAD) CORRELATION_RUN="make release")
 stage-correlation-1400: stage-signoff-top-1400
 	$(call stage,correlation-1400,correlation-1400 CORRELATION_COMMIT=$$(git rev-parse --short HEAD) CORRELATION_RUN="make release")

@@ -1,24 +1,24 @@
 {
   "top": "kse_top",
   "files": [
-    "rtl/kse_sync.v",
-    "rtl/kse_clock_gate.v",
-    "rtl/kse_clock_mux.v",
-    "rtl/kse_clock_div.v",
-    "rtl/kse_sram_sf.v",
-    "rtl/kse_sram_coef.v",
-    "rtl/kse_phase.v",
-    "rtl/kse_sincos.v",
-    "rtl/kse_lane.v",
-    "rtl/kse_tile.v",
-    "rtl/kse_axi_slave.v",
-    "rtl/kse_regs.v",
-    "rtl/kse_sequencer.v",
-    "rtl/kse_particle_in.v",
-    "rtl/kse_turnaround.v",
-    "rtl/kse_spine_stage.v",
-    "rtl/kse_force_out.v",
-    "rtl/kse_top.v"
+    "build/kse_top_run_counters/src/rtl/kse_sync.v",
+    "build/kse_top_run_counters/src/rtl/kse_clock_gate.v",
+    "build/kse_top_run_counters/src/rtl/kse_clock_mux.v",
+    "build/kse_top_run_counters/src/rtl/kse_clock_div.v",
+    "build/kse_top_run_counters/src/rtl/kse_sram_sf.v",
+    "build/kse_top_run_counters/src/rtl/kse_sram_coef.v",
+    "build/kse_top_run_counters/src/rtl/kse_phase.v",
+    "build/kse_top_run_counters/src/rtl/kse_sincos.v",
+    "build/kse_top_run_counters/src/rtl/kse_lane.v",
+    "build/kse_top_run_counters/src/rtl/kse_tile.v",
+    "build/kse_top_run_counters/src/rtl/kse_axi_slave.v",
+    "build/kse_top_run_counters/src/rtl/kse_regs.v",
+    "build/kse_top_run_counters/src/rtl/kse_sequencer.v",
+    "build/kse_top_run_counters/src/rtl/kse_particle_in.v",
+    "build/kse_top_run_counters/src/rtl/kse_turnaround.v",
+    "build/kse_top_run_counters/src/rtl/kse_spine_stage.v",
+    "build/kse_top_run_counters/src/rtl/kse_force_out.v",
+    "build/kse_top_run_counters/src/rtl/kse_top.v"
   ],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 0.833, "target_ns": 0.833}],
@@ -26,7 +26,7 @@
   "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "kse_tb",
-    "files": ["tb/kse_tb.sv"],
+    "files": ["build/kse_top_run_counters/src/tb/kse_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 20,

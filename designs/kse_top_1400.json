@@ -1,24 +1,24 @@
 {
   "top": "kse_top",
   "files": [
-    "build/kse_top_run_counters/src/rtl/kse_sync.v",
-    "build/kse_top_run_counters/src/rtl/kse_clock_gate.v",
-    "build/kse_top_run_counters/src/rtl/kse_clock_mux.v",
-    "build/kse_top_run_counters/src/rtl/kse_clock_div.v",
-    "build/kse_top_run_counters/src/rtl/kse_sram_sf.v",
-    "build/kse_top_run_counters/src/rtl/kse_sram_coef.v",
-    "build/kse_top_run_counters/src/rtl/kse_phase.v",
-    "build/kse_top_run_counters/src/rtl/kse_sincos.v",
-    "build/kse_top_run_counters/src/rtl/kse_lane.v",
-    "build/kse_top_run_counters/src/rtl/kse_tile.v",
-    "build/kse_top_run_counters/src/rtl/kse_axi_slave.v",
-    "build/kse_top_run_counters/src/rtl/kse_regs.v",
-    "build/kse_top_run_counters/src/rtl/kse_sequencer.v",
-    "build/kse_top_run_counters/src/rtl/kse_particle_in.v",
-    "build/kse_top_run_counters/src/rtl/kse_turnaround.v",
-    "build/kse_top_run_counters/src/rtl/kse_spine_stage.v",
-    "build/kse_top_run_counters/src/rtl/kse_force_out.v",
-    "build/kse_top_run_counters/src/rtl/kse_top.v"
+    "build/kse_top_1400_counter_clear/src/rtl/kse_sync.v",
+    "build/kse_top_1400_counter_clear/src/rtl/kse_clock_gate.v",
+    "build/kse_top_1400_counter_clear/src/rtl/kse_clock_mux.v",
+    "build/kse_top_1400_counter_clear/src/rtl/kse_clock_div.v",
+    "build/kse_top_1400_counter_clear/src/rtl/kse_sram_sf.v",
+    "build/kse_top_1400_counter_clear/src/rtl/kse_sram_coef.v",
+    "build/kse_top_1400_counter_clear/src/rtl/kse_phase.v",
+    "build/kse_top_1400_counter_clear/src/rtl/kse_sincos.v",
+    "build/kse_top_1400_counter_clear/src/rtl/kse_lane.v",
+    "build/kse_top_1400_counter_clear/src/rtl/kse_tile.v",
+    "build/kse_top_1400_counter_clear/src/rtl/kse_axi_slave.v",
+    "build/kse_top_1400_counter_clear/src/rtl/kse_regs.v",
+    "build/kse_top_1400_counter_clear/src/rtl/kse_sequencer.v",
+    "build/kse_top_1400_counter_clear/src/rtl/kse_particle_in.v",
+    "build/kse_top_1400_counter_clear/src/rtl/kse_turnaround.v",
+    "build/kse_top_1400_counter_clear/src/rtl/kse_spine_stage.v",
+    "build/kse_top_1400_counter_clear/src/rtl/kse_force_out.v",
+    "build/kse_top_1400_counter_clear/src/rtl/kse_top.v"
   ],
   "inc": [],
   "defines": ["KSE_GRADE_1400"],
@@ -27,7 +27,7 @@
   "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "kse_tb",
-    "files": ["build/kse_top_run_counters/src/tb/kse_tb.sv"],
+    "files": ["build/kse_top_1400_counter_clear/src/tb/kse_tb.sv"],
     "inc": [],
     "defines": ["KSE_GRADE_1400"],
     "data": ["tests/cases"],
@@ -42,7 +42,7 @@
       "+test=reset_core +seed=4",
       "+test=reset_axi +seed=5",
       "+test=reset_min +seed=6",
-      "+test=reset_min +seed=7",
+      "+test=counter_clear +seed=7",
       "+test=release_core_first +seed=8",
       "+test=release_axi_first +seed=9"
     ]

@@ -27,27 +27,20 @@ signoff-1400:
 	@$(call stage_summary)
 
 # The bodies of the grade's sign-off stages.
-signoff-tile-1400: eco-src
+signoff-tile-1400: clear-src
 	$(MAKE) grade-tile-views-tile grade-tile-gds-tile
 	signoff run signoff/kse_tile_1400.toml --out build/signoff_tile_1400 -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS)
 
 # The top's levels check reads the grade tile's run, which its configuration names, so the
 # graph starts this stage once the tile's has ended.
-signoff-top-1400: eco-src
+signoff-top-1400: clear-src
 	$(MAKE) grade-top-final-top grade-top-gds-top
 	signoff run signoff/kse_top_1400.toml --out build/signoff_top_1400 -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS)
 
-# The counter-clear ECO on the grade's top, whose levels check also reads the grade tile's
-# run.
-.PHONY: signoff-clear
-signoff-clear: eco-src
-	$(MAKE) clear-final clear-gds
-	signoff run signoff/kse_top_1400_counter_clear.toml --out build/signoff_clear -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS)
-
-# The grade's top is the run-counters ECO's RTL, as the patch writes it, built by the
-# top's rules over the grade's tile.
+# The grade's top is the RTL with the run counters and the counter clear, as the two patches
+# write it, built by the top's rules over the grade's tile.
 GRADE_TOP_OUT := build/kse_top_1400
-GRADE_TOP_VARS := TOP_OUT=$(GRADE_TOP_OUT) TOP_RTL_DIR=$(ECO_SRC)/rtl TOP_DEFINES=KSE_GRADE_1400 \
+GRADE_TOP_VARS := TOP_OUT=$(GRADE_TOP_OUT) TOP_RTL_DIR=$(CLEAR_SRC)/rtl TOP_DEFINES=KSE_GRADE_1400 \
   TOP_SDC=constraints/kse_top_1400.func.sdc TOP_SDC_SHIFT=constraints/kse_top_1400.shift.sdc \
   TOP_SETTINGS=flow/kse_top_1400/settings.tcl TOP_SETTINGS_FILES=flow/kse_top_1400/pins.tsv
 
@@ -58,7 +51,7 @@ pins-table-1400: $(TOP_OUT)/6_final.def
 	python3 scripts/pin_table.py --def $< --out flow/kse_top_1400/pins.tsv
 
 # make grade-top-TARGET runs a top target for the grade, such as grade-top-place-top.
-grade-top-%: eco-src
+grade-top-%: clear-src
 	$(MAKE) $(GRADE_TILE_VARS) $(GRADE_TOP_VARS) $*
 
 # LAYOUT PICTURES

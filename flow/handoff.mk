@@ -306,3 +306,12 @@ check-handoff-sdc-fault: $(HANDOFF_OUT)/kse_tile.func.SS.sdc $(call handoff_proj
 	@grep -Fx 'check-handoff-sdc: FAIL (1 misses)' $(CHECK_SDC_OUT)/fault.txt \
 	  || { cat $(CHECK_SDC_OUT)/fault.txt; echo "check-handoff-sdc-fault: failed on more than the moved budget"; exit 1; }
 	@echo "check-handoff-sdc-fault: fails as it must"
+
+# The hand-off with its model and constraint checks and their planted faults.
+.PHONY: handoff-checked
+handoff-checked:
+	$(MAKE) handoff
+	$(MAKE) check-model
+	$(MAKE) check-model-fault
+	$(MAKE) check-handoff-sdc
+	$(MAKE) check-handoff-sdc-fault

@@ -5,7 +5,7 @@
 # target of its own, so make -k checks-1400 gives every verdict.
 GRADE_CHECK_OUT ?= build/checks_1400
 GRADE_SIM_OUT ?= $(GRADE_CHECK_OUT)/sim
-GRADE_TB_DIR ?= $(ECO_SRC)/tb
+GRADE_TB_DIR ?= $(CLEAR_SRC)/tb
 GRADE_PERIOD_NS := 0.714
 
 GRADE_TOP_LAYOUT := $(addprefix $(GRADE_TOP_OUT)/,6_final.odb 6_final.def 6_final.v 6_final.spef)

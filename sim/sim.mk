@@ -16,9 +16,9 @@ $(SIM_CELLS): $(SIM_KIT_MODELS)
 	for flavour in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $^; done > $@
 
 # The runs below take the netlists as they stand in the build folder and never rebuild them, so
-# that they can run beside the layout flow. SIM_TB_DIR names another copy of the benches, such
-# as an ECO's patched one.
-SIM_TB_DIR ?= tb
+# that they can run beside the layout flow. SIM_TB_DIR names the copy of the benches that the
+# top was built with, by default the run-counters copy of the 1.2 GHz top.
+SIM_TB_DIR ?= $(ECO_SRC)/tb
 
 # FOUR-STATE RUN OF THE NETLISTS
 # From an all-unknown start, a core reset alone must bring every control output to a known

@@ -1,9 +1,7 @@
 TOP_OUT := build/kse_top
 TOP_FLOW := flow/kse_top
-TOP_RTL_DIR ?= rtl
-TOP_RTL := $(addprefix $(TOP_RTL_DIR)/,kse_sync.v kse_clock_gate.v kse_clock_mux.v kse_clock_div.v \
-  kse_sram_sf.v kse_sram_coef.v kse_axi_slave.v kse_regs.v kse_sequencer.v kse_particle_in.v \
-  kse_turnaround.v kse_spine_stage.v kse_force_out.v kse_tile.v kse_top.v)
+TOP_RTL_DIR ?= $(ECO_SRC)/rtl
+TOP_RTL := $(addprefix $(TOP_RTL_DIR)/,$(TOP_RTL_NAMES))
 TOP_SDC := constraints/kse_top.func.sdc
 TOP_SDC_SHIFT := constraints/kse_top.shift.sdc
 
