@@ -321,7 +321,11 @@ Cell                       Type        Place               Role
 The stage's legalization then moved the mux a row down, so its select
 inverter stands two rows (0.54 µm) above it. The divider runs through
 both resets and is cleared once, in the first cycle after the core reset's
-root register falls.
+root register falls. Beside it in ``u_clock_div``, the register ``load_q``
+marks the core edges at which ``axi_clk`` does not rise. Every core register
+that the AXI front end reads loads only on those edges (specification,
+"Clocks"), so no core value that the AXI domain samples changes on an
+``axi_clk`` edge.
 
 ``axi_phase`` is a register on ``core_clk`` that is high in each core cycle
 that ends with a rising ``axi_clk`` edge. It alternates 1, 0, except where
@@ -356,9 +360,13 @@ Resets
 
 ``core_rst_n`` and ``axi_rst_n`` are asynchronous and active low. Each passes
 a two-flop synchronizer on ``core_clk`` and is then distributed by pipeline
-registers as a synchronous reset, at the same depth to every unit. A tile
-takes its reset on ``rst_n``, a synchronous active-low input from its column
-pair's register. ``clk`` must run during both resets.
+registers as a synchronous reset, at the same depth to every unit but the
+AXI side. The AXI front end and the register unit behind it take both resets
+from root registers of their own (``rst_front_q`` and ``rst_axi_root_q``),
+which load only on ``clk`` edges at which ``axi_clk`` does not rise, so they
+can enter a reset one edge after the rest. A tile takes its reset on
+``rst_n``, a synchronous active-low input from its column pair's register.
+``clk`` must run during both resets.
 
 ============  ======================  ======================================  ==================================
 Pin           Minimum low             Ports released after the pin rises      Clears
@@ -370,8 +378,10 @@ axi_rst_n     4 ``clk`` cycles        AXI4-Lite within 12 edges               th
 ============  ======================  ======================================  ==================================
 
 The port registers go low at most 6 edges after a pin falls and stay low until
-at least 4 edges after it rises. The lengths are derived in the specification,
-section "Resets".
+at least 4 edges after it rises. The edge at which the AXI port closes, and
+what becomes of a write transferred on it, are given in the interface notes,
+"Resets" and "Where requests meet". The lengths and edges are derived in the
+specification, section "Resets".
 
 The interface sets no order between the two pins. They may be asserted and
 released together, apart or in either order, and the bench's release runs
@@ -380,7 +390,9 @@ cover both orders. A core reset must be applied once after power-up, with
 reset the block's state, ``axi_phase`` included, is undefined.
 
 =====================================  ===================================  ===================================
-Port                                   While ``core_rst_n`` is low          While ``axi_rst_n`` alone is low
+Port                                   From at most 6 edges after           From at most 6 edges after
+                                       ``core_rst_n`` falls until the       ``axi_rst_n`` alone falls until the
+                                       release                              release
 =====================================  ===================================  ===================================
 ``particle_ready``                     low, so no particle is taken         unaffected
 ``force_valid``                        low, and the records inside the      unaffected
@@ -390,9 +402,10 @@ Port                                   While ``core_rst_n`` is low          Whil
 ``s_axi_bvalid``, ``s_axi_rvalid``     low                                  low
 ``axi_phase``                          keeps alternating, and the divider   unaffected
                                        is cleared once as the reset ends
-run, memories                          the run ends at once, and the        unaffected, and a write that the
-                                       memories keep their contents but     register unit had taken is
-                                       a word whose write the reset cut     completed
+run, memories                          the run ends at once, and the        unaffected, and a write
+                                       memories keep their contents but     transferred up to the port's
+                                       a word whose write the reset cut     closing edge is completed, unless
+                                                                            it waited behind a window access
 =====================================  ===================================  ===================================
 
 A request presented in the first cycle after a pin rises waits until its

@@ -77,8 +77,10 @@ One record leaves for every particle transferred in pass two, in the order of
 the particles, on each rising edge with ``force_valid`` and ``force_ready``
 both high. ``force_valid`` and ``force_data`` come from registers.
 ``force_valid`` stays high and ``force_data`` stays unchanged until the record
-is taken. The force accumulator outside adds the records of all batches of a
-run.
+is taken. The output register takes the next record on the edge that
+transfers the one before it, so waiting records leave on consecutive edges
+while ``force_ready`` is high. The force accumulator outside adds the records
+of all batches of a run.
 
 ======  ==========  ======  ===============================================
 Field   Bits        Format  Meaning
@@ -94,12 +96,16 @@ AXI4-Lite port
 
 The slave follows AXI4-Lite with 32-bit data and a 13-bit byte address. It
 holds one write and one read at a time. ``s_axi_awready`` and
-``s_axi_wready`` rise together once both AW and W are valid, so the address and
-data of a write are taken on the same edge. Responses are OKAY (2'b00),
-SLVERR (2'b10) or DECERR (2'b11). A request with ``s_axi_wstrb`` other than
-4'b1111, or with an address that is not a multiple of four, gets SLVERR and
-changes nothing. An address outside the map gets DECERR, and a read there
-returns zero.
+``s_axi_wready`` rise together on the first ``axi_clk`` edge at which both AW
+and W are valid and the slave is free, so the address and data of a write are
+taken on the same edge, the next ``axi_clk`` edge. ``s_axi_arready`` rises in
+the same way for AR. A request presented after an ``axi_clk`` edge to a free
+slave thus transfers four ``clk`` edges later. Responses are OKAY (2'b00),
+SLVERR (2'b10) or DECERR (2'b11). An address outside the map gets DECERR,
+whatever its alignment and strobes, and a read there returns zero. Inside the
+map, a request with ``s_axi_wstrb`` other than 4'b1111, or with an address
+that is not a multiple of four, gets SLVERR and changes nothing. A read that
+gets SLVERR returns zero as well.
 
 The AXI ports are timed against ``axi_clk``, which is ``clk`` divided by two
 inside the block. ``axi_phase`` tells the integrator which ``clk`` edges are
@@ -123,15 +129,16 @@ Offset         Name              Type  Contents
 0x0008         STATUS            RO    [0] BUSY, [1] DONE, [10:8] BATCH
 0x000C         NUM_PARTICLES     RW    [12:0] N, 1 to 4,096; reset value 1
 0x0010         NUM_WAVEVECTORS   RW    [8:0] K, 1 to 256; reset value 1
-0x0014         RUN_CYCLES        RO    [31:0] core cycles of the current or last run (ECO);
-                                       a write clears it on the counter-clear level ("Counter clear")
-0x0018         FORCE_STALLS      RO    [31:0] stalled force cycles of that run (ECO);
-                                       a write clears it on the counter-clear level ("Counter clear")
+0x0014         RUN_CYCLES        RO    [31:0] core cycles of the current or last run;
+                                       a write clears it on the grade ("Counter clear")
+0x0018         FORCE_STALLS      RO    [31:0] stalled force cycles of that run;
+                                       a write clears it on the grade ("Counter clear")
 0x0800-0x0FFF  COEF window       RW    entry e at 0x0800 + 8e (see below)
 0x1000-0x17FF  SF window         RO    entry e at 0x1000 + 8e (see below)
 =============  ================  ====  ===========================================
 
-Reserved bits read as zero and ignore writes. Every other address in
+Reserved bits read as zero and ignore writes, except in NUM_PARTICLES and
+NUM_WAVEVECTORS, where they are part of the count. Every other address in
 0x0000 to 0x1FFF, and every write to a read-only location, gives DECERR and
 SLVERR respectively, and changes nothing.
 
@@ -151,23 +158,26 @@ STATUS
   the edge that takes the START and falls six edges after the record's
   transfer (see "Run counters"). DONE is set when BUSY falls at the end of
   a run and cleared by the next START or by a core reset. BATCH is the index of
-  the batch in progress, and holds the last batch's index after the run.
+  the batch in progress. It steps from b to b + 1 one edge after the last
+  pass-two particle of batch b transfers, and holds the last batch's index
+  after the run.
 
 NUM_PARTICLES, NUM_WAVEVECTORS
   Writes of 0, or of N above 4,096 or K above 256, get SLVERR and change
-  nothing. Writes are accepted at any time, also during a run, and take effect
-  at the next START: the running run keeps the values that it started with.
+  nothing. The whole written word is the count, so a value with any bit set
+  above the field gets SLVERR. Writes are accepted at any time, also during a
+  run, and take effect at the next START: the running run keeps the values
+  that it started with.
 
 RUN_CYCLES, FORCE_STALLS
-  Added by the run-counters ECO on release 1.2 (see "Run counters" below).
-  Before it both offsets gave DECERR. RUN_CYCLES counts the ``clk`` cycles in
+  See "Run counters" below. RUN_CYCLES counts the ``clk`` cycles in
   which BUSY is high. FORCE_STALLS counts the ``clk`` cycles of the run in
   which ``force_valid`` is high and ``force_ready`` is low. Both are cleared
   by the accepted START and by a core reset, count only during a run,
   saturate at 0xFFFFFFFF and hold their value after the run until the next
-  START. Writes get SLVERR and change nothing, except on the level
-  ``kse_top_1400_counter_clear``, where a write clears the counter (see
-  "Counter clear" below).
+  START. Writes get SLVERR and change nothing, except on the grade's top
+  ``kse_top_1400``, where a write clears the counter (see "Counter clear"
+  below).
 
 COEF window
   Entry e (0 to 255) of the coefficient memory is two words. Word 0 (offset
@@ -184,7 +194,7 @@ SF window
   run. Writes get SLVERR.
 
 An access to either window while BUSY is high gets SLVERR and changes
-nothing, and a read then returns zero.
+nothing.
 
 Where requests meet
 -------------------
@@ -202,17 +212,20 @@ Where requests meet
   no further record leaves. The memories keep their contents, except a word
   whose write was cut by the reset, which is undefined.
 - An AXI reset alone ends the transfers in flight on the AXI port without a
-  response. A write that the register unit had taken before the reset reached
-  it is completed; one that it had not taken is dropped. Runs and the particle
-  and force ports are not affected.
-- A core reset also resets the AXI front end, with the same effect on AXI
-  transfers in flight.
+  response. A write transferred on or before the edge that closes the port
+  (see "Resets") is taken by the register unit and completes, unless it still
+  waits behind a window access when the unit's own reset arrives. It is then
+  dropped, and the window access completes. Runs and the particle and force
+  ports are not affected. No register shows whether a cut START was taken,
+  and BUSY shows it only while that run lasts.
+- A core reset closes the AXI port at the same edges, with the same effect on
+  AXI transfers in flight. What the register unit takes before its own reset
+  is then cleared or cut with the rest of the block.
 
 Run counters
 ------------
 
-RUN_CYCLES and FORCE_STALLS were added by a functional ECO on release 1.2.
-Their values are exact to the ``clk`` edge. The edges are named as follows.
+RUN_CYCLES and FORCE_STALLS are in both parts' tops. Their values are exact to the ``clk`` edge. The edges are named as follows.
 
 - W is the ``clk`` edge that transfers the START write on the AXI port (an
   ``axi_clk`` edge with AW and W valid and ready), and A the edge that
@@ -231,6 +244,19 @@ Their values are exact to the ``clk`` edge. The edges are named as follows.
   falls at edge P + 6, when that record's credit has come back to the
   particle port.
 - A read taken at T returns the registers as they stand after edge T − 1.
+- B or R becomes valid on the first ``axi_clk`` edge that is at least two
+  ``clk`` edges after the unit completes the access. With the master ready
+  and no window access running, so that T = W + 1 or A + 1, the edges are
+  these:
+
+==========================  =========  ===============
+Access                      Completes  B or R valid
+==========================  =========  ===============
+register write or read      T          W + 4 or A + 4
+refused (SLVERR or DECERR)  T          W + 4 or A + 4
+window read                 T + 3      A + 6
+window write                T + 4      W + 8
+==========================  =========  ===============
 
 RUN_CYCLES gains one at each edge from S + 1 to P + 6. A read taken at
 T > S returns min(T − 1, P + 6) − S, capped at 0xFFFFFFFF, and the value after
@@ -271,8 +297,7 @@ Counter clear
 -------------
 
 On the 1.4 GHz grade's top the counters can also be cleared by firmware
-without starting a run. This is a functional change on the grade's top, made
-as the level ``kse_top_1400_counter_clear``. A write to RUN_CYCLES or
+without starting a run. A write to RUN_CYCLES or
 FORCE_STALLS with ``s_axi_wstrb`` 4'b1111 clears that counter alone and gets
 OKAY, whatever the written data. A write with any other strobe, or to an
 address inside either register that is not a multiple of four, gets SLVERR
@@ -280,14 +305,12 @@ and changes nothing, as for every other register. The clear of both counters
 by the accepted START and by a core reset is unchanged, and so is everything
 else in "Run counters".
 
-==============================  ==========  ==================================
-Level                           Core clock  Write to 0x0014 or 0x0018
-==============================  ==========  ==================================
-``kse_top`` (release 1.2)       1.2 GHz     DECERR, outside its map
-``kse_top_run_counters``        1.2 GHz     SLVERR, no change
-``kse_top_1400``                1.4 GHz     SLVERR, no change
-``kse_top_1400_counter_clear``  1.4 GHz     OKAY, clears that counter
-==============================  ==========  ==================================
+================  ==========  ==================================
+Level             Core clock  Write to 0x0014 or 0x0018
+================  ==========  ==================================
+``kse_top``       1.2 GHz     SLVERR, no change
+``kse_top_1400``  1.4 GHz     OKAY, clears that counter
+================  ==========  ==================================
 
 The edges are named as in "Run counters". C is the edge at which the
 register unit takes the clear. With no window access running, C = W + 1,
@@ -315,7 +338,7 @@ STATUS, the run or the other counter. A counter at 0xFFFFFFFF is cleared like
 any other value and counts on from 0. A clear is never taken in the edge
 after START. The unit takes one write at a time, and the AXI slave takes the
 next write only once START's response has been taken, so a clear presented
-as soon as START has transferred is taken at S + 8, the earliest edge.
+as soon as START has transferred is taken at S + 10, the earliest edge.
 
 Only a window read can hold a clear in the unit. A window read taken at T
 keeps the unit busy until T + 4, so a clear transferred one ``axi_clk`` edge
@@ -323,7 +346,7 @@ after the read (W = T + 1) is taken at C = W + 3, and one transferred a
 further ``axi_clk`` edge later is taken at W + 1. A window write and a clear
 never meet in the unit, because the slave takes the clear only once the
 window write's response has been taken. A clear presented as soon as a window
-write taken at T has transferred is taken at T + 12, seven edges after the
+write taken at T has transferred is taken at T + 14, nine edges after the
 unit is free. Windows are served only while BUSY is low, so in both cases the
 counter is cleared while idle.
 
@@ -340,12 +363,12 @@ read one ``axi_clk`` edge earlier     read taken at C − 2, returns the value
 clear at or into 0xFFFFFFFF           0 after C and 1 after C + 1 while
                                       counting, also where the increment of C
                                       would have reached 0xFFFFFFFF
-clear right behind START              taken at S + 8 at the earliest;
-                                      RUN_CYCLES is 7 after S + 7 and 0 after
-                                      S + 8
+clear right behind START              taken at S + 10 at the earliest;
+                                      RUN_CYCLES is 9 after S + 9 and 0 after
+                                      S + 10
 clear behind a window read            taken at T + 4 at the earliest for a
                                       read taken at T; OKAY, 0 from C
-clear behind a window write           taken at T + 12 at the earliest for a
+clear behind a window write           taken at T + 14 at the earliest for a
                                       write taken at T; OKAY, 0 from C
 RUN_CYCLES cleared at P + 5 to 7      1, 0 and 0 after the run for P + 5,
                                       P + 6 and P + 7
@@ -372,14 +395,30 @@ clear just after a reset ends         presented in the first ``axi_clk`` edge
 Resets
 ------
 
-Both resets are asynchronous at the pins and active low. Minimum lengths are in
-the specification, "Resets". While a reset is asserted and for the cycles given
-there after its release, the ports behind it accept nothing:
+Both resets are asynchronous at the pins and active low. Their minimum lengths,
+and the edges at which each part of the block enters and leaves reset, are in
+the specification, "Resets". From at most 6 edges after a reset pin falls until
+the release given there, the ports behind it accept nothing:
 ``particle_ready``, ``force_valid``, ``s_axi_awready``, ``s_axi_wready``,
 ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. This holds
 from the end of the first core reset on: before it, the block's state and its
 outputs are undefined, and in a four-state simulation the divider, and with it
-the AXI domain, stay unknown until the divider's clear as that reset ends.
+the AXI domain, stay unknown until the divider's clear as that reset ends. ``s_axi_rdata`` has no reset value and is undefined until the first read.
+
+When a synchronized reset arrives on an edge at which ``axi_clk`` rises, the
+AXI front end and the register unit enter it one edge after the other units.
+Let r be the first ``clk`` edge after a pin falls. The AXI port closes on the
+``axi_clk`` edge r + 3 or r + 4. Its ready and valid outputs are low after
+that edge, and a transfer on that edge is still held and passed on. The
+register unit takes requests until r + 4 or r + 5. After a reset alone, ``s_axi_awready``
+and ``s_axi_arready`` can rise again 6 or 7 edges after ``axi_rst_n`` rises,
+or 9 edges after ``core_rst_n`` rises, within the specification's 12. These
+edges hold for a two-edge synchronizer, and each is one edge later where it
+takes three.
+
+``axi_rst_n`` resets the block's front end only. The master may keep its
+requests valid or drop them while the pin is low, and each request is taken or
+dropped by the rules of "Where requests meet".
 
 =============  =================================================  ===========================
 Reset          Clears                                             Keeps

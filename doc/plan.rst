@@ -242,13 +242,14 @@ AXI domain from ``clk``. The generated clock is defined on the output of the
 buffer after the mux. The divider runs through both resets, so the AXI domain
 always has a clock, and is cleared once, in the first cycle after the core
 reset's root register falls. That cycle is known even for a reset held from
-power-up, so the divider, ``axi_phase`` and the AXI domain leave every core
-reset in a known state.
+power-up, so the divider, ``axi_phase`` and the AXI domain's control
+registers leave every core reset in a known state. The AXI read data register
+has no reset, so ``s_axi_rdata`` is undefined until the first read.
 ``axi_phase`` is registered on ``core_clk`` and is high in each core cycle that
 ends with a rising ``axi_clk`` edge.
 
-Between the domains, every core register that the AXI front end reads loads
-only on core edges at which ``axi_clk`` does not rise: the two reset roots of
+Between the domains in functional mode, every core register that the AXI
+front end reads loads only on core edges at which ``axi_clk`` does not rise: the two reset roots of
 the AXI side (see "Resets") and the front end's own core-side copies of the
 register unit's acknowledges, responses and read data. A value that an
 ``axi_clk`` register samples has therefore settled at least one core edge
@@ -256,7 +257,8 @@ before, so a zero-delay simulation gives the same cycles as the layout, in any
 simulator. In the other direction the core registers sample the front end's
 requests on every edge, and on an ``axi_clk`` edge they take the values from
 before it, as a zero-delay simulation does too. An enable register beside the
-divider, ``load_q``, marks those edges.
+divider, ``load_q``, marks those edges. In shift mode every ``clk`` edge is
+an ``axi_clk`` edge and the chains shift through both domains alike.
 
 Targets: insertion delay from ``clk`` to any register at most 595 ps, or
 714 ps through the divider; skew within a domain at most 100 ps;
@@ -327,8 +329,9 @@ transferred on that edge or before is passed on while the register unit can
 still take it. At the release the roots fall on an edge n at which ``axi_clk``
 does not rise. ``rst_q`` falls at n + 1, and the ready outputs can rise at
 n + 3, so the first transfer after a reset is at n + 5. The register unit's
-own register falls at n + 2, so it takes requests from n + 3. The sequencer also sees the AXI reset through the register unit
-and drops any AXI request that the unit has not yet taken.
+own register falls at n + 2. Its channels take nothing until their request
+has been seen low after its reset, so a request that the front end had raised
+before the reset is dropped, and the earliest take is at n + 4.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -348,9 +351,9 @@ where its root waits for an edge at which ``axi_clk`` does not rise. With r the
 first ``clk`` edge after a pin falls and a two-edge synchronizer, the AXI-side
 root is set at r + 2 or r + 3, the AXI port closes on the ``axi_clk`` edge
 r + 3 or r + 4, and the register unit takes requests until r + 4 or r + 5.
-Each port register is low from at most 6 edges after a reset pin falls until
-at least 4 edges after it rises, and no port completes a transfer after its
-closing edge in that window. A request presented in
+Each port register is low after at most the sixth edge after a reset pin
+falls, where a transfer on that edge is still taken, until at least 4 edges
+after it rises, and no port completes a transfer in that window. A request presented in
 the first cycle after the pin rises waits until the port is released and is
 then served normally.
 
