@@ -96,6 +96,65 @@ puts [format "eco: %d cells back to LVT, SLVT %.1f%% to %.1f%% of the cells, set
 check_tile_sites $floorplan_tiles
 check_placement -verbose
 
+# CLOCK EDGES
+# Every clock pin must see an edge of at most 80 ps at SS. A clock gate stands by
+# its enable logic, which can be 20 um from the first buffer of its tree, and on
+# routed wires its smallest size then drives a slower edge than the tree's
+# estimate gave (88 ps at one register unit gate). A gate or buffer of the clock
+# network whose net reaches a pin over 75 ps takes the next larger cell of its
+# kind and flavour, and its nets are routed again.
+set clock_sizes {
+  ICGx1 ICGx2  ICGx2 ICGx3  ICGx3 ICGx4  ICGx4 ICGx5
+  BUFx2 BUFx4  BUFx4 BUFx8  BUFx8 BUFx12f  BUFx12f BUFx16f
+}
+proc clock_edge_drivers {limit} {
+  set drivers {}
+  foreach net [clock_network_nets] {
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst <= $limit} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        lappend drivers [list [$iterm getInst] $worst]
+      }
+    }
+  }
+  return $drivers
+}
+set resized 0
+set before [cell_snapshot]
+foreach driver [clock_edge_drivers 75.0] {
+  lassign $driver inst worst
+  set master [[$inst getMaster] getName]
+  if {![regexp {^([A-Z]+x[0-9a-z]+)_ASAP7_75t_(L|SL)$} $master -> size flavour]} {
+    continue
+  }
+  if {![dict exists $clock_sizes $size]} {
+    puts [format "eco: %s (%s) drives a %.1f ps clock edge and has no larger size" [$inst getName] $master $worst]
+    continue
+  }
+  set larger [[ord::get_db] findMaster [dict get $clock_sizes $size]_ASAP7_75t_$flavour]
+  $inst swapMaster $larger
+  incr resized
+  puts [format "eco: %s from %s to %s for a %.1f ps clock edge" [$inst getName] $master [$larger getName] $worst]
+}
+if {$resized} {
+  remove_fillers
+  global_route -start_incremental
+  route_changes $before {}
+  check_tile_sites $floorplan_tiles
+  lassign [time_routed] setup hold
+  puts [format "eco: %d clock drivers resized, setup %.1f ps, hold %.1f ps, worst clock edge %.1f ps" $resized \
+    $setup $hold [tcl::mathfunc::max 0.0 {*}[lmap driver [clock_edge_drivers 0.0] {lindex $driver 1}]]]
+}
+
 # RESULTS
 save_stage 6_final
 write_verilog [file join $::env(RESULTS_DIR) 6_final.v]
