@@ -863,3 +863,129 @@ and only gains delay; every kind that the patch uses is in ``regs``; the
 frozen set holds cells and fill; both patches apply in order at
 ``--fuzz=0`` into a copy that nothing of the 1.2 GHz part or the grade's base
 reads; and the route holds every other net as special wiring.
+
+AXI front end reset and clock crossing
+--------------------------------------
+
+The repair of the AXI front end (specification "Clocks", "Resets" and "Minimum
+lengths") was reviewed from the requirements, the specification and the
+interface notes, by a reviewer with no part in it. The reviewer worked each
+reset alone and overlapping, at both phases of ``axi_clk`` and with two- and
+three-edge synchronizers, through the RTL in the simulator, and ran no flow,
+sign-off timing or scan capture. Rows A1 to A4 were found on a first version
+and fixed before the layouts; A5 to A11 are on the version laid out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - A1
+     - ``rst_axi_root_q`` loaded on every edge while the core root was set,
+       so with both pins released together it changed on an ``axi_clk``
+       edge (184 of 15,450 edges in 400 overlapping cases). The front end
+       masked it, since ``rst_front_q`` was set on both sides.
+     - medium
+     - Load the AXI root on ``front_load`` alone.
+     - ``make sim-reset-edge``, its loads check (failed at edge 14 on that
+       version).
+     - closed: 0 changes on an ``axi_clk`` edge in the same cases
+   * - A2
+     - The specification said that ``rst_front_q`` is held one edge past the
+       core root's fall; it falls three edges after it, on the edge after the
+       first ``axi_clk`` edge that follows the divider's clear.
+     - medium
+     - State the edge.
+     - ``make sim-reset-edge``, core cases.
+     - closed
+   * - A3
+     - The counter clear's edges behind START and behind a window write moved
+       from S + 8 and T + 12 to S + 10 and T + 14 with the response copies.
+     - medium
+     - Correct the interface notes and the clear's benches.
+     - ``make sim-clear``, the grade's ``counter_clear`` run.
+     - closed
+   * - A4
+     - The specification still said that the RTL without the grade's macro
+       synthesizes to the 1.2 GHz netlists byte for byte.
+     - medium
+     - Remove the sentence.
+     - None needed.
+     - closed
+   * - A5
+     - With a three-edge synchronizer and r off an ``axi_clk`` edge, the AXI
+       root is set at r + 4 and a write transfers on r + 5, the sixth edge,
+       and completes; "accept nothing from at most 6 edges" reads as if the
+       sixth edge were closed.
+     - low
+     - Say that the ports are low after at most the sixth edge, and a
+       transfer on it is still taken.
+     - The reviewer's bench only; the project's bench runs the two-edge
+       synchronizer.
+     - closed in the specification
+   * - A6
+     - The register unit cannot take a request at n + 3: its channels re-arm
+       on that edge, so the earliest take is n + 4. No test can see it, since
+       the first transfer is at n + 5.
+     - low
+     - Correct the text.
+     - None possible at the ports.
+     - closed
+   * - A7
+     - The specification said that the sequencer sees the AXI reset; it has no
+       such input, and the register unit's channels drop requests.
+     - low
+     - Correct the text.
+     - None needed.
+     - closed
+   * - A8
+     - ``s_axi_rdata`` stays unknown after a reset from power-up until the
+       first read, since the read data register has no reset; the
+       specification said the AXI domain leaves a reset in a known state.
+     - low
+     - Say "control registers", and state in the interface that
+       ``s_axi_rdata`` is undefined until the first read.
+     - The four-state run checks control outputs only.
+     - closed in the documents
+   * - A9
+     - In shift mode every ``clk`` edge is an ``axi_clk`` edge, while
+       ``load_q`` still alternates, so the crossing rule holds in functional
+       mode only.
+     - low
+     - Say so.
+     - ``make scan-shift``, ``make scan-capture``.
+     - closed in the documents
+   * - A10
+     - ``rst_core_seen_q`` and ``u_clock_div.rst_seen_q`` are the same
+       register, kept twice.
+     - low
+     - Take the divider's register out to the top.
+     - None.
+     - open: two flops, left as they are
+   * - A11
+     - A core pin pulse shorter than the minimum (the synchronizer passing a
+       one-edge pulse) with r off an ``axi_clk`` edge lets the core-root
+       term of ``rst_front_q``'s load clear it on an ``axi_clk`` edge, where
+       simulation and silicon differ for one edge.
+     - low
+     - None required: the specification bars such pulses.
+     - None.
+     - open, outside the specification
+
+Worked and held: each reset alone at 4 to 6 cycles, at both phases and both
+synchronizer depths, with a write and a read aimed at r − 6 to r + 8 on a
+register and on the coefficient window: the port closes at r + 3 or r + 4
+(one edge later with three synchronizer edges), the last take is at m + 2,
+nothing transfers from m + 2 to n + 4, and a write on or before the closing
+edge with the unit free completes; 400 random overlapping resets of 4 to 17
+cycles in both orders, with no write lost or taken twice and ``axi_phase``
+matching ``axi_clk`` on every edge; no transfer with the front end, the
+register unit or the sequencer in reset; four-state power-up with the AXI pin
+high or low, with q the first edge after the core pin rises: ``axi_phase``
+known from q + 2 and the AXI ready and valid outputs from q + 4; the response
+edges of the interface notes.

@@ -148,8 +148,9 @@ Assertions in every run:
 - A request presented at the first ``axi_clk`` edge after a reset pin rises
   sees ``s_axi_awready`` or ``s_axi_arready`` before edge 13 after the rise,
   so the AXI port is released within the 12 edges of the specification. The
-  runs print the largest release seen (7 edges after an AXI reset alone, 8
-  after a core reset).
+  runs print the largest release seen (8 edges after an AXI reset alone, 10
+  after a core reset, in the sign-off runs of the development build of commit
+  72fb8c3).
 
 A watchdog ends each run after a fixed number of edges with BENCH FAIL. The
 last line of a passing run is BENCH PASS.
@@ -383,8 +384,8 @@ top     20     ``u_regs.wr_ack_q`` set, not cleared, by a reset        not visib
                                                                        acknowledge falls at the first edge
                                                                        after the reset, before the front end
                                                                        can pass on a new write, and the AXI
-                                                                       port is still released 7 and 8 edges
-                                                                       after the pin rises
+                                                                       port is still released within the
+                                                                       specification's 12 edges
 top     99     a tile's ``read_q`` pipeline without reset              a read in flight across a reset still
                                                                        reaches the tile's result ports, but
                                                                        the spine's read flags are reset with
@@ -435,49 +436,35 @@ its start value.
 
    * - Netlists
      - Result
-   * - ``1_synth.v`` of both levels, RTL before commit 943ac8a (``make fourstate``)
-     - FAIL: the five AXI ready and valid outputs unknown when the check
-       starts at edge 16 and after it, ``particle_ready`` unknown from edge 40
-   * - ``6_final.v`` of both levels, RTL before commit 943ac8a (``make fourstate-final``)
-     - FAIL, the same as ``1_synth.v``
-   * - the RTL before commit 943ac8a in the four-state simulator
-     - FAIL: ``s_axi_bvalid`` unknown at edge 16 and after, ``s_axi_rvalid``
-       to edge 18, ``s_axi_arready`` from edge 19
-   * - top synthesized from the RTL with both changes below (commit 943ac8a
-       on), tile ``1_synth.v``
+   * - ``1_synth.v`` of both levels (``make fourstate``)
      - PASS: control outputs known from edge 10, 6 after the pin rose; the
-       short sum bit for bit in 501 edges
-   * - the same top with the tile's ``6_final.v``
-     - PASS
-   * - the same top with ``u_axi_slave.bvalid_q`` never reset
+       run ends after 573 edges with the short sum and both counters bit
+       for bit (development build of commit ae5e3b6)
+   * - ``6_final.v`` of both levels (``make fourstate-final``)
+     - PASS, at the same edges (the same build)
+   * - the RTL in the four-state simulator
+     - PASS, at the same edges as ``1_synth.v``
+   * - the top's ``1_synth.v`` with ``u_axi_slave.bvalid_q`` never reset
        (``make fourstate-fault``)
-     - FAIL, as it must
+     - FAIL, as it must: ``s_axi_bvalid`` unknown when the check starts at
+       edge 16 and after it
 
-The core reset pin is low before edge 1 and rises after edge 4. The root
-register is set at edge 3 and cleared at edge 7, and the divider is cleared at
-edge 8, so the first ``axi_clk`` edge after the reset is core edge 9. That is the same
-edge at which ``rst_core_tail_q[1]`` falls. In a zero-delay simulation the
-registers on the generated clock sample core registers after their update at
-the same edge, so the AXI front end sees ``rst_front`` already low and is
-never reset: its outputs stay unknown. Silicon that meets hold between the two
-clocks would see the old value, so this is a fault against simulation and
-against any netlist check without delays, which the reset's length was meant
-to cover.
+Every simulation here is without delays, and each gives the layout's cycles
+in any simulator, whatever order it takes the events of one edge in. Every
+core register that the AXI front end reads loads only on core edges at which
+``axi_clk`` does not rise (specification, "Clocks"), so a register on
+``axi_clk`` samples a value that settled at least one core edge before. On an
+``axi_clk`` edge the register unit takes the front end's requests from before
+that edge, as silicon that meets hold does.
 
-With the tail one edge longer, the netlist still fails at edge 19: the register
-unit leaves its reset at edge 9, while the front end's ``wr_req_q`` and
-``rd_req_q`` are cleared by ``rst_q``, a register on ``axi_clk``, and so are
-unknown until edge 11. ``wr_armed_q`` and ``rd_armed_q`` then take the unknown
-request, and in the netlist the window engine and both acknowledges become
-unknown for good, so ``s_axi_arready`` goes unknown at the first read. The RTL
-hides this second fault because an unknown condition takes the else branch.
-
-The copy that passes has ``rst_core_tail_q`` three edges long (``rst_front``
-from its bit 2) and ``wr_req_q`` and ``rd_req_q`` cleared by ``port_rst``. It
-was synthesized with the project's synthesis step into ``build/sim/`` only,
-and it also passes the ten sign-off runs in Verilator, with the AXI port
-released 10 edges after a core reset pin rises. Both changes went into the
-RTL in commit 943ac8a, the last RTL change before the freeze.
+In ``+test=fourstate`` the core reset pin is low before edge 1 and rises after
+edge 4. The core root is cleared at edge 7 and the divider at edge 8, so the
+first ``axi_clk`` edge after the reset is edge 9. ``rst_front_q`` is held one
+edge past the core root and then waits for an edge at which ``axi_clk`` does
+not rise. It falls at edge 10, so ``axi_clk`` edge 9 still finds it set and
+resets the front end. The register unit's own reset falls at edge 12, the
+AXI ready outputs can rise at edge 13, and the unit takes requests from edge
+14.
 
 Before a core reset ends, the divider, ``axi_phase`` and the AXI outputs are
 unknown in this simulator when the reset is held from power-up, because the
@@ -839,9 +826,9 @@ Not covered
   edge is taken from the specification's count, not observed.
 - Metastability of the reset synchronizers is not modelled, so a synchronizer
   that takes three edges is not exercised.
-- Every simulation here is without delays, so a register on ``axi_clk``
-  samples a core register after its update at the same edge, where silicon
-  that meets hold samples the value before it.
+- Every simulation here is without delays. They give the layout's cycles
+  (see "Four-state run of the netlists"), but hold between ``core_clk`` and
+  ``axi_clk`` is left to sign-off's timing checks.
 - Latency is only measured with ``force_ready`` high for a whole run. With
   backpressure the bench checks order and content, not timing.
 - Mutants that change only the reset value of a register that is written
@@ -902,6 +889,42 @@ Planted faults, each seen to fail a new check and to pass the old bench: the
 clear one edge late, the increment winning over the clear, strobes ignored,
 one write clearing both counters, a saturated counter that cannot be cleared,
 a clear that hides DONE, and a clear taken while a window read keeps the
-unit busy. ``make ci`` runs both patches in order, the level's lock, design
-and bench checks, the edge bench and the early sign-off of its reference
-synthesis.
+unit busy. ``make ci`` runs both patches in order, the grade top's lock,
+design and bench checks with the ``counter_clear`` run, and the edge bench.
+
+Reset edges at the AXI port
+---------------------------
+
+``tb/kse_reset_edge_tb.sv`` meets each reset alone with AXI traffic on every
+edge around it. Each of its 36 cases gives an AXI reset alone or a core reset
+alone at the minimum length of 4 cycles, and presents a write to
+NUM_WAVEVECTORS and a read so that they would transfer at r + d, for d from
+−2 to +6, with r on an ``axi_clk`` edge or off one. The master keeps its
+valids through the reset until each request transfers. After the release the
+bench reads NUM_WAVEVECTORS and checks three things.
+
+- Outcome: under an AXI reset alone, every write that transferred at r + 3
+  or earlier reads back its new value. Under a core reset a write before the
+  port closed reads back the reset value, and one after the release its own.
+- Closed: no transfer is accepted after the closing edge that the bench
+  predicts from the specification (m + 1) and before the release (n + 5), nor
+  on an edge with the front end's ``rst_q`` set.
+- Loads: over the whole run, from the start reset's root on, no core register
+  that the front end reads (the AXI side's two roots and the front end's
+  core-side copies) changes across an ``axi_clk`` edge. The values are
+  compared on the falling ``clk`` edges around it, so the check does not
+  depend on the simulator's order of events.
+
+``make sim-reset-edge`` runs it on both patched copies, the 1.2 GHz top and
+the grade's at 714 ps, with two seeds each from a random start of the top's
+registers. All 36 cases pass in every run, and the AXI port's first transfer
+after a reset is at n + 5 (r + 11 or r + 12 after an AXI reset, r + 14 after a
+core reset). The bench also runs in Verilator with the same case lines.
+
+On the RTL of commit 42a8b96 with the run-counters patch, the bench fails 22
+of its 36 cases in each seed (the loads check is left out there, since the
+registers it reads do not exist, and the run then ends BENCH FAIL). Under an
+AXI reset with d = +2, the write transferred at r + 2 and NUM_WAVEVECTORS read
+back its old value. The loads check failed on an intermediate version of the
+repair whose AXI root also loaded on every edge of a core reset. The bench
+drives only two-edge synchronizers, and runs on RTL alone.
