@@ -26,7 +26,7 @@ TOP_FAST_LIB_FILES := $(strip $(call asap7_libs,LVT SLVT,FF) \
 # Environment of the layout steps, which their stamps hold too. From the clock tree on,
 # setup is timed at SS and hold at SS and FF in one session.
 top_layout_env = RESULTS_DIR=$(TOP_OUT) REPORTS_DIR=$(TOP_OUT)/reports \
-  NETLIST=$(TOP_OUT)/1_synth.v SDC_FILE=$(TOP_SDC) SHIFT_SDC_FILE=$(TOP_SDC_SHIFT)
+  NETLIST=$(TOP_OUT)/1_synth.v SDC_FILE=$(TOP_SDC) SHIFT_SDC_FILE=$(TOP_SDC_SHIFT) TOP_SETTINGS=$(TOP_SETTINGS)
 top_corner_env = CORNERS="slow fast" SLOW_LIB_FILES="$(TOP_LIB_FILES)" FAST_LIB_FILES="$(TOP_FAST_LIB_FILES)"
 top_layout_settings = $(top_layout_env) $(TOP_LIB_FILES) $(TOP_LEF_FILES) $(DONT_USE)
 top_corner_settings = $(top_layout_settings) $(top_corner_env)
@@ -53,10 +53,10 @@ $(TOP_OUT)/1_synth.v: $(TOP_OUT)/1_synth.stamp
 synth-top: $(TOP_OUT)/1_synth.v
 
 # LEVEL SETTINGS
-# A grade's settings file (TOP_SETTINGS), read at the end of setup.tcl, and the files that it
+# The level's settings file (TOP_SETTINGS), read at the end of setup.tcl, and the files that it
 # names (TOP_SETTINGS_FILES) are inputs of every stage.
-TOP_SETTINGS ?=
-TOP_SETTINGS_FILES ?=
+TOP_SETTINGS ?= $(TOP_FLOW)/settings.tcl
+TOP_SETTINGS_FILES ?= flow/kse_top_1400/pins.tsv
 TOP_SETTINGS_INPUTS := $(TOP_SETTINGS) $(TOP_SETTINGS_FILES)
 
 # FLOORPLAN
