@@ -56,6 +56,10 @@ No.  Level     Stage reached    WNS (ps)      TNS (ps)  Hold      Overfl  DRC  C
 43   kse_tile  routed, signoff  +20.2 (714)   0         +12.5 FF  \-      0    19904  2,800       Release 1.5
 44   kse_top   routed, signoff  +29.6 (714)   0         +10.0 FF  \-      0    33815  77,983      Release 1.5
 45   kse_top   ECO, signoff     +13.8 (714)   0         +8.5 SS   \-      0    33815  77,983      Release 1.5
+46   kse_tile  routed, signoff  +24.5         0         +9.9 FF   \-      0    18721  2,668       AXI front end at a reset
+47   kse_top   routed, signoff  +25.9         0         +9.3 FF   \-      0    31810  77,790      AXI front end at a reset
+48   kse_tile  routed, signoff  +20.2 (714)   0         +12.5 FF  \-      0    19904  2,800       AXI front end at a reset
+49   kse_top   routed, signoff  +29.2 (714)   0         +7.2 FF   \-      0    35233  78,118      AXI front end at a reset
 ===  ========  ===============  ============  ========  ========  ======  ===  =====  ==========  ====================================
 
 Synthesis slack is the synthesis tool's own estimate (est.) with ideal clocks
@@ -86,4 +90,8 @@ figures are of its second run, after the record renewal, and runs 38 and 39
 failed only their record or levels checks, which later runs renewed. Runs
 40 to 45 are release 1.5, one run that signed off the three 1.2 GHz levels,
 the grade's two with their spares and the counter clear side by side (record
-"Release 1.5").
+"Release 1.5"). Runs 46 to 49 are the four levels after the repair of the AXI
+front end, both tops laid out again from RTL, on the development build of
+commit b78952a (record "AXI front end at a reset, and both tops from RTL");
+the tiles' layouts are release 1.5's, and rows 46 and 48 differ from it only
+in the power that the top bench's workload gives them.
