@@ -23,6 +23,25 @@ each table names the file behind each figure. Both levels changed in release
 1.2, since every routed stage now takes the open extractor's parasitics, so
 no figure stands from an earlier release unless the text says so.
 
+The tops of this tree are laid out from RTL that carries the run counters
+(1.2 GHz) and the run counters and the counter clear (grade), after the
+repair of the AXI front end (specification, "Clocks" and "Resets"). Both
+hand-offs are built from ``kse_top`` and ``kse_top_1400``, and the levels
+``kse_top_run_counters`` and ``kse_top_1400_counter_clear`` of the sections
+"Run counters ECO" and "Counter clear in metal" belong to releases 1.3 to 1.5.
+To an integrator the tops differ from release 1.5's in these ways only:
+
+- B and R of a register access, or of a refused one, come at W + 4 or A + 4,
+  and B of a window write at W + 8, one ``axi_clk`` edge later than before;
+  R of a window read stays at A + 6 (interface notes, "Run counters").
+- At a reset the AXI port closes on the ``axi_clk`` edge r + 3 or r + 4, and a
+  write transferred up to that edge completes under an AXI reset alone
+  (interface notes, "Resets"; "Resets" below).
+- The outlines and signal pins are release 1.2's, as before. The cell names,
+  the clock pin and the bump model do not change. Timing, power and the
+  hand-off files are those of the new layouts (record "AXI front end at a
+  reset, and both tops from RTL").
+
 Outline
 -------
 

@@ -926,5 +926,8 @@ of its 36 cases in each seed (the loads check is left out there, since the
 registers it reads do not exist, and the run then ends BENCH FAIL). Under an
 AXI reset with d = +2, the write transferred at r + 2 and NUM_WAVEVECTORS read
 back its old value. The loads check failed on an intermediate version of the
-repair whose AXI root also loaded on every edge of a core reset. The bench
-drives only two-edge synchronizers, and runs on RTL alone.
+repair whose AXI root also loaded on every edge of a core reset. Sign-off's
+mutant 100 of the 1.2 GHz top, ``front_load`` held at 1 in the front end's
+core-side copies, survives the top bench, and this bench fails on it (233
+errors of the loads check, seed 1). The bench drives only two-edge
+synchronizers, and runs on RTL alone.
