@@ -60,6 +60,10 @@ No.  Level     Stage reached    WNS (ps)      TNS (ps)  Hold      Overfl  DRC  C
 47   kse_top   routed, signoff  +25.9         0         +9.3 FF   \-      0    31810  77,790      AXI front end at a reset
 48   kse_tile  routed, signoff  +20.2 (714)   0         +12.5 FF  \-      0    19904  2,800       AXI front end at a reset
 49   kse_top   routed, signoff  +29.2 (714)   0         +7.2 FF   \-      0    35233  78,118      AXI front end at a reset
+50   kse_tile  routed, signoff  +24.5         0         +9.9 FF   \-      0    18721  2,668       Release run of commit 2644bfd
+51   kse_top   routed, signoff  +25.9         0         +9.3 FF   \-      0    31810  77,790      Release run of commit 2644bfd
+52   kse_tile  routed, signoff  +20.2 (714)   0         +12.5 FF  \-      0    19904  2,800       Release run of commit 2644bfd
+53   kse_top   routed, signoff  +29.2 (714)   0         +7.2 FF   \-      0    35233  78,118      Release run of commit 2644bfd
 ===  ========  ===============  ============  ========  ========  ======  ===  =====  ==========  ====================================
 
 Synthesis slack is the synthesis tool's own estimate (est.) with ideal clocks
@@ -94,4 +98,6 @@ the grade's two with their spares and the counter clear side by side (record
 front end, both tops laid out again from RTL, on the development build of
 commit b78952a (record "AXI front end at a reset, and both tops from RTL");
 the tiles' layouts are release 1.5's, and rows 46 and 48 differ from it only
-in the power that the top bench's workload gives them.
+in the power that the top bench's workload gives them. Runs 50 to 53 are the release run of commit 2644bfd, which
+failed at the 1.2 GHz hand-off's model check; runs 51 and 53 were run by hand
+in its clone, with the release bars, after it stopped.

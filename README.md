@@ -14,25 +14,30 @@ The grade carries spare cells, and its top adds a counter clear over AXI.
 
 ## Status
 
-**Development build of commit b78952a, signed off; release 1.6 running.**
-The AXI front end was repaired: its port now closes on an `axi_clk` edge
-ahead of the logic behind it, so every write that it accepts under an AXI
-reset is taken and completed, and every core register that it reads loads
-only on edges at which `axi_clk` does not rise, so any simulator gives the
-cycles of the layout (`doc/plan.rst`, "Clocks" and "Resets"; record "AXI
-front end at a reset, and both tops from RTL"). Both tops were laid out
-again from that RTL: `kse_top` with the run counters, `kse_top_1400` with
-the run counters, the counter clear and its spare cells. All four levels end
-**SIGNOFF PASS** in whole sign-off runs on that build: `kse_tile` and
-`kse_tile_1400` (27 checks each, run with `--record`), `kse_top` (30, with
-`--record`) and `kse_top_1400` (31, its record compared). The project's own
-checks pass on every final layout. The hand-offs, the correlation tables and
-the release bars are judged by the release run, which is not yet in these
-figures. The integration notes are in `doc/integration.rst`, the release
-notes in `doc/release.rst`.
+**Development build of commit b78952a: every level SIGNOFF PASS, one own
+check open (the 1.2 GHz top's timing models), not released.** The AXI front end was repaired: its port now closes on an
+`axi_clk` edge ahead of the logic behind it, so every write that it accepts
+under an AXI reset is taken and completed, and every core register that it
+reads loads only on edges at which `axi_clk` does not rise, so any simulator
+gives the cycles of the layout (`doc/plan.rst`, "Clocks" and "Resets";
+record "AXI front end at a reset, and both tops from RTL"). Both tops were
+laid out again from that RTL: `kse_top` with the run counters,
+`kse_top_1400` with the run counters, the counter clear and its spare cells.
+All four levels end **SIGNOFF PASS** in whole sign-off runs on that build:
+`kse_tile` and `kse_tile_1400` (27 checks each, run with `--record`),
+`kse_top` (30, with `--record`) and `kse_top_1400` (31, its record
+compared). In a clone of commit 2644bfd, `make release` rebuilt the same four
+final DEFs and signed both tiles off under the release bars, and its own
+checks passed, but it failed in the 1.2 GHz hand-off: the top's timing models
+read one port, `particle_valid`, up to 10.02 ps optimistic against flat
+timing, over the 5 ps of the project's model check (record "Release run of
+commit 2644bfd"; `signoff/pending`, `check-model-top`). Run by hand in the same clone after it, both top sign-offs passed under the
+release bars, and the grade's hand-off passed its checks. The
+integration notes are in `doc/integration.rst`; the last release is 1.5
+(`doc/release.rst`).
 
-Against release 1.5, B and R come later after an access (W + 4 for a
-register access; interface notes, "Run counters"), the register unit and the front
+Against release 1.5, B and R of a register access and B of a window write
+come one `axi_clk` edge later (interface notes, "Run counters"), the register unit and the front
 end enter a reset at most one edge after the other units, and the levels
 `kse_top_run_counters` and `kse_top_1400_counter_clear` are no longer built:
 the counters and the clear are in the tops' RTL. The tiles' layouts are
@@ -45,7 +50,7 @@ build of commit b78952a.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Sign-off, every level | SIGNOFF PASS | tile 27 checks, top 30, record renewed | closed |
+| Sign-off, every level | SIGNOFF PASS | tile 27 checks, top 30, record renewed; the same with the release bars in the release run's clone | closed |
 | Setup at SS, 833 ps | ≥ 0 | tile +24.5 ps func, +5,811.8 ps shift; top +25.9 ps func, +512.6 ps shift | closed |
 | Hold at FF | ≥ 0 | tile +9.9 ps, top +9.3 ps, both modes | closed |
 | Registers without a rising clock edge | 0 in every layout session | 0 in every session of both levels, both modes | closed |
@@ -67,7 +72,9 @@ build of commit b78952a.
 | AXI port at a reset | no transfer accepted while the logic behind it is in reset | `make sim-reset-edge`: 36 cases on both copies, every write accepted up to r + 3 under an AXI reset reads back, no transfer from the closing edge to the release, no core value read by the front end changes on an `axi_clk` edge; 22 of 36 cases fail on the RTL before the repair | closed |
 | Four-state run, no control output unknown | pass | control outputs known 6 edges after the core reset pin rises, synthesized and final netlists | closed |
 | Scan shift, capture, full scan | every chain, every register | 2 tile and 32 top chains shift and capture, a broken tile chain caught (`make scan-shift-fault`); 1,817 of 1,817 and 37,204 of 37,204 registers on chains | closed |
-| Timing models, hand-off SDCs, flow against sign-off | within 5 ps; every port equal; within 2 ps | judged by the release run | open |
+| Timing models against flat timing | within 5 ps | tile's three models pass; the top's four miss at `particle_valid` falling, +10.02 ps at SS, +5.14 ps at FF (`signoff/pending`); a model with an arc moved by 20 ps fails | open |
+| Hand-off SDCs against the project's | every port equal | 12 SDCs, every port's setup and hold slack equal to 0.0000 ps; a copy with one budget moved by 1 ps fails | closed |
+| Flow's final timing against sign-off | within 2 ps, 2% | not run on this build (the release run stopped before its correlation stage) | open |
 
 ### 1.4 GHz grade
 
@@ -86,7 +93,7 @@ signed-off layouts at 714 ps".
 | Target | Limit | Measured | State |
 |---|---|---|---|
 | Released layouts at 714 ps | (baseline) | tile −94.5 ps (758 endpoints), flat top −95.2 ps (13,052) | measured |
-| Sign-off, both levels | SIGNOFF PASS | tile 27 checks, top 31 | closed |
+| Sign-off, both levels | SIGNOFF PASS | tile 27 checks, top 31; tile 27 and top 30 with the release bars in the release run's clone | closed |
 | Setup, 714 ps, SS / TT / FF | ≥ 0 | tile +20.2 / +205.5 / +277.5 ps func, +5,800.1 ps shift at SS; top +29.2 / +120.7 / +162.6 ps func, +381.1 / +474.7 / +530.5 ps shift | closed |
 | Hold, SS / TT / FF | ≥ 0 | tile +31.4 / +18.7 / +12.5 ps, top +15.0 / +14.3 / +7.2 ps, both modes | closed |
 | Flat timing, whole chip | ≥ 0 | setup +20.16 ps at SS, hold +15.19 ps at SS and +8.43 ps at FF (func); +381.12 ps and +7.07 ps (shift) | closed |
@@ -99,12 +106,18 @@ signed-off layouts at 714 ps".
 | Power | estimate | one tile 1.47 mW at the typical corner; top 61.7 mW with its tiles | estimate |
 | Pass-two latency, throughput | ≤ 23, 32 terms/cycle | 20, 32.000 | closed |
 | Own checks | pass | floorplan with 16 planted faults, slices, Vt, clocks, flat timing, unclocked registers, four-state, scan shift with a broken chain, capture, full scan (1,825 and 37,361 registers on chains, 157 of them spare flops), spares with their faults, regions, pins with a moved pin, the tile bench at 714 ps | closed |
-| Hand-off views and their checks | pass | judged by the release run | open |
+| Hand-off views and their checks | pass | seven models within 5 ps of flat timing, every port's slack under the handed-off SDCs equal to the project's, both planted faults fail (release run's clone) | closed |
+| Flow's final timing against sign-off | within 2 ps, 2% | not run on this build | open |
 
-Nothing stands in `signoff/pending`. Open and weak items:
+`signoff/pending` holds one row, `check-model-top`, the 1.2 GHz top's
+timing models at `particle_valid`. Open and weak items:
 
-- The release run (record "Release 1.6", when made) judges the hand-off
-  views, the correlation tables and the release bars on these layouts.
+- No release of this build: the release run failed at that model check, and
+  the correlation tables of both parts were not run.
+- The top's models are optimistic at `particle_valid`'s falling edge, whose
+  worst path is inverting and whose setup at the rising D pin is 9.3 ps
+  longer than at a falling one; the path has over 700 ps of slack. Not
+  mended.
 - The grade top's hold at FF is +7.2 ps, the smallest hold margin of any
   level. The worst clock edges are 74.5 ps (1.2 GHz top) and 75.5 ps (grade
   top) at a branch fed by the root buffer, which is the largest size in the
@@ -154,9 +167,11 @@ both grade levels; the benches of the run counters, of the counter clear and
 of the reset edges at the AXI port; the tile's flow through global placement
 with the equivalence proof of its netlist, at both grades; the early sign-off
 of all four levels; and the floorplan check of the placed tile and top. On a
-clean clone of commit ae5e3b6 with an empty `HOME`, `.ci/run` ended with exit
-0 after 36.5 minutes (2,192 s), at the lowest priority beside four sign-off
-runs on the 15 cores; idle, it has not been timed at this commit. That clone
+clean clone of commit d5f69df (the code of this build; later commits change
+documents and records) with an empty `HOME`, `.ci/run` ended with exit 0
+after 31.7 minutes (1,904 s), at the lowest priority beside the release run
+on the 15 cores; an idle run has not been timed at this code, so whether CI
+keeps to its 20 minutes is not known (release 1.5's idle run took 25.5). That clone
 stood where sign-off finds no lock to compare, so its lock checks read N/A
 there.
 
