@@ -811,8 +811,8 @@ integrator sees these differences only:
   the bump model and the modes are the 1.2 GHz part's. The cell names
   ``kse_tile`` and ``kse_top`` do not change, so the grade's views stand in a
   folder of their own (see "Hand-off views").
-- Function and cycle behaviour at every port are release 1.3's, run
-  counters included. Inside the top the force FIFO writes its free entry
+- Function and cycle behaviour at every port are the 1.2 GHz top's, with the
+  counter clear added. Inside the top the force FIFO writes its free entry
   for every record, so its power is somewhat higher.
 - A tile draws 1.53 mW in sign-off's estimate at the typical corner, against
   1.26 mW at 1.2 GHz, with SLVT at 10.2% of its cells.
@@ -835,16 +835,15 @@ sign-off, so a neighbor that takes more than its budget at a port is more
 likely to fail there than at the 1.2 GHz part.
 
 Since release 1.5 both grade levels carry spare cells (specification, "Spare
-cells"), and the grade's hand-off is the top of the counter-clear ECO,
-``kse_top_1400_counter_clear``, over the grade tile with its spares. Release
-1.5's run of commit f3909e2 signed all three grade levels off (record
+cells"). The grade's hand-off is ``kse_top_1400`` over the grade tile with its
+spares. Release 1.5's run of commit f3909e2 signed all three grade levels off (record
 "Release 1.5"); its hand-off manifests are ``runs/handoff_manifest_1_5.tsv``
 and ``runs/handoff_manifest_1_5_1400.tsv``. To an
 integrator the grade then differs from release 1.4's in these ways only:
 
 - A write to RUN_CYCLES (0x14) or FORCE_STALLS (0x18) with full strobes
   clears that counter and gets OKAY (interface notes, "Counter clear"). The
-  1.2 GHz part, and the grade's base top ``kse_top_1400``, keep SLVERR.
+  1.2 GHz part keeps SLVERR.
 - Each tile holds 212 spare and tie cells and the top 656. The spare flops
   are on the scan chains: 8 in each tile (chains of 913 and 912 flops) and
   29 in the top, so the full-scan count and the chain lengths grow by that.
@@ -888,4 +887,7 @@ Known weak items
   ports after a core reset. Metastability of the reset synchronizers is not
   modelled, and every simulation is without delays.
 - The kit has no SRAM layouts, so their cells in the top's GDS are empty.
-- Nothing stands in ``signoff/pending``.
+- ``signoff/pending`` holds one item, ``check-model-top``: the 1.2 GHz top's
+  timing models read the falling setup of ``particle_valid`` up to 10.02 ps
+  optimistic against flat timing, over the check's 5 ps (record "Release run of
+  commit 2644bfd").
