@@ -905,10 +905,15 @@ and fixed before the layouts; A5 to A11 are on the version laid out.
      - closed
    * - A3
      - The counter clear's edges behind START and behind a window write moved
-       from S + 8 and T + 12 to S + 10 and T + 14 with the response copies.
+       from S + 8 and T + 12 to S + 10 and T + 14 with the response copies,
+       and B and R of register accesses and B of window writes came one
+       ``axi_clk`` edge late.
      - medium
-     - Correct the interface notes and the clear's benches.
-     - ``make sim-clear``, the grade's ``counter_clear`` run.
+     - Load each copy with the value that the unit's register takes on the
+       same edge, so the edges are S + 8, T + 12, W + 2, A + 2 and W + 6
+       again.
+     - ``make sim-response-edge``, ``make sim-clear``, the grade's
+       ``counter_clear`` run.
      - closed
    * - A4
      - The specification still said that the RTL without the grade's macro

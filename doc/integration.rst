@@ -31,9 +31,6 @@ hand-offs are built from ``kse_top`` and ``kse_top_1400``, and the levels
 "Run counters ECO" and "Counter clear in metal" belong to releases 1.3 to 1.5.
 To an integrator the tops differ from release 1.5's in these ways only:
 
-- B and R of a register access, or of a refused one, come at W + 4 or A + 4,
-  and B of a window write at W + 8, one ``axi_clk`` edge later than before;
-  R of a window read stays at A + 6 (interface notes, "Run counters").
 - At a reset the AXI port closes on the ``axi_clk`` edge r + 3 or r + 4, and a
   write transferred up to that edge completes under an AXI reset alone
   (interface notes, "Resets"; "Resets" below).

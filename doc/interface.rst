@@ -244,18 +244,17 @@ RUN_CYCLES and FORCE_STALLS are in both parts' tops. Their values are exact to t
   falls at edge P + 6, when that record's credit has come back to the
   particle port.
 - A read taken at T returns the registers as they stand after edge T − 1.
-- B or R becomes valid on the first ``axi_clk`` edge that is at least two
-  ``clk`` edges after the unit completes the access. With the master ready
-  and no window access running, so that T = W + 1 or A + 1, the edges are
-  these:
+- B or R becomes valid on the first ``axi_clk`` edge after the edge at which
+  the unit completes the access. With the master ready and no window access
+  running, so that T = W + 1 or A + 1, the edges are these:
 
 ==========================  =========  ===============
 Access                      Completes  B or R valid
 ==========================  =========  ===============
-register write or read      T          W + 4 or A + 4
-refused (SLVERR or DECERR)  T          W + 4 or A + 4
+register write or read      T          W + 2 or A + 2
+refused (SLVERR or DECERR)  T          W + 2 or A + 2
 window read                 T + 3      A + 6
-window write                T + 4      W + 8
+window write                T + 4      W + 6
 ==========================  =========  ===============
 
 RUN_CYCLES gains one at each edge from S + 1 to P + 6. A read taken at
@@ -338,7 +337,7 @@ STATUS, the run or the other counter. A counter at 0xFFFFFFFF is cleared like
 any other value and counts on from 0. A clear is never taken in the edge
 after START. The unit takes one write at a time, and the AXI slave takes the
 next write only once START's response has been taken, so a clear presented
-as soon as START has transferred is taken at S + 10, the earliest edge.
+as soon as START has transferred is taken at S + 8, the earliest edge.
 
 Only a window read can hold a clear in the unit. A window read taken at T
 keeps the unit busy until T + 4, so a clear transferred one ``axi_clk`` edge
@@ -346,7 +345,7 @@ after the read (W = T + 1) is taken at C = W + 3, and one transferred a
 further ``axi_clk`` edge later is taken at W + 1. A window write and a clear
 never meet in the unit, because the slave takes the clear only once the
 window write's response has been taken. A clear presented as soon as a window
-write taken at T has transferred is taken at T + 14, nine edges after the
+write taken at T has transferred is taken at T + 12, seven edges after the
 unit is free. Windows are served only while BUSY is low, so in both cases the
 counter is cleared while idle.
 
@@ -363,12 +362,12 @@ read one ``axi_clk`` edge earlier     read taken at C − 2, returns the value
 clear at or into 0xFFFFFFFF           0 after C and 1 after C + 1 while
                                       counting, also where the increment of C
                                       would have reached 0xFFFFFFFF
-clear right behind START              taken at S + 10 at the earliest;
-                                      RUN_CYCLES is 9 after S + 9 and 0 after
-                                      S + 10
+clear right behind START              taken at S + 8 at the earliest;
+                                      RUN_CYCLES is 7 after S + 7 and 0 after
+                                      S + 8
 clear behind a window read            taken at T + 4 at the earliest for a
                                       read taken at T; OKAY, 0 from C
-clear behind a window write           taken at T + 14 at the earliest for a
+clear behind a window write           taken at T + 12 at the earliest for a
                                       write taken at T; OKAY, 0 from C
 RUN_CYCLES cleared at P + 5 to 7      1, 0 and 0 after the run for P + 5,
                                       P + 6 and P + 7

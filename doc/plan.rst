@@ -251,9 +251,11 @@ ends with a rising ``axi_clk`` edge.
 Between the domains in functional mode, every core register that the AXI
 front end reads loads only on core edges at which ``axi_clk`` does not rise: the two reset roots of
 the AXI side (see "Resets") and the front end's own core-side copies of the
-register unit's acknowledges, responses and read data. A value that an
-``axi_clk`` register samples has therefore settled at least one core edge
-before, so a zero-delay simulation gives the same cycles as the layout, in any
+register unit's acknowledges, responses and read data. Each copy loads the
+value that the unit's register takes on the same edge, so a response given on
+an edge at which ``axi_clk`` does not rise is seen by the AXI side on the next
+``axi_clk`` edge. A value that an ``axi_clk`` register samples has therefore
+settled at least one core edge before, so a zero-delay simulation gives the same cycles as the layout, in any
 simulator. In the other direction the core registers sample the front end's
 requests on every edge, and on an ``axi_clk`` edge they take the values from
 before it, as a zero-delay simulation does too. An enable register beside the

@@ -30,13 +30,13 @@ module kse_axi_slave (
   output wire [12:0] wr_addr,
   output wire [31:0] wr_data,
   output wire        wr_strb_ok,
-  input  wire        wr_ack,
-  input  wire [1:0]  wr_resp,
+  input  wire        wr_ack_next,   // the register unit's responses after the coming edge
+  input  wire [1:0]  wr_resp_next,
   output wire        rd_req,
   output wire [12:0] rd_addr,
-  input  wire        rd_ack,
-  input  wire [1:0]  rd_resp,
-  input  wire [31:0] rd_data
+  input  wire        rd_ack_next,
+  input  wire [1:0]  rd_resp_next,
+  input  wire [31:0] rd_data_next
 );
 
   reg         rst_q;
@@ -69,15 +69,18 @@ module kse_axi_slave (
   wire        rd_transfer;
 
   // CORE-SIDE RESPONSE REGISTERS
-  // The register unit's responses are taken in on core edges at which axi_clk does not rise,
-  // as the reset roots are, so every AXI register samples a value that settled an edge before.
+  // Copies of the register unit's responses, loaded only on core edges at which axi_clk does
+  // not rise, as the reset roots are, so every AXI register samples a value that settled an
+  // edge before. Each copy loads the value that the unit's register takes on the same edge,
+  // so a response that the unit gives on such an edge reaches the AXI side on the next
+  // axi_clk edge, and one given on an axi_clk edge a core edge later.
   always @(posedge clk) begin
     if (front_load) begin
-      core_wr_ack_q  <= wr_ack;
-      core_wr_resp_q <= wr_resp;
-      core_rd_ack_q  <= rd_ack;
-      core_rd_resp_q <= rd_resp;
-      core_rd_data_q <= rd_data;
+      core_wr_ack_q  <= wr_ack_next;
+      core_wr_resp_q <= wr_resp_next;
+      core_rd_ack_q  <= rd_ack_next;
+      core_rd_resp_q <= rd_resp_next;
+      core_rd_data_q <= rd_data_next;
     end
   end
 

@@ -23,6 +23,13 @@ module kse_regs #(
   output wire [1:0]  rd_resp,
   output wire [31:0] rd_data,
 
+  // the responses as they stand after the coming edge, for the AXI front end's copies
+  output wire        wr_ack_next,
+  output wire [1:0]  wr_resp_next,
+  output wire        rd_ack_next,
+  output wire [1:0]  rd_resp_next,
+  output wire [31:0] rd_data_next,
+
   // sequencer
   input  wire        busy,
   input  wire        done,
@@ -66,6 +73,11 @@ module kse_regs #(
   reg  [1:0]  wr_resp_q;
   reg  [1:0]  rd_resp_q;
   reg  [31:0] rd_data_q;
+  reg         wr_ack_d;
+  reg         rd_ack_d;
+  reg  [1:0]  wr_resp_d;
+  reg  [1:0]  rd_resp_d;
+  reg  [31:0] rd_data_d;
 
   reg  [2:0]  engine_q;
   reg         orphan_q;
@@ -287,44 +299,62 @@ module kse_regs #(
   // RESPONSES
   assign acknowledge = finish & ~orphan_q & ~axi_rst_q;
 
-  always @(posedge clk) begin
+  // Each response register's next value is also an output, so that the front end's copy,
+  // which loads only on edges at which axi_clk does not rise, takes a change on the edge
+  // where the register takes it.
+  always @(*) begin
     if (handshake_rst) begin
-      wr_ack_q <= 1'b0;
+      wr_ack_d = 1'b0;
     end else if (take_wr & ~wr_memory) begin
-      wr_ack_q <= 1'b1;
+      wr_ack_d = 1'b1;
     end else if (acknowledge & op_write_q) begin
-      wr_ack_q <= 1'b1;
+      wr_ack_d = 1'b1;
     end else if (~wr_req) begin
-      wr_ack_q <= 1'b0;
+      wr_ack_d = 1'b0;
+    end else begin
+      wr_ack_d = wr_ack_q;
     end
   end
 
-  always @(posedge clk) begin
+  always @(*) begin
     if (handshake_rst) begin
-      rd_ack_q <= 1'b0;
+      rd_ack_d = 1'b0;
     end else if (take_rd & ~rd_memory) begin
-      rd_ack_q <= 1'b1;
+      rd_ack_d = 1'b1;
     end else if (acknowledge & ~op_write_q) begin
-      rd_ack_q <= 1'b1;
+      rd_ack_d = 1'b1;
     end else if (~rd_req) begin
-      rd_ack_q <= 1'b0;
+      rd_ack_d = 1'b0;
+    end else begin
+      rd_ack_d = rd_ack_q;
     end
   end
 
-  always @(posedge clk) begin
+  always @(*) begin
     if (handshake_rst) begin
-      wr_resp_q <= RESP_OKAY;
+      wr_resp_d = RESP_OKAY;
     end else if (take_wr) begin
-      wr_resp_q <= wr_decision;
+      wr_resp_d = wr_decision;
+    end else begin
+      wr_resp_d = wr_resp_q;
+    end
+  end
+
+  always @(*) begin
+    if (handshake_rst) begin
+      rd_resp_d = RESP_OKAY;
+    end else if (take_rd) begin
+      rd_resp_d = rd_decision;
+    end else begin
+      rd_resp_d = rd_resp_q;
     end
   end
 
   always @(posedge clk) begin
-    if (handshake_rst) begin
-      rd_resp_q <= RESP_OKAY;
-    end else if (take_rd) begin
-      rd_resp_q <= rd_decision;
-    end
+    wr_ack_q  <= wr_ack_d;
+    rd_ack_q  <= rd_ack_d;
+    wr_resp_q <= wr_resp_d;
+    rd_resp_q <= rd_resp_d;
   end
 
   // READ DATA
@@ -340,14 +370,18 @@ module kse_regs #(
     .gclk        (rd_data_gclk)
   );
 
-  always @(posedge rd_data_gclk) begin
+  always @(*) begin
     if (engine_q == E_CAPTURE) begin
-      rd_data_q <= mem_field;
+      rd_data_d = mem_field;
     end else if (in_regs & aligned) begin
-      rd_data_q <= reg_value;
+      rd_data_d = reg_value;
     end else begin
-      rd_data_q <= 32'd0;
+      rd_data_d = 32'd0;
     end
+  end
+
+  always @(posedge rd_data_gclk) begin
+    rd_data_q <= rd_data_d;
   end
 
   // REGISTER FILE
@@ -394,6 +428,11 @@ module kse_regs #(
   assign rd_ack          = rd_ack_q;
   assign rd_resp         = rd_resp_q;
   assign rd_data         = rd_data_q;
+  assign wr_ack_next     = wr_ack_d;
+  assign wr_resp_next    = wr_resp_d;
+  assign rd_ack_next     = rd_ack_d;
+  assign rd_resp_next    = rd_resp_d;
+  assign rd_data_next    = rd_data_load ? rd_data_d : rd_data_q;
   assign start           = start_q;
   assign num_particles   = num_particles_q;
   assign num_wavevectors = num_wavevectors_q;

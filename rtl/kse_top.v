@@ -92,13 +92,13 @@ module kse_top (
   wire [12:0]  wr_addr;
   wire [31:0]  wr_data;
   wire         wr_strb_ok;
-  wire         wr_ack;
-  wire [1:0]   wr_resp;
   wire         rd_req;
   wire [12:0]  rd_addr;
-  wire         rd_ack;
-  wire [1:0]   rd_resp;
-  wire [31:0]  rd_data;
+  wire         wr_ack_next;
+  wire [1:0]   wr_resp_next;
+  wire         rd_ack_next;
+  wire [1:0]   rd_resp_next;
+  wire [31:0]  rd_data_next;
   wire         regs_coef_ce;
   wire         regs_coef_we;
   wire [7:0]   regs_coef_addr;
@@ -299,13 +299,13 @@ module kse_top (
     .wr_addr       (wr_addr),
     .wr_data       (wr_data),
     .wr_strb_ok    (wr_strb_ok),
-    .wr_ack        (wr_ack),
-    .wr_resp       (wr_resp),
+    .wr_ack_next   (wr_ack_next),
+    .wr_resp_next  (wr_resp_next),
     .rd_req        (rd_req),
     .rd_addr       (rd_addr),
-    .rd_ack        (rd_ack),
-    .rd_resp       (rd_resp),
-    .rd_data       (rd_data)
+    .rd_ack_next   (rd_ack_next),
+    .rd_resp_next  (rd_resp_next),
+    .rd_data_next  (rd_data_next)
   );
 
   kse_regs #(
@@ -320,13 +320,18 @@ module kse_top (
     .wr_addr         (wr_addr),
     .wr_data         (wr_data),
     .wr_strb_ok      (wr_strb_ok),
-    .wr_ack          (wr_ack),
-    .wr_resp         (wr_resp),
+    .wr_ack          (),                // the front end copies the next values below
+    .wr_resp         (),
     .rd_req          (rd_req),
     .rd_addr         (rd_addr),
-    .rd_ack          (rd_ack),
-    .rd_resp         (rd_resp),
-    .rd_data         (rd_data),
+    .rd_ack          (),
+    .rd_resp         (),
+    .rd_data         (),
+    .wr_ack_next     (wr_ack_next),
+    .wr_resp_next    (wr_resp_next),
+    .rd_ack_next     (rd_ack_next),
+    .rd_resp_next    (rd_resp_next),
+    .rd_data_next    (rd_data_next),
     .busy            (busy),
     .done            (done),
     .batch           (batch),
