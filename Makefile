@@ -62,6 +62,7 @@ include flow/sources.mk
 -include sim/sim.mk
 -include sim/benches.mk
 -include sim/reset_edge.mk
+-include sim/response_edge.mk
 -include scripts/analysis.mk
 -include scripts/analysis2.mk
 -include flow/handoff.mk
@@ -90,7 +91,8 @@ help:
 	@echo "  handoff check-model  the hand-off views in build/handoff and their model checks"
 	@echo "  handoff-checked    the 1.2 GHz hand-off with the model and constraint checks and their faults"
 	@echo "  check-handoff-sdc  the hand-off constraints against the project's, on the hand-off layout"
-	@echo "  sim-counters sim-clear sim-reset-edge  the benches of the counters, the clear and the reset edges"
+	@echo "  sim-counters sim-clear sim-reset-edge sim-response-edge"
+	@echo "                     the benches of the counters, the clear, the reset edges and the response edges"
 	@echo "  synth-tile synth-tile-lanes1 gpl-tile place-tile cts-tile route-tile final-tile"
 	@echo "  gds-tile views-tile equiv-tile equiv-tile-gpl count image-tile"
 	@echo "  synth-top place-top cts-top route-top final-top gds-top image-top"
@@ -111,7 +113,7 @@ ci-function: eco-src
 	signoff run signoff/kse_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/top_function
 	signoff run signoff/kse_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/tile_function
 
-ci-benches: sim-counters sim-clear sim-reset-edge
+ci-benches: sim-counters sim-clear sim-reset-edge sim-response-edge
 
 ci-flow: gpl-tile equiv-tile-gpl
 
@@ -155,7 +157,7 @@ signoff-tile: views-tile gds-tile
 	signoff run signoff/kse_tile.toml --out build/signoff_tile -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The own checks on both levels as signed off, the planted faults, and the benches of the
-# patches and of the reset edges on the RTL.
+# patches, of the reset edges and of the response edges on the RTL.
 signoff-own:
 	$(MAKE) checks
 	$(MAKE) check-floorplan LEVEL=kse_tile DEF=$(TILE_OUT)/6_final.def
@@ -165,7 +167,7 @@ signoff-own:
 	$(MAKE) scan-capture
 	$(MAKE) scan-count
 	$(MAKE) check-unclocked-fault
-	$(MAKE) sim-counters sim-clear sim-reset-edge
+	$(MAKE) sim-counters sim-clear sim-reset-edge sim-response-edge
 
 # RELEASE
 # The graph of make signoff with the release bars, under which nothing may stay open, and

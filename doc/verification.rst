@@ -931,3 +931,38 @@ mutant 100 of the 1.2 GHz top, ``front_load`` held at 1 in the front end's
 core-side copies, survives the top bench, and this bench fails on it (233
 errors of the loads check, seed 1). The bench drives only two-edge
 synchronizers, and runs on RTL alone.
+
+Response edges at the AXI port
+------------------------------
+
+``tb/kse_response_edge_tb.sv`` times every response of the AXI port to the
+edge, with BREADY and RREADY held high. It records each transfer on the port
+and each edge at which the register unit takes a request, and checks each
+access against the interface notes ("Run counters" and "Counter clear"):
+
+- the take at W + 1 or A + 1, B or R valid at W + 2 or A + 2 for register
+  accesses and for refused ones (SLVERR and DECERR of several kinds), at
+  W + 6 for a window write and at A + 6 for a window read, and the response
+  taken two edges after it is valid
+- a clear of RUN_CYCLES or FORCE_STALLS presented as soon as START has
+  transferred: START's B taken at W + 4, AWREADY at W + 6, the clear
+  transferred at W + 8 and taken at S + 8, with SLVERR on the 1.2 GHz top and
+  OKAY on the grade's
+- a write presented as soon as a coefficient write taken at T has
+  transferred, taken at T + 12
+- the response code of every access and the read data of every read but the
+  structure-factor window's, which is undefined before a run
+
+Each of its 88 cases runs in both phases of ``axi_clk`` but the two START
+cases, which are presented right after an ``axi_clk`` edge. ``make
+sim-response-edge`` runs it on both patched copies, the grade's at 714 ps,
+with two seeds each from a random start of the top's registers; it is part of
+``make ci`` and of the own checks. All 88 cases pass in every run.
+
+On the RTL of commit 4be4bf5, whose response copies loaded the unit's
+registers a ``clk`` edge late, 84 of 88 cases fail in every run (196 errors),
+with every register and refused response two edges late (W + 4), window
+writes at W + 8, the clear behind START at S + 10 and the write behind a
+coefficient write at T + 14. Only the window reads pass. The bench also
+failed every run (72 cases) with the register responses expected at W + 3.
+It runs on RTL alone.
