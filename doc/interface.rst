@@ -232,9 +232,9 @@ RUN_CYCLES and FORCE_STALLS are in both parts' tops. Their values are exact to t
   transfers a read address (AR valid and ready).
 - The core-domain register unit takes a request on the first edge after its
   transfer at which it is free. It takes one request an edge, a write before
-  a read that waits with it. A window access keeps it busy: a window read
-  taken at edge T lets it take the next request at T + 4 at the earliest,
-  and a window write taken at T at T + 5. A register access, a window access
+  a read that waits with it. A window access keeps it busy: after a window read
+  taken at edge T it is free again at T + 4, and after a window write taken
+  at T at T + 5, so a request that waits is taken on that edge. A register access, a window access
   that is refused (SLVERR), and a response that the master has not yet taken
   on R or B keep nothing busy. So with no
   window access running, S = W + 1 for the START and T = A + 1 for a read,

@@ -950,19 +950,39 @@ access against the interface notes ("Run counters" and "Counter clear"):
   OKAY on the grade's
 - a write presented as soon as a coefficient write taken at T has
   transferred, taken at T + 12
+- a write transferred one ``axi_clk`` edge behind a window read of either
+  window (W = A + 2), to an address outside the map, to NUM_WAVEVECTORS or to
+  an unaligned coefficient address: the read taken at A + 1 and its R valid
+  at A + 6 with OKAY, the write taken at W + 3, when the unit is free again,
+  and its own response valid at W + 4
+- the same three writes transferred two ``axi_clk`` edges behind a
+  coefficient read (W = A + 4), taken at W + 1 and valid at W + 2, and
+  NUM_WAVEVECTORS read back with its new value after each OKAY write
+- a CONFIG read transferred one ``axi_clk`` edge behind a coefficient write
+  (A = W + 2), taken at A + 4, when the write taken at W + 1 frees the unit,
+  with R valid at A + 6
 - the response code of every access and the read data of every read but the
   structure-factor window's, which is undefined before a run
 
-Each of its 88 cases runs in both phases of ``axi_clk`` but the two START
+Each of its 104 cases runs in both phases of ``axi_clk`` but the two START
 cases, which are presented right after an ``axi_clk`` edge. ``make
 sim-response-edge`` runs it on both patched copies, the grade's at 714 ps,
 with two seeds each from a random start of the top's registers; it is part of
-``make ci`` and of the own checks. All 88 cases pass in every run.
+``make ci`` and of the own checks. All 104 cases pass in every run.
+
+Sign-off's mutant 106 of the 1.2 GHz top, in which the register unit loads
+the read response from the current decision on every edge instead of only
+on a read's take, survives the top bench. This bench fails 10 of its 104
+cases on it in every run, both tops and both seeds: every window read with a
+refused write behind it returns the write's code on R (SLVERR or DECERR
+instead of OKAY). The reads with NUM_WAVEVECTORS behind them pass, since that
+write gets OKAY like the read, and so does the CONFIG read behind a
+coefficient write, which the unit takes after the write.
 
 On the RTL of commit 4be4bf5, whose response copies loaded the unit's
-registers a ``clk`` edge late, 84 of 88 cases fail in every run (196 errors),
-with every register and refused response two edges late (W + 4), window
-writes at W + 8, the clear behind START at S + 10 and the write behind a
-coefficient write at T + 14. Only the window reads pass. The bench also
+registers a ``clk`` edge late, 84 of the then 88 cases fail in every run
+(196 errors), with every register and refused response two edges late
+(W + 4), window writes at W + 8, the clear behind START at S + 10 and the
+write behind a coefficient write at T + 14. Only the window reads pass. The bench also
 failed every run (72 cases) with the register responses expected at W + 3.
 It runs on RTL alone.

@@ -39,6 +39,9 @@ module kse_response_edge_tb;
   localparam int START_NEXT_TRANSFER = 8;
   localparam int START_NEXT_TAKEN = 8;      // from S
   localparam int WINDOW_NEXT_TAKEN = 12;    // from T of the window write
+  localparam int WINDOW_READ_FREE = 4;      // next take after a window read taken at T
+  localparam int WINDOW_WRITE_FREE = 5;     // next take after a window write taken at T
+  localparam int AXI_PERIOD = 2;            // clk edges per axi_clk cycle
 
   localparam int START_CASES = 2;           // one for each counter
   localparam int COEF_ENTRIES = 4;
@@ -529,6 +532,185 @@ module kse_response_edge_tb;
                          second_taken >= 0 ? b_resp_at[second_taken] : 2'bxx));
   endtask
 
+  // First axi_clk edge after edge at, with origin on an axi_clk edge.
+  function automatic int next_axi_edge(int at, int origin);
+    return origin + AXI_PERIOD * ((at - origin) / AXI_PERIOD + 1);
+  endfunction
+
+  // Register read back
+  task automatic check_read(string name, logic [12:0] address, logic [31:0] expected);
+    int begin_at;
+    int taken;
+    to_axi_edge();
+    begin_at = edges;
+    present_read(address);
+    wait_responses(R, 1, begin_at, {name, " read back"});
+    taken = first_mark(R, begin_at + 1, edges);
+    if (taken < 0 || r_resp_at[taken] !== OKAY || r_data_at[taken] !== expected)
+      fail($sformatf("%s: reads back %h (%b), expected %h", name, taken >= 0 ? r_data_at[taken] : 32'hx,
+                     taken >= 0 ? r_resp_at[taken] : 2'bxx, expected));
+  endtask
+
+  // A window read, and a write transferred gap axi_clk edges after it. The write's address
+  // decodes differently from the read's, so its decision must not reach R.
+  task automatic behind_read_case(string name, logic [12:0] read_address, logic [12:0] write_address,
+                                  logic [31:0] write_data, logic [1:0] write_response, int gap, int phase);
+    int errors_before;
+    int begin_at;
+    int end_at;
+    int read_transfer;
+    int read_take;
+    int read_valid;
+    int read_taken;
+    int write_transfer;
+    int write_take;
+    int write_valid;
+    int write_taken;
+    int expected_take;
+    logic [31:0] expected;
+    bit known;
+    name = $sformatf("window read %s, write at A + %0d", name, AXI_PERIOD * gap);
+    errors_before = errors;
+    expected = model_read(read_address, known);
+    to_phase(phase);
+    begin_at = edges;
+    present_read(read_address);
+    repeat (AXI_PERIOD * gap)
+      @(drive_ev);
+    present_write(write_address, write_data, 4'hF);
+    wait_responses(R, 1, begin_at, name);
+    wait_responses(B, 1, begin_at, name);
+    end_at = edges;
+
+    read_transfer = first_mark(AR, begin_at + 1, end_at);
+    read_take = first_mark(TAKE_RD, read_transfer + 1, end_at);
+    read_valid = first_mark(RVALID, read_transfer + 1, end_at);
+    read_taken = first_mark(R, read_transfer + 1, end_at);
+    write_transfer = first_mark(AW, begin_at + 1, end_at);
+    write_take = first_mark(TAKE_WR, write_transfer + 1, end_at);
+    write_valid = first_mark(BVALID, write_transfer + 1, end_at);
+    write_taken = first_mark(B, write_transfer + 1, end_at);
+    if (read_transfer < 0 || write_transfer < 0)
+      fail($sformatf("%s: transfers at %0d and %0d", name, read_transfer, write_transfer));
+    else begin
+      expect_edge(name, "read take", read_take, read_transfer + TAKE_AFTER, "A", read_transfer);
+      expect_edge(name, "R valid", read_valid, read_transfer + WINDOW_READ_VALID, "A", read_transfer);
+      expect_edge(name, "R taken", read_taken, read_transfer + WINDOW_READ_VALID + RESPONSE_TAKEN, "A",
+                  read_transfer);
+      expect_edge(name, "write transfer", write_transfer, read_transfer + AXI_PERIOD * gap, "A", read_transfer);
+      expected_take = read_transfer + TAKE_AFTER + WINDOW_READ_FREE;
+      if (write_transfer + TAKE_AFTER > expected_take)
+        expected_take = write_transfer + TAKE_AFTER;
+      expect_edge(name, "write take", write_take, expected_take, "W", write_transfer);
+      expect_edge(name, "B valid", write_valid, next_axi_edge(expected_take, write_transfer), "W", write_transfer);
+      expect_edge(name, "B taken", write_taken, next_axi_edge(expected_take, write_transfer) + RESPONSE_TAKEN, "W",
+                  write_transfer);
+      expect_count(name, "read takes", count_marks(TAKE_RD, begin_at + 1, end_at), 1);
+      expect_count(name, "write takes", count_marks(TAKE_WR, begin_at + 1, end_at), 1);
+      expect_count(name, "R responses", count_marks(R, begin_at + 1, end_at), 1);
+      expect_count(name, "B responses", count_marks(B, begin_at + 1, end_at), 1);
+      if (read_taken >= 0 && r_resp_at[read_taken] !== OKAY)
+        fail($sformatf("%s: R response %b, expected %b", name, r_resp_at[read_taken], OKAY));
+      if (read_taken >= 0 && known && r_data_at[read_taken] !== expected)
+        fail($sformatf("%s: data %h, expected %h", name, r_data_at[read_taken], expected));
+      if (write_taken >= 0 && b_resp_at[write_taken] !== write_response)
+        fail($sformatf("%s: B response %b, expected %b", name, b_resp_at[write_taken], write_response));
+    end
+    if (write_response == OKAY)
+      model_write(write_address, write_data);
+    if (write_address == NUM_WAVEVECTORS && write_response == OKAY)
+      check_read(name, NUM_WAVEVECTORS, wavevectors_model);
+    close_case(name, phase, errors_before,
+               $sformatf("A %0d, take %s, R valid %s, R %s, %b, data %h%s | W %s, take %s, B valid %s, B %s, %b",
+                         read_transfer, offset(read_take, "A", read_transfer), offset(read_valid, "A", read_transfer),
+                         offset(read_taken, "A", read_transfer), read_taken >= 0 ? r_resp_at[read_taken] : 2'bxx,
+                         read_taken >= 0 ? r_data_at[read_taken] : 32'hx, known ? "" : " (not checked)",
+                         offset(write_transfer, "A", read_transfer), offset(write_take, "W", write_transfer),
+                         offset(write_valid, "W", write_transfer), offset(write_taken, "W", write_transfer),
+                         write_taken >= 0 ? b_resp_at[write_taken] : 2'bxx));
+  endtask
+
+  // A register read transferred one axi_clk edge after a coefficient write (A = W + 2). The
+  // write taken at T = W + 1 frees the unit at T + 5 = A + 4, where the read is taken and
+  // completes, so R is valid on the next axi_clk edge, A + 6.
+  task automatic behind_write_case(string name, logic [12:0] write_address, logic [31:0] write_data,
+                                   logic [12:0] read_address, logic [1:0] read_response, int phase);
+    int errors_before;
+    int begin_at;
+    int end_at;
+    int write_transfer;
+    int write_take;
+    int write_valid;
+    int write_taken;
+    int read_transfer;
+    int read_take;
+    int read_valid;
+    int read_taken;
+    int expected_take;
+    logic [31:0] expected;
+    bit known;
+    name = {"window write ", name};
+    errors_before = errors;
+    known = 1;
+    expected = 32'd0;
+    if (read_response == OKAY)
+      expected = model_read(read_address, known);
+    to_phase(phase);
+    begin_at = edges;
+    present_write(write_address, write_data, 4'hF);
+    repeat (AXI_PERIOD)
+      @(drive_ev);
+    present_read(read_address);
+    wait_responses(B, 1, begin_at, name);
+    wait_responses(R, 1, begin_at, name);
+    end_at = edges;
+
+    write_transfer = first_mark(AW, begin_at + 1, end_at);
+    write_take = first_mark(TAKE_WR, write_transfer + 1, end_at);
+    write_valid = first_mark(BVALID, write_transfer + 1, end_at);
+    write_taken = first_mark(B, write_transfer + 1, end_at);
+    read_transfer = first_mark(AR, begin_at + 1, end_at);
+    read_take = first_mark(TAKE_RD, read_transfer + 1, end_at);
+    read_valid = first_mark(RVALID, read_transfer + 1, end_at);
+    read_taken = first_mark(R, read_transfer + 1, end_at);
+    if (read_transfer < 0 || write_transfer < 0)
+      fail($sformatf("%s: transfers at %0d and %0d", name, write_transfer, read_transfer));
+    else begin
+      expect_edge(name, "write take", write_take, write_transfer + TAKE_AFTER, "W", write_transfer);
+      expect_edge(name, "B valid", write_valid, write_transfer + WINDOW_WRITE_VALID, "W", write_transfer);
+      expect_edge(name, "B taken", write_taken, write_transfer + WINDOW_WRITE_VALID + RESPONSE_TAKEN, "W",
+                  write_transfer);
+      expect_edge(name, "read transfer", read_transfer, write_transfer + AXI_PERIOD, "W", write_transfer);
+      expected_take = write_transfer + TAKE_AFTER + WINDOW_WRITE_FREE;
+      if (read_transfer + TAKE_AFTER > expected_take)
+        expected_take = read_transfer + TAKE_AFTER;
+      expect_edge(name, "read take", read_take, expected_take, "A", read_transfer);
+      expect_edge(name, "R valid", read_valid, next_axi_edge(expected_take, read_transfer), "A", read_transfer);
+      expect_edge(name, "R taken", read_taken, next_axi_edge(expected_take, read_transfer) + RESPONSE_TAKEN, "A",
+                  read_transfer);
+      expect_count(name, "write takes", count_marks(TAKE_WR, begin_at + 1, end_at), 1);
+      expect_count(name, "read takes", count_marks(TAKE_RD, begin_at + 1, end_at), 1);
+      expect_count(name, "B responses", count_marks(B, begin_at + 1, end_at), 1);
+      expect_count(name, "R responses", count_marks(R, begin_at + 1, end_at), 1);
+      if (write_taken >= 0 && b_resp_at[write_taken] !== OKAY)
+        fail($sformatf("%s: B response %b, expected %b", name, b_resp_at[write_taken], OKAY));
+      if (read_taken >= 0 && r_resp_at[read_taken] !== read_response)
+        fail($sformatf("%s: R response %b, expected %b", name, r_resp_at[read_taken], read_response));
+      if (read_taken >= 0 && known && r_data_at[read_taken] !== expected)
+        fail($sformatf("%s: data %h, expected %h", name, r_data_at[read_taken], expected));
+    end
+    model_write(write_address, write_data);
+    close_case(name, phase, errors_before,
+               $sformatf("W %0d, take %s, B valid %s, B %s, %b | A %s, take %s, R valid %s, R %s, %b, data %h",
+                         write_transfer, offset(write_take, "W", write_transfer),
+                         offset(write_valid, "W", write_transfer), offset(write_taken, "W", write_transfer),
+                         write_taken >= 0 ? b_resp_at[write_taken] : 2'bxx,
+                         offset(read_transfer, "W", write_transfer), offset(read_take, "A", read_transfer),
+                         offset(read_valid, "A", read_transfer), offset(read_taken, "A", read_transfer),
+                         read_taken >= 0 ? r_resp_at[read_taken] : 2'bxx,
+                         read_taken >= 0 ? r_data_at[read_taken] : 32'hx));
+  endtask
+
   // CORE RESET
   // A START leaves the block busy, since no particles are sent, and only a core reset brings it
   // back to idle for the next case.
@@ -571,8 +753,9 @@ module kse_response_edge_tb;
   endtask
 
   // CASE LIST
-  // Single accesses, each in both phases, and the queued writes behind a coefficient write.
-  localparam int SINGLE_CASES = 37;
+  // Single accesses, each in both phases, the queued writes behind a coefficient write, and
+  // the writes behind a window read and a read behind a coefficient write.
+  localparam int SINGLE_CASES = 45;
 
   task automatic run_single(int index, int phase);
     int entry;
@@ -630,6 +813,23 @@ module kse_response_edge_tb;
                       CLEAR_RESPONSE, phase);
       36: queued_case("COEF, NUM_WAVEVECTORS", 0, coef_address(entry, word), random_next(), NUM_WAVEVECTORS,
                       random_range(1, 256), OKAY, phase);
+      // writes behind a window read
+      37: behind_read_case("COEF, outside 0x1800", coef_address(entry, word), OUTSIDE, random_next(), DECERR, 1,
+                           phase);
+      38: behind_read_case("COEF, NUM_WAVEVECTORS", coef_address(entry, word), NUM_WAVEVECTORS, random_range(1, 256),
+                           OKAY, 1, phase);
+      39: behind_read_case("COEF, COEF + 2", coef_address(entry, word), coef_address(entry, word) + 13'd2,
+                           random_next(), SLVERR, 1, phase);
+      40: behind_read_case("COEF, map gap 0x0020", coef_address(entry, word), MAP_GAP, random_next(), DECERR, 2,
+                           phase);
+      41: behind_read_case("COEF, NUM_WAVEVECTORS", coef_address(entry, word), NUM_WAVEVECTORS, random_range(1, 256),
+                           OKAY, 2, phase);
+      42: behind_read_case("COEF, COEF + 2", coef_address(entry, word), coef_address(entry, word) + 13'd2,
+                           random_next(), SLVERR, 2, phase);
+      43: behind_read_case("SF, outside 0x1800", SF_BASE + 13'(8 * random_range(0, 255) + 4 * word), OUTSIDE,
+                           random_next(), DECERR, 1, phase);
+      // read behind a coefficient write
+      44: behind_write_case("COEF, CONFIG", coef_address(entry, word), random_next(), CONFIG, OKAY, phase);
       default: fail($sformatf("no case %0d", index));
     endcase
   endtask
