@@ -155,6 +155,39 @@ if {$resized} {
     $setup $hold [tcl::mathfunc::max 0.0 {*}[lmap driver [clock_edge_drivers 0.0] {lindex $driver 1}]]]
 }
 
+# CLOCK PORT WIRE
+# The clock port's net runs 96 um from the pin up the middle channel to the root
+# buffer. The route stage's rule widens it on M7, but the router may still take
+# the run on M5: in one layout of the grade top the root's input then saw a
+# 119.9 ps edge at SS. Where the net reaches its pin over 75 ps, it loses its
+# wire and is routed again on M6 and M7 alone, from which the router reaches the
+# root's pin with a short stack of vias.
+set clock_port [get_full_name [lindex [get_property [get_clocks core_clk] sources] 0]]
+set port_net [[$block findBTerm $clock_port] getNet]
+set port_worst 0.0
+foreach pin [get_pins -quiet -of_objects [get_nets [$port_net getName]] -filter "direction == input"] {
+  set slew [get_property $pin slew_max]
+  if {[string is double -strict $slew] && $slew > $port_worst} {
+    set port_worst $slew
+  }
+}
+if {$port_worst > 75.0} {
+  global_route -start_incremental
+  odb::dbWire_destroy [$port_net getWire]
+  set_routing_layers -signal M6-M7 -clock M6-M7
+  global_route -end_incremental
+  detailed_route -output_drc [file join $reports $stage.drc.rpt] \
+    -bottom_routing_layer M6 -top_routing_layer M7 -verbose 1
+  set_routing_layers -signal $route_layers -clock $route_layers
+  lassign [time_routed] setup hold
+  set now 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets [$port_net getName]] -filter "direction == input"] {
+    set now [expr {max($now, [get_property $pin slew_max])}]
+  }
+  puts [format "eco: clock port net %s routed on M6 and M7, edge %.1f to %.1f ps, setup %.1f ps, hold %.1f ps" \
+    [$port_net getName] $port_worst $now $setup $hold]
+}
+
 # RESULTS
 save_stage 6_final
 write_verilog [file join $::env(RESULTS_DIR) 6_final.v]
