@@ -64,6 +64,10 @@ No.  Level     Stage reached    WNS (ps)      TNS (ps)  Hold      Overfl  DRC  C
 51   kse_top   routed, signoff  +25.9         0         +9.3 FF   \-      0    31810  77,790      Release run of commit 2644bfd
 52   kse_tile  routed, signoff  +20.2 (714)   0         +12.5 FF  \-      0    19904  2,800       Release run of commit 2644bfd
 53   kse_top   routed, signoff  +29.2 (714)   0         +7.2 FF   \-      0    35233  78,118      Release run of commit 2644bfd
+54   kse_tile  routed, signoff  +24.5         0         +9.9 FF   \-      0    18721  2,668       AXI responses on their first edge
+55   kse_top   routed, signoff  +24.0         0         +4.5 FF   \-      0    32430  77,873      AXI responses on their first edge
+56   kse_tile  routed, signoff  +20.2 (714)   0         +12.5 FF  \-      0    19904  2,800       AXI responses on their first edge
+57   kse_top   routed, signoff  +10.2 (714)   0         +9.9 FF   \-      0    34798  78,020      AXI responses on their first edge
 ===  ========  ===============  ============  ========  ========  ======  ===  =====  ==========  ====================================
 
 Synthesis slack is the synthesis tool's own estimate (est.) with ideal clocks
@@ -100,4 +104,9 @@ commit b78952a (record "AXI front end at a reset, and both tops from RTL");
 the tiles' layouts are release 1.5's, and rows 46 and 48 differ from it only
 in the power that the top bench's workload gives them. Runs 50 to 53 are the release run of commit 2644bfd, which
 failed at the 1.2 GHz hand-off's model check; runs 51 and 53 were run by hand
-in its clone, with the release bars, after it stopped.
+in its clone, with the release bars, after it stopped. Runs 54 to 57 are
+the four levels on the development build of commit 2f173f0, both tops laid
+out again after the mend of the front end's response copies (record "AXI
+responses on their first axi_clk edge, and both tops laid out again"); the
+tiles' layouts are unchanged, and rows 54 and 56 differ from rows 46 and 48
+only in the power that the top bench's workload gives them.

@@ -51,7 +51,9 @@ reads them) runs through the credit counter's adder to
 D takes 21.3 ps of setup at SS against 12.0 ps for a falling one, and the
 model's arc is about that difference more optimistic. The path has 710 ps of
 slack. The release 1.5 models passed with 2.36 ps at most on another
-netlist. The miss stands in ``signoff/pending`` as ``check-model-top``.
+netlist. The miss stood in ``signoff/pending`` as ``check-model-top`` until
+the layouts of commit 2f173f0 passed the check (record "AXI responses on
+their first axi_clk edge, and both tops laid out again").
 
 =====================================  =====================================
 Check                                  Result

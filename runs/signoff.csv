@@ -13,7 +13,7 @@ kse_tile,excepted_endpoints,0
 kse_tile,exceptions,2
 kse_tile,hold_slack_ns,0.00994
 kse_tile,period_ns,0.833
-kse_tile,power_mw,1.16193
+kse_tile,power_mw,1.20668
 kse_tile,setup_slack_ns,0.024485
 kse_tile,synth_cells,17090
 kse_tile,timed_endpoints,7536
@@ -32,7 +32,7 @@ kse_tile_1400,excepted_endpoints,0
 kse_tile_1400,exceptions,2
 kse_tile_1400,hold_slack_ns,0.01249
 kse_tile_1400,period_ns,0.714
-kse_tile_1400,power_mw,1.47314
+kse_tile_1400,power_mw,1.52729
 kse_tile_1400,setup_slack_ns,0.020162
 kse_tile_1400,synth_cells,17669
 kse_tile_1400,timed_endpoints,7552
@@ -44,20 +44,20 @@ kse_top,bench_terms_per_cycle,32
 kse_top,bench_turnaround_after_pass_one_cycles,91
 kse_top,bench_turnaround_after_pass_two_cycles,47
 kse_top,bench_turnaround_per_batch_cycles,138
-kse_top,cell_area_um2,5627.03
+kse_top,cell_area_um2,5709.76
 kse_top,core_area_um2,106787
 kse_top,die_area_um2,106787
 kse_top,excepted_endpoints,40
 kse_top,exceptions,9
-kse_top,hold_slack_ns,0.009295
+kse_top,hold_slack_ns,0.004461
 kse_top,max_delays_ns,0.833
 kse_top,period_ns,0.833
-kse_top,power_mw,49.7101
-kse_top,setup_slack_ns,0.025915
-kse_top,synth_cells,27473
+kse_top,power_mw,50.0462
+kse_top,setup_slack_ns,0.024018
+kse_top,synth_cells,27487
 kse_top,throughput_ratio,1
 kse_top,timed_endpoints,36236
-kse_top,wire_length_um,534481
+kse_top,wire_length_um,537048
 kse_top_1400,bench_cycles,2086
 kse_top_1400,bench_lanes_per_tile,2
 kse_top_1400,bench_latency_cycles,20
@@ -65,20 +65,20 @@ kse_top_1400,bench_terms_per_cycle,32
 kse_top_1400,bench_turnaround_after_pass_one_cycles,91
 kse_top_1400,bench_turnaround_after_pass_two_cycles,47
 kse_top_1400,bench_turnaround_per_batch_cycles,138
-kse_top_1400,cell_area_um2,5955
+kse_top_1400,cell_area_um2,5857.4
 kse_top_1400,core_area_um2,106787
 kse_top_1400,die_area_um2,106787
 kse_top_1400,excepted_endpoints,40
 kse_top_1400,exceptions,9
-kse_top_1400,hold_slack_ns,0.007178
+kse_top_1400,hold_slack_ns,0.009887
 kse_top_1400,max_delays_ns,0.714
 kse_top_1400,period_ns,0.714
-kse_top_1400,power_mw,61.6588
-kse_top_1400,setup_slack_ns,0.029161
-kse_top_1400,synth_cells,28814
+kse_top_1400,power_mw,60.9542
+kse_top_1400,setup_slack_ns,0.010213
+kse_top_1400,synth_cells,28722
 kse_top_1400,throughput_ratio,1
 kse_top_1400,timed_endpoints,36294
-kse_top_1400,wire_length_um,553436
+kse_top_1400,wire_length_um,555624
 kse_top_1400_counter_clear,bench_cycles,2086
 kse_top_1400_counter_clear,bench_lanes_per_tile,2
 kse_top_1400_counter_clear,bench_latency_cycles,20
