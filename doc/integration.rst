@@ -36,8 +36,8 @@ To an integrator the tops differ from release 1.5's in these ways only:
   (interface notes, "Resets"; "Resets" below).
 - The outlines and signal pins are release 1.2's, as before. The cell names,
   the clock pin and the bump model do not change. Timing, power and the
-  hand-off files are those of the new layouts (record "AXI front end at a
-  reset, and both tops from RTL").
+  hand-off files are those of the layouts of commit 2f173f0 (record "AXI
+  responses on their first axi_clk edge, and both tops laid out again").
 
 Outline
 -------
@@ -855,17 +855,19 @@ it has no spares.
 Known weak items
 ----------------
 
-- The top's margins are small. The release run's sign-off reads +23.4 ps
-  of setup at SS in functional mode and +9.9 ps of hold at FF. Flat timing of
-  the whole block (``make check-flat``, into ``build/checks/flat``) reads
-  +19.4 ps of setup at SS on the particle port (``particle_valid`` into
-  ``u_particle_in.credit_q[5]``), with ``force_ready`` into the force FIFO's
-  ``count_q[0]`` next at +21.4 ps, and +9.9 ps of hold at FF on a scan link
-  inside ``u_spine_3``. The flow's own final figures are +29.6 ps of setup
-  and +9.9 ps of hold at the top, and +24.4 ps and +9.9 ps in the tile
-  (``build/*/reports/6_final.txt``). The flow's final timing of each level,
-  mode and corner is set beside sign-off's in the record "Final timing
-  against sign-off", which ``make correlation`` writes in the release run.
+- The top's margins are small. On the layout of commit 2f173f0 sign-off reads
+  +24.0 ps of setup at SS in functional mode and +4.5 ps of hold at FF, the
+  hold on a scan link in the register unit (``u_regs.mem_word_q[23]`` into
+  ``u_sram_coef.wdata_q[4]``). Flat timing of the whole block (``make
+  check-flat``, into ``build/checks/flat``) reads +17.25 ps of setup at SS on
+  the force port (``force_ready`` into the enable of a force FIFO entry's
+  clock gate), with ``particle_valid`` into ``u_particle_in.credit_q[5]``
+  next at +19.64 ps, and +4.46 ps of hold at FF on the same scan link. The
+  flow's own final figures are +29.7 ps of setup and +4.5 ps of hold at the
+  top, and +24.4 ps and +9.9 ps in the tile (``build/*/reports/6_final.txt``).
+  The flow's final timing of each level, mode and corner is set beside
+  sign-off's in the record "Final timing against sign-off", which ``make
+  correlation`` writes in the release run.
 - The force FIFO's output bits stand beside their pins, but its entries stand
   where the placer puts them. The 31 copies of ten bits lie more than 30 µm
   (median, in height) from their pins, at worst 68.1 µm (bit 80), so the read
@@ -884,7 +886,8 @@ Known weak items
   ports after a core reset. Metastability of the reset synchronizers is not
   modelled, and every simulation is without delays.
 - The kit has no SRAM layouts, so their cells in the top's GDS are empty.
-- ``signoff/pending`` holds one item, ``check-model-top``: the 1.2 GHz top's
-  timing models read the falling setup of ``particle_valid`` up to 10.02 ps
-  optimistic against flat timing, over the check's 5 ps (record "Release run of
-  commit 2644bfd").
+- The router's model writer read one inverting input path of the 1.2 GHz top
+  with the other edge's setup in an earlier layout, 10.02 ps optimistic at
+  ``particle_valid`` (record "Release run of commit 2644bfd"). Its cause was
+  not found. ``make check-model`` compares every model with flat timing at
+  each hand-off, and the models of commit 2f173f0 are within 3.1 ps.
